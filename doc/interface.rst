@@ -1,0 +1,512 @@
+=======================
+Horehound-LTM interface
+=======================
+
+The block has two clock domains. Video enters and leaves on ``clk`` as AXI4-Stream, two pixels a beat, and the
+registers are reached over AHB-Lite on ``hclk``. The core registers live on ``clk`` behind a request/acknowledge bridge.
+The arithmetic, the frame sizes (W, H, ncols, nrows) and the timing derivations are in doc/plan.rst.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 10 54
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.06 GHz (0.943 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - Core reset, active low, asserted asynchronously
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB clock, 400 MHz (2.5 ns), asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     -
+     - AHB reset, active low, asserted asynchronously
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - clk
+     - Input beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - clk
+     - High whenever the core is out of reset
+   * - ``s_axis_tdata``
+     - in
+     - 96
+     - clk
+     - Two pixels of 16-bit linear RGB
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - clk
+     - Frame start, on the first beat of a frame
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - clk
+     - Line end, on the last beat of each line
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - clk
+     - Output beat valid. There is no ``m_axis_tready``.
+   * - ``m_axis_tdata``
+     - out
+     - 72
+     - clk
+     - Two pixels of 12-bit RGB
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - clk
+     - TUSER of the input beat
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - clk
+     - TLAST of the input beat
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - hclk
+     - Slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - hclk
+     - Byte address in the 4 KB window
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - hclk
+     - Transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - hclk
+     - Write when high
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - hclk
+     - Only 3'b010 (word) is legal
+   * - ``ahb_hburst``
+     - in
+     - 3
+     - hclk
+     - Ignored, every beat is a single transfer
+   * - ``ahb_hprot``
+     - in
+     - 4
+     - hclk
+     - Ignored
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - hclk
+     - Write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - hclk
+     - Previous transfer complete
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - hclk
+     - Low during wait states
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - hclk
+     - Read data
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - hclk
+     - 0 OKAY, 1 ERROR
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable and test enable of every clock gate. Held at 0 in mode ``func``.
+   * - ``scan_in``
+     - in
+     - 8
+     - by chain
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - by chain
+     - Scan chain outputs, 0 in RTL until the chains are stitched
+
+The parameter ``TABLE_DEPTH`` (32 to 96) sets the number of MTAB entries.
+
+Pixel packing
+=============
+
+Pixel 0 is at the even position x and pixel 1 at x+1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Component
+     - ``s_axis_tdata``
+     - ``m_axis_tdata``
+   * - Pixel 0 R
+     - [15:0]
+     - [11:0]
+   * - Pixel 0 G
+     - [31:16]
+     - [23:12]
+   * - Pixel 0 B
+     - [47:32]
+     - [35:24]
+   * - Pixel 1 R
+     - [63:48]
+     - [47:36]
+   * - Pixel 1 G
+     - [79:64]
+     - [59:48]
+   * - Pixel 1 B
+     - [95:80]
+     - [71:60]
+
+Video stream
+============
+
+Beats and latency
+-----------------
+
+* A beat is accepted at a rising ``clk`` edge at which ``s_axis_tvalid`` and ``s_axis_tready`` are both high.
+  ``s_axis_tready`` is high whenever the core is out of reset, and there is no other back-pressure.
+* A beat accepted at edge n appears on ``m_axis`` in the cycle between edges n+12 and n+13, with ``m_axis_tvalid`` high
+  and the beat's own TUSER and TLAST. ``m_axis_tvalid`` is low in every other cycle.
+* The latency is exactly 12 cycles whatever the gaps in ``s_axis_tvalid``. The specification's limit is 14.
+* The receiver must take every output beat.
+
+Frames
+------
+
+* A beat with TUSER starts a frame at position (0, 0). Each beat advances x by 2. TLAST ends a line, and the next beat
+  starts the next line at x = 0.
+* Horizontal blanking can be zero.
+* Vertical blanking is counted in cycles from the last beat of frame N to the TUSER beat of frame N+1. For the grid
+  update of frame N to finish before frame N+1 starts, it must be at least 4 ncols nrows + 256 cycles (8,416 at
+  3840x2160). With less, STATUS.LATE_UPDATE can be set and the output follows the rule for a late update below.
+
+Every frame samples its state when its TUSER beat is accepted, after a pending commit has acted on that same beat. The
+state is ENABLE, grid validity, size, EXPOSURE, SMOOTH, GAIN_MIN, GAIN_MAX, LUMA_FLOOR, the luma coefficients and both
+tables. The frame keeps that state to its last beat, whatever is committed meanwhile. This has the following effects:
+
+* ENABLE, and EXPOSURE while the grid is not valid, act on the output of that frame.
+* Size, LUMA_FLOOR and the luma coefficients act on the positions and statistics of that frame.
+* EXPOSURE, SMOOTH, GAIN_MIN, GAIN_MAX and the tables act on the update computed from the statistics of that frame,
+  which later frames use.
+
+Gain selection
+--------------
+
+* With ENABLE clear the gain is exactly 1.0, so every component leaves as min(4095, (in + 8) >> 4).
+* With ENABLE set and the grid not valid for the frame, the gain is EXPOSURE for every pixel.
+* Otherwise the gain is interpolated from the grid as the plan specifies.
+
+Grid validity
+-------------
+
+* GRID_VALID is cleared by a core reset and by an invalidating commit (see Commit below). An update that completes sets
+  it.
+* An update starts after the last tile row of a well-formed frame has ended. It starts, and completes, only if no
+  invalidating commit has been accepted since that frame's TUSER beat. An invalidating commit aborts a running update,
+  which writes nothing more.
+* A frame uses the grid only if GRID_VALID was set when its TUSER beat was accepted. No uninitialized grid word can
+  reach an output.
+
+For example, after a core reset or an invalidating commit at the TUSER beat of frame N, frame N runs at EXPOSURE (or
+1.0 with ENABLE clear). Its update writes each tile's Phi directly and sets GRID_VALID, and frame N+1 uses the grid when
+the blanking before it is long enough.
+
+Late update
+-----------
+
+If an update is still running when a TUSER beat is accepted, STATUS.LATE_UPDATE is set. The interpolator keeps priority
+on the grid memories, and each grid read returns the old or the new value of a whole GG word (four neighbouring gains of
+one tile row). Every gain that enters an interpolation is therefore either its old or its new value, never a mix of the
+two, and which one can differ from one read to the next.
+
+Malformed frames and extra lines
+--------------------------------
+
+A frame is malformed when one of its first H lines has a length other than W/2 beats, or when a TUSER beat arrives
+before H lines have ended, mid-line included. Beats that arrive after a core reset before any TUSER beat also form a
+malformed frame. A malformed frame is still streamed, with positions clamped to x <= W-1 and y <= H-1. Its statistics
+are discarded, the grid is not updated, and STATUS.FRAME_ERROR is set.
+
+Lines after the H-th line of a frame, before the next TUSER beat, are streamed with the gains of the last tile row and
+set STATUS.EXTRA_LINES. They do not touch the statistics or the update, and the frame is not malformed.
+
+Registers
+=========
+
+Transfers
+---------
+
+* Only word transfers are legal. A selected NONSEQ or SEQ transfer with HSIZE other than 3'b010, or with HADDR[1:0] not
+  0, gets a two-cycle ERROR response and has no effect.
+* ID and every unmapped offset are answered on the ``hclk`` side without the bridge. An unmapped offset reads 0,
+  ignores writes and responds OKAY.
+* Every other register is a core register, reached through the bridge. HREADYOUT stays low while the access is
+  pending.
+* While the core is in reset, an access to a core register gets a two-cycle ERROR response in the address phase and has
+  no effect.
+* Unused bits read 0 and ignore writes. A write to a read-only register or field is ignored and responds OKAY.
+
+Map
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 30 16 14 18
+
+   * - Offset
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Notes
+   * - 0x000
+     - CTRL
+     - [0] ENABLE, [1] COMMIT
+     - RW, COMMIT is write-1-to-set
+     - 0x0
+     - ENABLE is staged. COMMIT reads 1 while pending.
+   * - 0x004
+     - STATUS
+     - [0] FRAME_ERROR, [1] EXTRA_LINES, [2] LATE_UPDATE
+     - sticky, write 1 to clear
+     - 0x0
+     -
+   * - 0x004
+     - STATUS
+     - [8] GRID_VALID, [9] UPDATE_BUSY, [10] COMMIT_PENDING
+     - RO
+     - 0x0
+     -
+   * - 0x008
+     - FRAME_COUNT
+     - [31:0]
+     - RO
+     - 0
+     - Accepted TUSER beats since core reset, wraps
+   * - 0x00C
+     - ID
+     - [31:0]
+     - RO, ``hclk`` side
+     - 0x484C_0000 + TABLE_DEPTH
+     - Readable during core reset
+   * - 0x010
+     - WIDTH
+     - [11:0]
+     - RW staged
+     - 1920
+     - Written field with bit 0 cleared, then clamped to 128 to 3840
+   * - 0x014
+     - HEIGHT
+     - [11:0]
+     - RW staged
+     - 1080
+     - Written field clamped to 64 to 2160
+   * - 0x018
+     - EXPOSURE
+     - [15:0]
+     - RW staged
+     - 0x1000
+     - U4.12
+   * - 0x01C
+     - SMOOTH
+     - [8:0]
+     - RW staged
+     - 64
+     - Written field clamped to 0 to 256
+   * - 0x020
+     - GAIN_MIN
+     - [15:0]
+     - RW staged
+     - 0x0400
+     - U4.12
+   * - 0x024
+     - GAIN_MAX
+     - [15:0]
+     - RW staged
+     - 0x4000
+     - U4.12
+   * - 0x028
+     - LUMA_FLOOR
+     - [15:0]
+     - RW staged
+     - 16
+     - 0 acts as 1
+   * - 0x02C
+     - LUMA_CR
+     - [15:0]
+     - RW staged
+     - 17217
+     -
+   * - 0x030
+     - LUMA_CG
+     - [15:0]
+     - RW staged
+     - 44433
+     -
+   * - 0x034
+     - LUMA_CB
+     - [15:0]
+     - RW staged
+     - 3886
+     -
+   * - 0x100 + 4i
+     - MTAB[i]
+     - [15:0]
+     - RW staged
+     - 0x1000
+     - i < TABLE_DEPTH, U4.12
+   * - 0x400 + 4j
+     - ETAB[j]
+     - [15:0]
+     - RW staged
+     - 0x1000
+     - j < 32, U4.12
+
+The clamps act on the field (bits [11:0] or [8:0]) of the written word, and a read returns the clamped value. MTAB
+offsets at and above TABLE_DEPTH are unmapped.
+
+Commit
+------
+
+* Writes to staged registers and table entries land in the staged copy, and reads return the staged value.
+* Writing 1 to CTRL.COMMIT makes a commit pending, and both CTRL.COMMIT and STATUS.COMMIT_PENDING read 1. Writing 0
+  has no effect. At the next accepted TUSER beat every staged register and both tables are copied to the active copy,
+  and the pending flag clears.
+* A commit is invalidating when WIDTH, HEIGHT or any table entry has been written since the previous commit or since
+  core reset, even with an unchanged value. It clears GRID_VALID, aborts a running update and cancels an update that
+  has not started. A commit of other registers only does not invalidate.
+
+Resets
+======
+
+Each reset pin is asserted asynchronously and synchronized inside its own domain. A reset of one domain alone leaves
+the other domain running.
+
+Core reset
+----------
+
+``rst_n`` low clears the video path, the grid engine, every staged and active register, both tables, STATUS,
+FRAME_COUNT, a pending commit, GRID_VALID and the core half of the bridge.
+
+* ``s_axis_tready`` falls in the same cycle as ``rst_n``, so no beat is accepted while ``rst_n`` is low.
+* ``s_axis_tready`` rises after exactly the third rising ``clk`` edge at which ``rst_n`` is high. The first beat can be
+  accepted at the fourth.
+* Beats still in the pipeline are discarded. ``m_axis_tvalid`` is low from the first rising edge at which ``rst_n`` is
+  low until the first beat accepted after the reset leaves.
+* Grid contents are not cleared, and GRID_VALID keeps them from the output.
+* The AHB side keeps working. ID and unmapped offsets answer normally, and core registers get ERROR as above.
+
+AHB reset
+---------
+
+``hresetn`` low clears only the AHB slave and the request flag of the bridge's ``hclk`` half. The video path, every
+register, a pending commit and a running update are not affected. While the AHB domain is in reset, HREADYOUT is 1,
+HRESP is OKAY and no transfer is accepted.
+
+Access meeting a reset
+----------------------
+
+* An access that meets an AHB reset completes entirely or not at all. A write is applied exactly once or not at all,
+  and never in part.
+* An open access to a core register that meets a core reset ends with an ERROR response and has no effect.
+* A read has no side effect, so a read that meets either reset changes nothing.
+* The first access after either reset completes normally. It can take extra wait states while the bridge settles.
+
+Bridge timing
+-------------
+
+The wait-state counts of the bridge and the outcome of an AHB reset at each wait state of a write are fixed together
+with the bridge RTL. They will be entered in the two tables below, and until then the rules above are the whole
+requirement.
+
+.. list-table:: Wait states
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Access
+     - Wait states
+   * - ID or unmapped offset
+     - to be entered
+   * - Core register read
+     - to be entered
+   * - Core register write
+     - to be entered
+   * - First core access after a reset
+     - to be entered
+
+.. list-table:: Outcome of an AHB reset during a core register write
+   :header-rows: 1
+   :widths: 60 40
+
+   * - ``hresetn`` asserted during
+     - Outcome
+   * - Each wait state of the write
+     - to be entered
+
+Collisions
+==========
+
+Where two requests meet on one address or resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Requests that meet
+     - Outcome
+   * - A register write reaches the core in the ``clk`` cycle of a commit's copy
+     - The write lands after the copy. The frame of that TUSER beat uses the previously staged value, and the new value
+       waits for the next commit. Seen from the AHB port, a write close to a TUSER beat can therefore land before or
+       after its copy, and both orders are allowed.
+   * - CTRL.COMMIT is written in the cycle of a commit's copy
+     - The new commit stays pending for the next TUSER beat.
+   * - WIDTH, HEIGHT or a table entry is written in the cycle of a commit's copy
+     - The next commit is invalidating.
+   * - A table entry is read while an update runs
+     - The read returns the staged entry while the engine reads the active copy. The order is free.
+   * - A sticky STATUS bit is set in the cycle of a write that clears it
+     - The bit stays set.
+   * - FRAME_COUNT is read in the cycle of a TUSER beat
+     - The order is free. The read returns the old or the new count.
+   * - An invalidating commit in the cycle in which an update completes
+     - The commit wins. GRID_VALID ends clear and the update counts as aborted.
+   * - An update completes in the cycle in which a TUSER beat is accepted
+     - The order is free. Either the frame sees the update done, or it sees it running and LATE_UPDATE is set.
+   * - The interpolator and the engine address the same GG macro
+     - The interpolator wins, and the engine retries.
+   * - An access meets a reset of either domain
+     - See Access meeting a reset.

@@ -1,0 +1,697 @@
+==================
+Horehound-LTM plan
+==================
+
+Horehound-LTM maps HDR video (16-bit linear RGB) to SDR (12-bit) with a gain that varies smoothly across the picture.
+Statistics of frame N are gathered per 64x64 tile while the frame streams. In the vertical blanking that follows, a
+gain engine turns them into a grid of one gain per tile, and frame N+1 is multiplied pixel by pixel with a bilinear
+interpolation of that grid. The block runs at 1.06 GHz on ASAP7 and takes and gives two pixels every cycle.
+
+The gain follows the gradient-attenuation operator of *A Real-Time Implementation of Gradient Domain High Dynamic Range
+Compression Using a Local Poisson Solver* (sections 2.2 and 5.2). Each pyramid level contributes a power law of its
+gradient magnitude, computed from a normalized mantissa and a summed exponent through two small tables. We replace the
+per-pixel Poisson solve with a per-tile gain, so the pixel path is only interpolation and multiplication.
+
+The design is one flat level, ``horehound``, with about 50,000 cells and ten SRAM macros. There is no hardened
+partition, and flat timing across a hierarchy does not apply. Ports, registers and the behaviour seen at them are
+specified in doc/interface.rst.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Module
+     - Function
+     - Memories
+   * - ``video_in``
+     - Input register, TREADY, beat position counters, frame checks, frame state
+     -
+   * - ``pixel_delay``
+     - Carries each beat west to east to the apply stage
+     -
+   * - ``luma_log``
+     - Luma and log2 for both pixels of a beat
+     -
+   * - ``tile_stats``
+     - Gradients against the previous line, tile sums and tile means
+     - LB0, LB1, TA0, TA1, writes TS0, TS1
+   * - ``gain_engine``
+     - Levels 1 to 3, power-law terms, upsampling, tile gain and smoothing
+     - reads TS0, TS1, owns CL0, CL1, writes GG0, GG1
+   * - ``power_law``
+     - Normalization and table product, inside the engine
+     -
+   * - ``power_tables``
+     - Staged and active copies of MTAB and ETAB, one read port, register read-back
+     -
+   * - ``gain_interp``
+     - Grid prefetch, vertical then horizontal interpolation, two gains a cycle
+     - reads GG0, GG1
+   * - ``gain_apply``
+     - Multiply, round and clamp of six components, output register
+     -
+   * - ``ahb_slave``, ``reg_bridge``, ``core_regs``
+     - AHB-Lite slave on ``hclk``, request/acknowledge bridge, core-side registers and status
+     -
+   * - ``sram_*``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - Wrappers of macros and kit cells
+     - all ten
+
+Arithmetic
+==========
+
+The reference model and the RTL implement the formulas below bit for bit. ``>>`` is a floor shift, arithmetic for
+signed values. Log luma, table entries and gains are U4.12 in 16 bits, so 1.0 is 4096.
+
+Frame size
+----------
+
+::
+
+   W = WIDTH   (even, 128 to 3840)      ncols = ceil(W/64)   (2 to 60)
+   H = HEIGHT  (64 to 2160)             nrows = ceil(H/64)   (1 to 34)
+   n_0 = (ncols, nrows)                 n_k = ceil(n_(k-1) / 2) on each axis, k = 1, 2, 3
+
+At 3840x2160 the tile grid is 60x34 and the levels are 30x17, 15x9 and 8x5.
+
+Luma and log
+------------
+
+::
+
+   Y    = min(65535, (CR*R + CG*G + CB*B) >> 16)
+   Yf   = max(Y, max(LUMA_FLOOR, 1))
+   e    = position of the leading one of Yf                     0 to 15
+   m    = (Yf << (15 - e)) & 0x7FFF
+   i    = m >> 10
+   r    = m & 0x3FF
+   T[j] = round(4096 * log2(1 + j/32)), j = 0 to 32           half rounds up, T[0] = 0, T[32] = 4096
+   L    = min(65535, e*4096 + T[i] + (((T[i+1] - T[i])*r + 512) >> 10))
+
+The sum reaches 65536 for Yf of 65531 and above, which is why L saturates. The programmable floor keeps sensor noise in dark tiles from reading as strong gradient.
+
+Gradient and tile statistics
+----------------------------
+
+::
+
+   dx    = L(x+1, y) - L(x, y)              0 at x = W-1
+   dy    = L(x, y) - L(x, y-1)              0 at y = 0
+   G     = (|dx| + |dy|) >> 1
+   SL    = sum of L over the tile           28 bits, exact
+   SG    = sum of G over the tile           28 bits, exact
+   count = tw*th                            tw = 64, or W - 64*(ncols-1) in the last column, th the same on rows
+   Rc    = (2^24 + (count >> 1)) / count    integer division
+   mean  = min(65535, (S*Rc + 2^23) >> 24)  L_0 from SL, G_0 from SG
+
+Because dy is 0 on line 0, no line-buffer word is read before it is written. A frame has at most four tile sizes, and
+their reciprocals are formed once at frame start.
+
+Power law
+---------
+
+For a gradient value ``v`` at level k (``G_0`` at level 0, ``D_k`` at levels 1 to 3)::
+
+   v'    = max(v, 1)
+   e     = position of the leading one of v'                    0 to 15
+   f     = (v' << (15 - e)) & 0x7FFF
+   idx   = (f * TABLE_DEPTH) >> 15                              0 to TABLE_DEPTH-1
+   s     = e - 12 - shift_k         shift_0 = 0, shift_k = 7+k  summed exponent, -22 to 3
+   eidx  = clamp(s + 24, 0, 31)
+   phi_k = min(65535, (MTAB[idx] * ETAB[eidx] + 2048) >> 12)
+
+The term -12 removes the U4.12 scale. A level-k central difference spans 2^(7+k) pixels, and shift_k converts it to
+per-pixel units. The summed exponents reach ETAB entries 2 to 27 only.
+
+Software folds alpha and beta into the tables. With phi = (G/alpha)^(beta-1) and G = 1.f x 2^s, one suitable
+programming is MTAB[i] = 4096 (1 + (i + 0.5)/TABLE_DEPTH)^(beta-1) and ETAB[j] = 4096 (2^(j-24)/alpha)^(beta-1), both
+rounded and limited to 65535. The reset value of every entry is 1.0.
+
+Levels
+------
+
+::
+
+   L_k(r, c) = (L_(k-1)(2r, 2c) + L_(k-1)(2r, 2c+1) + L_(k-1)(2r+1, 2c) + L_(k-1)(2r+1, 2c+1) + 2) >> 2
+   D_k(r, c) = (|L_k(r, c+1) - L_k(r, c-1)| + |L_k(r+1, c) - L_k(r-1, c)|) >> 1
+
+In ``L_k`` the indices are clamped to n_(k-1) - 1, so the last row or column is repeated. In ``D_k`` they are clamped to
+0 to n_k - 1. ``phi_k`` follows from ``D_k`` as above.
+
+Upsampling
+----------
+
+Each coarse term is read at the centre of tile (r, c), which lies at level-k position (t + 0.5)/2^k - 0.5. Along each
+axis, with n = n_k on that axis and t the tile index::
+
+   P = 2t + 1 - 2^k                    position in units of 2^-(k+1)
+   B = k + 1
+   n = 1:      i0 = 0, i1 = 0, w = 0
+   P < 0:      i0 = 0, i1 = 1, w = 0
+   otherwise:  i0 = P >> B, w = P & (2^B - 1)
+               if i0 >= n-1: i0 = n-2, w = 2^B
+               i1 = i0 + 1
+
+   lerp(a, b, w) = a + ((w*(b - a) + 2^(B-1)) >> B)               signed intermediate, 16-bit result
+   v_j           = lerp(phi_k(i0, j), phi_k(i1, j), w_row)         for the two columns j0, j1
+   phi_k'(r, c)  = lerp(v_j0, v_j1, w_col)
+
+The vertical pass comes first. When n > 1 the two rows are always one even and one odd row, one from each CL macro.
+
+Tile gain and smoothing
+-----------------------
+
+::
+
+   p   = phi_0(r, c)
+   p   = min(65535, (p * phi_k'(r, c) + 2048) >> 12)      for k = 1, 2, 3 in turn
+   p   = min(65535, (p * EXPOSURE + 2048) >> 12)
+   Phi = max(min(p, GAIN_MAX), GAIN_MIN)
+
+   grid invalid at update start:   g = Phi
+   otherwise:                      d    = Phi - g_prev
+                                   step = (d * SMOOTH) >> 8                SMOOTH 0 to 256
+                                   if step = 0 and d != 0: step = sign(d)
+                                   g    = g_prev + step
+
+The step is at least one LSB, so a static scene settles exactly on Phi.
+
+Pixel gain and apply
+--------------------
+
+::
+
+   xe = min(x, W-1)                   ye = min(y, H-1)
+
+   P = 2*xe - 63
+   P < 0:         c0 = 0, wx = 0
+   otherwise:     c0 = P >> 7, wx = P & 127
+                  if c0 >= ncols-1: c0 = ncols-2, wx = 128
+   c1 = c0 + 1
+
+   P = 2*ye - 63
+   nrows = 1:     r0 = 0, r1 = 0, wy = 0
+   P < 0:         r0 = 0, r1 = 1, wy = 0
+   otherwise:     r0 = P >> 7, wy = P & 127
+                  if r0 >= nrows-1: r0 = nrows-2, wy = 128
+                  r1 = r0 + 1
+
+   gv_j = g(r0, j) + ((wy*(g(r1, j) - g(r0, j)) + 64) >> 7)        for j = c0, c1
+   gain = gv_c0 + ((wx*(gv_c1 - gv_c0) + 64) >> 7)
+
+   ENABLE clear:           gain = 4096
+   grid not valid:         gain = EXPOSURE
+   otherwise:              gain as interpolated
+
+   out = min(4095, (in * gain + 32768) >> 16)                      each of the six components
+
+ENABLE and grid validity are those of the frame, captured with its TUSER beat (doc/interface.rst). A gain of 1.0 maps
+16-bit full scale to 12-bit full scale.
+
+Frame timing
+============
+
+Pixel path
+----------
+
+Every beat passes the same 13 registers, so the latency is 12 cycles against the specification's limit of 14. The
+remaining two cycles are the only reserve, and the interpolate-and-apply path gets no extra stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Cycle
+     - Stage
+     - Place
+   * - 0
+     - Input register
+     - west edge
+   * - 1 to 8
+     - Delay line, one stage about every 45 um. In parallel the interpolator forms the beat's two gains.
+     - channel, interpolator between GG0 and GG1
+   * - 9, 10
+     - 16 x 16 multiply in two stages
+     - east end
+   * - 11
+     - Round and clamp
+     - east end
+   * - 12
+     - Output register
+     - east edge
+
+The delay line advances every cycle and carries a valid bit in each stage. The data registers of a stage load only when
+the beat entering it is valid, so a gap in TVALID never holds a beat back.
+
+Grid words for the next tile column are prefetched, and at TLAST so are the first columns of the next line of the same
+frame. No prefetch crosses a frame boundary. Line 0 reads are issued from the TUSER beat in cycle 0, and with the
+two-cycle wrapper latency they are registered by cycle 3, well ahead of the multiply.
+
+Frame state is sampled with the TUSER beat (doc/interface.rst) and travels with it. A stage that uses a frame parameter
+captures its own copy when the TUSER beat reaches it, so each stage switches exactly when the new frame arrives.
+
+Throughput
+----------
+
+Two pixels a cycle at 3840x2160 is 4,147,200 cycles a frame. At 120 Hz that is 498 million cycles a second, 47% of the
+1.06 GHz clock, so ordinary 4K blanking leaves ample time for the update.
+
+Grid update
+-----------
+
+The engine starts when the means of the last tile row of a well-formed frame are written. It uses the size and gain
+parameters that were active for that frame, which ``tile_stats`` carries from the frame's TUSER beat. Its passes take
+at most 4 cycles a tile plus 256 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 25 35
+
+   * - Frame
+     - Tiles
+     - Update cycles
+     - Share of a line
+   * - 3840x2160
+     - 60 x 34
+     - 4 x 2,040 + 256 = 8,416
+     - 4.4 lines of 1,920 cycles
+   * - 1920x1080
+     - 30 x 17
+     - 4 x 510 + 256 = 2,296
+     - 2.4 lines of 960 cycles
+   * - 128x64
+     - 2 x 1
+     - 4 x 2 + 256 = 264
+     - 4.1 lines of 64 cycles
+
+This bound is the minimum vertical blanking given in doc/interface.rst.
+
+The engine never meets ``tile_stats`` on TS0 and TS1. The next frame writes its first tile means during its line 63,
+at least 63 W/2 cycles after its TUSER beat. The update takes at most 4 x 34 x ncols + 256 cycles, and
+W > 64 (ncols - 1). The smallest margin is at a width of 130 with 34 tile rows, where the first write comes after
+4,095 cycles and the update takes at most 664.
+
+The engine does meet the interpolator on GG0 and GG1 when blanking is short. The interpolator has priority and the
+engine retries in free cycles. Every GG word is written whole, so a read returns either the old or the new word.
+
+Memories
+========
+
+Every macro is single-port without a write mask, so each word is written whole, from a word that was read or assembled
+in full. The wrappers register the macro output before any logic because the derated clock-to-output is about 240 ps
+(estimate, typical-only view). A read issued at edge t gives data in cycle t+2. The kit ships no model of
+``fakeram7_64x28``, so the project keeps its own in ``rtl/models``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 30 40
+
+   * - Instance
+     - Macro
+     - Content
+     - Address and word layout
+   * - LB0, LB1
+     - fakeram_256x128
+     - Log luma of the previous line, 8 pixels a word
+     - Line word w (pixels 8w to 8w+7) in LB(w&1) at w>>1. Pixel p at [16p+15:16p].
+   * - TA0, TA1
+     - fakeram7_64x28
+     - Running sums SL (TA0) and SG (TA1)
+     - One 28-bit entry per tile column, address c.
+   * - TS0, TS1
+     - fakeram_256x128
+     - Tile means, 4 tiles a word
+     - Tile row r in TS(r&1) at (r>>1)*15 + (c>>2). Tile c&3 at [32(c&3)+31:32(c&3)], with L_0 at [15:0] and G_0 at
+       [31:16]. The engine writes phi_0 over G_0 in its first pass.
+   * - CL0, CL1
+     - fakeram_256x64
+     - Levels 1 to 3, 2 entries a word
+     - Row r of level k in CL(r&1) at base_k + (r>>1)*words_k + (c>>1). Entry c&1 at [32(c&1)+31:32(c&1)], with L_k at
+       [15:0] and phi_k at [31:16].
+   * - GG0, GG1
+     - fakeram_256x64
+     - Gain grid, 4 gains a word
+     - Tile row r in GG(r&1) at (r>>1)*15 + (c>>2). Gain of column c at [16(c&3)+15:16(c&3)].
+
+The TS and GG row stride is 15 words at every width, so no word holds tiles of two rows, and each row's last word is
+written when the row ends. The CL layout uses words_k = 15, 8 and 4 for levels 1, 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Level 1 base
+     - Level 2 base
+     - Level 3 base
+     - Words used at 4K
+   * - CL0
+     - 0
+     - 135
+     - 175
+     - 187
+   * - CL1
+     - 0
+     - 120
+     - 152
+     - 160
+
+Access rates at full input rate:
+
+* LB0 and LB1 each see one read and one write every 8 cycles. The last word of a line is written when the line ends.
+* TA0 and TA1 are read, modified and written once per tile column and line, every 32 cycles. Line 0 of a tile row
+  writes without reading.
+* TS0 and TS1 are written during the last line of each tile row. The engine reads them in blanking and writes
+  {L_0, phi_0} back over each word.
+* CL0 and CL1 belong to the engine alone. phi_k is added by read-modify-write of whole words.
+* GG0 and GG1 are read by the interpolator once per 4 tile columns, with priority. The engine read-modify-writes them
+  in the free cycles.
+
+Main sizes
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 22 18
+
+   * - Quantity
+     - Formula
+     - At 3840x2160
+     - Capacity
+   * - Line-buffer words
+     - W/8, half in each macro
+     - 480 (240 a macro)
+     - 256 a macro
+   * - Tile sum
+     - 4,096 x 65,535 < 2^28
+     - 28 bits, exact
+     - 28 bits
+   * - TA entries
+     - ncols
+     - 60
+     - 64
+   * - TS words a macro
+     - 15 x ceil(nrows/2)
+     - 255
+     - 256
+   * - Level entries
+     - 30x17 + 15x9 + 8x5
+     - 685
+     - 1,024
+   * - CL words
+     - see the base table
+     - 187 and 160
+     - 256
+   * - GG words a macro
+     - 15 x ceil(nrows/2)
+     - 255
+     - 256
+   * - Update cycles
+     - 4 ncols nrows + 256
+     - 8,416
+     -
+   * - Cycles a frame
+     - W H / 2
+     - 4,147,200
+     -
+
+Floorplan
+=========
+
+The die is a 4:1 strip between neighbours on its north and south edges. Its size is set at RTL freeze from 52%
+utilization, counting the standard cells with scan and the macros over the core area. The macros cover
+
+::
+
+   4 x (16.72 x 84) + 4 x (16.72 x 42) + 2 x (14.63 x 6) = 8,602.4 um2, taken as 8,603 um2
+
+With a core of h tall and 4h long, 0.52 x 4h^2 = C + 8,603, where C is the standard-cell area in um2::
+
+   h = sqrt((C + 8,603) / 2.08) um          core length 4h
+
+We planned for 6,000 to 7,000 um2 of cells, which gives a core 84 to 87 um tall and 335 to 346 um long. The cell area
+C will be measured at the first synthesis, and the outline that it gives will be entered in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 20 20
+
+   * - Quantity
+     - Formula
+     - Planning value (C = 6,400 um2)
+     - At first synthesis
+   * - Core height
+     - h
+     - 84.9 um
+     - to be measured
+   * - Core length
+     - 4h
+     - 339.7 um
+     - to be measured
+   * - Middle channel
+     - h - 2 (16.72 + 2)
+     - 47.5 um
+     - to be measured
+
+Upright, the 256x128 macros are 84 um tall and would fill the whole height. They would also leave west-to-east nets only
+M6 to cross them on. We therefore lay all eight 256-word macros flat, a quarter turn from their drawn orientation (the
+LEF allows R90), in a row along the north edge and a row along the south edge. The north row is placed R90 and the south
+row R270, so every pin edge faces a middle channel that runs the full length of the strip. The channel holds all the
+logic and the pixel path, and every unit reaches its memories across it, never over a macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 44 20
+
+   * - Order, west to east
+     - North row
+     - Channel
+     - South row
+   * - 1
+     - TA0
+     - input register, ``luma_log``, and the register units at the north-west
+     - TA1
+   * - 2
+     - LB0
+     - ``tile_stats``
+     - LB1
+   * - 3
+     - TS0
+     - ``tile_stats`` writer, first engine pass
+     - TS1
+   * - 4
+     - CL0
+     - ``gain_engine``, ``power_tables``
+     - CL1
+   * - 5
+     - GG0
+     - ``gain_interp``
+     - GG1
+   * - 6
+     -
+     - ``gain_apply``, output register
+     -
+
+Each row holds 2 x 84 + 2 x 42 = 252 um of 256-word macros and one TA macro of at most 14.63 um. With the 14 um minimum
+in the four gaps that is at most 323 um, inside the strip. The exact positions are set by the floorplan script from the measured core size.
+
+* Macros sit flush with the core edge, with a 2 um halo on the pin side. They abut or leave at least 14 um between
+  them, so no short row is left without taps, and the gaps are blocked.
+* A rotated fakeram has its M4 pins on a horizontal edge. Pin access on every rotated macro pin and a global route are
+  checked at the first placement. If any pin has no access point, the floorplan is redesigned before anything else.
+* Each macro's pin edge keeps room for about five hold buffers an input, for the 50 ps hold of every SRAM input
+  (estimate, typical-only view).
+* Macro and pin placement, halos and blockages are scripts that find objects by name.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 54 20
+
+   * - Edge
+     - Signals
+     - Pins
+   * - West
+     - ``s_axis_*``, ``clk``, ``rst_n``
+     - 102
+   * - East
+     - ``m_axis_*``
+     - 75
+   * - North, west end
+     - ``ahb_*``, ``scan_*``, ``hclk``, ``hresetn``
+     - 112
+   * - South
+     - none
+     - 0
+
+The pin order of the north edge is written out for the neighbours.
+
+Clock, power and test
+=====================
+
+Clocks and resets
+-----------------
+
+* ``clk`` (0.943 ns) enters at the middle of the west edge. Its tree runs along the strip with a trunk on M6 and M7.
+  The SRAM clock pins join the register tree, not a separate macro tree.
+* ``hclk`` (2.5 ns, asynchronous to ``clk``) serves only the north-west corner. Only ``reg_bridge`` crosses between the
+  two domains, through 2-flop synchronizers.
+* The bridge is a four-phase request/acknowledge handshake. The held address, write flag and data have no reset, load
+  only when a request opens and stay stable while it is open. Each side opens or accepts a request only after it has
+  seen the other side's handshake signal low.
+* Each domain has a 2-flop reset synchronizer that asserts asynchronously and releases after two edges of its own clock.
+  Every other flop resets synchronously from it, because ASAP7 scan flops have no asynchronous reset.
+* ``s_axis_tready`` is its register ANDed with the core synchronizer output, with a bounded-delay constraint from
+  ``rst_n``.
+* Clock gates (ICG, test enable on ``scan_en``) cover the engine outside blanking, the table copies, the statistics
+  accumulators and the delay line when no beat is valid.
+
+Power
+-----
+
+* M1 rails with M2 followpins, M8 horizontal and M9 vertical straps, and via stacks down to the rails. The block's
+  supply pins are the M9 straps.
+* On a rotated macro the M4 supply stripes run north to south. A macro grid on M5 or M6 ties them up to M8.
+* We expect about 100 mW at TT, with 26 mW of it in the macros (8 x 3 mW for the 256-word and 2 x 1 mW for the 64-word
+  macros). Static drop is held within 3% on each rail. As a single level, the block takes the whole 3% itself.
+
+Test
+----
+
+* Full scan in eight chains, balanced within a few flops and stitched by location.
+* A chain keeps to one clock, or crosses with a lockup latch. Synchronizer flops (every instance path that contains
+  ``sync``) stay out of the chains.
+* In mode ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz.
+
+Timing budget and margins
+=========================
+
+At SS, 0.63 V, 100 C the period is 943 ps. We budget a stage as
+
+::
+
+   logic = (T - U - OCV - t_launch - t_capture) / 1.05 - t_hold_buffers - K
+
+with T = 943 ps, U = 30 ps setup uncertainty, OCV = 10 ps of clock variation after common-path removal, a 5% data
+derate, and K = 30 ps kept for the kit update.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 26 18 16
+
+   * - Stage
+     - Launch
+     - Capture
+     - Logic and wire
+     - Planned
+   * - Register to register
+     - 77 ps (SDFHx1, LVT)
+     - 26 ps setup
+     - 732 ps
+     - 730 ps
+   * - SRAM to register
+     - 240 ps (estimate)
+     - 26 ps setup
+     - 577 ps
+     - 560 ps
+   * - Register to SRAM
+     - 77 ps
+     - 50 ps setup and 125 ps of hold buffers (estimate)
+     - 584 ps
+     - 560 ps
+
+The flop overhead is therefore about 100 ps. The 16 x 16 multiplies and the table read multiplexers are split so that
+no stage exceeds these figures. Flops and clock buffers start as LVT, and SLVT is used only where slack needs it, at
+most 28% of cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 22 36
+
+   * - Ports
+     - Clock
+     - External delay
+     - Left inside the block
+   * - ``s_axis_*`` in
+     - ``clk``
+     - 380 ps
+     - 943 - 380 - 30 - 10 - 26 = 497 ps to the input register
+   * - ``s_axis_tready``, ``m_axis_*``
+     - ``clk``
+     - 380 ps
+     - 943 - 380 - 30 - 10 - 77 = 446 ps from the output register
+   * - ``ahb_*``
+     - ``hclk``
+     - 1.1 ns
+     - 2.5 - 1.1 - 0.075 = 1.325 ns, less the flop overhead
+
+Budgets count from the mean clock arrival at the registers. Every port is driven by a BUFx2-class cell and loaded with
+4 fF. Hold is checked at SS and FF with 8 ps of uncertainty.
+
+The kit update raises M2 to M7 capacitance by 12% and falls mainly on the long west-to-east nets. The frozen design is
+therefore closed with at least 30 ps of setup slack at SS, and that margin is checked at freeze in a separate timing run
+with the updated RC.
+
+Kit-update ECO
+==============
+
+The frozen RTL, scripts and database stay as they are. A script builds the updated kit from the installed one, outside
+the repository, with the scaled RC and extraction rules. The ECO swaps every SLVT sequential cell (flops, latches and
+clock gates) for its LVT twin in place, replaces each banned three-group AOI or OAI with legal cells beside it, repairs
+timing and routes incrementally. Its sign-off uses the same limits, with zero banned instances and at least 90% of
+standard cells unmoved from freeze.
+
+Cell count and TABLE_DEPTH
+==========================
+
+``TABLE_DEPTH`` is the number of MTAB entries. It moves the cell count most, through the staged and active table copies
+and the read multiplexer, and leaves the throughput unchanged. It is set from the first synthesized cell count, within
+32 to 96, to the value that comes nearest 50,000 cells. If 96 still falls short, the planned size is corrected here and
+nothing is added to reach it. The ID register reports the value chosen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - Planned cells (estimate)
+     - First synthesis
+   * - ``video_in``
+     - 1,000
+     - to be measured
+   * - ``pixel_delay``
+     - 1,000
+     - to be measured
+   * - ``luma_log``
+     - 7,000
+     - to be measured
+   * - ``tile_stats``
+     - 4,000
+     - to be measured
+   * - ``gain_engine`` with ``power_law``
+     - 10,000
+     - to be measured
+   * - ``power_tables`` (depth 64)
+     - 6,000
+     - to be measured
+   * - ``gain_interp``
+     - 3,500
+     - to be measured
+   * - ``gain_apply``
+     - 7,500
+     - to be measured
+   * - ``ahb_slave``, ``reg_bridge``, ``core_regs``
+     - 3,500
+     - to be measured
+   * - Wrappers
+     - 500
+     - to be measured
+   * - Total before scan, tree and repair cells
+     - 44,000
+     - to be measured
+
+The measured counts and the chosen ``TABLE_DEPTH`` will be entered here after the first synthesis.

@@ -1,0 +1,1643 @@
+// Tile-grid gain update, run in vertical blanking from the tile statistics of one frame.
+module gain_engine #(
+  parameter int TABLE_DEPTH = 64
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // START, ABORT AND FRAME PARAMETERS
+  input  logic         start,                // parameters below are sampled with start
+  input  logic         abort,
+  input  logic [11:0]  width,
+  input  logic [11:0]  height,
+  input  logic [15:0]  exposure,
+  input  logic [15:0]  gain_min,
+  input  logic [15:0]  gain_max,
+  input  logic [8:0]   smooth,
+  input  logic         grid_valid,
+  output logic         busy,
+  output logic         done,
+
+  // TILE STATISTICS TS0 AND TS1
+  output logic [1:0]   ts_ce,
+  output logic [1:0]   ts_we,
+  output logic [7:0]   ts_addr0,
+  output logic [7:0]   ts_addr1,
+  output logic [127:0] ts_wdata,             // both macros
+  input  logic [127:0] ts_rdata0,
+  input  logic [127:0] ts_rdata1,
+
+  // COARSE LEVELS CL0 AND CL1
+  output logic [1:0]   cl_ce,
+  output logic [1:0]   cl_we,
+  output logic [7:0]   cl_addr0,
+  output logic [7:0]   cl_addr1,
+  output logic [63:0]  cl_wdata0,
+  output logic [63:0]  cl_wdata1,
+  input  logic [63:0]  cl_rdata0,
+  input  logic [63:0]  cl_rdata1,
+
+  // GAIN GRID GG0 AND GG1, SHARED WITH THE INTERPOLATOR
+  output logic [1:0]   gg_req,
+  output logic [1:0]   gg_we,
+  output logic [7:0]   gg_addr0,
+  output logic [7:0]   gg_addr1,
+  output logic [63:0]  gg_wdata,             // both macros
+  input  logic [1:0]   gg_grant,
+  input  logic [63:0]  gg_rdata0,
+  input  logic [63:0]  gg_rdata1,
+
+  // ACTIVE POWER TABLES
+  output logic [6:0]   mtab_index,
+  output logic [4:0]   etab_index,
+  input  logic [15:0]  mtab_value,
+  input  logic [15:0]  etab_value
+);
+
+  localparam int TAG_WIDTH = 28;
+
+  // LEVEL LAYOUT IN CL
+  // Row stride in words, and the first word of each level in CL0 and CL1; index 0 is level 1.
+  function automatic logic [7:0] stride_of(input logic [1:0] index);
+    case (index)
+      2'd0:    stride_of = 8'd15;
+      2'd1:    stride_of = 8'd8;
+      default: stride_of = 8'd4;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] base_of(input logic [1:0] index, input logic macro);
+    case (index)
+      2'd0:    base_of = 8'd0;
+      2'd1:    base_of = macro ? 8'd120 : 8'd135;
+      default: base_of = macro ? 8'd152 : 8'd175;
+    endcase
+  endfunction
+
+  typedef enum logic [2:0] {
+    PHASE_IDLE,
+    PHASE_SETUP,
+    PHASE_TILES,                             // level 0 terms, level 1 means
+    PHASE_LEVELS,                            // terms of level k, means of level k+1
+    PHASE_FINAL,                             // upsampling and product chain
+    PHASE_GRID                               // smoothing into the gain grid
+  } phase_t;
+
+  phase_t      phase;
+  logic [1:0]  level;
+  logic        busy_q;
+  logic        done_q;
+  logic        tiles_end;
+  logic        levels_end;
+  logic        final_end;
+  logic        grid_end;
+  logic        enter_tiles;
+  logic        enter_levels;
+  logic        enter_final;
+  logic        enter_grid;
+  logic        halt;
+
+  // ENGINE CLOCK
+  logic eclk;
+
+  clock_gate engine_gate (
+    .clk         (clk),
+    .enable      (start || busy_q),
+    .test_enable (scan_en),
+    .gated_clk   (eclk)
+  );
+
+  // PASS SEQUENCE
+  assign halt = abort || start;
+  assign enter_tiles = !halt && phase == PHASE_SETUP;
+  assign enter_levels = !halt && ((phase == PHASE_TILES && tiles_end) || (phase == PHASE_LEVELS && levels_end && level != 2'd3));
+  assign enter_final = !halt && phase == PHASE_LEVELS && levels_end && level == 2'd3;
+  assign enter_grid = !halt && phase == PHASE_FINAL && final_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= PHASE_IDLE;
+      level <= 2'd0;
+      busy_q <= 1'b0;
+      done_q <= 1'b0;
+    end else begin
+      done_q <= 1'b0;
+      if (abort) begin
+        phase <= PHASE_IDLE;
+        busy_q <= 1'b0;
+      end else if (start) begin
+        phase <= PHASE_SETUP;
+        busy_q <= 1'b1;
+      end else begin
+        case (phase)
+          PHASE_SETUP: begin
+            phase <= PHASE_TILES;
+          end
+          PHASE_TILES: begin
+            if (tiles_end) begin
+              phase <= PHASE_LEVELS;
+              level <= 2'd1;
+            end
+          end
+          PHASE_LEVELS: begin
+            if (levels_end) begin
+              if (level == 2'd3) begin
+                phase <= PHASE_FINAL;
+              end else begin
+                level <= level + 2'd1;
+              end
+            end
+          end
+          PHASE_FINAL: begin
+            if (final_end) begin
+              phase <= PHASE_GRID;
+            end
+          end
+          PHASE_GRID: begin
+            if (grid_end) begin
+              phase <= PHASE_IDLE;
+              busy_q <= 1'b0;
+              done_q <= 1'b1;
+            end
+          end
+          default: begin
+            phase <= PHASE_IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+  assign busy = busy_q;
+  assign done = done_q;
+
+  // FRAME PARAMETERS
+  logic [5:0]  tile_cols;
+  logic [5:0]  tile_rows;
+  logic [15:0] exposure_q;
+  logic [15:0] gain_min_q;
+  logic [15:0] gain_max_q;
+  logic [8:0]  smooth_q;
+  logic        grid_valid_q;
+
+  always_ff @(posedge eclk) begin
+    if (start) begin
+      tile_cols <= 6'((width + 12'd63) >> 6);
+      tile_rows <= 6'((height + 12'd63) >> 6);
+      exposure_q <= exposure;
+      gain_min_q <= gain_min;
+      gain_max_q <= gain_max;
+      smooth_q <= smooth;
+      grid_valid_q <= grid_valid;
+    end
+  end
+
+  // LEVEL SIZES
+  logic [3:0] tile_words;                    // TS and GG words of a tile row
+  logic [4:0] tile_pairs;                    // pairs of tile rows
+  logic [4:0] level_cols [3];
+  logic [4:0] level_rows [3];
+
+  always_ff @(posedge eclk) begin
+    if (phase == PHASE_SETUP) begin
+      tile_words <= 4'((7'(tile_cols) + 7'd3) >> 2);
+      tile_pairs <= 5'((7'(tile_rows) + 7'd1) >> 1);
+      level_cols[0] <= 5'((7'(tile_cols) + 7'd1) >> 1);
+      level_rows[0] <= 5'((7'(tile_rows) + 7'd1) >> 1);
+      level_cols[1] <= 5'((7'(tile_cols) + 7'd3) >> 2);
+      level_rows[1] <= 5'((7'(tile_rows) + 7'd3) >> 2);
+      level_cols[2] <= 5'((7'(tile_cols) + 7'd7) >> 3);
+      level_rows[2] <= 5'((7'(tile_rows) + 7'd7) >> 3);
+    end
+  end
+
+  // SRAM REQUESTS
+  // Every engine access leaves from these registers. Writes formed by a pipeline have priority, and a
+  // sequencer that meets one on its macro waits a cycle.
+  logic [1:0]   ts_ce_q;
+  logic [1:0]   ts_we_q;
+  logic [7:0]   ts_addr_q [2];
+  logic [127:0] ts_wdata_q;
+  logic [1:0]   cl_ce_q;
+  logic [1:0]   cl_we_q;
+  logic [7:0]   cl_addr_q [2];
+  logic [63:0]  cl_wdata_q [2];
+
+  logic [1:0]   ts_next_ce;
+  logic [1:0]   ts_next_we;
+  logic [7:0]   ts_next_addr [2];
+  logic [1:0]   cl_next_ce;
+  logic [1:0]   cl_next_we;
+  logic [7:0]   cl_next_addr [2];
+  logic [1:0]   cl_next_load;
+  logic [63:0]  cl_next_wdata [2];
+
+  // POWER LAW
+  logic [15:0]          law_value;
+  logic [1:0]           law_level;
+  logic [TAG_WIDTH-1:0] law_tag;
+  logic                 law_valid;
+  logic [5:0]           law_pipe;
+  logic [15:0]          law_phi;
+  logic [TAG_WIDTH-1:0] law_tag_out;
+  logic                 law_out_valid;
+  logic [15:0]          out_l;
+  logic [7:0]           out_addr;
+  logic [1:0]           out_slot;
+  logic                 out_row;
+  logic                 out_last;
+  logic                 law_empty;
+
+  logic [TAG_WIDTH-1:0] law_tag_read;
+  logic [TAG_WIDTH-1:0] law_tag_product;
+
+  power_law #(
+    .TABLE_DEPTH (TABLE_DEPTH),
+    .TAG_WIDTH   (TAG_WIDTH)
+  ) law (
+    .clk        (eclk),
+    .value      (law_value),
+    .level      (law_level),
+    .tag_in     (law_tag),
+    .mtab_index (mtab_index),
+    .etab_index (etab_index),
+    .tag_out    (law_tag_read)
+  );
+
+  // The table product MTAB * ETAB is formed by the last multiplier of the product chain, which the
+  // final pass alone uses otherwise.
+  always_ff @(posedge eclk) begin
+    law_tag_product <= law_tag_read;
+    law_tag_out <= law_tag_product;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || halt) begin
+      law_pipe <= 6'd0;
+    end else begin
+      law_pipe <= {law_pipe[4:0], law_valid};
+    end
+  end
+
+  assign law_out_valid = law_pipe[5];
+  assign law_empty = !law_valid && law_pipe == 6'd0;
+  assign {out_l, out_addr, out_slot, out_row, out_last} = law_tag_out;
+
+  // TILE PASS: READER
+  // A word pair (tile rows 2p and 2p+1, four columns) is read from TS0 and TS1 at once. The next pair is
+  // read when at most three tiles of the current one are left, so its data lands just after them.
+  logic [4:0] reader_pair;
+  logic [3:0] reader_word;
+  logic       reader_more;
+  logic [1:0] reader_pipe;
+  logic       reader_go;
+  logic [7:0] reader_ts_addr;
+  logic [2:0] reader_cols;
+  logic       reader_bottom;
+
+  logic [7:0] item_ts_addr;
+  logic [7:0] item_cl_addr;
+  logic [2:0] item_cols;
+  logic       item_bottom;
+  logic       item_odd;
+  logic       item_second;                   // column 4w+1 exists
+  logic       item_fourth;                   // column 4w+3 exists
+
+  logic       walker_active;
+  logic       walker_row;
+  logic [1:0] walker_slot;
+  logic [2:0] walker_cols;
+  logic       walker_bottom;
+  logic [7:0] walker_ts_addr;
+  logic [3:0] walker_left;
+  logic       walker_last;
+  logic       tiles_ts_write [2];
+
+  always_comb begin
+    reader_ts_addr = 8'({reader_pair, 4'd0} - 9'(reader_pair)) + 8'(reader_word);
+    reader_cols = (tile_cols - {reader_word, 2'b00} >= 6'd4) ? 3'd4 : 3'(tile_cols - {reader_word, 2'b00});
+    reader_bottom = {reader_pair, 1'b1} < tile_rows;
+    walker_left = ((!walker_row && walker_bottom) ? 4'(walker_cols) : 4'd0) + 4'(walker_cols) - 4'(walker_slot);
+    walker_last = 3'(walker_slot) == walker_cols - 3'd1;
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_tiles_write
+    assign tiles_ts_write[m] = phase == PHASE_TILES && law_out_valid && out_last && out_row == 1'(m);
+  end
+
+  assign reader_go = phase == PHASE_TILES && reader_more && reader_pipe == 2'd0
+                     && !tiles_ts_write[0] && !tiles_ts_write[1]
+                     && (!walker_active || walker_left <= 4'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || halt) begin
+      reader_more <= 1'b0;
+      reader_pipe <= 2'd0;
+      walker_active <= 1'b0;
+    end else begin
+      reader_pipe <= {reader_pipe[0], reader_go};
+      if (enter_tiles) begin
+        reader_pair <= 5'd0;
+        reader_word <= 4'd0;
+        reader_more <= 1'b1;
+      end else if (reader_go) begin
+        if (reader_word == tile_words - 4'd1) begin
+          reader_word <= 4'd0;
+          reader_pair <= reader_pair + 5'd1;
+          reader_more <= reader_pair != tile_pairs - 5'd1;
+        end else begin
+          reader_word <= reader_word + 4'd1;
+        end
+      end
+      if (reader_pipe[1]) begin
+        walker_active <= 1'b1;
+        walker_row <= 1'b0;
+        walker_slot <= 2'd0;
+        walker_cols <= item_cols;
+        walker_bottom <= item_bottom;
+        walker_ts_addr <= item_ts_addr;
+      end else if (walker_active) begin
+        if (walker_last) begin
+          if (!walker_row && walker_bottom) begin
+            walker_row <= 1'b1;
+            walker_slot <= 2'd0;
+          end else begin
+            walker_active <= 1'b0;
+          end
+        end else begin
+          walker_slot <= walker_slot + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge eclk) begin
+    if (reader_go) begin
+      item_ts_addr <= reader_ts_addr;
+      item_cl_addr <= 8'({reader_pair[4:1], 4'd0} - 8'(reader_pair[4:1])) + 8'(reader_word);
+      item_cols <= reader_cols;
+      item_bottom <= reader_bottom;
+      item_odd <= reader_pair[0];
+      item_second <= {reader_word, 2'b01} < tile_cols;
+      item_fourth <= {reader_word, 2'b11} < tile_cols;
+    end
+  end
+
+  // TILE PASS: LEVEL 1 MEANS
+  logic        build_valid;
+  logic [16:0] build_column [4];
+  logic        build_odd;
+  logic [7:0]  build_addr;
+  logic        build_second;
+  logic        build_fourth;
+  logic [17:0] build_sum [2];
+  logic        tiles_cl_write [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || halt) begin
+      build_valid <= 1'b0;
+    end else begin
+      build_valid <= walker_active && !walker_row && walker_slot == 2'd0;
+    end
+  end
+
+  always_ff @(posedge eclk) begin
+    if (walker_active && !walker_row && walker_slot == 2'd0) begin
+      for (int s = 0; s < 4; s++) begin
+        build_column[s] <= {1'b0, ts_rdata0[32*s +: 16]} + {1'b0, walker_bottom ? ts_rdata1[32*s +: 16] : ts_rdata0[32*s +: 16]};
+      end
+      build_odd <= item_odd;
+      build_addr <= item_cl_addr;
+      build_second <= item_second;
+      build_fourth <= item_fourth;
+    end
+  end
+
+  assign build_sum[0] = 18'(build_column[0]) + 18'(build_second ? build_column[1] : build_column[0]) + 18'd2;
+  assign build_sum[1] = 18'(build_column[2]) + 18'(build_fourth ? build_column[3] : build_column[2]) + 18'd2;
+
+  for (genvar m = 0; m < 2; m++) begin : g_build_write
+    assign tiles_cl_write[m] = phase == PHASE_TILES && build_valid && build_odd == 1'(m);
+  end
+
+  // LEVEL PASS: SEQUENCER
+  // Items are one word column of a pair of level rows (2q in CL0, 2q+1 in CL1). For each item the pair
+  // itself is read (shared read, one item ahead, so that the right neighbours are at hand) and then the
+  // rows 2q+2 from CL0 and 2q-1 from CL1 (far read). Items are launched at least four cycles apart, the
+  // rate of the power law for four entries.
+  typedef enum logic [1:0] {
+    STEP_FIRST,
+    STEP_SHARED,
+    STEP_FAR,
+    STEP_END
+  } step_t;
+
+  step_t      step;
+  logic [3:0] shared_pair;
+  logic [3:0] shared_word;
+  logic [7:0] shared_offset;
+  logic [3:0] far_pair;
+  logic [3:0] far_word;
+  logic [7:0] far_offset;
+  logic [1:0] far_gap;
+  logic [2:0] level_pipe;
+  logic [2:0] level_pipe_far;
+  logic       shared_go;
+  logic       far_go;
+  logic       far_last;
+  logic       level_ports_free;
+
+  logic [4:0] lv_cols;
+  logic [4:0] lv_rows;
+  logic [3:0] lv_words;
+  logic [3:0] lv_pairs;
+  logic [7:0] lv_stride;
+  logic [7:0] lv_base0;
+  logic [7:0] lv_base1;
+  logic [7:0] nx_stride;
+  logic [7:0] nx_base0;
+  logic [7:0] nx_base1;
+  logic       lv_build;
+
+  logic       means_pending;
+  logic       means_macro;
+  logic [7:0] means_addr;
+  logic [63:0] means_data;
+  logic       means_go;
+  logic       level_cl_write [2];
+
+  always_comb begin
+    lv_cols = level_cols[level - 2'd1];
+    lv_rows = level_rows[level - 2'd1];
+    lv_stride = stride_of(level - 2'd1);
+    lv_base0 = base_of(level - 2'd1, 1'b0);
+    lv_base1 = base_of(level - 2'd1, 1'b1);
+    nx_stride = stride_of(level);
+    nx_base0 = base_of(level, 1'b0);
+    nx_base1 = base_of(level, 1'b1);
+    lv_words = 4'((lv_cols + 5'd1) >> 1);
+    lv_pairs = 4'((lv_rows + 5'd1) >> 1);
+    lv_build = level != 2'd3;
+  end
+
+  assign level_ports_free = !level_cl_write[0] && !level_cl_write[1];
+  assign means_go = phase == PHASE_LEVELS && means_pending && !level_cl_write[means_macro];
+  assign shared_go = phase == PHASE_LEVELS && !means_pending && level_ports_free
+                     && (step == STEP_FIRST || step == STEP_SHARED);
+  assign far_go = phase == PHASE_LEVELS && !means_pending && level_ports_free && step == STEP_FAR && far_gap == 2'd0;
+  assign far_last = far_word == lv_words - 4'd1 && far_pair == lv_pairs - 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || halt) begin
+      step <= STEP_END;
+      far_gap <= 2'd0;
+      level_pipe <= 3'd0;
+    end else begin
+      level_pipe <= {level_pipe[1:0], shared_go || far_go};
+      if (far_gap != 2'd0) begin
+        far_gap <= far_gap - 2'd1;
+      end
+      if (enter_levels) begin
+        step <= STEP_FIRST;
+        shared_pair <= 4'd0;
+        shared_word <= 4'd0;
+        shared_offset <= 8'd0;
+        far_pair <= 4'd0;
+        far_word <= 4'd0;
+        far_offset <= 8'd0;
+      end else begin
+        if (shared_go) begin
+          step <= STEP_FAR;
+          if (step == STEP_FIRST) begin
+            step <= STEP_SHARED;
+          end
+          if (shared_word == lv_words - 4'd1) begin
+            shared_word <= 4'd0;
+            shared_pair <= shared_pair + 4'd1;
+            shared_offset <= shared_offset + lv_stride;
+          end else begin
+            shared_word <= shared_word + 4'd1;
+          end
+        end
+        if (far_go) begin
+          if (far_last) begin
+            step <= STEP_END;
+          end else begin
+            step <= STEP_SHARED;
+          end
+          far_gap <= 2'd3;
+          if (far_word == lv_words - 4'd1) begin
+            far_word <= 4'd0;
+            far_pair <= far_pair + 4'd1;
+            far_offset <= far_offset + lv_stride;
+          end else begin
+            far_word <= far_word + 4'd1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge eclk) begin
+    level_pipe_far <= {level_pipe_far[1:0], far_go};
+  end
+
+  // LEVEL PASS: ITEM FLAGS, HELD FROM THE FAR READ TO ITS DATA
+  logic       flag_first;
+  logic       flag_last;
+  logic       flag_second;                   // entry 2w+1 exists
+  logic       flag_right;                    // entry 2w+2 exists
+  logic       flag_bottom;                   // row 2q+1 exists
+  logic       flag_down;                     // row 2q+2 exists
+  logic       flag_up;                       // row 2q-1 exists
+  logic [7:0] flag_offset;
+  logic       flag_odd_word;
+  logic       flag_means_macro;
+  logic [7:0] flag_means_addr;
+
+  always_ff @(posedge eclk) begin
+    if (far_go) begin
+      flag_first <= far_word == 4'd0;
+      flag_last <= far_word == lv_words - 4'd1;
+      flag_second <= {far_word, 1'b1} < lv_cols;
+      flag_right <= 5'({far_word, 1'b0} + 5'd2) < lv_cols;
+      flag_bottom <= {far_pair, 1'b1} < lv_rows;
+      flag_down <= 5'({far_pair, 1'b0} + 5'd2) < lv_rows;
+      flag_up <= far_pair != 4'd0;
+      flag_offset <= far_offset + 8'(far_word);
+      flag_odd_word <= far_word[0];
+      flag_means_macro <= far_pair[0];
+      flag_means_addr <= (far_pair[0] ? nx_base1 : nx_base0) + (nx_stride == 8'd8 ? {2'b0, far_pair[3:1], 3'd0} : {3'b0, far_pair[3:1], 2'd0})
+                         + 8'(far_word[3:1]);
+    end
+  end
+
+  // LEVEL PASS: SHARED WORDS
+  logic        arrive_shared;
+  logic        launch;
+  logic [31:0] current_top;                  // {L of entry 2w+1, L of entry 2w}
+  logic [31:0] current_bottom;
+  logic [31:0] next_top;
+  logic [31:0] next_bottom;
+  logic [15:0] previous_top;                 // L of entry 2w-1
+  logic [15:0] previous_bottom;
+
+  assign arrive_shared = phase == PHASE_LEVELS && level_pipe[2] && !level_pipe_far[2];
+  assign launch = phase == PHASE_LEVELS && level_pipe[2] && level_pipe_far[2];
+
+  always_ff @(posedge eclk) begin
+    if (arrive_shared) begin
+      previous_top <= current_top[31:16];
+      previous_bottom <= current_bottom[31:16];
+      current_top <= next_top;
+      current_bottom <= next_bottom;
+      next_top <= {cl_rdata0[47:32], cl_rdata0[15:0]};
+      next_bottom <= {cl_rdata1[47:32], cl_rdata1[15:0]};
+    end
+  end
+
+  // LEVEL PASS: DIFFERENCES
+  // Entries 0 and 1 are row 2q, entries 2 and 3 row 2q+1. Clamped neighbours fall back on the entry's own row.
+  logic [15:0] own [4];
+  logic [15:0] left [4];
+  logic [15:0] right [4];
+  logic [15:0] up [4];
+  logic [15:0] down [4];
+  logic [15:0] far_up [2];
+  logic [15:0] far_down [2];
+  logic [15:0] means_second_top;
+  logic [31:0] means_bottom_row;
+  logic [15:0] means_second_bottom;
+
+  always_comb begin
+    own[0] = current_top[15:0];
+    own[1] = current_top[31:16];
+    own[2] = current_bottom[15:0];
+    own[3] = current_bottom[31:16];
+    far_up[0] = cl_rdata1[15:0];
+    far_up[1] = cl_rdata1[47:32];
+    far_down[0] = cl_rdata0[15:0];
+    far_down[1] = cl_rdata0[47:32];
+
+    left[0] = flag_first ? own[0] : previous_top;
+    right[0] = flag_second ? own[1] : own[0];
+    left[1] = own[0];
+    right[1] = flag_right ? next_top[15:0] : own[1];
+    left[2] = flag_first ? own[2] : previous_bottom;
+    right[2] = flag_second ? own[3] : own[2];
+    left[3] = own[2];
+    right[3] = flag_right ? next_bottom[15:0] : own[3];
+
+    for (int e = 0; e < 2; e++) begin
+      up[e] = flag_up ? far_up[e] : own[e];
+      down[e] = flag_bottom ? own[e + 2] : own[e];
+      up[e + 2] = own[e];
+      down[e + 2] = flag_down ? far_down[e] : own[e + 2];
+    end
+
+    means_bottom_row = flag_bottom ? current_bottom : current_top;
+    means_second_top = flag_second ? current_top[31:16] : current_top[15:0];
+    means_second_bottom = flag_second ? means_bottom_row[31:16] : means_bottom_row[15:0];
+  end
+
+  logic        diff_valid;
+  logic [16:0] diff_across [4];
+  logic [16:0] diff_down [4];
+  logic [15:0] diff_own [4];
+  logic [7:0]  diff_offset;
+  logic        diff_bottom;
+  logic [17:0] means_value;
+  logic        means_valid;
+  logic        means_odd_word;
+  logic        means_last;
+  logic        means_macro_held;
+  logic [7:0]  means_addr_held;
+  logic [15:0] means_low;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || halt) begin
+      diff_valid <= 1'b0;
+      means_valid <= 1'b0;
+    end else begin
+      diff_valid <= launch;
+      means_valid <= launch && lv_build;
+    end
+  end
+
+  always_ff @(posedge eclk) begin
+    if (launch) begin
+      for (int e = 0; e < 4; e++) begin
+        diff_across[e] <= {1'b0, right[e]} - {1'b0, left[e]};
+        diff_down[e] <= {1'b0, down[e]} - {1'b0, up[e]};
+        diff_own[e] <= own[e];
+      end
+      diff_offset <= flag_offset;
+      diff_bottom <= flag_bottom;
+      means_value <= 18'(current_top[15:0]) + 18'(means_second_top) + 18'(means_bottom_row[15:0])
+                     + 18'(means_second_bottom) + 18'd2;
+      means_odd_word <= flag_odd_word;
+      means_last <= flag_last;
+      means_macro_held <= flag_means_macro;
+      means_addr_held <= flag_means_addr;
+    end
+  end
+
+  // LEVEL PASS: GRADIENTS, FED TO THE POWER LAW ONE ENTRY A CYCLE
+  logic [15:0] grad [4];
+  logic [15:0] grad_own [4];
+  logic [7:0]  grad_offset;
+  logic        grad_bottom;
+  logic        feed_active;
+  logic [1:0]  feed_index;
+  logic [17:0] magnitude [4];
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      magnitude[e] = 18'(diff_across[e] ^ {17{diff_across[e][16]}}) + 18'(diff_down[e] ^ {17{diff_down[e][16]}})
+                     + 18'(diff_across[e][16]) + 18'(diff_down[e][16]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || halt) begin
+      feed_active <= 1'b0;
+      feed_index <= 2'd0;
+    end else begin
+      if (diff_valid) begin
+        feed_active <= 1'b1;
+        feed_index <= 2'd0;
+      end else if (feed_active) begin
+        feed_index <= feed_index + 2'd1;
+        if (feed_index == 2'd3) begin
+          feed_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge eclk) begin
+    if (diff_valid) begin
+      for (int e = 0; e < 4; e++) begin
+        grad[e] <= magnitude[e][16:1];
+        grad_own[e] <= diff_own[e];
+      end
+      grad_offset <= diff_offset;
+      grad_bottom <= diff_bottom;
+    end
+  end
+
+  // LEVEL PASS: NEXT LEVEL MEANS
+  // Two items give one word of level k+1. Its write waits for a cycle in which no term is written to the same macro.
+  always_ff @(posedge clk) begin
+    if (!rst_n || halt) begin
+      means_pending <= 1'b0;
+    end else begin
+      if (means_valid && (means_odd_word || means_last)) begin
+        means_pending <= 1'b1;
+      end else if (means_go) begin
+        means_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge eclk) begin
+    if (means_valid) begin
+      if (!means_odd_word) begin
+        means_low <= means_value[17:2];
+      end
+      means_macro <= means_macro_held;
+      means_addr <= means_addr_held;
+      means_data <= {16'd0, means_value[17:2], 16'd0, means_odd_word ? means_low : means_value[17:2]};
+    end
+  end
+
+  // LEVEL PASS: TERM WRITE-BACK
+  logic [31:0] term_half;
+
+  for (genvar m = 0; m < 2; m++) begin : g_level_write
+    assign level_cl_write[m] = phase == PHASE_LEVELS && law_out_valid && out_last && out_row == 1'(m);
+  end
+
+  always_ff @(posedge eclk) begin
+    if (phase == PHASE_LEVELS && law_out_valid && !out_slot[0]) begin
+      term_half <= {law_phi, out_l};
+    end
+  end
+
+  // POWER LAW INPUT
+  always_ff @(posedge clk) begin
+    if (!rst_n || halt) begin
+      law_valid <= 1'b0;
+    end else begin
+      law_valid <= (phase == PHASE_TILES && walker_active) || (phase == PHASE_LEVELS && feed_active);
+    end
+  end
+
+  always_ff @(posedge eclk) begin
+    if (phase == PHASE_TILES) begin
+      law_value <= walker_row ? ts_rdata1[32*walker_slot + 16 +: 16] : ts_rdata0[32*walker_slot + 16 +: 16];
+      law_level <= 2'd0;
+      law_tag <= {walker_row ? ts_rdata1[32*walker_slot +: 16] : ts_rdata0[32*walker_slot +: 16],
+                  walker_ts_addr, walker_slot, walker_row, walker_last};
+    end else begin
+      law_value <= grad[feed_index];
+      law_level <= level;
+      law_tag <= {grad_own[feed_index], grad_offset, feed_index, feed_index[1],
+                  feed_index[0] && (!feed_index[1] || grad_bottom)};
+    end
+  end
+
+  // FINAL PASS: SEQUENCER
+  // Per level and per CL macro, a window holds two words (four entries) of the level row that the tile row
+  // reads from that macro. Each tile row starts with three cycles that load the first word of every level.
+  // The second word is loaded by the first three tiles, and a tile whose left neighbour moves to the next
+  // word shifts the window and loads the word after it. These shifts fall on different tiles for the three
+  // levels (columns 4m+1, 8m+2 and 16m+4), so one CL read a cycle suffices.
+  typedef enum logic [2:0] {
+    SWEEP_FIRST,
+    SWEEP_INIT,
+    SWEEP_PRELOAD,
+    SWEEP_TILES,
+    SWEEP_END
+  } sweep_t;
+
+  sweep_t     sweep;
+  logic [5:0] sweep_row;
+  logic [5:0] sweep_col;
+  logic [1:0] sweep_level;
+  logic [3:0] window_word [3];
+
+  logic [5:0] param_row;
+  logic       param_load;
+  logic [4:0] upper_calc [3];
+  logic       single_calc [3];
+  logic [4:0] weight_calc [3];
+  logic [4:0] next_upper [3];
+  logic       next_single [3];
+  logic [4:0] next_weight [3];
+  logic [7:0] row_addr_calc [3][2];
+  logic [7:0] row_addr [3][2];
+  logic       row_top [3];                   // macro of the upper row of the pair
+  logic       row_single [3];
+  logic [4:0] row_weight [3];
+
+  logic [3:0] col_word [3];
+  logic       col_odd [3];
+  logic       col_single [3];
+  logic [4:0] col_weight [3];
+  logic       col_shift [3];
+  logic [3:0] col_read_word [3];
+  logic [3:0] col_word_calc [3];
+  logic       col_odd_calc [3];
+  logic [4:0] col_weight_calc [3];
+  logic [3:0] col_read_calc [3];
+
+  logic       tile_go;
+  logic       tile_ts_read;
+  logic       tile_cl_read;
+  logic [7:0] tile_cl_addr [2];
+  logic [2:0] tile_preload;
+  logic [127:0] ts_word;
+  logic [2:0] tile_load_second;
+  logic [7:0] tile_ts_addr;
+  logic       final_ts_write [2];
+
+  // Row pair of each level for the next tile row. Past the last row the pair is clamped to (n-2, n-1) with
+  // full weight on n-1. The upper row and weight are registered first, the addresses formed when the row starts.
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      logic signed [7:0] position;
+      position = 8'sd2 * $signed({2'b0, param_row}) + 8'sd1 - (8'sd2 <<< k);
+      single_calc[k] = level_rows[k] == 5'd1;
+      if (level_rows[k] == 5'd1 || position < 0) begin
+        upper_calc[k] = 5'd0;
+        weight_calc[k] = 5'd0;
+      end else begin
+        upper_calc[k] = 5'(position >>> (k + 2));
+        weight_calc[k] = 5'(position & ((8'sd4 <<< k) - 8'sd1));
+        if (upper_calc[k] >= level_rows[k] - 5'd1) begin
+          upper_calc[k] = level_rows[k] - 5'd2;
+          weight_calc[k] = 5'd4 << k;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge eclk) begin
+    for (int k = 0; k < 3; k++) begin
+      next_upper[k] <= upper_calc[k];
+      next_single[k] <= single_calc[k];
+      next_weight[k] <= weight_calc[k];
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      logic [4:0] lower;
+      logic [4:0] even_row;
+      logic [4:0] odd_row;
+      lower = next_single[k] ? next_upper[k] : next_upper[k] + 5'd1;
+      even_row = next_upper[k][0] ? lower : next_upper[k];
+      odd_row = next_upper[k][0] ? next_upper[k] : lower;
+      row_addr_calc[k][0] = base_of(2'(k), 1'b0) + 8'(even_row[4:1]) * stride_of(2'(k));
+      row_addr_calc[k][1] = base_of(2'(k), 1'b1) + 8'(odd_row[4:1]) * stride_of(2'(k));
+    end
+  end
+
+  // Column pair of each level for the tile after the current one, so that the current tile's pair comes from
+  // registers. Tile c+1 sits at 2c + 3 - 2^k in units of 2^-(k+1).
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      logic signed [7:0] position;
+      logic [4:0]        left_col;
+      logic [3:0]        last_word;
+      position = 8'sd2 * $signed({2'b0, sweep_col}) + 8'sd3 - (8'sd2 <<< k);
+      if (level_cols[k] == 5'd1 || position < 0) begin
+        left_col = 5'd0;
+        col_weight_calc[k] = 5'd0;
+      end else begin
+        left_col = 5'(position >>> (k + 2));
+        col_weight_calc[k] = 5'(position & ((8'sd4 <<< k) - 8'sd1));
+        if (left_col >= level_cols[k] - 5'd1) begin
+          left_col = level_cols[k] - 5'd2;
+          col_weight_calc[k] = 5'd4 << k;
+        end
+      end
+      last_word = 4'((level_cols[k] - 5'd1) >> 1);
+      col_word_calc[k] = left_col[4:1];
+      col_odd_calc[k] = left_col[0];
+      col_read_calc[k] = (left_col[4:1] == last_word) ? last_word : left_col[4:1] + 4'd1;
+      if (sweep != SWEEP_TILES || sweep_col == tile_cols - 6'd1) begin
+        col_word_calc[k] = 4'd0;
+        col_odd_calc[k] = 1'b0;
+        col_weight_calc[k] = 5'd0;
+        col_read_calc[k] = (last_word == 4'd0) ? 4'd0 : 4'd1;
+      end
+      col_single[k] = level_cols[k] == 5'd1;
+      col_shift[k] = col_word[k] != window_word[k];
+    end
+  end
+
+  always_ff @(posedge eclk) begin
+    if (sweep != SWEEP_TILES || tile_go) begin
+      for (int k = 0; k < 3; k++) begin
+        col_word[k] <= col_word_calc[k];
+        col_odd[k] <= col_odd_calc[k];
+        col_weight[k] <= col_weight_calc[k];
+        col_read_word[k] <= col_read_calc[k];
+      end
+    end
+  end
+
+  assign tile_ts_read = sweep_col[1:0] == 2'd0;
+  assign tile_go = phase == PHASE_FINAL && sweep == SWEEP_TILES && !(tile_ts_read && final_ts_write[sweep_row[0]]);
+  assign tile_ts_addr = 8'({sweep_row[5:1], 4'd0} - 9'(sweep_row[5:1])) + 8'(sweep_col[5:2]);
+  assign param_row = (sweep == SWEEP_FIRST || sweep == SWEEP_INIT) ? 6'd0 : sweep_row + 6'd1;
+  assign param_load = phase == PHASE_FINAL && (sweep == SWEEP_INIT || (tile_go && sweep_col == tile_cols - 6'd1));
+
+  always_comb begin
+    tile_preload = 3'd0;
+    tile_load_second = 3'd0;
+    tile_cl_read = 1'b0;
+    tile_cl_addr[0] = row_addr[0][0];
+    tile_cl_addr[1] = row_addr[0][1];
+    if (phase == PHASE_FINAL && sweep == SWEEP_PRELOAD) begin
+      tile_preload[sweep_level] = 1'b1;
+      tile_cl_read = 1'b1;
+      tile_cl_addr[0] = row_addr[sweep_level][0];
+      tile_cl_addr[1] = row_addr[sweep_level][1];
+    end else if (tile_go) begin
+      for (int k = 0; k < 3; k++) begin
+        if (sweep_col == 6'(k) && level_cols[k] >= 5'd3) begin
+          tile_load_second[k] = 1'b1;
+          tile_cl_read = 1'b1;
+          tile_cl_addr[0] = row_addr[k][0] + 8'd1;
+          tile_cl_addr[1] = row_addr[k][1] + 8'd1;
+        end else if (col_shift[k]) begin
+          tile_load_second[k] = 1'b1;
+          tile_cl_read = 1'b1;
+          tile_cl_addr[0] = row_addr[k][0] + 8'(col_read_word[k]);
+          tile_cl_addr[1] = row_addr[k][1] + 8'(col_read_word[k]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || halt) begin
+      sweep <= SWEEP_END;
+    end else begin
+      if (enter_final) begin
+        sweep <= SWEEP_FIRST;
+        sweep_row <= 6'd0;
+      end else if (phase == PHASE_FINAL) begin
+        case (sweep)
+          SWEEP_FIRST: begin
+            sweep <= SWEEP_INIT;
+          end
+          SWEEP_INIT: begin
+            sweep <= SWEEP_PRELOAD;
+            sweep_level <= 2'd0;
+          end
+          SWEEP_PRELOAD: begin
+            sweep_level <= sweep_level + 2'd1;
+            if (sweep_level == 2'd2) begin
+              sweep <= SWEEP_TILES;
+              sweep_col <= 6'd0;
+              for (int k = 0; k < 3; k++) begin
+                window_word[k] <= 4'd0;
+              end
+            end
+          end
+          SWEEP_TILES: begin
+            if (tile_go) begin
+              for (int k = 0; k < 3; k++) begin
+                window_word[k] <= col_word[k];
+              end
+              if (sweep_col == tile_cols - 6'd1) begin
+                sweep_col <= 6'd0;
+                sweep_level <= 2'd0;
+                if (sweep_row == tile_rows - 6'd1) begin
+                  sweep <= SWEEP_END;
+                end else begin
+                  sweep <= SWEEP_PRELOAD;
+                  sweep_row <= sweep_row + 6'd1;
+                end
+              end else begin
+                sweep_col <= sweep_col + 6'd1;
+              end
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge eclk) begin
+    if (param_load) begin
+      for (int k = 0; k < 3; k++) begin
+        row_addr[k][0] <= row_addr_calc[k][0];
+        row_addr[k][1] <= row_addr_calc[k][1];
+        row_top[k] <= next_upper[k][0];
+        row_single[k] <= next_single[k];
+        row_weight[k] <= next_weight[k];
+      end
+    end
+  end
+
+  // FINAL PASS: READ AND TILE DESCRIPTORS, HELD UNTIL THE READ DATA ARRIVES
+  // Weights are kept in sixteenths for every level: w*2^(4-B) over 16 gives the same floor as w over 2^B.
+  logic [2:0] load_first [3];
+  logic [2:0] load_second [3];
+  logic       load_top [3];
+  logic       load_single [3];
+  logic [4:0] load_weight [3];
+  logic [3:0] tile_valid;
+  logic       desc_odd [4][3];
+  logic       desc_shift [4][3];
+  logic       desc_single [4][3];
+  logic [4:0] desc_weight [4][3];
+  logic [1:0] desc_slot [3];
+  logic       desc_macro [3];
+  logic [15:0] desc_base;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || halt) begin
+      tile_valid <= 4'd0;
+      for (int k = 0; k < 3; k++) begin
+        load_first[k] <= 3'd0;
+        load_second[k] <= 3'd0;
+      end
+    end else begin
+      tile_valid <= {tile_valid[2:0], tile_go};
+      for (int k = 0; k < 3; k++) begin
+        load_first[k] <= {load_first[k][1:0], tile_preload[k]};
+        load_second[k] <= {load_second[k][1:0], tile_load_second[k]};
+      end
+    end
+  end
+
+  always_ff @(posedge eclk) begin
+    load_top[0] <= 1'b0;
+    load_single[0] <= 1'b0;
+    load_weight[0] <= 5'd0;
+    for (int k = 0; k < 3; k++) begin
+      if (tile_preload[k] || tile_load_second[k]) begin
+        load_top[0] <= row_top[k];
+        load_single[0] <= row_single[k];
+        load_weight[0] <= row_weight[k] << (2 - k);
+      end
+    end
+    for (int d = 1; d < 3; d++) begin
+      load_top[d] <= load_top[d - 1];
+      load_single[d] <= load_single[d - 1];
+      load_weight[d] <= load_weight[d - 1];
+    end
+
+    for (int k = 0; k < 3; k++) begin
+      desc_odd[0][k] <= col_odd[k];
+      desc_shift[0][k] <= tile_go && col_shift[k];
+      desc_single[0][k] <= col_single[k];
+      desc_weight[0][k] <= col_weight[k] << (2 - k);
+    end
+    for (int d = 1; d < 4; d++) begin
+      for (int k = 0; k < 3; k++) begin
+        desc_odd[d][k] <= desc_odd[d - 1][k];
+        desc_shift[d][k] <= desc_shift[d - 1][k];
+        desc_single[d][k] <= desc_single[d - 1][k];
+        desc_weight[d][k] <= desc_weight[d - 1][k];
+      end
+    end
+    desc_slot[0] <= sweep_col[1:0];
+    desc_macro[0] <= sweep_row[0];
+    for (int d = 1; d < 3; d++) begin
+      desc_slot[d] <= desc_slot[d - 1];
+      desc_macro[d] <= desc_macro[d - 1];
+    end
+    desc_base <= ts_word[32*desc_slot[2] + 16 +: 16];
+  end
+
+  assign ts_word = desc_macro[2] ? ts_rdata1 : ts_rdata0;
+
+  // FINAL PASS: VERTICAL INTERPOLATION OF LOADED WORDS
+  // A loaded word pair (rows i0 and i1 of one level) is interpolated along the rows at once, so the
+  // windows hold terms already interpolated for the tile row.
+  // lerp(a, b, w) = a + ((w*(b-a) + 8) >> 4) is formed as ((a << 4) + w*(b-a) + 8) >> 4, one sum.
+  logic [31:0] cl_terms [2];
+  logic [15:0] upper_term [2];
+  logic [15:0] lower_term [2];
+  logic [2:0]  vertical_first;
+  logic [2:0]  vertical_second;
+  logic [15:0] vertical_upper [2];
+  logic [16:0] vertical_step [2];
+  logic [4:0]  vertical_weight;
+  logic [15:0] vertical_term [2];
+  logic [31:0] window_first [3];             // {entry 2m+1, entry 2m}
+  logic [31:0] window_second [3];            // {entry 2m+3, entry 2m+2}
+
+  assign cl_terms[0] = {cl_rdata0[63:48], cl_rdata0[31:16]};
+  assign cl_terms[1] = {cl_rdata1[63:48], cl_rdata1[31:16]};
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      logic [31:0] upper_word;
+      logic [31:0] lower_word;
+      upper_word = load_top[2] ? cl_terms[1] : cl_terms[0];
+      lower_word = load_single[2] ? upper_word : (load_top[2] ? cl_terms[0] : cl_terms[1]);
+      upper_term[e] = upper_word[16*e +: 16];
+      lower_term[e] = lower_word[16*e +: 16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || halt) begin
+      vertical_first <= 3'd0;
+      vertical_second <= 3'd0;
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        vertical_first[k] <= load_first[k][2];
+        vertical_second[k] <= load_second[k][2];
+      end
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_vertical
+    logic signed [23:0] blend;
+
+    assign blend = ($signed({8'd0, vertical_upper[e]}) <<< 4)
+                   + $signed({1'b0, vertical_weight}) * $signed(vertical_step[e]) + 24'sd8;
+    assign vertical_term[e] = 16'(blend >>> 4);
+
+    always_ff @(posedge eclk) begin
+      vertical_upper[e] <= upper_term[e];
+      vertical_step[e] <= {1'b0, lower_term[e]} - {1'b0, upper_term[e]};
+    end
+  end
+
+  always_ff @(posedge eclk) begin
+    vertical_weight <= load_weight[2];
+  end
+
+  // FINAL PASS: WINDOWS AND HORIZONTAL INTERPOLATION
+  logic [15:0] pick_left [3];
+  logic [15:0] pick_right [3];
+  logic [15:0] select_left [3];
+  logic [16:0] select_step [3];
+  logic [4:0]  select_weight [3];
+  logic [15:0] select_base;
+  logic [15:0] term [3];
+  logic [15:0] term_base;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      logic [31:0] view;
+      view = desc_shift[3][k] ? window_second[k] : window_first[k];
+      pick_left[k] = desc_odd[3][k] ? view[31:16] : view[15:0];
+      if (desc_single[3][k]) begin
+        pick_right[k] = view[15:0];
+      end else if (desc_odd[3][k]) begin
+        pick_right[k] = window_second[k][15:0];
+      end else begin
+        pick_right[k] = view[31:16];
+      end
+    end
+  end
+
+  always_ff @(posedge eclk) begin
+    for (int k = 0; k < 3; k++) begin
+      if (vertical_first[k]) begin
+        window_first[k] <= {vertical_term[1], vertical_term[0]};
+      end else if (tile_valid[3] && desc_shift[3][k]) begin
+        window_first[k] <= window_second[k];
+      end
+      if (vertical_second[k]) begin
+        window_second[k] <= {vertical_term[1], vertical_term[0]};
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_horizontal
+    logic signed [23:0] blend;
+
+    assign blend = ($signed({8'd0, select_left[k]}) <<< 4)
+                   + $signed({1'b0, select_weight[k]}) * $signed(select_step[k]) + 24'sd8;
+
+    always_ff @(posedge eclk) begin
+      select_left[k] <= pick_left[k];
+      select_step[k] <= {1'b0, pick_right[k]} - {1'b0, pick_left[k]};
+      select_weight[k] <= desc_weight[3][k];
+      term[k] <= 16'(blend >>> 4);
+    end
+  end
+
+  always_ff @(posedge eclk) begin
+    select_base <= desc_base;
+    term_base <= select_base;
+  end
+
+  logic [10:0] final_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || halt) begin
+      final_valid <= 11'd0;
+    end else begin
+      final_valid <= {final_valid[9:0], tile_valid[3]};
+    end
+  end
+
+  // FINAL PASS: PRODUCT CHAIN
+  // Each 16x16 product takes two stages: two 16x8 partial products, then their sum with rounding and
+  // saturation.
+  logic [23:0] chain_low [4];
+  logic [23:0] chain_high [4];
+  logic [15:0] chain_value [4];
+  logic [15:0] chain_factor [4];
+  logic [15:0] carry_second [2];
+  logic [15:0] carry_third [4];
+  logic [32:0] chain_sum [4];
+  logic [15:0] gain_bounded;
+
+  assign chain_factor[0] = term[0];
+  assign chain_factor[1] = carry_second[1];
+  assign chain_factor[2] = carry_third[3];
+  assign chain_factor[3] = (phase == PHASE_FINAL) ? exposure_q : etab_value;
+  assign law_phi = chain_value[3];
+
+  for (genvar i = 0; i < 4; i++) begin : g_chain
+    logic [15:0] operand;
+
+    if (i == 0) begin : g_first
+      assign operand = term_base;
+    end else if (i == 3) begin : g_shared
+      assign operand = (phase == PHASE_FINAL) ? chain_value[2] : mtab_value;
+    end else begin : g_next
+      assign operand = chain_value[i - 1];
+    end
+
+    assign chain_sum[i] = 33'(chain_low[i]) + {1'b0, chain_high[i], 8'd0} + 33'd2048;
+
+    always_ff @(posedge eclk) begin
+      chain_low[i] <= operand * chain_factor[i][7:0];
+      chain_high[i] <= operand * chain_factor[i][15:8];
+      chain_value[i] <= (chain_sum[i][32:28] != 5'd0) ? 16'hFFFF : chain_sum[i][27:12];
+    end
+  end
+
+  always_ff @(posedge eclk) begin
+    carry_second[0] <= term[1];
+    carry_second[1] <= carry_second[0];
+    carry_third[0] <= term[2];
+    for (int d = 1; d < 4; d++) begin
+      carry_third[d] <= carry_third[d - 1];
+    end
+    if (chain_value[3] > gain_max_q) begin
+      gain_bounded <= (gain_max_q < gain_min_q) ? gain_min_q : gain_max_q;
+    end else begin
+      gain_bounded <= (chain_value[3] < gain_min_q) ? gain_min_q : chain_value[3];
+    end
+  end
+
+  // FINAL PASS: RESULTS BACK INTO TS
+  logic [5:0] result_row;
+  logic [5:0] result_col;
+  logic       result_last;
+  logic [7:0] result_addr;
+
+  assign result_last = result_col[1:0] == 2'd3 || result_col == tile_cols - 6'd1;
+  assign result_addr = 8'({result_row[5:1], 4'd0} - 9'(result_row[5:1])) + 8'(result_col[5:2]);
+
+  for (genvar m = 0; m < 2; m++) begin : g_final_write
+    assign final_ts_write[m] = phase == PHASE_FINAL && final_valid[10] && result_last && result_row[0] == 1'(m);
+  end
+
+  always_ff @(posedge clk) begin
+    if (enter_final) begin
+      result_row <= 6'd0;
+      result_col <= 6'd0;
+    end else if (final_valid[10]) begin
+      if (result_col == tile_cols - 6'd1) begin
+        result_col <= 6'd0;
+        result_row <= result_row + 6'd1;
+      end else begin
+        result_col <= result_col + 6'd1;
+      end
+    end
+  end
+
+  // GRID PASS
+  // Words of GG0 and GG1 are read in turn, one read request at a time, and flow through three stages to
+  // the write. At most three words are between read and write, so an arriving word always finds the
+  // first stage free when a refused write holds the last stage.
+  logic [4:0]  grid_pair;
+  logic [3:0]  grid_word;
+  logic        grid_macro;
+  logic        grid_more;
+  logic        grid_bottom;
+  logic [1:0]  grid_count;
+  logic [1:0]  grid_count_next;
+  logic        request_valid;
+  logic        request_macro;
+  logic [7:0]  request_addr;
+  logic [3:0]  request_mask;
+  logic        request_next_valid;
+  logic        request_next_macro;
+  logic [7:0]  request_next_addr;
+  logic        read_go;
+  logic        write_go;
+  logic [1:0]  write_here;
+  logic [1:0]  arrive_valid;
+  logic        arrive_macro [2];
+  logic [7:0]  arrive_addr [2];
+  logic [3:0]  arrive_mask [2];
+  logic        smooth_valid [3];
+  logic        smooth_macro [3];
+  logic [7:0]  smooth_addr [3];
+  logic [3:0]  smooth_mask [2];
+  logic        smooth_load [3];
+  logic        smooth_free [3];
+  logic [15:0] smooth_size [4];              // |Phi - previous gain|
+  logic        smooth_negative [2][4];
+  logic [15:0] smooth_base [2][4];
+  logic [23:0] smooth_product [4];
+  logic        smooth_nonzero [4];
+  logic [63:0] smooth_gain;
+  logic [127:0] phi_word;
+  logic [63:0] previous_word;
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      write_here[m] = smooth_valid[2] && smooth_macro[2] == 1'(m);
+    end
+    read_go = request_valid && !write_here[request_macro] && (!grid_valid_q || gg_grant[request_macro]);
+    write_go = smooth_valid[2] && gg_grant[smooth_macro[2]];
+    grid_count_next = grid_count + 2'(read_go) - 2'(write_go);
+    grid_bottom = {grid_pair, 1'b1} < tile_rows;
+    request_next_valid = 1'b0;
+    request_next_macro = request_macro;
+    request_next_addr = request_addr;
+    if (request_valid && !read_go) begin
+      request_next_valid = 1'b1;
+    end else if (grid_more && grid_count_next != 2'd3) begin
+      request_next_valid = 1'b1;
+      request_next_macro = grid_macro;
+      request_next_addr = 8'({grid_pair, 4'd0} - 9'(grid_pair)) + 8'(grid_word);
+    end
+  end
+
+  assign smooth_free[2] = !smooth_valid[2] || write_go;
+  assign smooth_load[2] = smooth_valid[1] && smooth_free[2];
+  assign smooth_free[1] = !smooth_valid[1] || smooth_load[2];
+  assign smooth_load[1] = smooth_valid[0] && smooth_free[1];
+  assign smooth_free[0] = !smooth_valid[0] || smooth_load[1];
+  assign smooth_load[0] = arrive_valid[1];
+  assign grid_end = phase == PHASE_GRID && !grid_more && !request_valid && grid_count == 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || halt) begin
+      grid_more <= 1'b0;
+      grid_count <= 2'd0;
+      request_valid <= 1'b0;
+      arrive_valid <= 2'd0;
+      for (int s = 0; s < 3; s++) begin
+        smooth_valid[s] <= 1'b0;
+      end
+    end else begin
+      if (enter_grid) begin
+        grid_pair <= 5'd0;
+        grid_word <= 4'd0;
+        grid_macro <= 1'b0;
+        grid_more <= 1'b1;
+      end else if (phase == PHASE_GRID && !(request_valid && !read_go) && grid_more && grid_count_next != 2'd3) begin
+        if (!grid_macro && grid_bottom) begin
+          grid_macro <= 1'b1;
+        end else begin
+          grid_macro <= 1'b0;
+          if (grid_word == tile_words - 4'd1) begin
+            grid_word <= 4'd0;
+            grid_pair <= grid_pair + 5'd1;
+            grid_more <= grid_pair != tile_pairs - 5'd1;
+          end else begin
+            grid_word <= grid_word + 4'd1;
+          end
+        end
+      end
+      grid_count <= grid_count_next;
+      request_valid <= phase == PHASE_GRID && request_next_valid;
+      arrive_valid <= {arrive_valid[0], read_go};
+      for (int s = 0; s < 3; s++) begin
+        if (smooth_load[s]) begin
+          smooth_valid[s] <= 1'b1;
+        end else if (s == 2 ? write_go : smooth_load[s + 1]) begin
+          smooth_valid[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge eclk) begin
+    request_macro <= request_next_macro;
+    request_addr <= request_next_addr;
+    if (!(request_valid && !read_go)) begin
+      for (int s = 0; s < 4; s++) begin
+        request_mask[s] <= {grid_word, 2'(s)} < tile_cols;
+      end
+    end
+    arrive_macro[0] <= request_macro;
+    arrive_addr[0] <= request_addr;
+    arrive_mask[0] <= request_mask;
+    arrive_macro[1] <= arrive_macro[0];
+    arrive_addr[1] <= arrive_addr[0];
+    arrive_mask[1] <= arrive_mask[0];
+  end
+
+  assign phi_word = arrive_macro[1] ? ts_rdata1 : ts_rdata0;
+  assign previous_word = arrive_macro[1] ? gg_rdata1 : gg_rdata0;
+
+  // step = floor(d * SMOOTH / 256), formed on the magnitude of d: a negative d rounds its magnitude up.
+  always_ff @(posedge eclk) begin
+    if (smooth_load[0]) begin
+      for (int s = 0; s < 4; s++) begin
+        logic [15:0] phi;
+        logic [15:0] previous;
+        phi = phi_word[32*s +: 16];
+        previous = previous_word[16*s +: 16];
+        if (!grid_valid_q) begin
+          smooth_size[s] <= 16'd0;
+          smooth_negative[0][s] <= 1'b0;
+          smooth_base[0][s] <= phi;
+        end else if (phi < previous) begin
+          smooth_size[s] <= previous - phi;
+          smooth_negative[0][s] <= 1'b1;
+          smooth_base[0][s] <= previous;
+        end else begin
+          smooth_size[s] <= phi - previous;
+          smooth_negative[0][s] <= 1'b0;
+          smooth_base[0][s] <= previous;
+        end
+      end
+      smooth_macro[0] <= arrive_macro[1];
+      smooth_addr[0] <= arrive_addr[1];
+      smooth_mask[0] <= arrive_mask[1];
+    end
+    if (smooth_load[1]) begin
+      for (int s = 0; s < 4; s++) begin
+        smooth_product[s] <= smooth_q[8] ? {smooth_size[s], 8'd0} : smooth_size[s] * smooth_q[7:0];
+        smooth_nonzero[s] <= smooth_size[s] != 16'd0;
+      end
+      for (int s = 0; s < 4; s++) begin
+        smooth_negative[1][s] <= smooth_negative[0][s];
+        smooth_base[1][s] <= smooth_base[0][s];
+      end
+      smooth_macro[1] <= smooth_macro[0];
+      smooth_addr[1] <= smooth_addr[0];
+      smooth_mask[1] <= smooth_mask[0];
+    end
+    // A negative d subtracts ceil(|d| * SMOOTH / 256): base + ~floor + (fraction == 0), one adder. Either way the
+    // gain moves by at least one step when d is not zero.
+    if (smooth_load[2]) begin
+      for (int s = 0; s < 4; s++) begin
+        logic [15:0] whole;
+        logic        whole_zero;
+        logic        fraction;
+        logic [15:0] addend;
+        logic        carry;
+        whole = smooth_product[s][23:8];
+        whole_zero = whole == 16'd0;
+        fraction = smooth_product[s][7:0] != 8'd0;
+        if (smooth_negative[1][s]) begin
+          addend = ~whole;
+          carry = !fraction && !whole_zero;
+        end else begin
+          addend = whole;
+          carry = whole_zero && smooth_nonzero[s];
+        end
+        smooth_gain[16*s +: 16] <= smooth_mask[1][s] ? smooth_base[1][s] + addend + 16'(carry) : 16'd0;
+      end
+      smooth_macro[2] <= smooth_macro[1];
+      smooth_addr[2] <= smooth_addr[1];
+    end
+  end
+
+  // REQUEST REGISTERS
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      ts_next_ce[m] = 1'b0;
+      ts_next_we[m] = 1'b0;
+      ts_next_addr[m] = ts_addr_q[m];
+      cl_next_ce[m] = 1'b0;
+      cl_next_we[m] = 1'b0;
+      cl_next_addr[m] = cl_addr_q[m];
+      cl_next_load[m] = 1'b0;
+      cl_next_wdata[m] = cl_wdata_q[m];
+      case (phase)
+        PHASE_TILES: begin
+          if (tiles_ts_write[m]) begin
+            ts_next_ce[m] = 1'b1;
+            ts_next_we[m] = 1'b1;
+            ts_next_addr[m] = out_addr;
+          end else if (reader_go) begin
+            ts_next_ce[m] = 1'b1;
+            ts_next_addr[m] = reader_ts_addr;
+          end
+          if (tiles_cl_write[m]) begin
+            cl_next_ce[m] = 1'b1;
+            cl_next_we[m] = 1'b1;
+            cl_next_addr[m] = build_addr;
+            cl_next_load[m] = 1'b1;
+            cl_next_wdata[m] = {16'd0, build_sum[1][17:2], 16'd0, build_sum[0][17:2]};
+          end
+        end
+        PHASE_LEVELS: begin
+          if (level_cl_write[m]) begin
+            cl_next_ce[m] = 1'b1;
+            cl_next_we[m] = 1'b1;
+            cl_next_addr[m] = (m == 0 ? lv_base0 : lv_base1) + out_addr;
+            cl_next_load[m] = 1'b1;
+            cl_next_wdata[m] = {law_phi, out_l, term_half};
+          end else if (means_go && means_macro == 1'(m)) begin
+            cl_next_ce[m] = 1'b1;
+            cl_next_we[m] = 1'b1;
+            cl_next_addr[m] = means_addr;
+            cl_next_load[m] = 1'b1;
+            cl_next_wdata[m] = means_data;
+          end else if (shared_go) begin
+            cl_next_ce[m] = 1'b1;
+            cl_next_addr[m] = (m == 0 ? lv_base0 : lv_base1) + shared_offset + 8'(shared_word);
+          end else if (far_go) begin
+            cl_next_ce[m] = 1'b1;
+            if (m == 0) begin
+              cl_next_addr[m] = lv_base0 + far_offset + 8'(far_word)
+                                + ((5'({far_pair, 1'b0} + 5'd2) < lv_rows) ? lv_stride : 8'd0);
+            end else begin
+              cl_next_addr[m] = lv_base1 + far_offset + 8'(far_word) - ((far_pair != 4'd0) ? lv_stride : 8'd0);
+            end
+          end
+        end
+        PHASE_FINAL: begin
+          if (final_ts_write[m]) begin
+            ts_next_ce[m] = 1'b1;
+            ts_next_we[m] = 1'b1;
+            ts_next_addr[m] = result_addr;
+          end else if (tile_go && tile_ts_read && sweep_row[0] == 1'(m)) begin
+            ts_next_ce[m] = 1'b1;
+            ts_next_addr[m] = tile_ts_addr;
+          end
+          if (tile_cl_read) begin
+            cl_next_ce[m] = 1'b1;
+            cl_next_addr[m] = tile_cl_addr[m];
+          end
+        end
+        PHASE_GRID: begin
+          if (request_next_valid && request_next_macro == 1'(m)) begin
+            ts_next_ce[m] = 1'b1;
+            ts_next_addr[m] = request_next_addr;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || halt) begin
+      ts_ce_q <= 2'b00;
+      ts_we_q <= 2'b00;
+      cl_ce_q <= 2'b00;
+      cl_we_q <= 2'b00;
+    end else begin
+      ts_ce_q <= ts_next_ce;
+      ts_we_q <= ts_next_we;
+      cl_ce_q <= cl_next_ce;
+      cl_we_q <= cl_next_we;
+    end
+  end
+
+  always_ff @(posedge eclk) begin
+    for (int m = 0; m < 2; m++) begin
+      ts_addr_q[m] <= ts_next_addr[m];
+      cl_addr_q[m] <= cl_next_addr[m];
+      if (cl_next_load[m]) begin
+        cl_wdata_q[m] <= cl_next_wdata[m];
+      end
+    end
+    if (phase == PHASE_TILES && law_out_valid) begin
+      ts_wdata_q[32*out_slot +: 32] <= {law_phi, out_l};
+    end else if (phase == PHASE_FINAL && final_valid[10]) begin
+      ts_wdata_q[32*result_col[1:0] +: 32] <= {16'd0, gain_bounded};
+    end
+  end
+
+  // PASS ENDS
+  assign tiles_end = !reader_more && reader_pipe == 2'd0 && !walker_active && law_empty && !build_valid;
+  assign levels_end = step == STEP_END && level_pipe == 3'd0 && !diff_valid && !feed_active
+                      && law_empty && !means_valid && !means_pending;
+  assign final_end = sweep == SWEEP_END && tile_valid == 4'd0 && final_valid == 11'd0;
+
+  // OUTPUTS
+  // An abort takes effect in its own cycle, so nothing is written once it is seen.
+  assign ts_ce = ts_ce_q & {2{!abort}};
+  assign ts_we = ts_we_q;
+  assign ts_addr0 = ts_addr_q[0];
+  assign ts_addr1 = ts_addr_q[1];
+  assign ts_wdata = ts_wdata_q;
+  assign cl_ce = cl_ce_q & {2{!abort}};
+  assign cl_we = cl_we_q;
+  assign cl_addr0 = cl_addr_q[0];
+  assign cl_addr1 = cl_addr_q[1];
+  assign cl_wdata0 = cl_wdata_q[0];
+  assign cl_wdata1 = cl_wdata_q[1];
+
+  for (genvar m = 0; m < 2; m++) begin : g_grid_ports
+    assign gg_req[m] = !abort && (write_here[m] || (request_valid && request_macro == 1'(m) && grid_valid_q && !write_here[m]));
+    assign gg_we[m] = write_here[m];
+  end
+
+  assign gg_addr0 = write_here[0] ? smooth_addr[2] : request_addr;
+  assign gg_addr1 = write_here[1] ? smooth_addr[2] : request_addr;
+  assign gg_wdata = smooth_gain;
+
+endmodule

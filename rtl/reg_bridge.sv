@@ -1,0 +1,163 @@
+// Four-phase request and acknowledge bridge that carries register accesses from hclk to clk.
+module reg_bridge (
+  // HCLK HALF
+  input  logic        hclk,
+  input  logic        hclk_rst_n,
+  input  logic        request,
+  input  logic        request_write,
+  input  logic [9:0]  request_word,
+  input  logic [31:0] request_wdata,
+  output logic        request_done,       // OKAY, with request_rdata valid
+  output logic        request_error,      // ended by a core reset
+  output logic [31:0] request_rdata,
+  output logic        core_in_reset,
+
+  // CLK HALF
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        access,
+  output logic        access_write,
+  output logic [9:0]  access_word,
+  output logic [31:0] access_wdata,
+  input  logic        access_done,
+  input  logic [31:0] access_rdata
+);
+
+  // HANDSHAKE SIGNALS
+  logic request_open;                      // hclk, the request line
+  logic reset_seen;                        // hclk, second handshake
+  logic acknowledge;                       // clk
+  logic reset_flag;                        // clk, core-in-reset flag
+  logic reset_pending;                     // clk, flag waits for reset_seen low
+
+  logic acknowledge_hclk;
+  logic reset_flag_hclk;
+  logic request_clk;
+  logic reset_seen_clk;
+
+  // The synchronizers have no reset: each side must see the other's true level right after its own reset.
+  sync_2ff acknowledge_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (acknowledge),
+    .q     (acknowledge_hclk)
+  );
+
+  sync_2ff reset_flag_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (reset_flag),
+    .q     (reset_flag_hclk)
+  );
+
+  sync_2ff request_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (request_open),
+    .q     (request_clk)
+  );
+
+  sync_2ff reset_seen_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (reset_seen),
+    .q     (reset_seen_clk)
+  );
+
+  // HCLK HALF
+  logic [1:0]  settle;
+  logic        held_write;
+  logic [9:0]  held_word;
+  logic [31:0] held_wdata;
+  logic        open;
+
+  assign open = request && !request_open && !acknowledge_hclk && !reset_flag_hclk && settle[1];
+  assign request_done = request_open && acknowledge_hclk;
+  assign request_error = request && reset_flag_hclk && !request_done;
+
+  // After its own reset the half waits two more cycles before it opens a request, so that an
+  // acknowledge of a request cut off by the reset has fallen before the next one can complete.
+  always_ff @(posedge hclk) begin
+    if (!hclk_rst_n) begin
+      request_open <= 1'b0;
+      reset_seen <= 1'b0;
+      settle <= 2'b00;
+    end else begin
+      reset_seen <= reset_flag_hclk;
+      settle <= {settle[0], 1'b1};
+      if (request_done || request_error) begin
+        request_open <= 1'b0;
+      end else if (open) begin
+        request_open <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (open) begin
+      held_write <= request_write;
+      held_word <= request_word;
+      held_wdata <= request_wdata;
+    end
+  end
+
+  assign core_in_reset = reset_flag_hclk;
+
+  // CLK HALF
+  logic        armed;
+  logic        busy;
+  logic [31:0] held_rdata;
+
+  assign access = armed && request_clk && !busy;
+  assign access_write = held_write;
+  assign access_word = held_word;
+  assign access_wdata = held_wdata;
+
+  // The flag is raised only while reset_seen reads low, so every later high of reset_seen answers this raise.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      busy <= 1'b0;
+      acknowledge <= 1'b0;
+      if (reset_flag || !reset_seen_clk) begin
+        reset_flag <= 1'b1;
+        reset_pending <= 1'b0;
+      end else begin
+        reset_pending <= 1'b1;
+      end
+    end else begin
+      if (reset_pending && !reset_seen_clk) begin
+        reset_flag <= 1'b1;
+        reset_pending <= 1'b0;
+      end
+      if (reset_flag && reset_seen_clk) begin
+        reset_flag <= 1'b0;
+      end
+
+      if (access) begin
+        armed <= 1'b0;
+        busy <= 1'b1;
+      end else if (!reset_flag && !reset_pending && !request_clk) begin
+        armed <= 1'b1;
+      end
+
+      // A request that fell while its access was in flight was cut off by an AHB reset: it gets no
+      // acknowledge, and a request raised since then waits for the access to finish.
+      if (access_done) begin
+        busy <= 1'b0;
+        acknowledge <= request_clk && !armed;
+      end else if (!request_clk) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_done) begin
+      held_rdata <= access_rdata;
+    end
+  end
+
+  assign request_rdata = held_rdata;
+
+endmodule
