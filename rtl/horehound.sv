@@ -1,6 +1,6 @@
 // Local tone mapper: video path, tile statistics, gain engine, registers and the ten SRAM macros.
 module horehound #(
-  parameter int TABLE_DEPTH = 64
+  parameter int TABLE_DEPTH = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,
