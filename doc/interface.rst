@@ -4,7 +4,7 @@ Horehound-LTM interface
 
 The block has two clock domains. Video enters and leaves on ``clk`` as AXI4-Stream, two pixels a beat, and the
 registers are reached over AHB-Lite on ``hclk``. The core registers live on ``clk`` behind a request/acknowledge bridge.
-The arithmetic, the frame sizes (W, H, ncols, nrows) and the timing derivations are in doc/plan.rst.
+The arithmetic, the frame sizes (W, H, ncols, nrows) and the timing derivations are in the Horehound-LTM plan.
 
 Ports
 =====

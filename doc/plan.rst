@@ -14,7 +14,7 @@ per-pixel Poisson solve with a per-tile gain, so the pixel path is only interpol
 
 The design is one flat level, ``horehound``, with about 50,000 cells and ten SRAM macros. There is no hardened
 partition, and flat timing across a hierarchy does not apply. Ports, registers and the behaviour seen at them are
-specified in doc/interface.rst.
+specified in the Horehound-LTM interface.
 
 Units
 =====
@@ -208,7 +208,7 @@ Pixel gain and apply
 
    out = min(4095, (in * gain + 32768) >> 16)                      each of the six components
 
-ENABLE and grid validity are those of the frame, captured with its TUSER beat (doc/interface.rst). A gain of 1.0 maps
+ENABLE and grid validity are those of the frame, captured with its TUSER beat (Horehound-LTM interface, section Frames). A gain of 1.0 maps
 16-bit full scale to 12-bit full scale.
 
 Frame timing
@@ -250,7 +250,7 @@ Grid words for the next tile column are prefetched, and at TLAST so are the firs
 frame. No prefetch crosses a frame boundary. Line 0 reads are issued from the TUSER beat in cycle 0, and with the
 two-cycle wrapper latency they are registered by cycle 3, well ahead of the multiply.
 
-Frame state is sampled with the TUSER beat (doc/interface.rst) and travels with it. A stage that uses a frame parameter
+Frame state is sampled with the TUSER beat (Horehound-LTM interface, section Frames) and travels with it. A stage that uses a frame parameter
 captures its own copy when the TUSER beat reaches it, so each stage switches exactly when the new frame arrives.
 
 Throughput
@@ -287,7 +287,7 @@ at most 4 cycles a tile plus 256 cycles.
      - 4 x 2 + 256 = 264
      - 4.1 lines of 64 cycles
 
-This bound is the minimum vertical blanking given in doc/interface.rst.
+This bound is the minimum vertical blanking given in the Horehound-LTM interface (section Video stream).
 
 The engine never meets ``tile_stats`` on TS0 and TS1. The next frame writes its first tile means during its line 63,
 at least 63 W/2 cycles after its TUSER beat. The update takes at most 4 x 34 x ncols + 256 cycles, and

@@ -91,7 +91,7 @@ module ahb_slave #(
           end
         end
 
-        // second cycle of an ERROR response: HREADYOUT rises, HRESP stays high
+        // second ERROR cycle
         ERROR: begin
           state <= IDLE;
           hreadyout_q <= 1'b1;

@@ -308,19 +308,6 @@ module horehound #(
     .frame_epoch       (frame_epoch)
   );
 
-  // LATE UPDATE
-  logic late_update_q;
-
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      late_update_q <= 1'b0;
-    end else begin
-      late_update_q <= frame_start & engine_busy;
-    end
-  end
-
-  assign set_late_update = late_update_q;
-
   // LUMA AND TILE STATISTICS
   logic        luma_valid;
   logic        luma_tuser;
@@ -527,6 +514,35 @@ module horehound #(
     .mtab_value (mtab_value),
     .etab_value (etab_value)
   );
+
+  // LATE UPDATE
+  // A frame is late when its TUSER beat comes while the update of the frame before is running, or still waits for
+  // the last tile row's means. frame_end marks the end of a good frame's last line, a cycle after it is accepted.
+  logic frame_end;
+  logic stats_pending_q;
+  logic late_update_q;
+
+  assign frame_end = beat_valid & beat_tlast & ~beat_bad & ~beat_extra & (beat_y == frame_height - 12'd1);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      stats_pending_q <= 1'b0;
+    end else if (frame_end) begin
+      stats_pending_q <= 1'b1;
+    end else if (stats_done) begin
+      stats_pending_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      late_update_q <= 1'b0;
+    end else begin
+      late_update_q <= frame_start & (engine_busy | stats_pending_q | frame_end);
+    end
+  end
+
+  assign set_late_update = late_update_q;
 
   // GAIN INTERPOLATION
   logic [1:0]  interp_gg_ce;

@@ -141,8 +141,8 @@ module reg_bridge (
         armed <= 1'b1;
       end
 
-      // A request that fell while its access was in flight was cut off by an AHB reset: it gets no
-      // acknowledge, and a request raised since then waits for the access to finish.
+      // A request that fell while its access was in flight was cut off by an AHB reset, so it gets
+      // no acknowledge. A request raised since then waits for the access to finish.
       if (access_done) begin
         busy <= 1'b0;
         acknowledge <= request_clk && !armed;
