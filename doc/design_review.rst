@@ -23,8 +23,8 @@ one's state.
      - At the last TLAST of frame 0 the interpolator prefetched the grid word for line 0 of frame 1 before the update
        had written it, so up to 224 pixels took uninitialized or stale gains.
      - serious
-     - No prefetch crosses a frame boundary. Line 0 reads are issued from the TUSER beat, and a frame uses the grid only
-       if GRID_VALID was set when its TUSER beat was accepted.
+     - Grid words are read on demand by the beat that needs them, so line 0 is read from the TUSER beat and nothing is
+       read across a frame boundary. A frame uses the grid only if GRID_VALID was set when its TUSER beat was accepted.
      - test=commit (line 0 after reset and after a commit, against the model), and gate-level simulation
      - planned, not yet run
    * - R2

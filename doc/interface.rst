@@ -159,7 +159,8 @@ Ports
      - by chain
      - Scan chain outputs, 0 in RTL until the chains are stitched
 
-The parameter ``TABLE_DEPTH`` (32 to 96) sets the number of MTAB entries.
+The parameter ``TABLE_DEPTH`` (32 to 96) sets the number of MTAB entries. The block is built with 32 (Horehound-LTM
+plan, section Cell count and TABLE_DEPTH), so ID reads 0x484C_0020.
 
 Pixel packing
 =============
@@ -201,6 +202,7 @@ Beats and latency
   ``s_axis_tready`` is high whenever the core is out of reset, and there is no other back-pressure.
 * A beat accepted at edge n appears on ``m_axis`` in the cycle between edges n+12 and n+13, with ``m_axis_tvalid`` high
   and the beat's own TUSER and TLAST. ``m_axis_tvalid`` is low in every other cycle.
+* Between output beats ``m_axis_tdata`` holds the last beat's data, and ``m_axis_tuser`` and ``m_axis_tlast`` are 0.
 * The latency is exactly 12 cycles whatever the gaps in ``s_axis_tvalid``. The specification's limit is 14.
 * The receiver must take every output beat.
 
@@ -228,7 +230,7 @@ Gain selection
 
 * With ENABLE clear the gain is exactly 1.0, so every component leaves as min(4095, (in + 8) >> 4).
 * With ENABLE set and the grid not valid for the frame, the gain is EXPOSURE for every pixel.
-* Otherwise the gain is interpolated from the grid as the plan specifies.
+* Otherwise the gain is interpolated from the grid as the Horehound-LTM plan specifies (section Pixel gain and apply).
 
 Grid validity
 -------------
@@ -248,18 +250,26 @@ the blanking before it is long enough.
 Late update
 -----------
 
-If an update is still running when a TUSER beat is accepted, STATUS.LATE_UPDATE is set. The interpolator keeps priority
-on the grid memories, and each grid read returns the old or the new value of a whole GG word (four neighbouring gains of
-one tile row). Every gain that enters an interpolation is therefore either its old or its new value, never a mix of the
-two, and which one can differ from one read to the next.
+STATUS.LATE_UPDATE is set when a TUSER beat is accepted while an update is not yet done. That covers two cases:
+
+* An update is running.
+* A well-formed frame has ended and its statistics are still being finished, between the end of its last line and the
+  start of its update.
+
+The interpolator keeps priority on the grid memories, and each grid read returns the old or the new value of a whole GG
+word (four neighbouring gains of one tile row). Every gain that enters an interpolation is therefore either its old or
+its new value, never a mix of the two, and which one can differ from one read to the next. The same holds for extra
+lines that are read while the update of their own frame runs.
 
 Malformed frames and extra lines
 --------------------------------
 
 A frame is malformed when one of its first H lines has a length other than W/2 beats, or when a TUSER beat arrives
-before H lines have ended, mid-line included. Beats that arrive after a core reset before any TUSER beat also form a
-malformed frame. A malformed frame is still streamed, with positions clamped to x <= W-1 and y <= H-1. Its statistics
-are discarded, the grid is not updated, and STATUS.FRAME_ERROR is set.
+before H lines have ended, mid-line included. A malformed frame is still streamed, with positions clamped to x <= W-1
+and y <= H-1. Its statistics are discarded, the grid is not updated, and STATUS.FRAME_ERROR is set.
+
+Beats that are accepted after a core reset before any TUSER beat also form a malformed frame. They are streamed with
+the gain of a frame whose ENABLE is clear (exactly 1.0) and set STATUS.FRAME_ERROR.
 
 Lines after the H-th line of a frame, before the next TUSER beat, are streamed with the gains of the last tile row and
 set STATUS.EXTRA_LINES. They do not touch the statistics or the update, and the frame is not malformed.
@@ -275,9 +285,10 @@ Transfers
 * ID and every unmapped offset are answered on the ``hclk`` side without the bridge. An unmapped offset reads 0,
   ignores writes and responds OKAY.
 * Every other register is a core register, reached through the bridge. HREADYOUT stays low while the access is
-  pending.
-* While the core is in reset, an access to a core register gets a two-cycle ERROR response in the address phase and has
-  no effect.
+  pending, for the wait states given in Bridge timing.
+* While the core is in reset, an access to a core register gets a two-cycle ERROR response and has no effect. The
+  ``hclk`` side learns of a core reset through a synchronized flag, and the cycles around both edges of ``rst_n`` are
+  given in Access meeting a reset.
 * Unused bits read 0 and ignore writes. A write to a read-only register or field is ignored and responds OKAY.
 
 Map
@@ -328,13 +339,13 @@ Map
      - [11:0]
      - RW staged
      - 1920
-     - Written field with bit 0 cleared, then clamped to 128 to 3840
+     - Written word with bit 0 cleared, then clamped to 128 to 3840
    * - 0x014
      - HEIGHT
      - [11:0]
      - RW staged
      - 1080
-     - Written field clamped to 64 to 2160
+     - Written word clamped to 64 to 2160
    * - 0x018
      - EXPOSURE
      - [15:0]
@@ -346,7 +357,7 @@ Map
      - [8:0]
      - RW staged
      - 64
-     - Written field clamped to 0 to 256
+     - Written word clamped to 0 to 256
    * - 0x020
      - GAIN_MIN
      - [15:0]
@@ -396,8 +407,8 @@ Map
      - 0x1000
      - j < 32, U4.12
 
-The clamps act on the field (bits [11:0] or [8:0]) of the written word, and a read returns the clamped value. MTAB
-offsets at and above TABLE_DEPTH are unmapped.
+The clamps act on the whole 32-bit written word, not on the field alone, and a read returns the clamped value. For
+example, 0x10100 written to WIDTH reads back as 3840. MTAB offsets at and above TABLE_DEPTH are unmapped.
 
 Commit
 ------
@@ -409,6 +420,41 @@ Commit
 * A commit is invalidating when WIDTH, HEIGHT or any table entry has been written since the previous commit or since
   core reset, even with an unchanged value. It clears GRID_VALID, aborts a running update and cancels an update that
   has not started. A commit of other registers only does not invalidate.
+
+Bridge timing
+-------------
+
+A core access crosses two synchronizers, the request into ``clk`` and the acknowledge back into ``hclk``, and
+``core_regs`` answers 3 ``clk`` cycles after the access starts. The wait states therefore depend on the phase between
+the two clocks. The figures in this section and in Access meeting a reset were measured in zero-delay simulation with
+``clk`` at 0.943 ns and ``hclk`` at 2.5 ns, over 200 random clock phases per case. In silicon a synchronizer that
+resolves late can move any boundary in these tables by one cycle.
+
+A wait state is a cycle of a transfer with HREADYOUT low, counted from 1. Edge n is the n-th rising ``hclk`` edge after
+a reset pin rises, and a transfer is said to be at the edge at which its address phase is sampled.
+
+.. list-table:: Wait states
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Access
+     - Wait states
+   * - ID or unmapped offset
+     - 0
+   * - Malformed transfer, or core register while the core-in-reset flag is seen on ``hclk``
+     - 1, followed by the second ERROR cycle
+   * - Core register read or write, bridge idle
+     - 5 or 6
+   * - Core register access back to back with another core register access
+     - 7
+   * - First core register access after ``hresetn``, at edge 3
+     - 6 or 7
+   * - First core register access after ``hresetn``, at edge 4 or later
+     - 5 or 6
+   * - First core register access that is accepted after a core reset
+     - 5 or 6
+
+A back-to-back access waits for the previous request and acknowledge to return low before its own request opens.
 
 Resets
 ======
@@ -428,54 +474,92 @@ FRAME_COUNT, a pending commit, GRID_VALID and the core half of the bridge.
 * Beats still in the pipeline are discarded. ``m_axis_tvalid`` is low from the first rising edge at which ``rst_n`` is
   low until the first beat accepted after the reset leaves.
 * Grid contents are not cleared, and GRID_VALID keeps them from the output.
-* The AHB side keeps working. ID and unmapped offsets answer normally, and core registers get ERROR as above.
+* The AHB side keeps working. ID and unmapped offsets answer normally, and core registers get ERROR as given in
+  Transfers and Access meeting a reset.
 
 AHB reset
 ---------
 
-``hresetn`` low clears only the AHB slave and the request flag of the bridge's ``hclk`` half. The video path, every
-register, a pending commit and a running update are not affected. While the AHB domain is in reset, HREADYOUT is 1,
-HRESP is OKAY and no transfer is accepted.
+``hresetn`` low clears the AHB slave and, in the ``hclk`` half of the bridge, the request flag, the flop that answers
+the core-reset handshake and a two-cycle settle counter. The held address, write flag and write data have no reset. The video path, every register, a pending commit and a running update are not affected.
+
+While the AHB domain is in reset, HREADYOUT is 1, HRESP is OKAY and no transfer is accepted. The domain stays in reset
+until its synchronizer releases after two ``hclk`` edges, so a transfer at edge 1 or 2 after ``hresetn`` rises is
+ignored. It gets OKAY with no wait state and has no effect, and a read returns stale HRDATA. The first transfer is
+served at edge 3, as on the core side, where ``s_axis_tready`` rises after the third ``clk`` edge.
+
+After its own reset the ``hclk`` half of the bridge waits two more cycles before it opens a request. This keeps an
+acknowledge of a request that the reset cut off from completing the next access. A core register access at edge 3
+therefore takes one more wait state than usual (see Bridge timing).
 
 Access meeting a reset
 ----------------------
 
-* An access that meets an AHB reset completes entirely or not at all. A write is applied exactly once or not at all,
-  and never in part.
-* An open access to a core register that meets a core reset ends with an ERROR response and has no effect.
 * A read has no side effect, so a read that meets either reset changes nothing.
-* The first access after either reset completes normally. It can take extra wait states while the bridge settles.
+* A write that meets an AHB reset is applied exactly once or not at all, and never in part. The master is reset with
+  the bus, so the write gets no response. Whether it is applied depends on the wait state at which ``hresetn`` falls.
+* An open access to a core register that meets a core reset ends with ERROR or OKAY, but it never has an effect. After
+  the reset the register holds its reset value whatever the response, because either the write never reached it or
+  the reset cleared it afterwards. Here a pulse of 1 ``clk`` cycle and one of 100 cycles behave the same.
+* A core register access at edges 1 to 6 after ``rst_n`` rises can get ERROR, and then it has no effect. From edge 7
+  on, every core register access completes normally.
 
-Bridge timing
--------------
-
-The wait-state counts of the bridge and the outcome of an AHB reset at each wait state of a write are fixed together
-with the bridge RTL. They will be entered in the two tables below, and until then the rules above are the whole
-requirement.
-
-.. list-table:: Wait states
+.. list-table:: AHB reset during a core register write
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 50
 
-   * - Access
-     - Wait states
-   * - ID or unmapped offset
-     - to be entered
-   * - Core register read
-     - to be entered
-   * - Core register write
-     - to be entered
-   * - First core access after a reset
-     - to be entered
+   * - ``hresetn`` falls during
+     - Write
+   * - Wait state 1
+     - Not applied
+   * - Wait state 2 or later
+     - Applied exactly once
 
-.. list-table:: Outcome of an AHB reset during a core register write
+.. list-table:: Core reset during a core register write
    :header-rows: 1
-   :widths: 60 40
+   :widths: 34 40 26
 
-   * - ``hresetn`` asserted during
+   * - ``rst_n`` falls during
+     - Response
+     - Register afterwards
+   * - Wait state 1 or 2
+     - ERROR
+     - Reset value
+   * - Wait state 3
+     - ERROR, OKAY at about 3% of phases
+     - Reset value
+   * - Wait state 4
+     - ERROR or OKAY, about half each
+     - Reset value
+   * - Wait state 5 or 6
+     - OKAY
+     - Reset value
+
+.. list-table:: First core register access after ``rst_n`` rises
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - ``rst_n`` low for
+     - Edge
      - Outcome
-   * - Each wait state of the write
-     - to be entered
+   * - 100 ``clk`` cycles
+     - 1 to 3
+     - ERROR in the address phase, no effect
+   * - 100 ``clk`` cycles
+     - 4 or later
+     - OKAY after 5 or 6 wait states, applied
+   * - 1 ``clk`` cycle
+     - 1 or 2
+     - ERROR after 1 to 3 wait states, no effect
+   * - 1 ``clk`` cycle
+     - 3 or 4
+     - ERROR in the address phase, no effect
+   * - 1 ``clk`` cycle
+     - 5 or 6
+     - ERROR with no effect, or OKAY and applied
+   * - 1 ``clk`` cycle
+     - 7 or later
+     - OKAY after 5 or 6 wait states, applied
 
 Collisions
 ==========
@@ -499,7 +583,7 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - A table entry is read while an update runs
      - The read returns the staged entry while the engine reads the active copy. The order is free.
    * - A sticky STATUS bit is set in the cycle of a write that clears it
-     - The bit stays set.
+     - The set wins, and the bit stays set.
    * - FRAME_COUNT is read in the cycle of a TUSER beat
      - The order is free. The read returns the old or the new count.
    * - An invalidating commit in the cycle in which an update completes

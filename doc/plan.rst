@@ -12,7 +12,7 @@ Compression Using a Local Poisson Solver* (sections 2.2 and 5.2). Each pyramid l
 gradient magnitude, computed from a normalized mantissa and a summed exponent through two small tables. We replace the
 per-pixel Poisson solve with a per-tile gain, so the pixel path is only interpolation and multiplication.
 
-The design is one flat level, ``horehound``, with about 50,000 cells and ten SRAM macros. There is no hardened
+The design is one flat level, ``horehound``, with about 70,000 cells and ten SRAM macros. There is no hardened
 partition, and flat timing across a hierarchy does not apply. Ports, registers and the behaviour seen at them are
 specified in the Horehound-LTM interface.
 
@@ -48,7 +48,8 @@ Units
      - Staged and active copies of MTAB and ETAB, one read port, register read-back
      -
    * - ``gain_interp``
-     - Grid prefetch, vertical then horizontal interpolation, two gains a cycle
+     - Grid reads on demand through a two-word cache per GG macro, vertical then horizontal interpolation, two gains
+       a cycle
      - reads GG0, GG1
    * - ``gain_apply``
      - Multiply, round and clamp of six components, output register
@@ -91,7 +92,8 @@ Luma and log
    T[j] = round(4096 * log2(1 + j/32)), j = 0 to 32           half rounds up, T[0] = 0, T[32] = 4096
    L    = min(65535, e*4096 + T[i] + (((T[i+1] - T[i])*r + 512) >> 10))
 
-The sum reaches 65536 for Yf of 65531 and above, which is why L saturates. The programmable floor keeps sensor noise in dark tiles from reading as strong gradient.
+The sum reaches 65536 for Yf of 65531 and above, which is why L saturates. The programmable floor keeps sensor noise
+in dark tiles from reading as strong gradient.
 
 Gradient and tile statistics
 ----------------------------
@@ -208,8 +210,8 @@ Pixel gain and apply
 
    out = min(4095, (in * gain + 32768) >> 16)                      each of the six components
 
-ENABLE and grid validity are those of the frame, captured with its TUSER beat (Horehound-LTM interface, section Frames). A gain of 1.0 maps
-16-bit full scale to 12-bit full scale.
+ENABLE and grid validity are those of the frame, captured with its TUSER beat (Horehound-LTM interface, section
+Frames). A gain of 1.0 maps 16-bit full scale to 12-bit full scale.
 
 Frame timing
 ============
@@ -231,7 +233,8 @@ remaining two cycles are the only reserve, and the interpolate-and-apply path ge
      - Input register
      - west edge
    * - 1 to 8
-     - Delay line, one stage about every 45 um. In parallel the interpolator forms the beat's two gains.
+     - Delay line, one stage about every 47 um (376 um of core over 8 stages). In parallel the interpolator forms
+       the beat's two gains.
      - channel, interpolator between GG0 and GG1
    * - 9, 10
      - 16 x 16 multiply in two stages
@@ -246,12 +249,17 @@ remaining two cycles are the only reserve, and the interpolate-and-apply path ge
 The delay line advances every cycle and carries a valid bit in each stage. The data registers of a stage load only when
 the beat entering it is valid, so a gap in TVALID never holds a beat back.
 
-Grid words for the next tile column are prefetched, and at TLAST so are the first columns of the next line of the same
-frame. No prefetch crosses a frame boundary. Line 0 reads are issued from the TUSER beat in cycle 0, and with the
-two-cycle wrapper latency they are registered by cycle 3, well ahead of the multiply.
+The grid is read on demand. A beat reads the GG words that it needs from the input-register stage, with the read
+enable in cycle 1 and the data registered in cycle 3 after the two-cycle wrapper latency, well ahead of the multiply.
+``gain_interp`` keeps a two-word cache for each GG macro and reads a word only on a miss. The column moves by at most
+one per beat and every line starts at column 0, so a beat misses at most one word.
 
-Frame state is sampled with the TUSER beat (Horehound-LTM interface, section Frames) and travels with it. A stage that uses a frame parameter
-captures its own copy when the TUSER beat reaches it, so each stage switches exactly when the new frame arrives.
+A TUSER beat misses on every word, so line 0 is read from the TUSER beat and no word read before a frame starts is used
+in it. A frame that does not use the grid reads nothing, so no uninitialized grid word is ever read.
+
+Frame state is sampled with the TUSER beat (Horehound-LTM interface, section Frames) and travels with it. A stage
+that uses a frame parameter captures its own copy when the TUSER beat reaches it, so each stage switches exactly when
+the new frame arrives.
 
 Throughput
 ----------
@@ -366,8 +374,8 @@ Access rates at full input rate:
 * TS0 and TS1 are written during the last line of each tile row. The engine reads them in blanking and writes
   {L_0, phi_0} back over each word.
 * CL0 and CL1 belong to the engine alone. phi_k is added by read-modify-write of whole words.
-* GG0 and GG1 are read by the interpolator once per 4 tile columns, with priority. The engine read-modify-writes them
-  in the free cycles.
+* GG0 and GG1 are read by the interpolator on a cache miss, which comes at the start of a line and then once per 4 tile
+  columns, with priority. The engine read-modify-writes them in the free cycles.
 
 Main sizes
 ==========
@@ -431,29 +439,28 @@ With a core of h tall and 4h long, 0.52 x 4h^2 = C + 8,603, where C is the stand
 
    h = sqrt((C + 8,603) / 2.08) um          core length 4h
 
-We planned for 6,000 to 7,000 um2 of cells, which gives a core 84 to 87 um tall and 335 to 346 um long. The cell area
-C will be measured at the first synthesis, and the outline that it gives will be entered in the table below.
+For planning we take C = 9,800 um2. This is an estimate. The first synthesis puts the design at about 70,000 cells
+(section Cell count and TABLE_DEPTH), and about 0.14 um2 a cell is a typical ASAP7 average for this mix of flops and
+arithmetic. The figure is taken before scan, clock-tree and repair cells, so the outline that it gives is slightly
+small. It will be replaced by the measured cell area at RTL freeze, and the outline will be recomputed from it.
+Between 9,000 and 11,000 um2 the core is 92 to 97 um tall and 368 to 388 um long.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 26 20 20
+   :widths: 34 36 30
 
    * - Quantity
      - Formula
-     - Planning value (C = 6,400 um2)
-     - At first synthesis
+     - Planning value (C = 9,800 um2, estimate)
    * - Core height
      - h
-     - 84.9 um
-     - to be measured
+     - 94.1 um
    * - Core length
      - 4h
-     - 339.7 um
-     - to be measured
+     - 376.2 um
    * - Middle channel
      - h - 2 (16.72 + 2)
-     - 47.5 um
-     - to be measured
+     - 56.6 um
 
 Upright, the 256x128 macros are 84 um tall and would fill the whole height. They would also leave west-to-east nets only
 M6 to cross them on. We therefore lay all eight 256-word macros flat, a quarter turn from their drawn orientation (the
@@ -495,7 +502,8 @@ logic and the pixel path, and every unit reaches its memories across it, never o
      -
 
 Each row holds 2 x 84 + 2 x 42 = 252 um of 256-word macros and one TA macro of at most 14.63 um. With the 14 um minimum
-in the four gaps that is at most 323 um, inside the strip. The exact positions are set by the floorplan script from the measured core size.
+in the four gaps that is at most 323 um, inside the 376 um strip. The exact positions are set by the floorplan script
+from the measured core size.
 
 * Macros sit flush with the core edge, with a 2 um halo on the pin side. They abut or leave at least 14 um between
   them, so no short row is left without taps, and the gaps are blocked.
@@ -556,8 +564,9 @@ Power
 * M1 rails with M2 followpins, M8 horizontal and M9 vertical straps, and via stacks down to the rails. The block's
   supply pins are the M9 straps.
 * On a rotated macro the M4 supply stripes run north to south. A macro grid on M5 or M6 ties them up to M8.
-* We expect about 100 mW at TT, with 26 mW of it in the macros (8 x 3 mW for the 256-word and 2 x 1 mW for the 64-word
-  macros). Static drop is held within 3% on each rail. As a single level, the block takes the whole 3% itself.
+* We expect about 130 mW at TT, with 26 mW of it in the macros (8 x 3 mW for the 256-word and 2 x 1 mW for the 64-word
+  macros). The 104 mW of logic is the earlier 74 mW for 50,000 cells, scaled to 70,000 cells (estimate). Static drop
+  is held within 3% on each rail. As a single level, the block takes the whole 3% itself.
 
 Test
 ----
@@ -649,49 +658,70 @@ Cell count and TABLE_DEPTH
 ==========================
 
 ``TABLE_DEPTH`` is the number of MTAB entries. It moves the cell count most, through the staged and active table copies
-and the read multiplexer, and leaves the throughput unchanged. It is set from the first synthesized cell count, within
-32 to 96, to the value that comes nearest 50,000 cells. If 96 still falls short, the planned size is corrected here and
-nothing is added to reach it. The ID register reports the value chosen.
+and the read multiplexer, and leaves the throughput unchanged. It was to be set within 32 to 96, from the first
+synthesized cell count, to the value nearest the planned 50,000 cells.
+
+The first synthesis kept the hierarchy and mapped with abc at 943 ps to the SS libraries. At depth 64 it gave 73,624
+cells. In separate runs ``power_tables`` came to 6,377, 9,573 and 12,686 cells at depths 32, 64 and 96, which is about
+3,150 cells for every 32 entries. Even at depth 32 the design is therefore about 70,400 cells.
+
+We set ``TABLE_DEPTH`` to 32, the lowest accepted value, and correct the planned size from 50,000 to about 70,000
+cells. The excess lies in arithmetic that the function needs at two pixels a cycle, not in anything that could be
+left out. The exact count at depth 32 will come from the next synthesis. The ID register reports the depth
+(0x484C_0020).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 46 27 27
 
    * - Unit
      - Planned cells (estimate)
-     - First synthesis
+     - First synthesis, depth 64
    * - ``video_in``
      - 1,000
-     - to be measured
+     - 1,275
    * - ``pixel_delay``
      - 1,000
-     - to be measured
+     - 1,600
    * - ``luma_log``
      - 7,000
-     - to be measured
+     - 10,008
    * - ``tile_stats``
      - 4,000
-     - to be measured
+     - 5,613
    * - ``gain_engine`` with ``power_law``
      - 10,000
-     - to be measured
-   * - ``power_tables`` (depth 64)
+     - 24,328
+   * - ``power_tables``
      - 6,000
-     - to be measured
+     - 9,541
    * - ``gain_interp``
      - 3,500
-     - to be measured
+     - 7,856
    * - ``gain_apply``
      - 7,500
-     - to be measured
+     - 7,560
    * - ``ahb_slave``, ``reg_bridge``, ``core_regs``
      - 3,500
-     - to be measured
-   * - Wrappers
+     - 2,140
+   * - Wrappers of the ten macros
      - 500
-     - to be measured
+     - 3,336
+   * - ``reset_sync`` and top-level logic
+     -
+     - 367
    * - Total before scan, tree and repair cells
      - 44,000
-     - to be measured
+     - 73,624
 
-The measured counts and the chosen ``TABLE_DEPTH`` will be entered here after the first synthesis.
+The estimates went wrong in these places:
+
+* A 16 x 16 multiplier takes about 1,240 cells at this clock with its pipeline registers. There are six in
+  ``luma_log``, six in ``gain_apply`` and four in the engine's gain chain, close to 20,000 cells in all. The
+  ``gain_apply`` estimate allowed for that size, but the 7,000 cells planned for ``luma_log`` are fewer than its six
+  multipliers alone.
+* Beside its four multipliers, ``gain_engine`` spends most of its cells in the smoothing and interpolation lanes. It is
+  14,300 cells over its estimate, half of the whole excess.
+* Every 32 MTAB entries add about 3,150 cells to ``power_tables``, about three cells for each of the 1,024 bits that
+  they add to the staged and active copies.
+* The wrappers register every macro output word, 824 bits across the ten macros, which the estimate did not count.
