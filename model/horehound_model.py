@@ -302,13 +302,13 @@ class Registers:
             if data & 2:
                 self.commit_pending = True
         elif address == WIDTH:
-            self.staged[WIDTH] = clamp((data & 0xFFF) & ~1, 128, 3840)
+            self.staged[WIDTH] = clamp(data & ~1, 128, 3840)
             self.invalidating = True
         elif address == HEIGHT:
-            self.staged[HEIGHT] = clamp(data & 0xFFF, 64, 2160)
+            self.staged[HEIGHT] = clamp(data, 64, 2160)
             self.invalidating = True
         elif address == SMOOTH:
-            self.staged[SMOOTH] = clamp(data & 0x1FF, 0, 256)
+            self.staged[SMOOTH] = clamp(data, 0, 256)
         elif address in self.staged:
             self.staged[address] = data & 0xFFFF
         elif MTAB_BASE <= address < MTAB_BASE + 4 * TABLE_DEPTH and address % 4 == 0:
@@ -467,13 +467,12 @@ class Model:
             self.status["frame_error"] = True
         if self.pending is not None and self.pending["elapsed"] >= self.pending["bound"]:
             self.finish_update()
+        if self.pending is not None:
+            self.late_update(item["back_to_back"] and self.pending["elapsed"] == 0)
         invalidating = self.registers.commit()
-        running = self.pending is not None
         if invalidating:
             self.grid_valid = False
             self.pending = None
-        if running:
-            self.late_known = False
         frame = Frame(self.registers, self.grid_valid, self.grid, real=True)
         if self.pending is not None:
             if not self.grid_valid:
@@ -487,6 +486,15 @@ class Model:
         self.notes.append((len(self.entries), "frame %d: %dx%d enable %d grid %s" % (
             self.frame_count - 1, frame.width, frame.height, frame.enable,
             "late" if frame.late_grid is not None else ("valid" if frame.grid_valid else "invalid"))))
+
+    def late_update(self, certain):
+        # Only zero blanking sets LATE_UPDATE for certain. Between zero and the bound the update may or may not
+        # be done at the TUSER beat, because the model counts idle cycles and not the time of AHB traffic.
+        if certain:
+            self.status["late_update"] = True
+            self.late_known = True
+        elif not self.status["late_update"]:
+            self.late_known = False
 
     def end_statistics(self):
         frame = self.frame
@@ -729,6 +737,13 @@ def run_scenario(text, capture=None):
             number(16)
             number()
             number()
+        elif command == "ignored":
+            number(16)
+            number(16)
+        elif command == "write_held":
+            address = number(16)
+            model.write(address, number(16))
+            number()
         elif command == "burst":
             address = number(16)
             count = number()
@@ -739,7 +754,7 @@ def run_scenario(text, capture=None):
             height = number()
             kind = number()
             seed = number(16)
-            lengths = [width // 2] * height
+            lengths = [modifiers.get("line_beats", width // 2)] * height
             for line, beats in modifiers.get("line_len", []):
                 lengths[line] = beats
             item = {
@@ -759,6 +774,8 @@ def run_scenario(text, capture=None):
         elif command == "line_len":
             line = number()
             modifiers.setdefault("line_len", []).append((line, number()))
+        elif command == "line_beats":
+            modifiers["line_beats"] = number()
         elif command == "cut":
             modifiers["cut"] = number()
         elif command == "tuser_at":
@@ -792,12 +809,24 @@ def run_scenario(text, capture=None):
             old = number(16)
             number(16)
             model.write(address, old)
+        elif command == "ahb_reset_early":
+            address = number(16)
+            old = number(16)
+            number(16)
+            model.write(address, old)
         elif command == "core_reset_sweep":
             number(16)
             number(16)
             number(16)
             model.partial = None
             model.reset_core()
+        elif command == "core_reset_early":
+            address = number(16)
+            new = number(16)
+            number(16)
+            model.partial = None
+            model.reset_core()
+            model.write(address, new)
         elif command == "assert_settled":
             update = model.last_update
             if update is None or model.pending is not None or not np.array_equal(model.grid, update["phi"]):
