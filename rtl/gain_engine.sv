@@ -85,6 +85,10 @@ module gain_engine #(
   } phase_t;
 
   phase_t      phase;
+  logic        in_tiles;                     // one-hot copies of the phase
+  logic        in_levels;
+  logic        in_final;
+  logic        in_grid;
   logic [1:0]  level;
   logic        busy_q;
   logic        done_q;
@@ -110,10 +114,12 @@ module gain_engine #(
 
   // PASS SEQUENCE
   assign halt = abort || start;
-  assign enter_tiles = !halt && phase == PHASE_SETUP;
-  assign enter_levels = !halt && ((phase == PHASE_TILES && tiles_end) || (phase == PHASE_LEVELS && levels_end && level != 2'd3));
-  assign enter_final = !halt && phase == PHASE_LEVELS && levels_end && level == 2'd3;
-  assign enter_grid = !halt && phase == PHASE_FINAL && final_end;
+  // Pass entries load only pointers and constants. Every register they start is also cleared by halt, which
+  // takes priority, so start and abort stay out of these terms.
+  assign enter_tiles = phase == PHASE_SETUP;
+  assign enter_levels = (in_tiles && tiles_end) || (in_levels && levels_end && level != 2'd3);
+  assign enter_final = in_levels && levels_end && level == 2'd3;
+  assign enter_grid = in_final && final_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -169,6 +175,34 @@ module gain_engine #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n || halt) begin
+      in_tiles <= 1'b0;
+      in_levels <= 1'b0;
+      in_final <= 1'b0;
+      in_grid <= 1'b0;
+    end else begin
+      if (enter_tiles) begin
+        in_tiles <= 1'b1;
+      end
+      if (enter_levels) begin
+        in_tiles <= 1'b0;
+        in_levels <= 1'b1;
+      end
+      if (enter_final) begin
+        in_levels <= 1'b0;
+        in_final <= 1'b1;
+      end
+      if (enter_grid) begin
+        in_final <= 1'b0;
+        in_grid <= 1'b1;
+      end
+      if (in_grid && grid_end) begin
+        in_grid <= 1'b0;
+      end
+    end
+  end
+
   assign busy = busy_q;
   assign done = done_q;
 
@@ -178,7 +212,7 @@ module gain_engine #(
   logic [15:0] exposure_q;
   logic [15:0] gain_min_q;
   logic [15:0] gain_max_q;
-  logic [8:0]  smooth_q;
+  logic [3:0][8:0] smooth_lane;              // one copy per gain of a word
   logic        grid_valid_q;
 
   always_ff @(posedge eclk) begin
@@ -188,9 +222,21 @@ module gain_engine #(
       exposure_q <= exposure;
       gain_min_q <= gain_min;
       gain_max_q <= gain_max;
-      smooth_q <= smooth;
       grid_valid_q <= grid_valid;
     end
+  end
+
+  // Register copies are each kept in a block of their own, because synthesis merges equal registers.
+  for (genvar s = 0; s < 4; s++) begin : g_smooth_copy
+    logic [8:0] factor;
+
+    (* keep *) always_ff @(posedge eclk) begin
+      if (start) begin
+        factor <= smooth;
+      end
+    end
+
+    assign smooth_lane[s] = factor;
   end
 
   // LEVEL SIZES
@@ -198,6 +244,33 @@ module gain_engine #(
   logic [4:0] tile_pairs;                    // pairs of tile rows
   logic [4:0] level_cols [3];
   logic [4:0] level_rows [3];
+
+  // Limits of the final pass, formed from the sizes above well before that pass starts.
+  logic [5:0] tile_last;
+  logic [5:0] row_last;
+  logic [4:0] col_limit [3];                 // n - 1 and n - 2 of each level
+  logic [4:0] col_clamp [3];
+  logic [3:0] col_last_word [3];
+  logic       col_one [3];
+  logic       col_three [3];
+  logic [4:0] row_limit [3];
+  logic [4:0] row_clamp [3];
+  logic       row_one [3];
+
+  always_ff @(posedge eclk) begin
+    tile_last <= tile_cols - 6'd1;
+    row_last <= tile_rows - 6'd1;
+    for (int k = 0; k < 3; k++) begin
+      col_limit[k] <= level_cols[k] - 5'd1;
+      col_clamp[k] <= level_cols[k] - 5'd2;
+      col_last_word[k] <= 4'((level_cols[k] - 5'd1) >> 1);
+      col_one[k] <= level_cols[k] == 5'd1;
+      col_three[k] <= level_cols[k] >= 5'd3;
+      row_limit[k] <= level_rows[k] - 5'd1;
+      row_clamp[k] <= level_rows[k] - 5'd2;
+      row_one[k] <= level_rows[k] == 5'd1;
+    end
+  end
 
   always_ff @(posedge eclk) begin
     if (phase == PHASE_SETUP) begin
@@ -238,7 +311,7 @@ module gain_engine #(
   logic [1:0]           law_level;
   logic [TAG_WIDTH-1:0] law_tag;
   logic                 law_valid;
-  logic [5:0]           law_pipe;
+  logic [7:0]           law_pipe;
   logic [15:0]          law_phi;
   logic [TAG_WIDTH-1:0] law_tag_out;
   logic                 law_out_valid;
@@ -250,7 +323,9 @@ module gain_engine #(
   logic                 law_empty;
 
   logic [TAG_WIDTH-1:0] law_tag_read;
-  logic [TAG_WIDTH-1:0] law_tag_product;
+  logic [TAG_WIDTH-1:0] law_tag_shared;
+  logic [TAG_WIDTH-1:0] law_tag_part;
+  logic [TAG_WIDTH-1:0] law_tag_pair;
 
   power_law #(
     .TABLE_DEPTH (TABLE_DEPTH),
@@ -266,22 +341,24 @@ module gain_engine #(
   );
 
   // The table product MTAB * ETAB is formed by the last multiplier of the product chain, which the
-  // final pass alone uses otherwise.
+  // final pass alone uses otherwise. The table values are registered once more on the way in.
   always_ff @(posedge eclk) begin
-    law_tag_product <= law_tag_read;
-    law_tag_out <= law_tag_product;
+    law_tag_shared <= law_tag_read;
+    law_tag_part <= law_tag_shared;
+    law_tag_pair <= law_tag_part;
+    law_tag_out <= law_tag_pair;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || halt) begin
-      law_pipe <= 6'd0;
+      law_pipe <= 8'd0;
     end else begin
-      law_pipe <= {law_pipe[4:0], law_valid};
+      law_pipe <= {law_pipe[6:0], law_valid};
     end
   end
 
-  assign law_out_valid = law_pipe[5];
-  assign law_empty = !law_valid && law_pipe == 6'd0;
+  assign law_out_valid = law_pipe[7];
+  assign law_empty = !law_valid && law_pipe == 8'd0;
   assign {out_l, out_addr, out_slot, out_row, out_last} = law_tag_out;
 
   // TILE PASS: READER
@@ -310,25 +387,25 @@ module gain_engine #(
   logic [2:0] walker_cols;
   logic       walker_bottom;
   logic [7:0] walker_ts_addr;
-  logic [3:0] walker_left;
+  logic [3:0] walker_left;                   // tiles of the pair not yet started
   logic       walker_last;
+  logic       pair_bottom;                   // copy of walker_bottom for the level 1 means
   logic       tiles_ts_write [2];
 
   always_comb begin
     reader_ts_addr = 8'({reader_pair, 4'd0} - 9'(reader_pair)) + 8'(reader_word);
     reader_cols = (tile_cols - {reader_word, 2'b00} >= 6'd4) ? 3'd4 : 3'(tile_cols - {reader_word, 2'b00});
     reader_bottom = {reader_pair, 1'b1} < tile_rows;
-    walker_left = ((!walker_row && walker_bottom) ? 4'(walker_cols) : 4'd0) + 4'(walker_cols) - 4'(walker_slot);
     walker_last = 3'(walker_slot) == walker_cols - 3'd1;
   end
 
   for (genvar m = 0; m < 2; m++) begin : g_tiles_write
-    assign tiles_ts_write[m] = phase == PHASE_TILES && law_out_valid && out_last && out_row == 1'(m);
+    assign tiles_ts_write[m] = in_tiles && law_out_valid && out_last && out_row == 1'(m);
   end
 
-  assign reader_go = phase == PHASE_TILES && reader_more && reader_pipe == 2'd0
+  assign reader_go = in_tiles && reader_more && reader_pipe == 2'd0
                      && !tiles_ts_write[0] && !tiles_ts_write[1]
-                     && (!walker_active || walker_left <= 4'd3);
+                     && (!walker_active || walker_left[3:2] == 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n || halt) begin
@@ -357,7 +434,9 @@ module gain_engine #(
         walker_cols <= item_cols;
         walker_bottom <= item_bottom;
         walker_ts_addr <= item_ts_addr;
+        walker_left <= item_bottom ? {item_cols, 1'b0} : {1'b0, item_cols};
       end else if (walker_active) begin
+        walker_left <= walker_left - 4'd1;
         if (walker_last) begin
           if (!walker_row && walker_bottom) begin
             walker_row <= 1'b1;
@@ -369,6 +448,12 @@ module gain_engine #(
           walker_slot <= walker_slot + 2'd1;
         end
       end
+    end
+  end
+
+  (* keep *) always_ff @(posedge eclk) begin
+    if (reader_pipe[1]) begin
+      pair_bottom <= item_bottom;
     end
   end
 
@@ -385,6 +470,15 @@ module gain_engine #(
   end
 
   // TILE PASS: LEVEL 1 MEANS
+  // The L values of a word pair are registered before the column sums, because TS data leaves a register
+  // next to the macro.
+  logic        gather_valid;
+  logic [15:0] gather_top [4];
+  logic [15:0] gather_bottom [4];
+  logic        gather_odd;
+  logic [7:0]  gather_addr;
+  logic        gather_second;
+  logic        gather_fourth;
   logic        build_valid;
   logic [16:0] build_column [4];
   logic        build_odd;
@@ -392,33 +486,60 @@ module gain_engine #(
   logic        build_second;
   logic        build_fourth;
   logic [17:0] build_sum [2];
+  logic        mean_valid;
+  logic        mean_odd;
+  logic [7:0]  mean_addr;
+  logic [63:0] mean_word;
   logic        tiles_cl_write [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n || halt) begin
+      gather_valid <= 1'b0;
       build_valid <= 1'b0;
+      mean_valid <= 1'b0;
     end else begin
-      build_valid <= walker_active && !walker_row && walker_slot == 2'd0;
+      gather_valid <= walker_active && !walker_row && walker_slot == 2'd0;
+      build_valid <= gather_valid;
+      mean_valid <= build_valid;
     end
   end
 
   always_ff @(posedge eclk) begin
     if (walker_active && !walker_row && walker_slot == 2'd0) begin
       for (int s = 0; s < 4; s++) begin
-        build_column[s] <= {1'b0, ts_rdata0[32*s +: 16]} + {1'b0, walker_bottom ? ts_rdata1[32*s +: 16] : ts_rdata0[32*s +: 16]};
+        gather_top[s] <= ts_rdata0[32*s +: 16];
+        gather_bottom[s] <= pair_bottom ? ts_rdata1[32*s +: 16] : ts_rdata0[32*s +: 16];
       end
-      build_odd <= item_odd;
-      build_addr <= item_cl_addr;
-      build_second <= item_second;
-      build_fourth <= item_fourth;
+      gather_odd <= item_odd;
+      gather_addr <= item_cl_addr;
+      gather_second <= item_second;
+      gather_fourth <= item_fourth;
     end
+  end
+
+  always_ff @(posedge eclk) begin
+    for (int s = 0; s < 4; s++) begin
+      build_column[s] <= {1'b0, gather_top[s]} + {1'b0, gather_bottom[s]};
+    end
+    build_odd <= gather_odd;
+    build_addr <= gather_addr;
+    build_second <= gather_second;
+    build_fourth <= gather_fourth;
   end
 
   assign build_sum[0] = 18'(build_column[0]) + 18'(build_second ? build_column[1] : build_column[0]) + 18'd2;
   assign build_sum[1] = 18'(build_column[2]) + 18'(build_fourth ? build_column[3] : build_column[2]) + 18'd2;
 
+  always_ff @(posedge eclk) begin
+    if (build_valid) begin
+      mean_odd <= build_odd;
+      mean_addr <= build_addr;
+      mean_word <= {16'd0, build_sum[1][17:2], 16'd0, build_sum[0][17:2]};
+    end
+  end
+
   for (genvar m = 0; m < 2; m++) begin : g_build_write
-    assign tiles_cl_write[m] = phase == PHASE_TILES && build_valid && build_odd == 1'(m);
+    assign tiles_cl_write[m] = in_tiles && mean_valid && mean_odd == 1'(m);
   end
 
   // LEVEL PASS: SEQUENCER
@@ -450,8 +571,9 @@ module gain_engine #(
 
   logic [4:0] lv_cols;
   logic [4:0] lv_rows;
-  logic [3:0] lv_words;
-  logic [3:0] lv_pairs;
+  logic [3:0] lv_last_word;
+  logic [3:0] lv_last_pair;
+  logic [1:0] entry_index;
   logic [7:0] lv_stride;
   logic [7:0] lv_base0;
   logic [7:0] lv_base1;
@@ -467,26 +589,32 @@ module gain_engine #(
   logic       means_go;
   logic       level_cl_write [2];
 
-  always_comb begin
-    lv_cols = level_cols[level - 2'd1];
-    lv_rows = level_rows[level - 2'd1];
-    lv_stride = stride_of(level - 2'd1);
-    lv_base0 = base_of(level - 2'd1, 1'b0);
-    lv_base1 = base_of(level - 2'd1, 1'b1);
-    nx_stride = stride_of(level);
-    nx_base0 = base_of(level, 1'b0);
-    nx_base1 = base_of(level, 1'b1);
-    lv_words = 4'((lv_cols + 5'd1) >> 1);
-    lv_pairs = 4'((lv_rows + 5'd1) >> 1);
-    lv_build = level != 2'd3;
+  // Constants of the level about to run are registered at pass entry, so that no address or end test
+  // starts from the level register.
+  assign entry_index = in_tiles ? 2'd0 : level;
+
+  always_ff @(posedge eclk) begin
+    if (enter_levels) begin
+      lv_cols <= level_cols[entry_index];
+      lv_rows <= level_rows[entry_index];
+      lv_last_word <= 4'((level_cols[entry_index] - 5'd1) >> 1);
+      lv_last_pair <= 4'((level_rows[entry_index] - 5'd1) >> 1);
+      lv_stride <= stride_of(entry_index);
+      lv_base0 <= base_of(entry_index, 1'b0);
+      lv_base1 <= base_of(entry_index, 1'b1);
+      nx_stride <= stride_of(entry_index + 2'd1);
+      nx_base0 <= base_of(entry_index + 2'd1, 1'b0);
+      nx_base1 <= base_of(entry_index + 2'd1, 1'b1);
+      lv_build <= entry_index != 2'd2;
+    end
   end
 
   assign level_ports_free = !level_cl_write[0] && !level_cl_write[1];
-  assign means_go = phase == PHASE_LEVELS && means_pending && !level_cl_write[means_macro];
-  assign shared_go = phase == PHASE_LEVELS && !means_pending && level_ports_free
+  assign means_go = in_levels && means_pending && !level_cl_write[means_macro];
+  assign shared_go = in_levels && !means_pending && level_ports_free
                      && (step == STEP_FIRST || step == STEP_SHARED);
-  assign far_go = phase == PHASE_LEVELS && !means_pending && level_ports_free && step == STEP_FAR && far_gap == 2'd0;
-  assign far_last = far_word == lv_words - 4'd1 && far_pair == lv_pairs - 4'd1;
+  assign far_go = in_levels && !means_pending && level_ports_free && step == STEP_FAR && far_gap == 2'd0;
+  assign far_last = far_word == lv_last_word && far_pair == lv_last_pair;
 
   always_ff @(posedge clk) begin
     if (!rst_n || halt) begin
@@ -512,7 +640,7 @@ module gain_engine #(
           if (step == STEP_FIRST) begin
             step <= STEP_SHARED;
           end
-          if (shared_word == lv_words - 4'd1) begin
+          if (shared_word == lv_last_word) begin
             shared_word <= 4'd0;
             shared_pair <= shared_pair + 4'd1;
             shared_offset <= shared_offset + lv_stride;
@@ -527,7 +655,7 @@ module gain_engine #(
             step <= STEP_SHARED;
           end
           far_gap <= 2'd3;
-          if (far_word == lv_words - 4'd1) begin
+          if (far_word == lv_last_word) begin
             far_word <= 4'd0;
             far_pair <= far_pair + 4'd1;
             far_offset <= far_offset + lv_stride;
@@ -555,14 +683,14 @@ module gain_engine #(
   logic       flag_odd_word;
   logic       flag_means_macro;
   logic [7:0] flag_means_addr;
+  logic       means_flag_second;             // copies of flag_second and flag_bottom for the means
+  logic       means_flag_bottom;
 
   always_ff @(posedge eclk) begin
     if (far_go) begin
       flag_first <= far_word == 4'd0;
-      flag_last <= far_word == lv_words - 4'd1;
-      flag_second <= {far_word, 1'b1} < lv_cols;
+      flag_last <= far_word == lv_last_word;
       flag_right <= 5'({far_word, 1'b0} + 5'd2) < lv_cols;
-      flag_bottom <= {far_pair, 1'b1} < lv_rows;
       flag_down <= 5'({far_pair, 1'b0} + 5'd2) < lv_rows;
       flag_up <= far_pair != 4'd0;
       flag_offset <= far_offset + 8'(far_word);
@@ -573,9 +701,34 @@ module gain_engine #(
     end
   end
 
+  for (genvar c = 0; c < 2; c++) begin : g_flag_copy
+    logic second;
+    logic bottom;
+
+    (* keep *) always_ff @(posedge eclk) begin
+      if (far_go) begin
+        second <= {far_word, 1'b1} < lv_cols;
+      end
+    end
+
+    (* keep *) always_ff @(posedge eclk) begin
+      if (far_go) begin
+        bottom <= {far_pair, 1'b1} < lv_rows;
+      end
+    end
+  end
+
+  assign flag_second = g_flag_copy[0].second;
+  assign flag_bottom = g_flag_copy[0].bottom;
+  assign means_flag_second = g_flag_copy[1].second;
+  assign means_flag_bottom = g_flag_copy[1].bottom;
+
   // LEVEL PASS: SHARED WORDS
   logic        arrive_shared;
+  logic        arrive_far;
   logic        launch;
+  logic [31:0] far_up_word;                  // {L of entry 2w+1, L of entry 2w} of row 2q-1
+  logic [31:0] far_down_word;                // the same of row 2q+2
   logic [31:0] current_top;                  // {L of entry 2w+1, L of entry 2w}
   logic [31:0] current_bottom;
   logic [31:0] next_top;
@@ -583,8 +736,10 @@ module gain_engine #(
   logic [15:0] previous_top;                 // L of entry 2w-1
   logic [15:0] previous_bottom;
 
-  assign arrive_shared = phase == PHASE_LEVELS && level_pipe[2] && !level_pipe_far[2];
-  assign launch = phase == PHASE_LEVELS && level_pipe[2] && level_pipe_far[2];
+  // The far words are captured on arrival and the item is launched a cycle later. The next shared word
+  // arrives in that cycle at the earliest, so the current words still belong to the item.
+  assign arrive_shared = in_levels && level_pipe[2] && !level_pipe_far[2];
+  assign arrive_far = in_levels && level_pipe[2] && level_pipe_far[2];
 
   always_ff @(posedge eclk) begin
     if (arrive_shared) begin
@@ -594,6 +749,10 @@ module gain_engine #(
       current_bottom <= next_bottom;
       next_top <= {cl_rdata0[47:32], cl_rdata0[15:0]};
       next_bottom <= {cl_rdata1[47:32], cl_rdata1[15:0]};
+    end
+    if (arrive_far) begin
+      far_up_word <= {cl_rdata1[47:32], cl_rdata1[15:0]};
+      far_down_word <= {cl_rdata0[47:32], cl_rdata0[15:0]};
     end
   end
 
@@ -615,10 +774,10 @@ module gain_engine #(
     own[1] = current_top[31:16];
     own[2] = current_bottom[15:0];
     own[3] = current_bottom[31:16];
-    far_up[0] = cl_rdata1[15:0];
-    far_up[1] = cl_rdata1[47:32];
-    far_down[0] = cl_rdata0[15:0];
-    far_down[1] = cl_rdata0[47:32];
+    far_up[0] = far_up_word[15:0];
+    far_up[1] = far_up_word[31:16];
+    far_down[0] = far_down_word[15:0];
+    far_down[1] = far_down_word[31:16];
 
     left[0] = flag_first ? own[0] : previous_top;
     right[0] = flag_second ? own[1] : own[0];
@@ -636,9 +795,9 @@ module gain_engine #(
       down[e + 2] = flag_down ? far_down[e] : own[e + 2];
     end
 
-    means_bottom_row = flag_bottom ? current_bottom : current_top;
-    means_second_top = flag_second ? current_top[31:16] : current_top[15:0];
-    means_second_bottom = flag_second ? means_bottom_row[31:16] : means_bottom_row[15:0];
+    means_bottom_row = means_flag_bottom ? current_bottom : current_top;
+    means_second_top = means_flag_second ? current_top[31:16] : current_top[15:0];
+    means_second_bottom = means_flag_second ? means_bottom_row[31:16] : means_bottom_row[15:0];
   end
 
   logic        diff_valid;
@@ -647,6 +806,8 @@ module gain_engine #(
   logic [15:0] diff_own [4];
   logic [7:0]  diff_offset;
   logic        diff_bottom;
+  logic [16:0] means_top;
+  logic [16:0] means_bottom;
   logic [17:0] means_value;
   logic        means_valid;
   logic        means_odd_word;
@@ -657,30 +818,31 @@ module gain_engine #(
 
   always_ff @(posedge clk) begin
     if (!rst_n || halt) begin
+      launch <= 1'b0;
       diff_valid <= 1'b0;
       means_valid <= 1'b0;
     end else begin
+      launch <= arrive_far;
       diff_valid <= launch;
       means_valid <= launch && lv_build;
     end
   end
 
+  // Differences are used in the cycle after launch only, so these registers load every cycle.
   always_ff @(posedge eclk) begin
-    if (launch) begin
-      for (int e = 0; e < 4; e++) begin
-        diff_across[e] <= {1'b0, right[e]} - {1'b0, left[e]};
-        diff_down[e] <= {1'b0, down[e]} - {1'b0, up[e]};
-        diff_own[e] <= own[e];
-      end
-      diff_offset <= flag_offset;
-      diff_bottom <= flag_bottom;
-      means_value <= 18'(current_top[15:0]) + 18'(means_second_top) + 18'(means_bottom_row[15:0])
-                     + 18'(means_second_bottom) + 18'd2;
-      means_odd_word <= flag_odd_word;
-      means_last <= flag_last;
-      means_macro_held <= flag_means_macro;
-      means_addr_held <= flag_means_addr;
+    for (int e = 0; e < 4; e++) begin
+      diff_across[e] <= {1'b0, right[e]} - {1'b0, left[e]};
+      diff_down[e] <= {1'b0, down[e]} - {1'b0, up[e]};
+      diff_own[e] <= own[e];
     end
+    diff_offset <= flag_offset;
+    diff_bottom <= flag_bottom;
+    means_top <= 17'(current_top[15:0]) + 17'(means_second_top);
+    means_bottom <= 17'(means_bottom_row[15:0]) + 17'(means_second_bottom);
+    means_odd_word <= flag_odd_word;
+    means_last <= flag_last;
+    means_macro_held <= flag_means_macro;
+    means_addr_held <= flag_means_addr;
   end
 
   // LEVEL PASS: GRADIENTS, FED TO THE POWER LAW ONE ENTRY A CYCLE
@@ -728,6 +890,8 @@ module gain_engine #(
   end
 
   // LEVEL PASS: NEXT LEVEL MEANS
+  assign means_value = 18'(means_top) + 18'(means_bottom) + 18'd2;
+
   // Two items give one word of level k+1. Its write waits for a cycle in which no term is written to the same macro.
   always_ff @(posedge clk) begin
     if (!rst_n || halt) begin
@@ -756,11 +920,11 @@ module gain_engine #(
   logic [31:0] term_half;
 
   for (genvar m = 0; m < 2; m++) begin : g_level_write
-    assign level_cl_write[m] = phase == PHASE_LEVELS && law_out_valid && out_last && out_row == 1'(m);
+    assign level_cl_write[m] = in_levels && law_out_valid && out_last && out_row == 1'(m);
   end
 
   always_ff @(posedge eclk) begin
-    if (phase == PHASE_LEVELS && law_out_valid && !out_slot[0]) begin
+    if (in_levels && law_out_valid && !out_slot[0]) begin
       term_half <= {law_phi, out_l};
     end
   end
@@ -770,12 +934,12 @@ module gain_engine #(
     if (!rst_n || halt) begin
       law_valid <= 1'b0;
     end else begin
-      law_valid <= (phase == PHASE_TILES && walker_active) || (phase == PHASE_LEVELS && feed_active);
+      law_valid <= (in_tiles && walker_active) || (in_levels && feed_active);
     end
   end
 
   always_ff @(posedge eclk) begin
-    if (phase == PHASE_TILES) begin
+    if (in_tiles) begin
       law_value <= walker_row ? ts_rdata1[32*walker_slot + 16 +: 16] : ts_rdata0[32*walker_slot + 16 +: 16];
       law_level <= 2'd0;
       law_tag <= {walker_row ? ts_rdata1[32*walker_slot +: 16] : ts_rdata0[32*walker_slot +: 16],
@@ -849,15 +1013,15 @@ module gain_engine #(
     for (int k = 0; k < 3; k++) begin
       logic signed [7:0] position;
       position = 8'sd2 * $signed({2'b0, param_row}) + 8'sd1 - (8'sd2 <<< k);
-      single_calc[k] = level_rows[k] == 5'd1;
-      if (level_rows[k] == 5'd1 || position < 0) begin
+      single_calc[k] = row_one[k];
+      if (row_one[k] || position < 0) begin
         upper_calc[k] = 5'd0;
         weight_calc[k] = 5'd0;
       end else begin
         upper_calc[k] = 5'(position >>> (k + 2));
         weight_calc[k] = 5'(position & ((8'sd4 <<< k) - 8'sd1));
-        if (upper_calc[k] >= level_rows[k] - 5'd1) begin
-          upper_calc[k] = level_rows[k] - 5'd2;
+        if (upper_calc[k] >= row_limit[k]) begin
+          upper_calc[k] = row_clamp[k];
           weight_calc[k] = 5'd4 << k;
         end
       end
@@ -893,28 +1057,28 @@ module gain_engine #(
       logic [4:0]        left_col;
       logic [3:0]        last_word;
       position = 8'sd2 * $signed({2'b0, sweep_col}) + 8'sd3 - (8'sd2 <<< k);
-      if (level_cols[k] == 5'd1 || position < 0) begin
+      if (col_one[k] || position < 0) begin
         left_col = 5'd0;
         col_weight_calc[k] = 5'd0;
       end else begin
         left_col = 5'(position >>> (k + 2));
         col_weight_calc[k] = 5'(position & ((8'sd4 <<< k) - 8'sd1));
-        if (left_col >= level_cols[k] - 5'd1) begin
-          left_col = level_cols[k] - 5'd2;
+        if (left_col >= col_limit[k]) begin
+          left_col = col_clamp[k];
           col_weight_calc[k] = 5'd4 << k;
         end
       end
-      last_word = 4'((level_cols[k] - 5'd1) >> 1);
+      last_word = col_last_word[k];
       col_word_calc[k] = left_col[4:1];
       col_odd_calc[k] = left_col[0];
       col_read_calc[k] = (left_col[4:1] == last_word) ? last_word : left_col[4:1] + 4'd1;
-      if (sweep != SWEEP_TILES || sweep_col == tile_cols - 6'd1) begin
+      if (sweep != SWEEP_TILES || sweep_col == tile_last) begin
         col_word_calc[k] = 4'd0;
         col_odd_calc[k] = 1'b0;
         col_weight_calc[k] = 5'd0;
         col_read_calc[k] = (last_word == 4'd0) ? 4'd0 : 4'd1;
       end
-      col_single[k] = level_cols[k] == 5'd1;
+      col_single[k] = col_one[k];
       col_shift[k] = col_word[k] != window_word[k];
     end
   end
@@ -931,10 +1095,10 @@ module gain_engine #(
   end
 
   assign tile_ts_read = sweep_col[1:0] == 2'd0;
-  assign tile_go = phase == PHASE_FINAL && sweep == SWEEP_TILES && !(tile_ts_read && final_ts_write[sweep_row[0]]);
+  assign tile_go = in_final && sweep == SWEEP_TILES && !(tile_ts_read && final_ts_write[sweep_row[0]]);
   assign tile_ts_addr = 8'({sweep_row[5:1], 4'd0} - 9'(sweep_row[5:1])) + 8'(sweep_col[5:2]);
   assign param_row = (sweep == SWEEP_FIRST || sweep == SWEEP_INIT) ? 6'd0 : sweep_row + 6'd1;
-  assign param_load = phase == PHASE_FINAL && (sweep == SWEEP_INIT || (tile_go && sweep_col == tile_cols - 6'd1));
+  assign param_load = in_final && (sweep == SWEEP_INIT || (tile_go && sweep_col == tile_last));
 
   always_comb begin
     tile_preload = 3'd0;
@@ -942,14 +1106,14 @@ module gain_engine #(
     tile_cl_read = 1'b0;
     tile_cl_addr[0] = row_addr[0][0];
     tile_cl_addr[1] = row_addr[0][1];
-    if (phase == PHASE_FINAL && sweep == SWEEP_PRELOAD) begin
+    if (in_final && sweep == SWEEP_PRELOAD) begin
       tile_preload[sweep_level] = 1'b1;
       tile_cl_read = 1'b1;
       tile_cl_addr[0] = row_addr[sweep_level][0];
       tile_cl_addr[1] = row_addr[sweep_level][1];
     end else if (tile_go) begin
       for (int k = 0; k < 3; k++) begin
-        if (sweep_col == 6'(k) && level_cols[k] >= 5'd3) begin
+        if (sweep_col == 6'(k) && col_three[k]) begin
           tile_load_second[k] = 1'b1;
           tile_cl_read = 1'b1;
           tile_cl_addr[0] = row_addr[k][0] + 8'd1;
@@ -971,7 +1135,7 @@ module gain_engine #(
       if (enter_final) begin
         sweep <= SWEEP_FIRST;
         sweep_row <= 6'd0;
-      end else if (phase == PHASE_FINAL) begin
+      end else if (in_final) begin
         case (sweep)
           SWEEP_FIRST: begin
             sweep <= SWEEP_INIT;
@@ -995,10 +1159,10 @@ module gain_engine #(
               for (int k = 0; k < 3; k++) begin
                 window_word[k] <= col_word[k];
               end
-              if (sweep_col == tile_cols - 6'd1) begin
+              if (sweep_col == tile_last) begin
                 sweep_col <= 6'd0;
                 sweep_level <= 2'd0;
-                if (sweep_row == tile_rows - 6'd1) begin
+                if (sweep_row == row_last) begin
                   sweep <= SWEEP_END;
                 end else begin
                   sweep <= SWEEP_PRELOAD;
@@ -1032,27 +1196,27 @@ module gain_engine #(
   // Weights are kept in sixteenths for every level: w*2^(4-B) over 16 gives the same floor as w over 2^B.
   logic [2:0] load_first [3];
   logic [2:0] load_second [3];
-  logic       load_top [3];
-  logic       load_single [3];
-  logic [4:0] load_weight [3];
-  logic [3:0] tile_valid;
-  logic       desc_odd [4][3];
-  logic       desc_shift [4][3];
-  logic       desc_single [4][3];
-  logic [4:0] desc_weight [4][3];
+  logic       load_top [2];
+  logic       load_single [2];
+  logic [4:0] load_weight [4];
+  logic [5:0] tile_valid;
+  logic       desc_odd [6][3];
+  logic       desc_shift [6][3];
+  logic       desc_single [6][3];
+  logic [4:0] desc_weight [6][3];
   logic [1:0] desc_slot [3];
   logic       desc_macro [3];
   logic [15:0] desc_base;
 
   always_ff @(posedge clk) begin
     if (!rst_n || halt) begin
-      tile_valid <= 4'd0;
+      tile_valid <= 6'd0;
       for (int k = 0; k < 3; k++) begin
         load_first[k] <= 3'd0;
         load_second[k] <= 3'd0;
       end
     end else begin
-      tile_valid <= {tile_valid[2:0], tile_go};
+      tile_valid <= {tile_valid[4:0], tile_go};
       for (int k = 0; k < 3; k++) begin
         load_first[k] <= {load_first[k][1:0], tile_preload[k]};
         load_second[k] <= {load_second[k][1:0], tile_load_second[k]};
@@ -1071,9 +1235,9 @@ module gain_engine #(
         load_weight[0] <= row_weight[k] << (2 - k);
       end
     end
-    for (int d = 1; d < 3; d++) begin
-      load_top[d] <= load_top[d - 1];
-      load_single[d] <= load_single[d - 1];
+    load_top[1] <= load_top[0];
+    load_single[1] <= load_single[0];
+    for (int d = 1; d < 4; d++) begin
       load_weight[d] <= load_weight[d - 1];
     end
 
@@ -1083,7 +1247,7 @@ module gain_engine #(
       desc_single[0][k] <= col_single[k];
       desc_weight[0][k] <= col_weight[k] << (2 - k);
     end
-    for (int d = 1; d < 4; d++) begin
+    for (int d = 1; d < 6; d++) begin
       for (int k = 0; k < 3; k++) begin
         desc_odd[d][k] <= desc_odd[d - 1][k];
         desc_shift[d][k] <= desc_shift[d - 1][k];
@@ -1105,15 +1269,24 @@ module gain_engine #(
   // FINAL PASS: VERTICAL INTERPOLATION OF LOADED WORDS
   // A loaded word pair (rows i0 and i1 of one level) is interpolated along the rows at once, so the
   // windows hold terms already interpolated for the tile row.
-  // lerp(a, b, w) = a + ((w*(b-a) + 8) >> 4) is formed as ((a << 4) + w*(b-a) + 8) >> 4, one sum.
+  // lerp(a, b, w) = a + ((w*(b-a) + 8) >> 4) is formed as ((a << 4) + w*(b-a) + 8) >> 4, with the product
+  // and the sum in separate stages. A weight of 16 has no other bit set, so its term is ORed in.
   logic [31:0] cl_terms [2];
-  logic [15:0] upper_term [2];
-  logic [15:0] lower_term [2];
+  logic [2:0]  capture_first;
+  logic [2:0]  capture_second;
   logic [2:0]  vertical_first;
   logic [2:0]  vertical_second;
+  logic [2:0]  blend_first;
+  logic [2:0]  blend_second;
+  logic [1:0]  lane_top;                    // row selects, one copy per entry
+  logic [1:0]  lane_single;
+  logic [15:0] captured_upper [2];
+  logic [15:0] captured_lower [2];
   logic [15:0] vertical_upper [2];
   logic [16:0] vertical_step [2];
-  logic [4:0]  vertical_weight;
+  logic [1:0][4:0] vertical_weight;          // one copy per entry
+  logic [15:0] blend_upper [2];
+  logic [21:0] blend_product [2];
   logic [15:0] vertical_term [2];
   logic [31:0] window_first [3];             // {entry 2m+1, entry 2m}
   logic [31:0] window_second [3];            // {entry 2m+3, entry 2m+2}
@@ -1121,45 +1294,66 @@ module gain_engine #(
   assign cl_terms[0] = {cl_rdata0[63:48], cl_rdata0[31:16]};
   assign cl_terms[1] = {cl_rdata1[63:48], cl_rdata1[31:16]};
 
-  always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      logic [31:0] upper_word;
-      logic [31:0] lower_word;
-      upper_word = load_top[2] ? cl_terms[1] : cl_terms[0];
-      lower_word = load_single[2] ? upper_word : (load_top[2] ? cl_terms[0] : cl_terms[1]);
-      upper_term[e] = upper_word[16*e +: 16];
-      lower_term[e] = lower_word[16*e +: 16];
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n || halt) begin
+      capture_first <= 3'd0;
+      capture_second <= 3'd0;
       vertical_first <= 3'd0;
       vertical_second <= 3'd0;
+      blend_first <= 3'd0;
+      blend_second <= 3'd0;
     end else begin
       for (int k = 0; k < 3; k++) begin
-        vertical_first[k] <= load_first[k][2];
-        vertical_second[k] <= load_second[k][2];
+        capture_first[k] <= load_first[k][2];
+        capture_second[k] <= load_second[k][2];
       end
+      vertical_first <= capture_first;
+      vertical_second <= capture_second;
+      blend_first <= vertical_first;
+      blend_second <= vertical_second;
     end
   end
 
   for (genvar e = 0; e < 2; e++) begin : g_vertical
+    logic [15:0]        upper_term;
+    logic [15:0]        lower_term;
     logic signed [23:0] blend;
 
-    assign blend = ($signed({8'd0, vertical_upper[e]}) <<< 4)
-                   + $signed({1'b0, vertical_weight}) * $signed(vertical_step[e]) + 24'sd8;
+    logic               top_select;
+    logic               single_select;
+    logic [4:0]         weight;
+
+    (* keep *) always_ff @(posedge eclk) begin
+      top_select <= load_top[1];
+    end
+
+    (* keep *) always_ff @(posedge eclk) begin
+      single_select <= load_single[1];
+    end
+
+    (* keep *) always_ff @(posedge eclk) begin
+      weight <= load_weight[3];
+    end
+
+    assign lane_top[e] = top_select;
+    assign lane_single[e] = single_select;
+    assign vertical_weight[e] = weight;
+    assign upper_term = lane_top[e] ? cl_terms[1][16*e +: 16] : cl_terms[0][16*e +: 16];
+    assign lower_term = lane_single[e] ? upper_term : (lane_top[e] ? cl_terms[0][16*e +: 16] : cl_terms[1][16*e +: 16]);
+    assign blend = ($signed({8'd0, blend_upper[e]}) <<< 4) + $signed({{2{blend_product[e][21]}}, blend_product[e]}) + 24'sd8;
     assign vertical_term[e] = 16'(blend >>> 4);
 
     always_ff @(posedge eclk) begin
-      vertical_upper[e] <= upper_term[e];
-      vertical_step[e] <= {1'b0, lower_term[e]} - {1'b0, upper_term[e]};
+      captured_upper[e] <= upper_term;
+      captured_lower[e] <= lower_term;
+      vertical_upper[e] <= captured_upper[e];
+      vertical_step[e] <= {1'b0, captured_lower[e]} - {1'b0, captured_upper[e]};
+      blend_upper[e] <= vertical_upper[e];
+      blend_product[e] <= 22'($signed({1'b0, vertical_weight[e][3:0]}) * $signed(vertical_step[e]))
+                          | (vertical_weight[e][4] ? {vertical_step[e][16], vertical_step[e], 4'd0} : 22'd0);
     end
   end
 
-  always_ff @(posedge eclk) begin
-    vertical_weight <= load_weight[2];
-  end
 
   // FINAL PASS: WINDOWS AND HORIZONTAL INTERPOLATION
   logic [15:0] pick_left [3];
@@ -1167,18 +1361,20 @@ module gain_engine #(
   logic [15:0] select_left [3];
   logic [16:0] select_step [3];
   logic [4:0]  select_weight [3];
-  logic [15:0] select_base;
+  logic [15:0] scale_left [3];
+  logic [21:0] scale_product [3];
+  logic [15:0] base_delay [4];
   logic [15:0] term [3];
   logic [15:0] term_base;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       logic [31:0] view;
-      view = desc_shift[3][k] ? window_second[k] : window_first[k];
-      pick_left[k] = desc_odd[3][k] ? view[31:16] : view[15:0];
-      if (desc_single[3][k]) begin
+      view = desc_shift[5][k] ? window_second[k] : window_first[k];
+      pick_left[k] = desc_odd[5][k] ? view[31:16] : view[15:0];
+      if (desc_single[5][k]) begin
         pick_right[k] = view[15:0];
-      end else if (desc_odd[3][k]) begin
+      end else if (desc_odd[5][k]) begin
         pick_right[k] = window_second[k][15:0];
       end else begin
         pick_right[k] = view[31:16];
@@ -1188,12 +1384,12 @@ module gain_engine #(
 
   always_ff @(posedge eclk) begin
     for (int k = 0; k < 3; k++) begin
-      if (vertical_first[k]) begin
+      if (blend_first[k]) begin
         window_first[k] <= {vertical_term[1], vertical_term[0]};
-      end else if (tile_valid[3] && desc_shift[3][k]) begin
+      end else if (tile_valid[5] && desc_shift[5][k]) begin
         window_first[k] <= window_second[k];
       end
-      if (vertical_second[k]) begin
+      if (blend_second[k]) begin
         window_second[k] <= {vertical_term[1], vertical_term[0]};
       end
     end
@@ -1202,81 +1398,132 @@ module gain_engine #(
   for (genvar k = 0; k < 3; k++) begin : g_horizontal
     logic signed [23:0] blend;
 
-    assign blend = ($signed({8'd0, select_left[k]}) <<< 4)
-                   + $signed({1'b0, select_weight[k]}) * $signed(select_step[k]) + 24'sd8;
+    assign blend = ($signed({8'd0, scale_left[k]}) <<< 4) + $signed({{2{scale_product[k][21]}}, scale_product[k]}) + 24'sd8;
 
     always_ff @(posedge eclk) begin
       select_left[k] <= pick_left[k];
       select_step[k] <= {1'b0, pick_right[k]} - {1'b0, pick_left[k]};
-      select_weight[k] <= desc_weight[3][k];
+      select_weight[k] <= desc_weight[5][k];
+      scale_left[k] <= select_left[k];
+      scale_product[k] <= 22'($signed({1'b0, select_weight[k][3:0]}) * $signed(select_step[k]))
+                          | (select_weight[k][4] ? {select_step[k][16], select_step[k], 4'd0} : 22'd0);
       term[k] <= 16'(blend >>> 4);
     end
   end
 
   always_ff @(posedge eclk) begin
-    select_base <= desc_base;
-    term_base <= select_base;
+    base_delay[0] <= desc_base;
+    base_delay[1] <= base_delay[0];
+    base_delay[2] <= base_delay[1];
+    base_delay[3] <= base_delay[2];
+    term_base <= base_delay[3];
   end
 
-  logic [10:0] final_valid;
+  logic [17:0] final_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n || halt) begin
-      final_valid <= 11'd0;
+      final_valid <= 18'd0;
     end else begin
-      final_valid <= {final_valid[9:0], tile_valid[3]};
+      final_valid <= {final_valid[16:0], tile_valid[5]};
     end
   end
 
   // FINAL PASS: PRODUCT CHAIN
-  // Each 16x16 product takes two stages: two 16x8 partial products, then their sum with rounding and
-  // saturation.
-  logic [23:0] chain_low [4];
-  logic [23:0] chain_high [4];
-  logic [15:0] chain_value [4];
+  // Each 16x16 product takes three stages: 16x4 partial products, pair sums, then the rounded and saturated
+  // total. A partial product adds two radix-4 picks of {0, f, 2f, 3f}, with 3f formed a stage early from the
+  // factor that is known first. The last product also serves the power law and takes registered inputs only.
+  logic [15:0] chain_digits [4];
   logic [15:0] chain_factor [4];
-  logic [15:0] carry_second [2];
-  logic [15:0] carry_third [4];
+  logic [17:0] chain_triple [4];
+  logic [19:0] chain_part [4][4];
+  logic [23:0] chain_pair [4][2];
+  logic [15:0] chain_value [4];
   logic [32:0] chain_sum [4];
+  logic [15:0] carry_second [3];
+  logic [15:0] carry_third [6];
+  logic [17:0] second_triple;
+  logic [17:0] third_triple;
+  logic [17:0] base_triple;
+  logic [17:0] exposure_triple;
+  logic [15:0] shared_digits;
+  logic [15:0] shared_factor;
+  logic [17:0] shared_triple;
+  logic [15:0] gain_ceiling;
+  logic [15:0] gain_value;
+  logic        gain_over;
+  logic        gain_under;
   logic [15:0] gain_bounded;
 
-  assign chain_factor[0] = term[0];
-  assign chain_factor[1] = carry_second[1];
-  assign chain_factor[2] = carry_third[3];
-  assign chain_factor[3] = (phase == PHASE_FINAL) ? exposure_q : etab_value;
+  assign chain_digits[0] = term[0];
+  assign chain_digits[1] = chain_value[0];
+  assign chain_digits[2] = chain_value[1];
+  assign chain_digits[3] = shared_digits;
+  assign chain_factor[0] = term_base;
+  assign chain_factor[1] = carry_second[2];
+  assign chain_factor[2] = carry_third[5];
+  assign chain_factor[3] = shared_factor;
+  assign chain_triple[0] = base_triple;
+  assign chain_triple[1] = second_triple;
+  assign chain_triple[2] = third_triple;
+  assign chain_triple[3] = shared_triple;
   assign law_phi = chain_value[3];
 
+  function automatic logic [17:0] radix_pick(input logic [1:0] digit, input logic [15:0] factor, input logic [17:0] triple);
+    case (digit)
+      2'd0:    radix_pick = 18'd0;
+      2'd1:    radix_pick = 18'(factor);
+      2'd2:    radix_pick = {1'b0, factor, 1'b0};
+      default: radix_pick = triple;
+    endcase
+  endfunction
+
   for (genvar i = 0; i < 4; i++) begin : g_chain
-    logic [15:0] operand;
-
-    if (i == 0) begin : g_first
-      assign operand = term_base;
-    end else if (i == 3) begin : g_shared
-      assign operand = (phase == PHASE_FINAL) ? chain_value[2] : mtab_value;
-    end else begin : g_next
-      assign operand = chain_value[i - 1];
-    end
-
-    assign chain_sum[i] = 33'(chain_low[i]) + {1'b0, chain_high[i], 8'd0} + 33'd2048;
+    assign chain_sum[i] = 33'(chain_pair[i][0]) + {1'b0, chain_pair[i][1], 8'd0} + 33'd2048;
 
     always_ff @(posedge eclk) begin
-      chain_low[i] <= operand * chain_factor[i][7:0];
-      chain_high[i] <= operand * chain_factor[i][15:8];
+      for (int n = 0; n < 4; n++) begin
+        chain_part[i][n] <= 20'(radix_pick(chain_digits[i][4*n +: 2], chain_factor[i], chain_triple[i]))
+                            + {radix_pick(chain_digits[i][4*n + 2 +: 2], chain_factor[i], chain_triple[i]), 2'd0};
+      end
+      chain_pair[i][0] <= 24'(chain_part[i][0]) + {chain_part[i][1], 4'd0};
+      chain_pair[i][1] <= 24'(chain_part[i][2]) + {chain_part[i][3], 4'd0};
       chain_value[i] <= (chain_sum[i][32:28] != 5'd0) ? 16'hFFFF : chain_sum[i][27:12];
     end
   end
 
   always_ff @(posedge eclk) begin
+    base_triple <= 18'(base_delay[3]) + {1'b0, base_delay[3], 1'b0};
     carry_second[0] <= term[1];
-    carry_second[1] <= carry_second[0];
+    for (int d = 1; d < 3; d++) begin
+      carry_second[d] <= carry_second[d - 1];
+    end
+    second_triple <= 18'(carry_second[1]) + {1'b0, carry_second[1], 1'b0};
     carry_third[0] <= term[2];
-    for (int d = 1; d < 4; d++) begin
+    for (int d = 1; d < 6; d++) begin
       carry_third[d] <= carry_third[d - 1];
     end
-    if (chain_value[3] > gain_max_q) begin
-      gain_bounded <= (gain_max_q < gain_min_q) ? gain_min_q : gain_max_q;
+    third_triple <= 18'(carry_third[4]) + {1'b0, carry_third[4], 1'b0};
+    exposure_triple <= 18'(exposure_q) + {1'b0, exposure_q, 1'b0};
+    if (in_final) begin
+      shared_digits <= chain_value[2];
+      shared_factor <= exposure_q;
+      shared_triple <= exposure_triple;
     end else begin
-      gain_bounded <= (chain_value[3] < gain_min_q) ? gain_min_q : chain_value[3];
+      shared_digits <= mtab_value;
+      shared_factor <= etab_value;
+      shared_triple <= 18'(etab_value) + {1'b0, etab_value, 1'b0};
+    end
+    gain_ceiling <= (gain_max_q < gain_min_q) ? gain_min_q : gain_max_q;
+    gain_value <= chain_value[3];
+    gain_over <= chain_value[3] > gain_max_q;
+    gain_under <= chain_value[3] < gain_min_q;
+    if (gain_over) begin
+      gain_bounded <= gain_ceiling;
+    end else if (gain_under) begin
+      gain_bounded <= gain_min_q;
+    end else begin
+      gain_bounded <= gain_value;
     end
   end
 
@@ -1286,19 +1533,19 @@ module gain_engine #(
   logic       result_last;
   logic [7:0] result_addr;
 
-  assign result_last = result_col[1:0] == 2'd3 || result_col == tile_cols - 6'd1;
+  assign result_last = result_col[1:0] == 2'd3 || result_col == tile_last;
   assign result_addr = 8'({result_row[5:1], 4'd0} - 9'(result_row[5:1])) + 8'(result_col[5:2]);
 
   for (genvar m = 0; m < 2; m++) begin : g_final_write
-    assign final_ts_write[m] = phase == PHASE_FINAL && final_valid[10] && result_last && result_row[0] == 1'(m);
+    assign final_ts_write[m] = in_final && final_valid[17] && result_last && result_row[0] == 1'(m);
   end
 
   always_ff @(posedge clk) begin
     if (enter_final) begin
       result_row <= 6'd0;
       result_col <= 6'd0;
-    end else if (final_valid[10]) begin
-      if (result_col == tile_cols - 6'd1) begin
+    end else if (final_valid[17]) begin
+      if (result_col == tile_last) begin
         result_col <= 6'd0;
         result_row <= result_row + 6'd1;
       end else begin
@@ -1308,23 +1555,35 @@ module gain_engine #(
   end
 
   // GRID PASS
-  // Words of GG0 and GG1 are read in turn, one read request at a time, and flow through three stages to
-  // the write. At most three words are between read and write, so an arriving word always finds the
-  // first stage free when a refused write holds the last stage.
+  // Words of GG0 and GG1 are read in turn, one read request at a time, and flow through five stages to the
+  // write (capture, difference, partial products, product, gain). The next request waits in a slot of its
+  // own, and the gain stage loads only when empty, so that the late grants only pick between registers.
+  // At most five words are between read and write, so an arriving word always finds the capture stage
+  // free or leaving.
+  localparam int GRID_STAGES = 5;
+  localparam int LAST = GRID_STAGES - 1;
+
   logic [4:0]  grid_pair;
   logic [3:0]  grid_word;
   logic        grid_macro;
   logic        grid_more;
   logic        grid_bottom;
-  logic [1:0]  grid_count;
-  logic [1:0]  grid_count_next;
-  logic        request_valid;
+  logic [2:0]  grid_count;
+  logic        grid_room;
+  logic        ahead_valid;                  // next request
+  logic        ahead_macro;
+  logic [7:0]  ahead_addr;
+  logic [3:0]  ahead_mask;
+  logic        ahead_fill;
+  logic        request_valid;                // request on GG
   logic        request_macro;
   logic [7:0]  request_addr;
   logic [3:0]  request_mask;
+  logic        request_take;
   logic        request_next_valid;
   logic        request_next_macro;
   logic [7:0]  request_next_addr;
+  logic        read_ready;
   logic        read_go;
   logic        write_go;
   logic [1:0]  write_here;
@@ -1332,57 +1591,65 @@ module gain_engine #(
   logic        arrive_macro [2];
   logic [7:0]  arrive_addr [2];
   logic [3:0]  arrive_mask [2];
-  logic        smooth_valid [3];
-  logic        smooth_macro [3];
-  logic [7:0]  smooth_addr [3];
-  logic [3:0]  smooth_mask [2];
-  logic        smooth_load [3];
-  logic        smooth_free [3];
-  logic [15:0] smooth_size [4];              // |Phi - previous gain|
+  logic [3:0]  arrive_lane;                  // capture selects, one copy per gain
+  logic        stage_valid [GRID_STAGES];
+  logic        stage_macro [GRID_STAGES];
+  logic [7:0]  stage_addr [GRID_STAGES];
+  logic [3:0]  stage_mask [LAST];
+  logic        stage_free [GRID_STAGES + 1];
+  logic        stage_load [GRID_STAGES];
+  logic [15:0] capture_phi [4];
+  logic [15:0] capture_previous [4];
+  logic [16:0] smooth_delta [4];             // Phi - previous gain
+  logic [20:0] smooth_low [4];
+  logic [20:0] smooth_high [4];
+  logic [24:0] smooth_product [4];
+  logic        smooth_nonzero [2][4];
   logic        smooth_negative [2][4];
-  logic [15:0] smooth_base [2][4];
-  logic [23:0] smooth_product [4];
-  logic        smooth_nonzero [4];
+  logic [15:0] smooth_base [3][4];
   logic [63:0] smooth_gain;
-  logic [127:0] phi_word;
-  logic [63:0] previous_word;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      write_here[m] = smooth_valid[2] && smooth_macro[2] == 1'(m);
+      write_here[m] = stage_valid[LAST] && stage_macro[LAST] == 1'(m);
     end
-    read_go = request_valid && !write_here[request_macro] && (!grid_valid_q || gg_grant[request_macro]);
-    write_go = smooth_valid[2] && gg_grant[smooth_macro[2]];
-    grid_count_next = grid_count + 2'(read_go) - 2'(write_go);
     grid_bottom = {grid_pair, 1'b1} < tile_rows;
-    request_next_valid = 1'b0;
-    request_next_macro = request_macro;
-    request_next_addr = request_addr;
-    if (request_valid && !read_go) begin
-      request_next_valid = 1'b1;
-    end else if (grid_more && grid_count_next != 2'd3) begin
-      request_next_valid = 1'b1;
-      request_next_macro = grid_macro;
-      request_next_addr = 8'({grid_pair, 4'd0} - 9'(grid_pair)) + 8'(grid_word);
+  end
+
+  // Room is judged as if the request on GG were granted and no write went, so it needs no grant.
+  assign grid_room = 4'(grid_count) + 4'(request_valid) < 4'(GRID_STAGES);
+  assign read_ready = request_valid && !write_here[request_macro];
+  assign read_go = read_ready && (!grid_valid_q || gg_grant[request_macro]);
+  assign write_go = stage_valid[LAST] && gg_grant[stage_macro[LAST]];
+  assign request_take = !request_valid || read_go;
+  assign request_next_valid = request_take ? ahead_valid && grid_room : 1'b1;
+  assign request_next_macro = request_take ? ahead_macro : request_macro;
+  assign request_next_addr = request_take ? ahead_addr : request_addr;
+  assign ahead_fill = grid_more && (!ahead_valid || (request_take && grid_room));
+
+  always_comb begin
+    stage_free[GRID_STAGES] = write_go;
+    stage_free[LAST] = !stage_valid[LAST];
+    for (int t = LAST - 1; t >= 0; t--) begin
+      stage_free[t] = !stage_valid[t] || stage_free[t + 1];
+    end
+    stage_load[0] = arrive_valid[1];
+    for (int t = 1; t < GRID_STAGES; t++) begin
+      stage_load[t] = stage_valid[t - 1] && stage_free[t];
     end
   end
 
-  assign smooth_free[2] = !smooth_valid[2] || write_go;
-  assign smooth_load[2] = smooth_valid[1] && smooth_free[2];
-  assign smooth_free[1] = !smooth_valid[1] || smooth_load[2];
-  assign smooth_load[1] = smooth_valid[0] && smooth_free[1];
-  assign smooth_free[0] = !smooth_valid[0] || smooth_load[1];
-  assign smooth_load[0] = arrive_valid[1];
-  assign grid_end = phase == PHASE_GRID && !grid_more && !request_valid && grid_count == 2'd0;
+  assign grid_end = in_grid && !grid_more && !ahead_valid && !request_valid && grid_count == 3'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n || halt) begin
       grid_more <= 1'b0;
-      grid_count <= 2'd0;
+      grid_count <= 3'd0;
+      ahead_valid <= 1'b0;
       request_valid <= 1'b0;
       arrive_valid <= 2'd0;
-      for (int s = 0; s < 3; s++) begin
-        smooth_valid[s] <= 1'b0;
+      for (int t = 0; t < GRID_STAGES; t++) begin
+        stage_valid[t] <= 1'b0;
       end
     end else begin
       if (enter_grid) begin
@@ -1390,7 +1657,7 @@ module gain_engine #(
         grid_word <= 4'd0;
         grid_macro <= 1'b0;
         grid_more <= 1'b1;
-      end else if (phase == PHASE_GRID && !(request_valid && !read_go) && grid_more && grid_count_next != 2'd3) begin
+      end else if (in_grid && ahead_fill) begin
         if (!grid_macro && grid_bottom) begin
           grid_macro <= 1'b1;
         end else begin
@@ -1404,26 +1671,36 @@ module gain_engine #(
           end
         end
       end
-      grid_count <= grid_count_next;
-      request_valid <= phase == PHASE_GRID && request_next_valid;
+      grid_count <= grid_count + 3'(read_go) - 3'(write_go);
+      if (in_grid && ahead_fill) begin
+        ahead_valid <= 1'b1;
+      end else if (request_take && grid_room) begin
+        ahead_valid <= 1'b0;
+      end
+      request_valid <= in_grid && request_next_valid;
       arrive_valid <= {arrive_valid[0], read_go};
-      for (int s = 0; s < 3; s++) begin
-        if (smooth_load[s]) begin
-          smooth_valid[s] <= 1'b1;
-        end else if (s == 2 ? write_go : smooth_load[s + 1]) begin
-          smooth_valid[s] <= 1'b0;
+      for (int t = 0; t < GRID_STAGES; t++) begin
+        if (stage_load[t]) begin
+          stage_valid[t] <= 1'b1;
+        end else if (stage_free[t + 1]) begin
+          stage_valid[t] <= 1'b0;
         end
       end
     end
   end
 
   always_ff @(posedge eclk) begin
+    if (ahead_fill) begin
+      ahead_macro <= grid_macro;
+      ahead_addr <= 8'({grid_pair, 4'd0} - 9'(grid_pair)) + 8'(grid_word);
+      for (int g = 0; g < 4; g++) begin
+        ahead_mask[g] <= {grid_word, 2'(g)} < tile_cols;
+      end
+    end
     request_macro <= request_next_macro;
     request_addr <= request_next_addr;
-    if (!(request_valid && !read_go)) begin
-      for (int s = 0; s < 4; s++) begin
-        request_mask[s] <= {grid_word, 2'(s)} < tile_cols;
-      end
+    if (request_take) begin
+      request_mask <= ahead_mask;
     end
     arrive_macro[0] <= request_macro;
     arrive_addr[0] <= request_addr;
@@ -1433,71 +1710,85 @@ module gain_engine #(
     arrive_mask[1] <= arrive_mask[0];
   end
 
-  assign phi_word = arrive_macro[1] ? ts_rdata1 : ts_rdata0;
-  assign previous_word = arrive_macro[1] ? gg_rdata1 : gg_rdata0;
+  for (genvar g = 0; g < 4; g++) begin : g_capture_copy
+    logic select;
 
-  // step = floor(d * SMOOTH / 256), formed on the magnitude of d: a negative d rounds its magnitude up.
+    (* keep *) always_ff @(posedge eclk) begin
+      select <= arrive_macro[0];
+    end
+
+    assign arrive_lane[g] = select;
+  end
+
+  // GRID PASS: STAGES
+  // step = floor(d * SMOOTH / 256) on the signed difference. When it is zero the gain still moves one LSB
+  // toward Phi. An invalid grid takes Phi as the previous gain, so that Phi itself is written.
   always_ff @(posedge eclk) begin
-    if (smooth_load[0]) begin
-      for (int s = 0; s < 4; s++) begin
+    if (stage_load[0]) begin
+      for (int g = 0; g < 4; g++) begin
         logic [15:0] phi;
-        logic [15:0] previous;
-        phi = phi_word[32*s +: 16];
-        previous = previous_word[16*s +: 16];
-        if (!grid_valid_q) begin
-          smooth_size[s] <= 16'd0;
-          smooth_negative[0][s] <= 1'b0;
-          smooth_base[0][s] <= phi;
-        end else if (phi < previous) begin
-          smooth_size[s] <= previous - phi;
-          smooth_negative[0][s] <= 1'b1;
-          smooth_base[0][s] <= previous;
+        phi = arrive_lane[g] ? ts_rdata1[32*g +: 16] : ts_rdata0[32*g +: 16];
+        capture_phi[g] <= phi;
+        capture_previous[g] <= !grid_valid_q ? phi : (arrive_lane[g] ? gg_rdata1[16*g +: 16] : gg_rdata0[16*g +: 16]);
+      end
+      stage_macro[0] <= arrive_macro[1];
+      stage_addr[0] <= arrive_addr[1];
+      stage_mask[0] <= arrive_mask[1];
+    end
+
+    if (stage_load[1]) begin
+      for (int g = 0; g < 4; g++) begin
+        smooth_delta[g] <= {1'b0, capture_phi[g]} - {1'b0, capture_previous[g]};
+        smooth_base[0][g] <= capture_previous[g];
+      end
+      stage_macro[1] <= stage_macro[0];
+      stage_addr[1] <= stage_addr[0];
+      stage_mask[1] <= stage_mask[0];
+    end
+
+    // SMOOTH[8] is set only for 256, whose other bits are clear, so its term is ORed in.
+    if (stage_load[2]) begin
+      for (int g = 0; g < 4; g++) begin
+        smooth_low[g] <= 21'($signed(smooth_delta[g]) * $signed({1'b0, smooth_lane[g][3:0]}));
+        smooth_high[g] <= 21'($signed(smooth_delta[g]) * $signed({1'b0, smooth_lane[g][7:4]}))
+                          | (smooth_lane[g][8] ? {smooth_delta[g], 4'd0} : 21'd0);
+        smooth_nonzero[0][g] <= smooth_delta[g] != 17'd0;
+        smooth_negative[0][g] <= smooth_delta[g][16];
+        smooth_base[1][g] <= smooth_base[0][g];
+      end
+      stage_macro[2] <= stage_macro[1];
+      stage_addr[2] <= stage_addr[1];
+      stage_mask[2] <= stage_mask[1];
+    end
+
+    if (stage_load[3]) begin
+      for (int g = 0; g < 4; g++) begin
+        smooth_product[g] <= {{4{smooth_low[g][20]}}, smooth_low[g]} + {smooth_high[g], 4'd0};
+        smooth_nonzero[1][g] <= smooth_nonzero[0][g];
+        smooth_negative[1][g] <= smooth_negative[0][g];
+        smooth_base[2][g] <= smooth_base[1][g];
+      end
+      stage_macro[3] <= stage_macro[2];
+      stage_addr[3] <= stage_addr[2];
+      stage_mask[3] <= stage_mask[2];
+    end
+
+    if (stage_load[4]) begin
+      for (int g = 0; g < 4; g++) begin
+        logic [15:0] stepped;
+        logic [15:0] nudged;
+        stepped = smooth_base[2][g] + smooth_product[g][23:8];
+        nudged = smooth_base[2][g] + {{15{smooth_negative[1][g]}}, smooth_nonzero[1][g]};
+        if (!stage_mask[3][g]) begin
+          smooth_gain[16*g +: 16] <= 16'd0;
+        end else if (smooth_product[g][24:8] == 17'd0) begin
+          smooth_gain[16*g +: 16] <= nudged;
         end else begin
-          smooth_size[s] <= phi - previous;
-          smooth_negative[0][s] <= 1'b0;
-          smooth_base[0][s] <= previous;
+          smooth_gain[16*g +: 16] <= stepped;
         end
       end
-      smooth_macro[0] <= arrive_macro[1];
-      smooth_addr[0] <= arrive_addr[1];
-      smooth_mask[0] <= arrive_mask[1];
-    end
-    if (smooth_load[1]) begin
-      for (int s = 0; s < 4; s++) begin
-        smooth_product[s] <= smooth_q[8] ? {smooth_size[s], 8'd0} : smooth_size[s] * smooth_q[7:0];
-        smooth_nonzero[s] <= smooth_size[s] != 16'd0;
-      end
-      for (int s = 0; s < 4; s++) begin
-        smooth_negative[1][s] <= smooth_negative[0][s];
-        smooth_base[1][s] <= smooth_base[0][s];
-      end
-      smooth_macro[1] <= smooth_macro[0];
-      smooth_addr[1] <= smooth_addr[0];
-      smooth_mask[1] <= smooth_mask[0];
-    end
-    // A negative d subtracts ceil(|d| * SMOOTH / 256): base + ~floor + (fraction == 0), one adder. Either way the
-    // gain moves by at least one step when d is not zero.
-    if (smooth_load[2]) begin
-      for (int s = 0; s < 4; s++) begin
-        logic [15:0] whole;
-        logic        whole_zero;
-        logic        fraction;
-        logic [15:0] addend;
-        logic        carry;
-        whole = smooth_product[s][23:8];
-        whole_zero = whole == 16'd0;
-        fraction = smooth_product[s][7:0] != 8'd0;
-        if (smooth_negative[1][s]) begin
-          addend = ~whole;
-          carry = !fraction && !whole_zero;
-        end else begin
-          addend = whole;
-          carry = whole_zero && smooth_nonzero[s];
-        end
-        smooth_gain[16*s +: 16] <= smooth_mask[1][s] ? smooth_base[1][s] + addend + 16'(carry) : 16'd0;
-      end
-      smooth_macro[2] <= smooth_macro[1];
-      smooth_addr[2] <= smooth_addr[1];
+      stage_macro[4] <= stage_macro[3];
+      stage_addr[4] <= stage_addr[3];
     end
   end
 
@@ -1512,73 +1803,64 @@ module gain_engine #(
       cl_next_addr[m] = cl_addr_q[m];
       cl_next_load[m] = 1'b0;
       cl_next_wdata[m] = cl_wdata_q[m];
-      case (phase)
-        PHASE_TILES: begin
-          if (tiles_ts_write[m]) begin
-            ts_next_ce[m] = 1'b1;
-            ts_next_we[m] = 1'b1;
-            ts_next_addr[m] = out_addr;
-          end else if (reader_go) begin
-            ts_next_ce[m] = 1'b1;
-            ts_next_addr[m] = reader_ts_addr;
-          end
-          if (tiles_cl_write[m]) begin
-            cl_next_ce[m] = 1'b1;
-            cl_next_we[m] = 1'b1;
-            cl_next_addr[m] = build_addr;
-            cl_next_load[m] = 1'b1;
-            cl_next_wdata[m] = {16'd0, build_sum[1][17:2], 16'd0, build_sum[0][17:2]};
+      if (in_tiles) begin
+        if (tiles_ts_write[m]) begin
+          ts_next_ce[m] = 1'b1;
+          ts_next_we[m] = 1'b1;
+          ts_next_addr[m] = out_addr;
+        end else if (reader_go) begin
+          ts_next_ce[m] = 1'b1;
+          ts_next_addr[m] = reader_ts_addr;
+        end
+        if (tiles_cl_write[m]) begin
+          cl_next_ce[m] = 1'b1;
+          cl_next_we[m] = 1'b1;
+          cl_next_addr[m] = mean_addr;
+          cl_next_load[m] = 1'b1;
+          cl_next_wdata[m] = mean_word;
+        end
+      end else if (in_levels) begin
+        if (level_cl_write[m]) begin
+          cl_next_ce[m] = 1'b1;
+          cl_next_we[m] = 1'b1;
+          cl_next_addr[m] = (m == 0 ? lv_base0 : lv_base1) + out_addr;
+          cl_next_load[m] = 1'b1;
+          cl_next_wdata[m] = {law_phi, out_l, term_half};
+        end else if (means_go && means_macro == 1'(m)) begin
+          cl_next_ce[m] = 1'b1;
+          cl_next_we[m] = 1'b1;
+          cl_next_addr[m] = means_addr;
+          cl_next_load[m] = 1'b1;
+          cl_next_wdata[m] = means_data;
+        end else if (shared_go) begin
+          cl_next_ce[m] = 1'b1;
+          cl_next_addr[m] = (m == 0 ? lv_base0 : lv_base1) + shared_offset + 8'(shared_word);
+        end else if (far_go) begin
+          cl_next_ce[m] = 1'b1;
+          if (m == 0) begin
+            cl_next_addr[m] = lv_base0 + far_offset + 8'(far_word)
+                              + ((5'({far_pair, 1'b0} + 5'd2) < lv_rows) ? lv_stride : 8'd0);
+          end else begin
+            cl_next_addr[m] = lv_base1 + far_offset + 8'(far_word) - ((far_pair != 4'd0) ? lv_stride : 8'd0);
           end
         end
-        PHASE_LEVELS: begin
-          if (level_cl_write[m]) begin
-            cl_next_ce[m] = 1'b1;
-            cl_next_we[m] = 1'b1;
-            cl_next_addr[m] = (m == 0 ? lv_base0 : lv_base1) + out_addr;
-            cl_next_load[m] = 1'b1;
-            cl_next_wdata[m] = {law_phi, out_l, term_half};
-          end else if (means_go && means_macro == 1'(m)) begin
-            cl_next_ce[m] = 1'b1;
-            cl_next_we[m] = 1'b1;
-            cl_next_addr[m] = means_addr;
-            cl_next_load[m] = 1'b1;
-            cl_next_wdata[m] = means_data;
-          end else if (shared_go) begin
-            cl_next_ce[m] = 1'b1;
-            cl_next_addr[m] = (m == 0 ? lv_base0 : lv_base1) + shared_offset + 8'(shared_word);
-          end else if (far_go) begin
-            cl_next_ce[m] = 1'b1;
-            if (m == 0) begin
-              cl_next_addr[m] = lv_base0 + far_offset + 8'(far_word)
-                                + ((5'({far_pair, 1'b0} + 5'd2) < lv_rows) ? lv_stride : 8'd0);
-            end else begin
-              cl_next_addr[m] = lv_base1 + far_offset + 8'(far_word) - ((far_pair != 4'd0) ? lv_stride : 8'd0);
-            end
-          end
+      end else if (in_final) begin
+        if (final_ts_write[m]) begin
+          ts_next_ce[m] = 1'b1;
+          ts_next_we[m] = 1'b1;
+          ts_next_addr[m] = result_addr;
+        end else if (tile_go && tile_ts_read && sweep_row[0] == 1'(m)) begin
+          ts_next_ce[m] = 1'b1;
+          ts_next_addr[m] = tile_ts_addr;
         end
-        PHASE_FINAL: begin
-          if (final_ts_write[m]) begin
-            ts_next_ce[m] = 1'b1;
-            ts_next_we[m] = 1'b1;
-            ts_next_addr[m] = result_addr;
-          end else if (tile_go && tile_ts_read && sweep_row[0] == 1'(m)) begin
-            ts_next_ce[m] = 1'b1;
-            ts_next_addr[m] = tile_ts_addr;
-          end
-          if (tile_cl_read) begin
-            cl_next_ce[m] = 1'b1;
-            cl_next_addr[m] = tile_cl_addr[m];
-          end
+        if (tile_cl_read) begin
+          cl_next_ce[m] = 1'b1;
+          cl_next_addr[m] = tile_cl_addr[m];
         end
-        PHASE_GRID: begin
-          if (request_next_valid && request_next_macro == 1'(m)) begin
-            ts_next_ce[m] = 1'b1;
-            ts_next_addr[m] = request_next_addr;
-          end
-        end
-        default: begin
-        end
-      endcase
+      end else if (in_grid) begin
+        ts_next_ce[m] = request_next_valid && request_next_macro == 1'(m);
+        ts_next_addr[m] = request_next_addr;
+      end
     end
   end
 
@@ -1604,18 +1886,28 @@ module gain_engine #(
         cl_wdata_q[m] <= cl_next_wdata[m];
       end
     end
-    if (phase == PHASE_TILES && law_out_valid) begin
-      ts_wdata_q[32*out_slot +: 32] <= {law_phi, out_l};
-    end else if (phase == PHASE_FINAL && final_valid[10]) begin
-      ts_wdata_q[32*result_col[1:0] +: 32] <= {16'd0, gain_bounded};
+    // Each slot is written under its own compare, because Yosys turns a part-select with a variable base on
+    // the left into a read with a negative base, which Verilator returns as zero for every slot but 0.
+    if (in_tiles && law_out_valid) begin
+      for (int s = 0; s < 4; s++) begin
+        if (out_slot == 2'(s)) begin
+          ts_wdata_q[32*s +: 32] <= {law_phi, out_l};
+        end
+      end
+    end else if (in_final && final_valid[17]) begin
+      for (int s = 0; s < 4; s++) begin
+        if (result_col[1:0] == 2'(s)) begin
+          ts_wdata_q[32*s +: 32] <= {16'd0, gain_bounded};
+        end
+      end
     end
   end
 
   // PASS ENDS
-  assign tiles_end = !reader_more && reader_pipe == 2'd0 && !walker_active && law_empty && !build_valid;
-  assign levels_end = step == STEP_END && level_pipe == 3'd0 && !diff_valid && !feed_active
+  assign tiles_end = !reader_more && reader_pipe == 2'd0 && !walker_active && law_empty && !gather_valid && !build_valid && !mean_valid;
+  assign levels_end = step == STEP_END && level_pipe == 3'd0 && !launch && !diff_valid && !feed_active
                       && law_empty && !means_valid && !means_pending;
-  assign final_end = sweep == SWEEP_END && tile_valid == 4'd0 && final_valid == 11'd0;
+  assign final_end = sweep == SWEEP_END && tile_valid == 6'd0 && final_valid == 18'd0;
 
   // OUTPUTS
   // An abort takes effect in its own cycle, so nothing is written once it is seen.
@@ -1632,12 +1924,12 @@ module gain_engine #(
   assign cl_wdata1 = cl_wdata_q[1];
 
   for (genvar m = 0; m < 2; m++) begin : g_grid_ports
-    assign gg_req[m] = !abort && (write_here[m] || (request_valid && request_macro == 1'(m) && grid_valid_q && !write_here[m]));
+    assign gg_req[m] = !abort && (write_here[m] || (read_ready && request_macro == 1'(m) && grid_valid_q));
     assign gg_we[m] = write_here[m];
   end
 
-  assign gg_addr0 = write_here[0] ? smooth_addr[2] : request_addr;
-  assign gg_addr1 = write_here[1] ? smooth_addr[2] : request_addr;
+  assign gg_addr0 = write_here[0] ? stage_addr[LAST] : request_addr;
+  assign gg_addr1 = write_here[1] ? stage_addr[LAST] : request_addr;
   assign gg_wdata = smooth_gain;
 
 endmodule
