@@ -1,0 +1,125 @@
+set flow_dir $::env(FLOW_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set thread_count $::env(NUM_CORES)
+set_thread_count $thread_count
+file mkdir $flow_dir/reports
+
+# VIEWS
+set threshold_flavors {LVT RVT SLVT}
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_64x28}
+
+proc read_physical_views {} {
+    global platform_dir threshold_flavors macro_masters
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach flavor $threshold_flavors {
+        set tag [string map {VT ""} $flavor]
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    }
+    foreach macro $macro_masters {
+        read_lef $platform_dir/lef/$macro.lef
+    }
+}
+
+# SS libraries for every flavor, and the macros' typical views. The SDC derates the macros.
+proc read_timing_views {} {
+    global platform_dir threshold_flavors macro_masters
+    source $platform_dir/liberty_suppressions.tcl
+    foreach flavor $threshold_flavors {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            foreach path [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_*] {
+                read_liberty $path
+            }
+        }
+    }
+    foreach macro $macro_masters {
+        read_liberty $platform_dir/lib/NLDM/$macro.lib
+    }
+}
+
+# The implementation mode of the SDC: functional clocks, scan_en free.
+proc read_constraints {} {
+    set ::MODE merged
+    read_sdc constraints/horehound.sdc
+}
+
+# Parasitic estimates and routing layers. M8 and M9 carry only the grid.
+proc set_routing_model {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2-M7 0.25
+}
+
+# Flops stay off DFFHQx4, which has no scan twin.
+proc set_cell_restrictions {} {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+}
+
+proc load_stage {name} {
+    global flow_dir
+    read_db $flow_dir/$name.odb
+    read_timing_views
+    read_constraints
+    set_routing_model
+    set_cell_restrictions
+}
+
+proc save_stage {name} {
+    global flow_dir
+    write_db $flow_dir/$name.odb.partial
+    file rename -force $flow_dir/$name.odb.partial $flow_dir/$name.odb
+}
+
+# MACROS
+# The ten SRAMs by wrapper name (LB0 ... GG1), found by instance name and master, never by order.
+proc find_sram_macros {} {
+    global macro_masters
+    set found [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ni $macro_masters} {
+            continue
+        }
+        if {![regexp {^\\?((LB|TS|TA|CL|GG)[01])[./]ram$} [$inst getName] -> wrapper]} {
+            error "macro [$inst getName] of $master has no wrapper name"
+        }
+        dict set found $wrapper $inst
+    }
+    if {[dict size $found] != 10} {
+        error "found [dict size $found] SRAM macros, not 10: [dict keys $found]"
+    }
+    return $found
+}
+
+# SCAN
+# The clock port behind a register's clock pin, through clock gates and buffers.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    error "no clock port found behind [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}

@@ -1,0 +1,60 @@
+export DESIGN_NAME     = horehound
+export DESIGN_NICKNAME = horehound
+export PLATFORM        = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# SOURCES
+# Synthesis reads the design.json and RTL of RTL_COMMIT, exported by the Makefile under RTL_ROOT, so that edits in
+# the work tree never reach a run unseen.
+RTL_COMMIT ?= HEAD
+RTL_ROOT   ?= $(PROJECT_DIR)
+RTL_FILES  ?= $(shell git -C $(PROJECT_DIR) show $(RTL_COMMIT):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
+ifeq ($(strip $(RTL_FILES)),)
+  $(error no RTL files in design.json of $(RTL_COMMIT))
+endif
+export VERILOG_FILES = $(foreach file,$(RTL_FILES),$(abspath $(if $(filter /%,$(file)),$(file),$(RTL_ROOT)/$(file))))
+export SDC_FILE      = $(PROJECT_DIR)/constraints/horehound.sdc
+export MODE         ?= merged
+
+# MACROS
+MACRO_MASTERS = fakeram_256x128 fakeram_256x64 fakeram7_64x28
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# SYNTHESIS
+# Synthesis sets the clock here, so it runs at the slow corner with the stock adder map left out (its FAx1 and
+# HAxp5 chains are slow at SS) and ABC's default script, whose SLVT share stays under the 28% limit. The first
+# threshold voltage named gives the flops and clock buffers.
+export SYNTH_HDL_FRONTEND    = slang
+export CORNER                = WC
+export ASAP7_USE_VT          = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export ABC_AREA              = 0
+export ADDER_MAP_FILE        =
+export SYNTH_ARGS            = -noabc
+export SYNTH_HIERARCHICAL    = 0
+# Passed on make's command line as well, because the platform assigns it after this file.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# FLOORPLAN
+# CORE_HEIGHT stays empty until RTL freeze, and the outline follows the netlist's area.
+export CORE_UTILIZATION = 52
+export CORE_ASPECT      = 4
+export CORE_HEIGHT      ?=
+export CORE_MARGIN      = 1.08
+export MACRO_HALO       = 2
+export WEST_ZONE        = 40
+
+# SCAN
+export SCAN_CHAINS  = 8
+export SCAN_EXCLUDE = *sync*
+
+# PLACEMENT
+# Timing-driven global placement repairs the netlist virtually, and stalls for over 15 minutes on the 12,000 pins
+# of scan_en, whose tree is only built once the cells have locations. It stays off, and timing is repaired at
+# detailed placement.
+export PLACE_DENSITY       = 0.62
+export PLACE_TIMING_DRIVEN = 0
+export SETUP_SLACK_MARGIN = 0
+export REPAIR_MAX_SLVT    = 28

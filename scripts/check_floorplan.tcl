@@ -1,0 +1,312 @@
+source flow/common.tcl
+
+read_db $::env(CHECK_DATABASE)
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set failures {}
+
+proc fail {message} {
+    lappend ::failures $message
+}
+
+proc microns {value} {
+    return [expr {$value / double($::units)}]
+}
+
+set macros [find_sram_macros]
+
+# BAD INPUT
+# CHECK_FLOORPLAN_BREAK names a flat macro to turn to the other row's orientation, for the run that must fail.
+if {[info exists ::env(CHECK_FLOORPLAN_BREAK)] && $::env(CHECK_FLOORPLAN_BREAK) ne ""} {
+    set broken [dict get $macros $::env(CHECK_FLOORPLAN_BREAK)]
+    $broken setPlacementStatus PLACED
+    $broken setOrient [expr {[$broken getOrient] eq "R90" ? "R270" : "R90"}]
+    puts "check_floorplan: $::env(CHECK_FLOORPLAN_BREAK) turned to [$broken getOrient] for the failing run"
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# A database from global placement is legalized here first, so that halos are judged on rows.
+detailed_placement
+
+# UTILIZATION
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($units * $units)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {[$core dx] * [$core dy] / double($units * $units)}]
+set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+set target $::env(CORE_UTILIZATION)
+if {abs($utilization - $target) > 3} {
+    fail [format "utilization %.1f%%, target %s%% within 3 points" $utilization $target]
+}
+set aspect [expr {double([$core dx]) / [$core dy]}]
+if {abs($aspect - $::env(CORE_ASPECT)) > 0.05} {
+    fail [format "core aspect %.2f, target %s" $aspect $::env(CORE_ASPECT)]
+}
+
+# MACRO ORIENTATION AND EDGES
+# The flat rows face the channel: R90 on the north edge, R270 on the south edge. TA0 and TA1 stand upright
+# with their pins to the west. Every signal pin must lie on the face named here.
+set expected [dict create]
+foreach unit {LB TS CL GG} {
+    dict set expected ${unit}0 {R90 north south}
+    dict set expected ${unit}1 {R270 south north}
+}
+dict set expected TA0 {R0 north west}
+dict set expected TA1 {MX south west}
+
+proc pin_face {inst} {
+    set box [$inst getBBox]
+    set faces {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        if {[$pin yMin] == [$box yMin]} {
+            dict set faces south 1
+        } elseif {[$pin yMax] == [$box yMax]} {
+            dict set faces north 1
+        } elseif {[$pin xMin] == [$box xMin]} {
+            dict set faces west 1
+        } elseif {[$pin xMax] == [$box xMax]} {
+            dict set faces east 1
+        } else {
+            dict set faces inside 1
+        }
+    }
+    return [dict keys $faces]
+}
+
+dict for {name inst} $macros {
+    lassign [dict get $expected $name] orient edge face
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne $orient} {
+        fail "$name stands [$inst getOrient], not $orient"
+    }
+    if {$edge eq "north" && [$box yMax] != [$core yMax]} {
+        fail "$name is not flush with the north core edge"
+    }
+    if {$edge eq "south" && [$box yMin] != [$core yMin]} {
+        fail "$name is not flush with the south core edge"
+    }
+    set faces [pin_face $inst]
+    if {$faces ne [list $face]} {
+        fail "$name has its pins on the [join $faces {, }] face, not the $face face"
+    }
+}
+
+# SPACING
+# Macros in a row abut or stand at least 14 um apart, so that no short row is left without taps.
+foreach row {0 1} {
+    set placed {}
+    foreach unit {TA LB TS CL GG} {
+        set box [[dict get $macros $unit$row] getBBox]
+        lappend placed [list $unit$row [$box xMin] [$box xMax]]
+    }
+    set placed [lsort -integer -index 1 $placed]
+    for {set i 1} {$i < [llength $placed]} {incr i} {
+        set gap [microns [expr {[lindex $placed $i 1] - [lindex $placed [expr {$i - 1}] 2]}]]
+        if {$gap != 0 && $gap < 14} {
+            fail [format "%s and %s stand %.3f um apart" [lindex $placed [expr {$i - 1}] 0] [lindex $placed $i 0] $gap]
+        }
+    }
+}
+
+# HALOS
+# No standard cell within MACRO_HALO of a pin face.
+set halo [expr {round($::env(MACRO_HALO) * $units)}]
+set keepouts {}
+dict for {name inst} $macros {
+    set box [$inst getBBox]
+    switch [lindex [dict get $expected $name] 2] {
+        south {lappend keepouts $name [list [$box xMin] [expr {[$box yMin] - $halo}] [$box xMax] [$box yMin]]}
+        north {lappend keepouts $name [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $halo}]]}
+        west {lappend keepouts $name [list [expr {[$box xMin] - $halo}] [$box yMin] [$box xMin] [$box yMax]]}
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach {name keepout} $keepouts {
+        lassign $keepout x0 y0 x1 y1
+        if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+            fail "[$inst getName] lies in the halo of $name"
+        }
+    }
+}
+
+# PIN SIDES
+set north_limit [[[dict get $macros LB0] getBBox] xMin]
+set middle [expr {([$die yMin] + [$die yMax]) / 2.0}]
+set rules {
+    s_axis_* west
+    m_axis_* east
+    clk west
+    rst_n west
+    hclk north-west
+    hresetn north-west
+    ahb_* north-west
+    scan_* north-west
+}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set pin [$bterm getBBox]
+    if {[$pin xMin] == [$die xMin]} {
+        set side west
+    } elseif {[$pin xMax] == [$die xMax]} {
+        set side east
+    } elseif {[$pin yMax] == [$die yMax]} {
+        set side [expr {[$pin xMax] <= $north_limit ? "north-west" : "north"}]
+    } elseif {[$pin yMin] == [$die yMin]} {
+        set side south
+    } else {
+        set side inside
+    }
+    set wanted ""
+    foreach {pattern edge} $rules {
+        if {[string match $pattern $name]} {
+            set wanted $edge
+            break
+        }
+    }
+    if {$wanted eq ""} {
+        fail "port $name has no side in the floorplan"
+    } elseif {$side ne $wanted} {
+        fail "port $name is on the $side side, not $wanted"
+    }
+    if {$name in {clk rst_n} && abs(([$pin yMin] + [$pin yMax]) / 2.0 - $middle) > 0.1 * [$die dy]} {
+        fail "port $name is not in the middle of the west edge"
+    }
+}
+
+# ROUTING LAYERS
+# Signals stay within the specification's top layer, and the supply pins are on M9.
+set limits [open signoff/horehound.limits.toml]
+regexp {top_layer\s*=\s*"(M\d)"} [read $limits] -> top_layer
+close $limits
+set common [open flow/common.tcl]
+if {![regexp {set_routing_layers -signal M(\d)-M(\d)} [read $common] -> lowest highest]} {
+    fail "flow/common.tcl sets no signal routing layers"
+}
+close $common
+set top_number [string range $top_layer 1 end]
+if {$highest > $top_number || $lowest < 2} {
+    fail "the flow routes signals on M$lowest to M$highest, beyond M2 to $top_layer"
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach pin_box [$bpin getBoxes] {
+            set layer [[$pin_box getTechLayer] getName]
+            set number [string range $layer 1 end]
+            set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+            if {$supply && $layer ne "M9"} {
+                fail "supply pin [$bterm getName] on $layer, not M9"
+            }
+            if {!$supply && ($number > $top_number || $number < 2)} {
+                fail "port [$bterm getName] on $layer"
+            }
+        }
+    }
+}
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || ![llength [$net getBTerms]]} {
+        fail "supply $net_name has no block pin"
+    }
+}
+
+# SCAN CHAINS
+# Each chain is traced from scan_in to scan_out through SI pins and the lockup latch.
+set chain_count $::env(SCAN_CHAINS)
+set exclude $::env(SCAN_EXCLUDE)
+set chained [dict create]
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    set length 0
+    set clock ""
+    set ended 0
+    while {$net ne "NULL"} {
+        if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0} {
+            set ended 1
+            break
+        }
+        set next {}
+        foreach iterm [$net getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set master [[[$iterm getInst] getMaster] getName]
+            if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master])} {
+                lappend next [$iterm getInst]
+            }
+        }
+        if {[llength $next] != 1} {
+            fail "chain $chain forks or stops after $length registers"
+            break
+        }
+        set inst [lindex $next 0]
+        set inst_clock [clock_port [$inst findITerm CLK]]
+        if {[string match DLL* [[$inst getMaster] getName]]} {
+            set lockup_clock $inst_clock
+            set net [[$inst findITerm Q] getNet]
+            continue
+        }
+        if {$clock ne "" && $inst_clock ne $clock && (![info exists lockup_clock] || $lockup_clock ne $clock)} {
+            fail "chain $chain changes from $clock to $inst_clock without a lockup latch at [$inst getName]"
+        }
+        unset -nocomplain lockup_clock
+        set clock $inst_clock
+        if {[string match $exclude [$inst getName]]} {
+            fail "chain $chain holds synchronizer [$inst getName]"
+        }
+        if {[dict exists $chained [$inst getName]]} {
+            fail "[$inst getName] is in two chains"
+            break
+        }
+        dict set chained [$inst getName] $chain
+        incr length
+        set net [[$inst findITerm QN] getNet]
+    }
+    if {!$ended} {
+        fail "chain $chain does not reach scan_out\[$chain\]"
+    }
+    lappend lengths $length
+    puts "chain $chain: $length registers"
+}
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+if {$spread > 4} {
+    fail "chain lengths $lengths differ by $spread"
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]
+            && ![string match DLL* [$master getName]]
+            && ![string match $exclude [$inst getName]] && ![dict exists $chained [$inst getName]]} {
+        fail "register [$inst getName] is in no chain"
+    }
+}
+
+# VERDICT
+puts [format "utilization %.1f%%, chains %s" $utilization $lengths]
+if {[llength $failures]} {
+    foreach failure $failures {
+        puts "FAIL: $failure"
+    }
+    exit 1
+}
+puts "floorplan check passed"
