@@ -7,7 +7,7 @@ module gain_engine #(
   input  logic         scan_en,
 
   // START, ABORT AND FRAME PARAMETERS
-  input  logic         start,                // parameters below are sampled with start
+  input  logic         start,                // parameters below are sampled in the cycle after start
   input  logic         abort,
   input  logic [11:0]  width,
   input  logic [11:0]  height,
@@ -92,6 +92,9 @@ module gain_engine #(
   logic [1:0]  level;
   logic        busy_q;
   logic        done_q;
+  logic        tiles_idle;
+  logic        levels_idle;
+  logic        final_idle;
   logic        tiles_end;
   logic        levels_end;
   logic        final_end;
@@ -101,19 +104,39 @@ module gain_engine #(
   logic        enter_final;
   logic        enter_grid;
   logic        halt;
+  logic        start_q;
+  logic        abort_q;
+  logic        grid_valid_seen;
+
+  // START AND ABORT
+  // Both are registered before any use, because they arrive late from the frame start logic. The
+  // outputs still act on an abort from the cycle after its pulse.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_q <= 1'b0;
+      abort_q <= 1'b0;
+    end else begin
+      start_q <= start;
+      abort_q <= abort;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grid_valid_seen <= grid_valid;
+  end
 
   // ENGINE CLOCK
   logic eclk;
 
   clock_gate engine_gate (
     .clk         (clk),
-    .enable      (start || busy_q),
+    .enable      (start_q || busy_q),
     .test_enable (scan_en),
     .gated_clk   (eclk)
   );
 
   // PASS SEQUENCE
-  assign halt = abort || start;
+  assign halt = abort_q || start_q;
   // Pass entries load only pointers and constants. Every register they start is also cleared by halt, which
   // takes priority, so start and abort stay out of these terms.
   assign enter_tiles = phase == PHASE_SETUP;
@@ -129,10 +152,10 @@ module gain_engine #(
       done_q <= 1'b0;
     end else begin
       done_q <= 1'b0;
-      if (abort) begin
+      if (abort_q) begin
         phase <= PHASE_IDLE;
         busy_q <= 1'b0;
-      end else if (start) begin
+      end else if (start_q) begin
         phase <= PHASE_SETUP;
         busy_q <= 1'b1;
       end else begin
@@ -203,8 +226,8 @@ module gain_engine #(
     end
   end
 
-  assign busy = busy_q;
-  assign done = done_q;
+  assign busy = (start_q || busy_q) && !abort_q;
+  assign done = done_q && !abort_q;
 
   // FRAME PARAMETERS
   logic [5:0]  tile_cols;
@@ -216,13 +239,13 @@ module gain_engine #(
   logic        grid_valid_q;
 
   always_ff @(posedge eclk) begin
-    if (start) begin
+    if (start_q) begin
       tile_cols <= 6'((width + 12'd63) >> 6);
       tile_rows <= 6'((height + 12'd63) >> 6);
       exposure_q <= exposure;
       gain_min_q <= gain_min;
       gain_max_q <= gain_max;
-      grid_valid_q <= grid_valid;
+      grid_valid_q <= grid_valid_seen;
     end
   end
 
@@ -231,7 +254,7 @@ module gain_engine #(
     logic [8:0] factor;
 
     (* keep *) always_ff @(posedge eclk) begin
-      if (start) begin
+      if (start_q) begin
         factor <= smooth;
       end
     end
@@ -480,11 +503,9 @@ module gain_engine #(
   logic        gather_second;
   logic        gather_fourth;
   logic        build_valid;
-  logic [16:0] build_column [4];
+  logic [17:0] build_column [4];
   logic        build_odd;
   logic [7:0]  build_addr;
-  logic        build_second;
-  logic        build_fourth;
   logic [17:0] build_sum [2];
   logic        mean_valid;
   logic        mean_odd;
@@ -517,18 +538,18 @@ module gain_engine #(
     end
   end
 
+  // Column pairs of the clamped right tile are picked, and the rounding added, a stage before the sum.
   always_ff @(posedge eclk) begin
-    for (int s = 0; s < 4; s++) begin
-      build_column[s] <= {1'b0, gather_top[s]} + {1'b0, gather_bottom[s]};
-    end
+    build_column[0] <= 18'(gather_top[0]) + 18'(gather_bottom[0]) + 18'd2;
+    build_column[1] <= gather_second ? 18'(gather_top[1]) + 18'(gather_bottom[1]) : 18'(gather_top[0]) + 18'(gather_bottom[0]);
+    build_column[2] <= 18'(gather_top[2]) + 18'(gather_bottom[2]) + 18'd2;
+    build_column[3] <= gather_fourth ? 18'(gather_top[3]) + 18'(gather_bottom[3]) : 18'(gather_top[2]) + 18'(gather_bottom[2]);
     build_odd <= gather_odd;
     build_addr <= gather_addr;
-    build_second <= gather_second;
-    build_fourth <= gather_fourth;
   end
 
-  assign build_sum[0] = 18'(build_column[0]) + 18'(build_second ? build_column[1] : build_column[0]) + 18'd2;
-  assign build_sum[1] = 18'(build_column[2]) + 18'(build_fourth ? build_column[3] : build_column[2]) + 18'd2;
+  assign build_sum[0] = build_column[0] + build_column[1];
+  assign build_sum[1] = build_column[2] + build_column[3];
 
   always_ff @(posedge eclk) begin
     if (build_valid) begin
@@ -1430,9 +1451,10 @@ module gain_engine #(
   end
 
   // FINAL PASS: PRODUCT CHAIN
-  // Each 16x16 product takes three stages: 16x4 partial products, pair sums, then the rounded and saturated
-  // total. A partial product adds two radix-4 picks of {0, f, 2f, 3f}, with 3f formed a stage early from the
-  // factor that is known first. The last product also serves the power law and takes registered inputs only.
+  // Each 16x16 product takes three stages: 16x4 partial products, pair sums with the rounding constant, then
+  // the saturated total. A partial product adds two radix-4 picks of {0, f, 2f, 3f}, with 3f formed a stage
+  // early from the factor that is known first. The last product also serves the power law and takes
+  // registered inputs only.
   logic [15:0] chain_digits [4];
   logic [15:0] chain_factor [4];
   logic [17:0] chain_triple [4];
@@ -1479,14 +1501,14 @@ module gain_engine #(
   endfunction
 
   for (genvar i = 0; i < 4; i++) begin : g_chain
-    assign chain_sum[i] = 33'(chain_pair[i][0]) + {1'b0, chain_pair[i][1], 8'd0} + 33'd2048;
+    assign chain_sum[i] = 33'(chain_pair[i][0]) + {1'b0, chain_pair[i][1], 8'd0};
 
     always_ff @(posedge eclk) begin
       for (int n = 0; n < 4; n++) begin
         chain_part[i][n] <= 20'(radix_pick(chain_digits[i][4*n +: 2], chain_factor[i], chain_triple[i]))
                             + {radix_pick(chain_digits[i][4*n + 2 +: 2], chain_factor[i], chain_triple[i]), 2'd0};
       end
-      chain_pair[i][0] <= 24'(chain_part[i][0]) + {chain_part[i][1], 4'd0};
+      chain_pair[i][0] <= 24'(chain_part[i][0]) + {chain_part[i][1], 4'd0} + 24'd2048;
       chain_pair[i][1] <= 24'(chain_part[i][2]) + {chain_part[i][3], 4'd0};
       chain_value[i] <= (chain_sum[i][32:28] != 5'd0) ? 16'hFFFF : chain_sum[i][27:12];
     end
@@ -1556,8 +1578,9 @@ module gain_engine #(
 
   // GRID PASS
   // Words of GG0 and GG1 are read in turn, one read request at a time, and flow through five stages to the
-  // write (capture, difference, partial products, product, gain). The next request waits in a slot of its
-  // own, and the gain stage loads only when empty, so that the late grants only pick between registers.
+  // write (capture, difference, partial products, product, gain). Each macro holds its own read request.
+  // A grant is registered and used in the next cycle, in which that macro gets no request, so a refused read
+  // or write is simply presented again. Reads leave one a cycle, so words arrive one at a time.
   // At most five words are between read and write, so an arriving word always finds the capture stage
   // free or leaving.
   localparam int GRID_STAGES = 5;
@@ -1575,22 +1598,28 @@ module gain_engine #(
   logic [7:0]  ahead_addr;
   logic [3:0]  ahead_mask;
   logic        ahead_fill;
-  logic        request_valid;                // request on GG
-  logic        request_macro;
-  logic [7:0]  request_addr;
-  logic [3:0]  request_mask;
-  logic        request_take;
-  logic        request_next_valid;
-  logic        request_next_macro;
-  logic [7:0]  request_next_addr;
-  logic        read_ready;
-  logic        read_go;
+  logic        ahead_move;
+  logic [1:0]  request_valid;                // read request of each macro
+  logic [7:0]  request_addr [2];
+  logic [3:0]  request_mask [2];
+  logic [1:0]  request_take;
+  logic [1:0]  request_load;
+  logic [1:0]  request_next_valid;
+  logic [7:0]  request_next_addr [2];
+  logic [2:0]  request_count;
+  logic [1:0]  read_issue;
+  logic [1:0]  read_sent;                    // read presented in the previous cycle
+  logic [1:0]  read_go;
   logic        write_go;
   logic [1:0]  write_here;
-  logic [1:0]  arrive_valid;
-  logic        arrive_macro [2];
-  logic [7:0]  arrive_addr [2];
-  logic [3:0]  arrive_mask [2];
+  logic [1:0]  write_issue;
+  logic [1:0]  sent;                         // request on each macro in the previous cycle
+  logic [1:0]  sent_write;
+  logic [1:0]  granted;
+  logic        arrive_valid;
+  logic        arrive_macro;
+  logic [7:0]  arrive_addr;
+  logic [3:0]  arrive_mask;
   logic [3:0]  arrive_lane;                  // capture selects, one copy per gain
   logic        stage_valid [GRID_STAGES];
   logic        stage_macro [GRID_STAGES];
@@ -1601,6 +1630,7 @@ module gain_engine #(
   logic [15:0] capture_phi [4];
   logic [15:0] capture_previous [4];
   logic [16:0] smooth_delta [4];             // Phi - previous gain
+  logic [16:0] smooth_delta_high [4];        // copy for the upper multiplier
   logic [20:0] smooth_low [4];
   logic [20:0] smooth_high [4];
   logic [24:0] smooth_product [4];
@@ -1616,38 +1646,49 @@ module gain_engine #(
     grid_bottom = {grid_pair, 1'b1} < tile_rows;
   end
 
-  // Room is judged as if the request on GG were granted and no write went, so it needs no grant.
-  assign grid_room = 4'(grid_count) + 4'(request_valid) < 4'(GRID_STAGES);
-  assign read_ready = request_valid && !write_here[request_macro];
-  assign read_go = read_ready && (!grid_valid_q || gg_grant[request_macro]);
-  assign write_go = stage_valid[LAST] && gg_grant[stage_macro[LAST]];
-  assign request_take = !request_valid || read_go;
-  assign request_next_valid = request_take ? ahead_valid && grid_room : 1'b1;
-  assign request_next_macro = request_take ? ahead_macro : request_macro;
-  assign request_next_addr = request_take ? ahead_addr : request_addr;
-  assign ahead_fill = grid_more && (!ahead_valid || (request_take && grid_room));
+  // Room is judged as if every request were granted and no write went.
+  assign request_count = 3'(request_valid[0]) + 3'(request_valid[1]);
+  assign grid_room = 4'(grid_count) + 4'(request_count) < 4'(GRID_STAGES);
+  assign write_go = stage_valid[LAST] && sent_write[stage_macro[LAST]] && granted[stage_macro[LAST]];
+  assign ahead_move = ahead_valid && request_take[ahead_macro] && grid_room;
+  assign ahead_fill = grid_more && (!ahead_valid || ahead_move);
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      read_go[m] = read_sent[m] && (!grid_valid_q || granted[m]);
+      request_take[m] = !request_valid[m] || read_go[m];
+      request_load[m] = ahead_move && ahead_macro == 1'(m);
+      request_next_valid[m] = request_load[m] || (request_valid[m] && !read_go[m]);
+      request_next_addr[m] = request_load[m] ? ahead_addr : request_addr[m];
+    end
+    read_issue[0] = request_valid[0] && !read_sent[0] && !write_here[0] && !sent[0];
+    read_issue[1] = request_valid[1] && !read_sent[1] && !write_here[1] && !sent[1] && !read_issue[0];
+  end
 
   always_comb begin
     stage_free[GRID_STAGES] = write_go;
-    stage_free[LAST] = !stage_valid[LAST];
-    for (int t = LAST - 1; t >= 0; t--) begin
+    for (int t = LAST; t >= 0; t--) begin
       stage_free[t] = !stage_valid[t] || stage_free[t + 1];
     end
-    stage_load[0] = arrive_valid[1];
+    stage_load[0] = arrive_valid;
     for (int t = 1; t < GRID_STAGES; t++) begin
       stage_load[t] = stage_valid[t - 1] && stage_free[t];
     end
   end
 
-  assign grid_end = in_grid && !grid_more && !ahead_valid && !request_valid && grid_count == 3'd0;
+  assign grid_end = in_grid && !grid_more && !ahead_valid && request_valid == 2'b00 && grid_count == 3'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n || halt) begin
       grid_more <= 1'b0;
       grid_count <= 3'd0;
       ahead_valid <= 1'b0;
-      request_valid <= 1'b0;
-      arrive_valid <= 2'd0;
+      request_valid <= 2'b00;
+      read_sent <= 2'b00;
+      sent <= 2'b00;
+      sent_write <= 2'b00;
+      granted <= 2'b00;
+      arrive_valid <= 1'b0;
       for (int t = 0; t < GRID_STAGES; t++) begin
         stage_valid[t] <= 1'b0;
       end
@@ -1671,14 +1712,18 @@ module gain_engine #(
           end
         end
       end
-      grid_count <= grid_count + 3'(read_go) - 3'(write_go);
+      grid_count <= grid_count + 3'(read_go != 2'b00) - 3'(write_go);
       if (in_grid && ahead_fill) begin
         ahead_valid <= 1'b1;
-      end else if (request_take && grid_room) begin
+      end else if (ahead_move) begin
         ahead_valid <= 1'b0;
       end
-      request_valid <= in_grid && request_next_valid;
-      arrive_valid <= {arrive_valid[0], read_go};
+      request_valid <= {2{in_grid}} & request_next_valid;
+      read_sent <= read_issue;
+      sent <= gg_req;
+      sent_write <= gg_req & gg_we;
+      granted <= gg_grant;
+      arrive_valid <= read_go != 2'b00;
       for (int t = 0; t < GRID_STAGES; t++) begin
         if (stage_load[t]) begin
           stage_valid[t] <= 1'b1;
@@ -1697,27 +1742,37 @@ module gain_engine #(
         ahead_mask[g] <= {grid_word, 2'(g)} < tile_cols;
       end
     end
-    request_macro <= request_next_macro;
-    request_addr <= request_next_addr;
-    if (request_take) begin
-      request_mask <= ahead_mask;
+    for (int m = 0; m < 2; m++) begin
+      request_addr[m] <= request_next_addr[m];
+      if (request_load[m]) begin
+        request_mask[m] <= ahead_mask;
+      end
     end
-    arrive_macro[0] <= request_macro;
-    arrive_addr[0] <= request_addr;
-    arrive_mask[0] <= request_mask;
-    arrive_macro[1] <= arrive_macro[0];
-    arrive_addr[1] <= arrive_addr[0];
-    arrive_mask[1] <= arrive_mask[0];
+    arrive_macro <= read_sent[1];
+    arrive_addr <= read_sent[1] ? request_addr[1] : request_addr[0];
+    arrive_mask <= read_sent[1] ? request_mask[1] : request_mask[0];
   end
 
   for (genvar g = 0; g < 4; g++) begin : g_capture_copy
     logic select;
 
     (* keep *) always_ff @(posedge eclk) begin
-      select <= arrive_macro[0];
+      select <= read_sent[1];
     end
 
     assign arrive_lane[g] = select;
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_delta_copy
+    logic [16:0] value;
+
+    (* keep *) always_ff @(posedge eclk) begin
+      if (stage_load[1]) begin
+        value <= {1'b0, capture_phi[g]} - {1'b0, capture_previous[g]};
+      end
+    end
+
+    assign smooth_delta_high[g] = value;
   end
 
   // GRID PASS: STAGES
@@ -1731,9 +1786,9 @@ module gain_engine #(
         capture_phi[g] <= phi;
         capture_previous[g] <= !grid_valid_q ? phi : (arrive_lane[g] ? gg_rdata1[16*g +: 16] : gg_rdata0[16*g +: 16]);
       end
-      stage_macro[0] <= arrive_macro[1];
-      stage_addr[0] <= arrive_addr[1];
-      stage_mask[0] <= arrive_mask[1];
+      stage_macro[0] <= arrive_macro;
+      stage_addr[0] <= arrive_addr;
+      stage_mask[0] <= arrive_mask;
     end
 
     if (stage_load[1]) begin
@@ -1750,8 +1805,8 @@ module gain_engine #(
     if (stage_load[2]) begin
       for (int g = 0; g < 4; g++) begin
         smooth_low[g] <= 21'($signed(smooth_delta[g]) * $signed({1'b0, smooth_lane[g][3:0]}));
-        smooth_high[g] <= 21'($signed(smooth_delta[g]) * $signed({1'b0, smooth_lane[g][7:4]}))
-                          | (smooth_lane[g][8] ? {smooth_delta[g], 4'd0} : 21'd0);
+        smooth_high[g] <= 21'($signed(smooth_delta_high[g]) * $signed({1'b0, smooth_lane[g][7:4]}))
+                          | (smooth_lane[g][8] ? {smooth_delta_high[g], 4'd0} : 21'd0);
         smooth_nonzero[0][g] <= smooth_delta[g] != 17'd0;
         smooth_negative[0][g] <= smooth_delta[g][16];
         smooth_base[1][g] <= smooth_base[0][g];
@@ -1858,14 +1913,15 @@ module gain_engine #(
           cl_next_addr[m] = tile_cl_addr[m];
         end
       end else if (in_grid) begin
-        ts_next_ce[m] = request_next_valid && request_next_macro == 1'(m);
-        ts_next_addr[m] = request_next_addr;
+        ts_next_ce[m] = request_next_valid[m];
+        ts_next_addr[m] = request_next_addr[m];
       end
     end
   end
 
+  // An abort clears the enables at once, so no access leaves in the cycle after it.
   always_ff @(posedge clk) begin
-    if (!rst_n || halt) begin
+    if (!rst_n || halt || abort) begin
       ts_ce_q <= 2'b00;
       ts_we_q <= 2'b00;
       cl_ce_q <= 2'b00;
@@ -1904,19 +1960,32 @@ module gain_engine #(
   end
 
   // PASS ENDS
-  assign tiles_end = !reader_more && reader_pipe == 2'd0 && !walker_active && law_empty && !gather_valid && !build_valid && !mean_valid;
-  assign levels_end = step == STEP_END && level_pipe == 3'd0 && !launch && !diff_valid && !feed_active
-                      && law_empty && !means_valid && !means_pending;
-  assign final_end = sweep == SWEEP_END && tile_valid == 6'd0 && final_valid == 18'd0;
+  assign tiles_idle = !reader_more && reader_pipe == 2'd0 && !walker_active && law_empty && !gather_valid && !build_valid && !mean_valid;
+  assign levels_idle = step == STEP_END && level_pipe == 3'd0 && !launch && !diff_valid && !feed_active
+                       && law_empty && !means_valid && !means_pending;
+  assign final_idle = sweep == SWEEP_END && tile_valid == 6'd0 && final_valid == 18'd0;
+
+  // A pass ends a cycle after it is found idle, so that the wide idle terms stop at a register. Nothing
+  // starts in an idle pass, so it is still idle when the next one is entered.
+  always_ff @(posedge clk) begin
+    if (!rst_n || halt) begin
+      tiles_end <= 1'b0;
+      levels_end <= 1'b0;
+      final_end <= 1'b0;
+    end else begin
+      tiles_end <= in_tiles && tiles_idle && !tiles_end;
+      levels_end <= in_levels && levels_idle && !levels_end;
+      final_end <= in_final && final_idle && !final_end;
+    end
+  end
 
   // OUTPUTS
-  // An abort takes effect in its own cycle, so nothing is written once it is seen.
-  assign ts_ce = ts_ce_q & {2{!abort}};
+  assign ts_ce = ts_ce_q;
   assign ts_we = ts_we_q;
   assign ts_addr0 = ts_addr_q[0];
   assign ts_addr1 = ts_addr_q[1];
   assign ts_wdata = ts_wdata_q;
-  assign cl_ce = cl_ce_q & {2{!abort}};
+  assign cl_ce = cl_ce_q;
   assign cl_we = cl_we_q;
   assign cl_addr0 = cl_addr_q[0];
   assign cl_addr1 = cl_addr_q[1];
@@ -1924,12 +1993,13 @@ module gain_engine #(
   assign cl_wdata1 = cl_wdata_q[1];
 
   for (genvar m = 0; m < 2; m++) begin : g_grid_ports
-    assign gg_req[m] = !abort && (write_here[m] || (read_ready && request_macro == 1'(m) && grid_valid_q));
+    assign write_issue[m] = write_here[m] && !sent[m];
+    assign gg_req[m] = !abort_q && (write_issue[m] || (read_issue[m] && grid_valid_q));
     assign gg_we[m] = write_here[m];
   end
 
-  assign gg_addr0 = write_here[0] ? stage_addr[LAST] : request_addr;
-  assign gg_addr1 = write_here[1] ? stage_addr[LAST] : request_addr;
+  assign gg_addr0 = write_here[0] ? stage_addr[LAST] : request_addr[0];
+  assign gg_addr1 = write_here[1] ? stage_addr[LAST] : request_addr[1];
   assign gg_wdata = smooth_gain;
 
 endmodule
