@@ -155,8 +155,8 @@ module luma_log (
     logic [15:0] red;
     logic [15:0] green;
     logic [15:0] blue;
-    logic [21:0] part [4];
-    logic [21:0] part_q [4];
+    logic [3:0][21:0] part;
+    logic [3:0][21:0] part_q;
     logic [33:0] weighted;
     logic [15:0] luma_q;
     logic [15:0] floored;

@@ -445,8 +445,10 @@ module tile_stats (
 
   // SEQUENCER
   // Per closed column: read TA (skipped on the first line of a tile row), add, write back (skipped on
-  // the last line). On the last line the totals are divided into tile means instead, by four bits of
-  // the reciprocal a cycle, and every fourth tile or the row's last one writes a TS word.
+  // the last line). On the last line the totals are divided into tile means
+  // instead, by four bits of the reciprocal a cycle, and every fourth tile or the row's last one writes a
+  // TS word. The served slot's place is copied when its service starts, so the slot multiplexer stays
+  // off the TA, TS and adder paths.
   typedef enum logic [2:0] {
     IDLE,
     READ,
@@ -457,9 +459,20 @@ module tile_stats (
     FLUSH
   } state_t;
 
+  typedef struct packed {
+    logic [5:0] column;
+    logic [5:0] row;
+    logic       first_line;
+    logic       last_line;
+    logic       last_row;
+    logic       frame_end;
+  } served_t;
+
   state_t      state_q;
+  state_t      state_next;
   logic        serve_b_q;
-  column_t     serve;
+  column_t     chosen;
+  served_t     served_q;
   logic        serve_protect;
   logic        abort;
   logic        busy;
@@ -470,14 +483,49 @@ module tile_stats (
   logic [2:0]  mean_step_q;
   logic        mean_half_q;
 
-  assign serve = serve_b_q ? slot_b_q : slot_a_q;
+  assign chosen = slot_a_take ? slot_a_q : slot_b_q;
   assign serve_protect = serve_b_q ? slot_b_protect_q : slot_a_protect_q;
   assign busy = state_q != IDLE;
   assign abort = busy & cancel & ~serve_protect;
   assign take = (state_q == IDLE) & (slot_a_take | slot_b_take);
   assign mean_last = (state_q == MEAN) & (mean_step_q == 3'd6);
   assign mean_restart = (state_q == STORE) | (mean_last & ~mean_half_q);
-  assign flush = (serve.column[1:0] == 2'd3) | serve_b_q;
+  assign flush = (served_q.column[1:0] == 2'd3) | serve_b_q;
+
+  always_comb begin
+    state_next = state_q;
+    if (abort) begin
+      state_next = IDLE;
+    end else begin
+      case (state_q)
+        IDLE: begin
+          if (take) begin
+            state_next = READ;
+          end
+        end
+        READ: state_next = WAIT;
+        WAIT: state_next = ADD;
+        ADD: state_next = STORE;
+        STORE: begin
+          if (served_q.last_line) begin
+            state_next = MEAN;
+          end else begin
+            state_next = IDLE;
+          end
+        end
+        MEAN: begin
+          if (mean_last & mean_half_q) begin
+            if (flush) begin
+              state_next = FLUSH;
+            end else begin
+              state_next = IDLE;
+            end
+          end
+        end
+        default: state_next = IDLE;
+      endcase
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -485,36 +533,66 @@ module tile_stats (
       serve_b_q <= 1'b0;
       mean_step_q <= 3'd0;
       mean_half_q <= 1'b0;
-    end else if (abort) begin
-      state_q <= IDLE;
     end else begin
-      case (state_q)
-        IDLE: begin
-          if (take) begin
-            serve_b_q <= ~slot_a_take;
-            state_q <= READ;
-          end
+      state_q <= state_next;
+      if (take) begin
+        serve_b_q <= ~slot_a_take;
+      end
+      if (state_q == STORE) begin
+        mean_step_q <= 3'd0;
+        mean_half_q <= 1'b0;
+      end else if (state_q == MEAN) begin
+        mean_step_q <= mean_last ? 3'd0 : mean_step_q + 3'd1;
+        if (mean_last) begin
+          mean_half_q <= 1'b1;
         end
-        READ: state_q <= WAIT;
-        WAIT: state_q <= ADD;
-        ADD: state_q <= STORE;
-        STORE: begin
-          mean_step_q <= 3'd0;
-          mean_half_q <= 1'b0;
-          state_q <= serve.last_line ? MEAN : IDLE;
-        end
-        MEAN: begin
-          mean_step_q <= mean_last ? 3'd0 : mean_step_q + 3'd1;
-          if (mean_last) begin
-            mean_half_q <= 1'b1;
-            if (mean_half_q) begin
-              state_q <= flush ? FLUSH : IDLE;
-            end
-          end
-        end
-        FLUSH: state_q <= IDLE;
-        default: state_q <= IDLE;
-      endcase
+      end
+    end
+  end
+
+  // SERVED PLACE
+  logic       served_clk;
+  logic [7:0] ts_addr_q;
+
+  clock_gate served_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (served_clk)
+  );
+
+  always_ff @(posedge served_clk) begin
+    served_q.column <= chosen.column;
+    served_q.row <= chosen.row;
+    served_q.first_line <= chosen.first_line;
+    served_q.last_line <= chosen.last_line;
+    served_q.last_row <= chosen.last_row;
+    served_q.frame_end <= chosen.frame_end;
+  end
+
+  // The TS address settles during READ, long before the only write in FLUSH.
+  always_ff @(posedge clk) begin
+    if (state_q == READ) begin
+      ts_addr_q <= 8'({served_q.row[5:1], 4'd0} - {4'd0, served_q.row[5:1]} + {5'd0, served_q.column[5:2]});
+    end
+  end
+
+  // MEMORY CONTROLS
+  // The enables come from registers loaded with the next state. They are still gated by abort, so that
+  // nothing is written in the cycle in which the frame turns out malformed.
+  logic       ta_read_q;
+  logic       ta_store_q;
+  logic       ts_write_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ta_read_q <= 1'b0;
+      ta_store_q <= 1'b0;
+      ts_write_q <= 1'b0;
+    end else begin
+      ta_read_q <= (state_next == READ) & ~chosen.first_line;
+      ta_store_q <= state_next == STORE;
+      ts_write_q <= state_next == FLUSH;
     end
   end
 
@@ -525,12 +603,12 @@ module tile_stats (
   logic [27:0] total_l_q;
   logic [27:0] total_g_q;
 
-  assign serve_done = ((state_q == STORE) & ~serve.last_line) | (mean_last & mean_half_q & ~flush) | (state_q == FLUSH);
+  assign serve_done = ((state_q == STORE) & ~served_q.last_line) | (mean_last & mean_half_q & ~flush) | (state_q == FLUSH);
   assign release_a = ~serve_b_q & serve_done;
   assign release_b = serve_b_q & serve_done;
-  assign ta_ce = ~abort & (((state_q == READ) & ~serve.first_line) | ((state_q == STORE) & ~serve.last_line));
-  assign ta_we = state_q == STORE;
-  assign ta_addr = serve.column;
+  assign ta_ce = ~abort & (ta_read_q | (ta_store_q & ~served_q.last_line));
+  assign ta_we = ta_store_q;
+  assign ta_addr = served_q.column;
   assign ta_wdata0 = total_l_q;
   assign ta_wdata1 = total_g_q;
 
@@ -543,11 +621,11 @@ module tile_stats (
 
   always_ff @(posedge totals_clk) begin
     if (state_q == IDLE) begin
-      total_l_q <= {6'd0, slot_a_take ? slot_a_q.sum_l : slot_b_q.sum_l};
-      total_g_q <= {6'd0, slot_a_take ? slot_a_q.sum_g : slot_b_q.sum_g};
+      total_l_q <= {6'd0, chosen.sum_l};
+      total_g_q <= {6'd0, chosen.sum_g};
     end else if (state_q == ADD) begin
-      total_l_q <= (serve.first_line ? 28'd0 : ta_rdata0) + total_l_q;
-      total_g_q <= (serve.first_line ? 28'd0 : ta_rdata1) + total_g_q;
+      total_l_q <= (served_q.first_line ? 28'd0 : ta_rdata0) + total_l_q;
+      total_g_q <= (served_q.first_line ? 28'd0 : ta_rdata1) + total_g_q;
     end else begin
       total_l_q <= total_g_q;
     end
@@ -570,9 +648,9 @@ module tile_stats (
 
   always_comb begin
     if (serve_b_q) begin
-      reciprocal = serve.last_row ? reciprocal_corner_q : reciprocal_column_q;
+      reciprocal = served_q.last_row ? reciprocal_corner_q : reciprocal_column_q;
     end else begin
-      reciprocal = serve.last_row ? reciprocal_row_q : 24'd4096;
+      reciprocal = served_q.last_row ? reciprocal_row_q : 24'd4096;
     end
   end
 
@@ -615,7 +693,7 @@ module tile_stats (
 
     clock_gate tile_gate (
       .clk         (clk),
-      .enable      (mean_last & mean_half_q & (serve.column[1:0] == j)),
+      .enable      (mean_last & mean_half_q & (served_q.column[1:0] == 2'(j))),
       .test_enable (scan_en),
       .gated_clk   (tile_clk[j])
     );
@@ -627,9 +705,9 @@ module tile_stats (
     assign ts_wdata[32*j +: 32] = tile_q;
   end
 
-  assign ts_ce[0] = ~abort & (state_q == FLUSH) & ~serve.row[0];
-  assign ts_ce[1] = ~abort & (state_q == FLUSH) & serve.row[0];
-  assign ts_addr = 8'({serve.row[5:1], 4'd0} - {4'd0, serve.row[5:1]} + {5'd0, serve.column[5:2]});
+  assign ts_ce[0] = ~abort & ts_write_q & ~served_q.row[0];
+  assign ts_ce[1] = ~abort & ts_write_q & served_q.row[0];
+  assign ts_addr = ts_addr_q;
 
   // RECIPROCALS
   // R(count) = (2^24 + count/2) / count for the last column, the last row and the corner; a full tile
@@ -719,7 +797,7 @@ module tile_stats (
   for (genvar k = 0; k < 3; k++) begin : reciprocal_gate
     clock_gate store_gate (
       .clk         (clk),
-      .enable      (divide_store & (divide_part_q == k)),
+      .enable      (divide_store & (divide_part_q == 2'(k))),
       .test_enable (scan_en),
       .gated_clk   (reciprocal_clk[k])
     );
@@ -747,7 +825,7 @@ module tile_stats (
   logic [84:0] done_q;
   logic        stats_done_q;
 
-  assign finish = ~abort & (state_q == FLUSH) & serve.frame_end;
+  assign finish = ~abort & (state_q == FLUSH) & served_q.frame_end;
 
   clock_gate ending_gate (
     .clk         (clk),
