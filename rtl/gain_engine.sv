@@ -235,8 +235,9 @@ module gain_engine #(
   logic [15:0] exposure_q;
   logic [15:0] gain_min_q;
   logic [15:0] gain_max_q;
-  logic [3:0][8:0] smooth_lane;              // one copy per gain of a word
+  logic [8:0]  smooth_lane [4];              // one copy per gain of a word
   logic        grid_valid_q;
+  logic        grid_valid_capture;           // copy for the capture stage of the grid pass
 
   always_ff @(posedge eclk) begin
     if (start_q) begin
@@ -246,6 +247,12 @@ module gain_engine #(
       gain_min_q <= gain_min;
       gain_max_q <= gain_max;
       grid_valid_q <= grid_valid_seen;
+    end
+  end
+
+  (* keep *) always_ff @(posedge eclk) begin
+    if (start_q) begin
+      grid_valid_capture <= grid_valid_seen;
     end
   end
 
@@ -334,7 +341,7 @@ module gain_engine #(
   logic [1:0]           law_level;
   logic [TAG_WIDTH-1:0] law_tag;
   logic                 law_valid;
-  logic [7:0]           law_pipe;
+  logic [8:0]           law_pipe;
   logic [15:0]          law_phi;
   logic [TAG_WIDTH-1:0] law_tag_out;
   logic                 law_out_valid;
@@ -346,6 +353,7 @@ module gain_engine #(
   logic                 law_empty;
 
   logic [TAG_WIDTH-1:0] law_tag_read;
+  logic [TAG_WIDTH-1:0] law_tag_capture;
   logic [TAG_WIDTH-1:0] law_tag_shared;
   logic [TAG_WIDTH-1:0] law_tag_part;
   logic [TAG_WIDTH-1:0] law_tag_pair;
@@ -364,9 +372,16 @@ module gain_engine #(
   );
 
   // The table product MTAB * ETAB is formed by the last multiplier of the product chain, which the
-  // final pass alone uses otherwise. The table values are registered once more on the way in.
+  // final pass alone uses otherwise. The table values arrive late, so they are captured as they are and
+  // the triple is formed a cycle later.
+  logic [15:0] table_mantissa;
+  logic [15:0] table_exponent;
+
   always_ff @(posedge eclk) begin
-    law_tag_shared <= law_tag_read;
+    table_mantissa <= mtab_value;
+    table_exponent <= etab_value;
+    law_tag_capture <= law_tag_read;
+    law_tag_shared <= law_tag_capture;
     law_tag_part <= law_tag_shared;
     law_tag_pair <= law_tag_part;
     law_tag_out <= law_tag_pair;
@@ -374,14 +389,14 @@ module gain_engine #(
 
   always_ff @(posedge clk) begin
     if (!rst_n || halt) begin
-      law_pipe <= 8'd0;
+      law_pipe <= 9'd0;
     end else begin
-      law_pipe <= {law_pipe[6:0], law_valid};
+      law_pipe <= {law_pipe[7:0], law_valid};
     end
   end
 
-  assign law_out_valid = law_pipe[7];
-  assign law_empty = !law_valid && law_pipe == 8'd0;
+  assign law_out_valid = law_pipe[8];
+  assign law_empty = !law_valid && law_pipe == 9'd0;
   assign {out_l, out_addr, out_slot, out_row, out_last} = law_tag_out;
 
   // TILE PASS: READER
@@ -748,8 +763,6 @@ module gain_engine #(
   logic        arrive_shared;
   logic        arrive_far;
   logic        launch;
-  logic [31:0] far_up_word;                  // {L of entry 2w+1, L of entry 2w} of row 2q-1
-  logic [31:0] far_down_word;                // the same of row 2q+2
   logic [31:0] current_top;                  // {L of entry 2w+1, L of entry 2w}
   logic [31:0] current_bottom;
   logic [31:0] next_top;
@@ -757,8 +770,9 @@ module gain_engine #(
   logic [15:0] previous_top;                 // L of entry 2w-1
   logic [15:0] previous_bottom;
 
-  // The far words are captured on arrival and the item is launched a cycle later. The next shared word
-  // arrives in that cycle at the earliest, so the current words still belong to the item.
+  // The operands of the differences are picked as the far words arrive, and the item is launched a cycle
+  // later. The next shared word arrives in that cycle at the earliest, so the current words still belong
+  // to the item.
   assign arrive_shared = in_levels && level_pipe[2] && !level_pipe_far[2];
   assign arrive_far = in_levels && level_pipe[2] && level_pipe_far[2];
 
@@ -771,10 +785,6 @@ module gain_engine #(
       next_top <= {cl_rdata0[47:32], cl_rdata0[15:0]};
       next_bottom <= {cl_rdata1[47:32], cl_rdata1[15:0]};
     end
-    if (arrive_far) begin
-      far_up_word <= {cl_rdata1[47:32], cl_rdata1[15:0]};
-      far_down_word <= {cl_rdata0[47:32], cl_rdata0[15:0]};
-    end
   end
 
   // LEVEL PASS: DIFFERENCES
@@ -784,8 +794,12 @@ module gain_engine #(
   logic [15:0] right [4];
   logic [15:0] up [4];
   logic [15:0] down [4];
-  logic [15:0] far_up [2];
-  logic [15:0] far_down [2];
+  logic [15:0] far_up [2];                   // row 2q-1, straight from CL1
+  logic [15:0] far_down [2];                 // row 2q+2, straight from CL0
+  logic [15:0] operand_left [4];
+  logic [15:0] operand_right [4];
+  logic [15:0] operand_up [4];
+  logic [15:0] operand_down [4];
   logic [15:0] means_second_top;
   logic [31:0] means_bottom_row;
   logic [15:0] means_second_bottom;
@@ -795,10 +809,10 @@ module gain_engine #(
     own[1] = current_top[31:16];
     own[2] = current_bottom[15:0];
     own[3] = current_bottom[31:16];
-    far_up[0] = far_up_word[15:0];
-    far_up[1] = far_up_word[31:16];
-    far_down[0] = far_down_word[15:0];
-    far_down[1] = far_down_word[31:16];
+    far_up[0] = cl_rdata1[15:0];
+    far_up[1] = cl_rdata1[47:32];
+    far_down[0] = cl_rdata0[15:0];
+    far_down[1] = cl_rdata0[47:32];
 
     left[0] = flag_first ? own[0] : previous_top;
     right[0] = flag_second ? own[1] : own[0];
@@ -827,6 +841,12 @@ module gain_engine #(
   logic [15:0] diff_own [4];
   logic [7:0]  diff_offset;
   logic        diff_bottom;
+  logic        absolute_valid;
+  logic [15:0] absolute_across [4];
+  logic [15:0] absolute_down [4];
+  logic [15:0] absolute_own [4];
+  logic [7:0]  absolute_offset;
+  logic        absolute_bottom;
   logic [16:0] means_top;
   logic [16:0] means_bottom;
   logic [17:0] means_value;
@@ -841,19 +861,32 @@ module gain_engine #(
     if (!rst_n || halt) begin
       launch <= 1'b0;
       diff_valid <= 1'b0;
+      absolute_valid <= 1'b0;
       means_valid <= 1'b0;
     end else begin
       launch <= arrive_far;
       diff_valid <= launch;
+      absolute_valid <= diff_valid;
       means_valid <= launch && lv_build;
+    end
+  end
+
+  always_ff @(posedge eclk) begin
+    if (arrive_far) begin
+      for (int e = 0; e < 4; e++) begin
+        operand_left[e] <= left[e];
+        operand_right[e] <= right[e];
+        operand_up[e] <= up[e];
+        operand_down[e] <= down[e];
+      end
     end
   end
 
   // Differences are used in the cycle after launch only, so these registers load every cycle.
   always_ff @(posedge eclk) begin
     for (int e = 0; e < 4; e++) begin
-      diff_across[e] <= {1'b0, right[e]} - {1'b0, left[e]};
-      diff_down[e] <= {1'b0, down[e]} - {1'b0, up[e]};
+      diff_across[e] <= {1'b0, operand_right[e]} - {1'b0, operand_left[e]};
+      diff_down[e] <= {1'b0, operand_down[e]} - {1'b0, operand_up[e]};
       diff_own[e] <= own[e];
     end
     diff_offset <= flag_offset;
@@ -866,6 +899,18 @@ module gain_engine #(
     means_addr_held <= flag_means_addr;
   end
 
+  // LEVEL PASS: ABSOLUTE DIFFERENCES
+  // The magnitudes are registered before their sum, because the difference stage has no room for either.
+  always_ff @(posedge eclk) begin
+    for (int e = 0; e < 4; e++) begin
+      absolute_across[e] <= 16'((diff_across[e] ^ {17{diff_across[e][16]}}) + 17'(diff_across[e][16]));
+      absolute_down[e] <= 16'((diff_down[e] ^ {17{diff_down[e][16]}}) + 17'(diff_down[e][16]));
+      absolute_own[e] <= diff_own[e];
+    end
+    absolute_offset <= diff_offset;
+    absolute_bottom <= diff_bottom;
+  end
+
   // LEVEL PASS: GRADIENTS, FED TO THE POWER LAW ONE ENTRY A CYCLE
   logic [15:0] grad [4];
   logic [15:0] grad_own [4];
@@ -873,12 +918,11 @@ module gain_engine #(
   logic        grad_bottom;
   logic        feed_active;
   logic [1:0]  feed_index;
-  logic [17:0] magnitude [4];
+  logic [16:0] magnitude [4];
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      magnitude[e] = 18'(diff_across[e] ^ {17{diff_across[e][16]}}) + 18'(diff_down[e] ^ {17{diff_down[e][16]}})
-                     + 18'(diff_across[e][16]) + 18'(diff_down[e][16]);
+      magnitude[e] = 17'(absolute_across[e]) + 17'(absolute_down[e]);
     end
   end
 
@@ -887,7 +931,7 @@ module gain_engine #(
       feed_active <= 1'b0;
       feed_index <= 2'd0;
     end else begin
-      if (diff_valid) begin
+      if (absolute_valid) begin
         feed_active <= 1'b1;
         feed_index <= 2'd0;
       end else if (feed_active) begin
@@ -900,13 +944,13 @@ module gain_engine #(
   end
 
   always_ff @(posedge eclk) begin
-    if (diff_valid) begin
+    if (absolute_valid) begin
       for (int e = 0; e < 4; e++) begin
         grad[e] <= magnitude[e][16:1];
-        grad_own[e] <= diff_own[e];
+        grad_own[e] <= absolute_own[e];
       end
-      grad_offset <= diff_offset;
-      grad_bottom <= diff_bottom;
+      grad_offset <= absolute_offset;
+      grad_bottom <= absolute_bottom;
     end
   end
 
@@ -1227,6 +1271,7 @@ module gain_engine #(
   logic [4:0] desc_weight [6][3];
   logic [1:0] desc_slot [3];
   logic       desc_macro [3];
+  logic       desc_odd_right [3];            // copy of the last desc_odd for the right pick
   logic [15:0] desc_base;
 
   always_ff @(posedge clk) begin
@@ -1283,6 +1328,12 @@ module gain_engine #(
       desc_macro[d] <= desc_macro[d - 1];
     end
     desc_base <= ts_word[32*desc_slot[2] + 16 +: 16];
+  end
+
+  (* keep *) always_ff @(posedge eclk) begin
+    for (int k = 0; k < 3; k++) begin
+      desc_odd_right[k] <= desc_odd[4][k];
+    end
   end
 
   assign ts_word = desc_macro[2] ? ts_rdata1 : ts_rdata0;
@@ -1395,7 +1446,7 @@ module gain_engine #(
       pick_left[k] = desc_odd[5][k] ? view[31:16] : view[15:0];
       if (desc_single[5][k]) begin
         pick_right[k] = view[15:0];
-      end else if (desc_odd[5][k]) begin
+      end else if (desc_odd_right[k]) begin
         pick_right[k] = window_second[k][15:0];
       end else begin
         pick_right[k] = view[31:16];
@@ -1532,9 +1583,9 @@ module gain_engine #(
       shared_factor <= exposure_q;
       shared_triple <= exposure_triple;
     end else begin
-      shared_digits <= mtab_value;
-      shared_factor <= etab_value;
-      shared_triple <= 18'(etab_value) + {1'b0, etab_value, 1'b0};
+      shared_digits <= table_mantissa;
+      shared_factor <= table_exponent;
+      shared_triple <= 18'(table_exponent) + {1'b0, table_exponent, 1'b0};
     end
     gain_ceiling <= (gain_max_q < gain_min_q) ? gain_min_q : gain_max_q;
     gain_value <= chain_value[3];
@@ -1577,13 +1628,14 @@ module gain_engine #(
   end
 
   // GRID PASS
-  // Words of GG0 and GG1 are read in turn, one read request at a time, and flow through five stages to the
-  // write (capture, difference, partial products, product, gain). Each macro holds its own read request.
+  // Words of GG0 and GG1 are read in turn, one read request at a time, and flow through six stages to the
+  // write (capture, difference, partial products, partial sums, product, gain). Each macro holds its own
+  // read request.
   // A grant is registered and used in the next cycle, in which that macro gets no request, so a refused read
   // or write is simply presented again. Reads leave one a cycle, so words arrive one at a time.
-  // At most five words are between read and write, so an arriving word always finds the capture stage
+  // At most six words are between read and write, so an arriving word always finds the capture stage
   // free or leaving.
-  localparam int GRID_STAGES = 5;
+  localparam int GRID_STAGES = 6;
   localparam int LAST = GRID_STAGES - 1;
 
   logic [4:0]  grid_pair;
@@ -1614,7 +1666,8 @@ module gain_engine #(
   logic [1:0]  write_here;
   logic [1:0]  write_issue;
   logic [1:0]  sent;                         // request on each macro in the previous cycle
-  logic [1:0]  sent_write;
+  logic        write_sent;                   // write presented in the previous cycle
+  logic        write_granted;                // grant of the macro of that write
   logic [1:0]  granted;
   logic        arrive_valid;
   logic        arrive_macro;
@@ -1631,12 +1684,13 @@ module gain_engine #(
   logic [15:0] capture_previous [4];
   logic [16:0] smooth_delta [4];             // Phi - previous gain
   logic [16:0] smooth_delta_high [4];        // copy for the upper multiplier
+  logic [18:0] smooth_part [4][4];           // difference times SMOOTH bits 2j+1:2j
   logic [20:0] smooth_low [4];
   logic [20:0] smooth_high [4];
   logic [24:0] smooth_product [4];
-  logic        smooth_nonzero [2][4];
-  logic        smooth_negative [2][4];
-  logic [15:0] smooth_base [3][4];
+  logic        smooth_nonzero [3][4];
+  logic        smooth_negative [3][4];
+  logic [15:0] smooth_base [4][4];
   logic [63:0] smooth_gain;
 
   always_comb begin
@@ -1649,7 +1703,9 @@ module gain_engine #(
   // Room is judged as if every request were granted and no write went.
   assign request_count = 3'(request_valid[0]) + 3'(request_valid[1]);
   assign grid_room = 4'(grid_count) + 4'(request_count) < 4'(GRID_STAGES);
-  assign write_go = stage_valid[LAST] && sent_write[stage_macro[LAST]] && granted[stage_macro[LAST]];
+  // The last stage cannot change while its write is presented, so the grant of its macro is picked as it
+  // is registered and the stage enables start from two flops.
+  assign write_go = write_sent && write_granted;
   assign ahead_move = ahead_valid && request_take[ahead_macro] && grid_room;
   assign ahead_fill = grid_more && (!ahead_valid || ahead_move);
 
@@ -1686,7 +1742,8 @@ module gain_engine #(
       request_valid <= 2'b00;
       read_sent <= 2'b00;
       sent <= 2'b00;
-      sent_write <= 2'b00;
+      write_sent <= 1'b0;
+      write_granted <= 1'b0;
       granted <= 2'b00;
       arrive_valid <= 1'b0;
       for (int t = 0; t < GRID_STAGES; t++) begin
@@ -1721,7 +1778,8 @@ module gain_engine #(
       request_valid <= {2{in_grid}} & request_next_valid;
       read_sent <= read_issue;
       sent <= gg_req;
-      sent_write <= gg_req & gg_we;
+      write_sent <= (gg_req & gg_we) != 2'b00;
+      write_granted <= gg_grant[stage_macro[LAST]];
       granted <= gg_grant;
       arrive_valid <= read_go != 2'b00;
       for (int t = 0; t < GRID_STAGES; t++) begin
@@ -1784,7 +1842,7 @@ module gain_engine #(
         logic [15:0] phi;
         phi = arrive_lane[g] ? ts_rdata1[32*g +: 16] : ts_rdata0[32*g +: 16];
         capture_phi[g] <= phi;
-        capture_previous[g] <= !grid_valid_q ? phi : (arrive_lane[g] ? gg_rdata1[16*g +: 16] : gg_rdata0[16*g +: 16]);
+        capture_previous[g] <= !grid_valid_capture ? phi : (arrive_lane[g] ? gg_rdata1[16*g +: 16] : gg_rdata0[16*g +: 16]);
       end
       stage_macro[0] <= arrive_macro;
       stage_addr[0] <= arrive_addr;
@@ -1801,12 +1859,15 @@ module gain_engine #(
       stage_mask[1] <= stage_mask[0];
     end
 
-    // SMOOTH[8] is set only for 256, whose other bits are clear, so its term is ORed in.
+    // SMOOTH[8] is set only for 256, whose other bits are clear, so four times the difference is ORed
+    // into the top partial product.
     if (stage_load[2]) begin
       for (int g = 0; g < 4; g++) begin
-        smooth_low[g] <= 21'($signed(smooth_delta[g]) * $signed({1'b0, smooth_lane[g][3:0]}));
-        smooth_high[g] <= 21'($signed(smooth_delta_high[g]) * $signed({1'b0, smooth_lane[g][7:4]}))
-                          | (smooth_lane[g][8] ? {smooth_delta_high[g], 4'd0} : 21'd0);
+        smooth_part[g][0] <= 19'($signed(smooth_delta[g]) * $signed({1'b0, smooth_lane[g][1:0]}));
+        smooth_part[g][1] <= 19'($signed(smooth_delta[g]) * $signed({1'b0, smooth_lane[g][3:2]}));
+        smooth_part[g][2] <= 19'($signed(smooth_delta_high[g]) * $signed({1'b0, smooth_lane[g][5:4]}));
+        smooth_part[g][3] <= 19'($signed(smooth_delta_high[g]) * $signed({1'b0, smooth_lane[g][7:6]}))
+                             | (smooth_lane[g][8] ? {smooth_delta_high[g], 2'd0} : 19'd0);
         smooth_nonzero[0][g] <= smooth_delta[g] != 17'd0;
         smooth_negative[0][g] <= smooth_delta[g][16];
         smooth_base[1][g] <= smooth_base[0][g];
@@ -1818,7 +1879,8 @@ module gain_engine #(
 
     if (stage_load[3]) begin
       for (int g = 0; g < 4; g++) begin
-        smooth_product[g] <= {{4{smooth_low[g][20]}}, smooth_low[g]} + {smooth_high[g], 4'd0};
+        smooth_low[g] <= {{2{smooth_part[g][0][18]}}, smooth_part[g][0]} + {smooth_part[g][1], 2'd0};
+        smooth_high[g] <= {{2{smooth_part[g][2][18]}}, smooth_part[g][2]} + {smooth_part[g][3], 2'd0};
         smooth_nonzero[1][g] <= smooth_nonzero[0][g];
         smooth_negative[1][g] <= smooth_negative[0][g];
         smooth_base[2][g] <= smooth_base[1][g];
@@ -1830,11 +1892,23 @@ module gain_engine #(
 
     if (stage_load[4]) begin
       for (int g = 0; g < 4; g++) begin
+        smooth_product[g] <= {{4{smooth_low[g][20]}}, smooth_low[g]} + {smooth_high[g], 4'd0};
+        smooth_nonzero[2][g] <= smooth_nonzero[1][g];
+        smooth_negative[2][g] <= smooth_negative[1][g];
+        smooth_base[3][g] <= smooth_base[2][g];
+      end
+      stage_macro[4] <= stage_macro[3];
+      stage_addr[4] <= stage_addr[3];
+      stage_mask[4] <= stage_mask[3];
+    end
+
+    if (stage_load[5]) begin
+      for (int g = 0; g < 4; g++) begin
         logic [15:0] stepped;
         logic [15:0] nudged;
-        stepped = smooth_base[2][g] + smooth_product[g][23:8];
-        nudged = smooth_base[2][g] + {{15{smooth_negative[1][g]}}, smooth_nonzero[1][g]};
-        if (!stage_mask[3][g]) begin
+        stepped = smooth_base[3][g] + smooth_product[g][23:8];
+        nudged = smooth_base[3][g] + {{15{smooth_negative[2][g]}}, smooth_nonzero[2][g]};
+        if (!stage_mask[4][g]) begin
           smooth_gain[16*g +: 16] <= 16'd0;
         end else if (smooth_product[g][24:8] == 17'd0) begin
           smooth_gain[16*g +: 16] <= nudged;
@@ -1842,8 +1916,8 @@ module gain_engine #(
           smooth_gain[16*g +: 16] <= stepped;
         end
       end
-      stage_macro[4] <= stage_macro[3];
-      stage_addr[4] <= stage_addr[3];
+      stage_macro[5] <= stage_macro[4];
+      stage_addr[5] <= stage_addr[4];
     end
   end
 
@@ -1961,8 +2035,8 @@ module gain_engine #(
 
   // PASS ENDS
   assign tiles_idle = !reader_more && reader_pipe == 2'd0 && !walker_active && law_empty && !gather_valid && !build_valid && !mean_valid;
-  assign levels_idle = step == STEP_END && level_pipe == 3'd0 && !launch && !diff_valid && !feed_active
-                       && law_empty && !means_valid && !means_pending;
+  assign levels_idle = step == STEP_END && level_pipe == 3'd0 && !launch && !diff_valid && !absolute_valid
+                       && !feed_active && law_empty && !means_valid && !means_pending;
   assign final_idle = sweep == SWEEP_END && tile_valid == 6'd0 && final_valid == 18'd0;
 
   // A pass ends a cycle after it is found idle, so that the wide idle terms stop at a register. Nothing
