@@ -213,8 +213,9 @@ Frames
   starts the next line at x = 0.
 * Horizontal blanking can be zero.
 * Vertical blanking is counted in cycles from the last beat of frame N to the TUSER beat of frame N+1. For the grid
-  update of frame N to finish before frame N+1 starts, it must be at least 4 ncols nrows + 256 cycles (8,416 at
-  3840x2160). With less, STATUS.LATE_UPDATE can be set and the output follows the rule for a late update below.
+  update of frame N to finish before frame N+1 starts, it must be at least 4 ncols nrows + 512 cycles (8,672 at
+  3840x2160). That is the update's own budget of 4 ncols nrows + 256 cycles plus 256 cycles for the last tile row's
+  means, which are formed after the last beat. With less, STATUS.LATE_UPDATE can be set and the output follows the rule for a late update below.
 
 Every frame samples its state when its TUSER beat is accepted, after a pending commit has acted on that same beat. The
 state is ENABLE, grid validity, size, EXPOSURE, SMOOTH, GAIN_MIN, GAIN_MAX, LUMA_FLOOR, the luma coefficients and both

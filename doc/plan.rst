@@ -295,7 +295,8 @@ at most 4 cycles a tile plus 256 cycles.
      - 4 x 2 + 256 = 264
      - 4.1 lines of 64 cycles
 
-This bound is the minimum vertical blanking given in the Horehound-LTM interface (section Video stream).
+The minimum vertical blanking in the Horehound-LTM interface (section Video stream) adds 256 cycles to this bound
+for the statistics pipeline, which forms the last tile row's means after the frame's last beat.
 
 The engine never meets ``tile_stats`` on TS0 and TS1. The next frame writes its first tile means during its line 63,
 at least 63 W/2 cycles after its TUSER beat. The update takes at most 4 x 34 x ncols + 256 cycles, and

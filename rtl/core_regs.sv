@@ -24,11 +24,11 @@ module core_regs #(
   input  logic [15:0] table_read_data,
 
   // FRAME START AND COMMIT
-  input  logic        frame_start,
-  output logic        commit,
-  output logic        invalidate,
+  input  logic        frame_start,           // accepted TUSER beat, same cycle as the handshake
+  output logic        commit,                // cycle after the TUSER beat
+  output logic        invalidate,            // with commit
 
-  // ACTIVE PARAMETERS
+  // ACTIVE PARAMETERS, WITH A COMMIT OF THIS CYCLE ALREADY APPLIED
   output logic        active_enable,
   output logic [11:0] active_width,
   output logic [11:0] active_height,
@@ -186,85 +186,171 @@ module core_regs #(
   end
 
   // COMMIT
-  // A write lands at the same edge as the copy, so the copy takes the old staged value and a
-  // COMMIT or invalidating write of that cycle carries over to the next frame start.
+  // The copy happens at the edge after the TUSER beat, so frame_start from the ports only reaches the few
+  // registers below. A write landing at the copy edge is left out of the copy, and a COMMIT or invalidating
+  // write at that edge carries over to the next frame start.
   logic commit_pending;
   logic invalidating;
   logic commit_write;
   logic invalidating_write;
+  logic pending_next;
+  logic invalidating_next;
+  logic commit_q;
+  logic invalidate_q;
+  logic frame_start_q;
 
   assign commit_write = write_strobe && (request_word == CTRL_WORD) && request_wdata[1];
   assign invalidating_write = write_strobe && (request_word == WIDTH_WORD || request_word == HEIGHT_WORD || mtab_hit || etab_hit);
-  assign commit = frame_start && commit_pending;
-  assign invalidate = commit && invalidating;
+  assign pending_next = (commit_pending && !commit_q) || commit_write;
+  assign invalidating_next = (invalidating && !commit_q) || invalidating_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_pending <= 1'b0;
       invalidating <= 1'b0;
+      commit_q <= 1'b0;
+      invalidate_q <= 1'b0;
+      frame_start_q <= 1'b0;
     end else begin
-      commit_pending <= (commit_pending && !frame_start) || commit_write;
-      invalidating <= (invalidating && !commit) || invalidating_write;
+      commit_pending <= pending_next;
+      invalidating <= invalidating_next;
+      commit_q <= frame_start && pending_next;
+      invalidate_q <= frame_start && pending_next && invalidating_next;
+      frame_start_q <= frame_start;
     end
   end
 
+  assign commit = commit_q;
+  assign invalidate = invalidate_q;
+
+  // COMMIT SELECTS
+  // Copies of commit_q, one per group of parameters, so that no select fans out to all of them. Each copy
+  // is kept in a block of its own because synthesis merges identical registers.
+  logic select_size;
+  logic select_gain;
+  logic select_floor;
+  logic select_red;
+  logic select_green;
+  logic select_blue;
+
+  (* keep *) always_ff @(posedge clk) begin
+    select_size <= rst_n && frame_start && pending_next;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    select_gain <= rst_n && frame_start && pending_next;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    select_floor <= rst_n && frame_start && pending_next;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    select_red <= rst_n && frame_start && pending_next;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    select_green <= rst_n && frame_start && pending_next;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    select_blue <= rst_n && frame_start && pending_next;
+  end
+
   // ACTIVE REGISTERS
-  logic active_clk;
+  logic        active_clk;
+  logic        held_enable;
+  logic [11:0] held_width;
+  logic [11:0] held_height;
+  logic [15:0] held_exposure;
+  logic [8:0]  held_smooth;
+  logic [15:0] held_gain_min;
+  logic [15:0] held_gain_max;
+  logic [15:0] held_luma_floor;
+  logic [15:0] held_cr;
+  logic [15:0] held_cg;
+  logic [15:0] held_cb;
 
   clock_gate active_gate (
     .clk         (clk),
-    .enable      (!rst_n || commit),
+    .enable      (!rst_n || commit_q),
     .test_enable (scan_en),
     .gated_clk   (active_clk)
   );
 
   always_ff @(posedge active_clk) begin
     if (!rst_n) begin
-      active_enable <= 1'b0;
-      active_width <= WIDTH_RESET;
-      active_height <= HEIGHT_RESET;
-      active_exposure <= EXPOSURE_RESET;
-      active_smooth <= SMOOTH_RESET;
-      active_gain_min <= GAIN_MIN_RESET;
-      active_gain_max <= GAIN_MAX_RESET;
-      active_luma_floor <= LUMA_FLOOR_RESET;
-      active_cr <= LUMA_CR_RESET;
-      active_cg <= LUMA_CG_RESET;
-      active_cb <= LUMA_CB_RESET;
+      held_enable <= 1'b0;
+      held_width <= WIDTH_RESET;
+      held_height <= HEIGHT_RESET;
+      held_exposure <= EXPOSURE_RESET;
+      held_smooth <= SMOOTH_RESET;
+      held_gain_min <= GAIN_MIN_RESET;
+      held_gain_max <= GAIN_MAX_RESET;
+      held_luma_floor <= LUMA_FLOOR_RESET;
+      held_cr <= LUMA_CR_RESET;
+      held_cg <= LUMA_CG_RESET;
+      held_cb <= LUMA_CB_RESET;
     end else begin
-      active_enable <= staged_enable;
-      active_width <= staged_width;
-      active_height <= staged_height;
-      active_exposure <= staged_exposure;
-      active_smooth <= staged_smooth;
-      active_gain_min <= staged_gain_min;
-      active_gain_max <= staged_gain_max;
-      active_luma_floor <= staged_luma_floor;
-      active_cr <= staged_cr;
-      active_cg <= staged_cg;
-      active_cb <= staged_cb;
+      held_enable <= staged_enable;
+      held_width <= staged_width;
+      held_height <= staged_height;
+      held_exposure <= staged_exposure;
+      held_smooth <= staged_smooth;
+      held_gain_min <= staged_gain_min;
+      held_gain_max <= staged_gain_max;
+      held_luma_floor <= staged_luma_floor;
+      held_cr <= staged_cr;
+      held_cg <= staged_cg;
+      held_cb <= staged_cb;
     end
   end
+
+  // In the commit cycle the outputs already show the staged values that the copy takes at its end.
+  assign active_enable = select_size ? staged_enable : held_enable;
+  assign active_width = select_size ? staged_width : held_width;
+  assign active_height = select_size ? staged_height : held_height;
+  assign active_exposure = select_gain ? staged_exposure : held_exposure;
+  assign active_smooth = select_gain ? staged_smooth : held_smooth;
+  assign active_gain_min = select_gain ? staged_gain_min : held_gain_min;
+  assign active_gain_max = select_gain ? staged_gain_max : held_gain_max;
+  assign active_luma_floor = select_floor ? staged_luma_floor : held_luma_floor;
+  assign active_cr = select_red ? staged_cr : held_cr;
+  assign active_cg = select_green ? staged_cg : held_cg;
+  assign active_cb = select_blue ? staged_cb : held_cb;
 
   // STATUS AND FRAME COUNT
   // A set pulse wins over a write-one-to-clear in the same cycle.
   logic [2:0]  sticky;
   logic [2:0]  sticky_clear;
   logic [31:0] frame_count;
+  logic [15:0] count_low;
+  logic [15:0] count_high;
+  logic        low_full;
 
   assign sticky_clear = (write_strobe && request_word == STATUS_WORD) ? request_wdata[2:0] : 3'b000;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sticky <= 3'b000;
-      frame_count <= 32'd0;
+      count_low <= 16'd0;
+      count_high <= 16'd0;
+      low_full <= 1'b0;
     end else begin
       sticky <= (sticky & ~sticky_clear) | {set_late_update, set_extra_lines, set_frame_error};
-      if (frame_start) begin
-        frame_count <= frame_count + 32'd1;
+      if (frame_start_q) begin
+        count_low <= count_low + 16'd1;
+        low_full <= count_low == 16'hFFFE;
+        if (low_full) begin
+          count_high <= count_high + 16'd1;
+        end
       end
     end
   end
+
+  // The count is two 16-bit halves, and low_full marks a low half of all ones ahead of the increment, so that
+  // the carry never runs through all 32 bits in one cycle.
+  assign frame_count = {count_high, count_low};
 
   // TABLE PORT
   logic [6:0] table_index;

@@ -25,30 +25,37 @@ module gain_interp (
   input  logic [63:0] gg_rdata0,
   input  logic [63:0] gg_rdata1,
 
-  // GAINS OF THE BEAT IN DELAY STAGE 8
-  output logic [15:0] gain0,
-  output logic [15:0] gain1
+  // GAINS OF THE BEAT IN DELAY STAGE 9
+  output logic [15:0] gain [6]               // one copy per component, pixel 0 in 0 to 2
 );
 
   localparam logic [7:0] FULL_WEIGHT = 8'd128;
   localparam logic [23:0] ROUNDING = 24'd64;
   localparam logic [15:0] UNITY_GAIN = 16'h1000;
+  localparam int ROWS = 17;
+  localparam int LEVELS = 6;
 
-  // WEIGHTED GAIN
-  // A weight is at most 128, so the full weight is a shift and the product needs only a 16 x 7 multiplier.
-  function automatic logic [23:0] weighted(input logic [15:0] gain, input logic [7:0] weight);
-    weighted = weight[7] ? {1'b0, gain, 7'd0} : gain * weight[6:0];
+  // CARRY-SAVE LEVELS
+  // An interpolation sums two 16 x 8 products and the rounding constant, 17 rows in all. Each level replaces
+  // every three rows by a sum and a carry row, and six levels leave two.
+  function automatic int rows_after(input int levels);
+    int count;
+    count = ROWS;
+    for (int l = 0; l < levels; l++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
   endfunction
 
   // VALID CHAIN
   // valid_q[k] belongs to the beat in pixel stage k + 1.
-  logic [6:0] valid_q;
+  logic [7:0] valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
     end else begin
-      valid_q <= {valid_q[5:0], beat_valid};
+      valid_q <= {valid_q[6:0], beat_valid};
     end
   end
 
@@ -232,22 +239,19 @@ module gain_interp (
     end
   end
 
-  // The even macro holds the lower row of the pair when the pair starts on an odd row. Each product gets its own
-  // copy of the weight to keep the fanout off the multiplier path.
+  // The even macro holds the lower row of the pair when the pair starts on an odd row. Each column gets its own
+  // copy of both weights to keep the fanout off the product path. The copies have blocks of their own with
+  // keep, because synthesis merges identical registers.
   logic [7:0]  weight_even;
   logic [7:0]  weight_odd;
   logic        s4_use_grid;
   logic [15:0] s4_fixed_gain;
   logic [7:0]  s4_weight_x0;
   logic [7:0]  s4_weight_x1;
-  logic [7:0]  s4_weight_even0;
-  logic [7:0]  s4_weight_even1;
-  logic [7:0]  s4_weight_odd0;
-  logic [7:0]  s4_weight_odd1;
-  logic [15:0] s4_even0;
-  logic [15:0] s4_even1;
-  logic [15:0] s4_odd0;
-  logic [15:0] s4_odd1;
+  logic [7:0]  s4_weight_even [2];
+  logic [7:0]  s4_weight_odd [2];
+  logic [15:0] s4_even [2];
+  logic [15:0] s4_odd [2];
 
   assign weight_even = s1_odd_top[2] ? s1_weight_y[2] : FULL_WEIGHT - s1_weight_y[2];
   assign weight_odd = s1_odd_top[2] ? FULL_WEIGHT - s1_weight_y[2] : s1_weight_y[2];
@@ -258,26 +262,69 @@ module gain_interp (
       s4_fixed_gain <= s1_fixed_gain[2];
       s4_weight_x0 <= s1_weight_x0[2];
       s4_weight_x1 <= s1_weight_x1[2];
-      s4_weight_even0 <= weight_even;
-      s4_weight_even1 <= weight_even;
-      s4_weight_odd0 <= weight_odd;
-      s4_weight_odd1 <= weight_odd;
-      s4_even0 <= even_column0;
-      s4_even1 <= even_column1;
-      s4_odd0 <= odd_column0;
-      s4_odd1 <= odd_column1;
+      s4_even[0] <= even_column0;
+      s4_even[1] <= even_column1;
+      s4_odd[0] <= odd_column0;
+      s4_odd[1] <= odd_column1;
     end
   end
 
-  // STAGE 5: VERTICAL PRODUCTS
+  for (genvar k = 0; k < 2; k++) begin : column_weight
+    logic [7:0] even_q;
+    logic [7:0] odd_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (valid_q[2]) begin
+        even_q <= weight_even;
+        odd_q <= weight_odd;
+      end
+    end
+
+    assign s4_weight_even[k] = even_q;
+    assign s4_weight_odd[k] = odd_q;
+  end
+
+  // STAGE 5: VERTICAL PRODUCTS IN CARRY-SAVE FORM
+  // A weight is at most 128, so its eight bits give the eight rows of each product.
   logic        s5_use_grid;
   logic [15:0] s5_fixed_gain;
   logic [7:0]  s5_weight_x0;
   logic [7:0]  s5_weight_x1;
-  logic [23:0] s5_even_product0;
-  logic [23:0] s5_even_product1;
-  logic [23:0] s5_odd_product0;
-  logic [23:0] s5_odd_product1;
+  logic [23:0] s5_sum [2];
+  logic [23:0] s5_carry [2];
+
+  for (genvar k = 0; k < 2; k++) begin : vertical
+    for (genvar l = 0; l <= LEVELS; l++) begin : level
+      logic [23:0] rows [rows_after(l)];
+
+      if (l == 0) begin : partial
+        for (genvar i = 0; i < 8; i++) begin : row
+          assign rows[i] = {8'd0, s4_even[k] & {16{s4_weight_even[k][i]}}} << i;
+          assign rows[8 + i] = {8'd0, s4_odd[k] & {16{s4_weight_odd[k][i]}}} << i;
+        end
+        assign rows[16] = ROUNDING;
+      end else begin : reduce
+        localparam int ABOVE = rows_after(l - 1);
+        localparam int GROUPS = ABOVE / 3;
+
+        for (genvar g = 0; g < GROUPS; g++) begin : adder
+          logic [23:0] a;
+          logic [23:0] b;
+          logic [23:0] c;
+
+          assign a = level[l-1].rows[3*g];
+          assign b = level[l-1].rows[3*g+1];
+          assign c = level[l-1].rows[3*g+2];
+          assign rows[2*g] = a ^ b ^ c;
+          assign rows[2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+        end
+
+        for (genvar r = 3 * GROUPS; r < ABOVE; r++) begin : pass
+          assign rows[r - GROUPS] = level[l-1].rows[r];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (valid_q[3]) begin
@@ -285,83 +332,168 @@ module gain_interp (
       s5_fixed_gain <= s4_fixed_gain;
       s5_weight_x0 <= s4_weight_x0;
       s5_weight_x1 <= s4_weight_x1;
-      s5_even_product0 <= weighted(s4_even0, s4_weight_even0);
-      s5_even_product1 <= weighted(s4_even1, s4_weight_even1);
-      s5_odd_product0 <= weighted(s4_odd0, s4_weight_odd0);
-      s5_odd_product1 <= weighted(s4_odd1, s4_weight_odd1);
+      s5_sum[0] <= vertical[0].level[LEVELS].rows[0];
+      s5_carry[0] <= vertical[0].level[LEVELS].rows[1];
+      s5_sum[1] <= vertical[1].level[LEVELS].rows[0];
+      s5_carry[1] <= vertical[1].level[LEVELS].rows[1];
     end
   end
 
   // STAGE 6: VERTICAL SUMS
-  // Each horizontal product gets its own copy of its operands, which keeps the fanout off the multiplier path.
-  logic [23:0] vertical_sum0;
-  logic [23:0] vertical_sum1;
+  // The upper half is formed for both carries from the lower half, which keeps the carry chain at 12 bits.
+  // Each horizontal product gets its own kept copy of its operands.
+  logic [15:0] vertical_value [2];
   logic        s6_use_grid;
   logic [15:0] s6_fixed_gain;
-  logic [7:0]  s6_left_weight0;
-  logic [7:0]  s6_right_weight0;
-  logic [7:0]  s6_left_weight1;
-  logic [7:0]  s6_right_weight1;
-  logic [15:0] s6_left0;
-  logic [15:0] s6_right0;
-  logic [15:0] s6_left1;
-  logic [15:0] s6_right1;
+  logic [7:0]  s6_left_weight [2];
+  logic [7:0]  s6_right_weight [2];
+  logic [15:0] s6_left [2];
+  logic [15:0] s6_right [2];
 
-  assign vertical_sum0 = s5_even_product0 + s5_odd_product0 + ROUNDING;
-  assign vertical_sum1 = s5_even_product1 + s5_odd_product1 + ROUNDING;
+  for (genvar k = 0; k < 2; k++) begin : vertical_sum
+    logic [12:0] low;
+    logic [11:0] high;
+    logic [11:0] high_plus_one;
+    logic [23:0] total;
+
+    assign low = {1'b0, s5_sum[k][11:0]} + {1'b0, s5_carry[k][11:0]};
+    assign high = s5_sum[k][23:12] + s5_carry[k][23:12];
+    assign high_plus_one = s5_sum[k][23:12] + s5_carry[k][23:12] + 12'd1;
+    assign total = {low[12] ? high_plus_one : high, low[11:0]};
+    assign vertical_value[k] = total[22:7];
+  end
 
   always_ff @(posedge clk) begin
     if (valid_q[4]) begin
       s6_use_grid <= s5_use_grid;
       s6_fixed_gain <= s5_fixed_gain;
-      s6_left_weight0 <= FULL_WEIGHT - s5_weight_x0;
-      s6_right_weight0 <= s5_weight_x0;
-      s6_left_weight1 <= FULL_WEIGHT - s5_weight_x1;
-      s6_right_weight1 <= s5_weight_x1;
-      s6_left0 <= vertical_sum0[22:7];
-      s6_right0 <= vertical_sum1[22:7];
-      s6_left1 <= vertical_sum0[22:7];
-      s6_right1 <= vertical_sum1[22:7];
     end
   end
 
-  // STAGE 7: HORIZONTAL PRODUCTS
+  for (genvar p = 0; p < 2; p++) begin : operands
+    logic [15:0] left_q;
+    logic [15:0] right_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (valid_q[4]) begin
+        left_q <= vertical_value[0];
+        right_q <= vertical_value[1];
+      end
+    end
+
+    assign s6_left[p] = left_q;
+    assign s6_right[p] = right_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_q[4]) begin
+      s6_left_weight[0] <= FULL_WEIGHT - s5_weight_x0;
+      s6_right_weight[0] <= s5_weight_x0;
+      s6_left_weight[1] <= FULL_WEIGHT - s5_weight_x1;
+      s6_right_weight[1] <= s5_weight_x1;
+    end
+  end
+
+  // STAGE 7: HORIZONTAL PRODUCTS IN CARRY-SAVE FORM
   logic        s7_use_grid;
   logic [15:0] s7_fixed_gain;
-  logic [23:0] s7_left_product0;
-  logic [23:0] s7_right_product0;
-  logic [23:0] s7_left_product1;
-  logic [23:0] s7_right_product1;
+  logic [23:0] s7_sum [2];
+  logic [23:0] s7_carry [2];
+
+  for (genvar p = 0; p < 2; p++) begin : horizontal
+    for (genvar l = 0; l <= LEVELS; l++) begin : level
+      logic [23:0] rows [rows_after(l)];
+
+      if (l == 0) begin : partial
+        for (genvar i = 0; i < 8; i++) begin : row
+          assign rows[i] = {8'd0, s6_left[p] & {16{s6_left_weight[p][i]}}} << i;
+          assign rows[8 + i] = {8'd0, s6_right[p] & {16{s6_right_weight[p][i]}}} << i;
+        end
+        assign rows[16] = ROUNDING;
+      end else begin : reduce
+        localparam int ABOVE = rows_after(l - 1);
+        localparam int GROUPS = ABOVE / 3;
+
+        for (genvar g = 0; g < GROUPS; g++) begin : adder
+          logic [23:0] a;
+          logic [23:0] b;
+          logic [23:0] c;
+
+          assign a = level[l-1].rows[3*g];
+          assign b = level[l-1].rows[3*g+1];
+          assign c = level[l-1].rows[3*g+2];
+          assign rows[2*g] = a ^ b ^ c;
+          assign rows[2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+        end
+
+        for (genvar r = 3 * GROUPS; r < ABOVE; r++) begin : pass
+          assign rows[r - GROUPS] = level[l-1].rows[r];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (valid_q[5]) begin
       s7_use_grid <= s6_use_grid;
       s7_fixed_gain <= s6_fixed_gain;
-      s7_left_product0 <= weighted(s6_left0, s6_left_weight0);
-      s7_right_product0 <= weighted(s6_right0, s6_right_weight0);
-      s7_left_product1 <= weighted(s6_left1, s6_left_weight1);
-      s7_right_product1 <= weighted(s6_right1, s6_right_weight1);
+      s7_sum[0] <= horizontal[0].level[LEVELS].rows[0];
+      s7_carry[0] <= horizontal[0].level[LEVELS].rows[1];
+      s7_sum[1] <= horizontal[1].level[LEVELS].rows[0];
+      s7_carry[1] <= horizontal[1].level[LEVELS].rows[1];
     end
   end
 
-  // STAGE 8: HORIZONTAL SUMS AND FRAME GAIN SELECTION
-  logic [23:0] horizontal_sum0;
-  logic [23:0] horizontal_sum1;
-  logic [15:0] gain0_q;
-  logic [15:0] gain1_q;
-
-  assign horizontal_sum0 = s7_left_product0 + s7_right_product0 + ROUNDING;
-  assign horizontal_sum1 = s7_left_product1 + s7_right_product1 + ROUNDING;
+  // STAGE 8: HORIZONTAL HALF SUMS
+  // The sum is cut at bit 12, and the upper half takes the lower half's carry in the next stage, so that no
+  // stage holds a carry chain longer than 12 bits.
+  logic        s8_use_grid;
+  logic [15:0] s8_fixed_gain;
+  logic [5:0]  s8_low [2];
+  logic [11:0] s8_high [2];
 
   always_ff @(posedge clk) begin
     if (valid_q[6]) begin
-      gain0_q <= s7_use_grid ? horizontal_sum0[22:7] : s7_fixed_gain;
-      gain1_q <= s7_use_grid ? horizontal_sum1[22:7] : s7_fixed_gain;
+      s8_use_grid <= s7_use_grid;
+      s8_fixed_gain <= s7_fixed_gain;
     end
   end
 
-  assign gain0 = gain0_q;
-  assign gain1 = gain1_q;
+  for (genvar p = 0; p < 2; p++) begin : horizontal_half
+    logic [12:0] low;
+
+    assign low = {1'b0, s7_sum[p][11:0]} + {1'b0, s7_carry[p][11:0]};
+
+    always_ff @(posedge clk) begin
+      if (valid_q[6]) begin
+        s8_low[p] <= low[12:7];
+        s8_high[p] <= s7_sum[p][23:12] + s7_carry[p][23:12];
+      end
+    end
+  end
+
+  // STAGE 9: HORIZONTAL SUMS AND FRAME GAIN SELECTION
+  // Every multiplier of the apply stage gets its own copy of its pixel's gain.
+  logic [15:0] pixel_gain [2];
+
+  for (genvar p = 0; p < 2; p++) begin : horizontal_sum
+    logic [11:0] high;
+
+    assign high = s8_high[p] + {11'd0, s8_low[p][5]};
+    assign pixel_gain[p] = s8_use_grid ? {high[10:0], s8_low[p][4:0]} : s8_fixed_gain;
+  end
+
+  for (genvar j = 0; j < 6; j++) begin : gain_copy
+    logic [15:0] gain_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (valid_q[7]) begin
+        gain_q <= pixel_gain[j / 3];
+      end
+    end
+
+    assign gain[j] = gain_q;
+  end
 
   // CHECKS
   miss_one_word : assert property (@(posedge clk) disable iff (!rst_n)

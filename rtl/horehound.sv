@@ -56,6 +56,57 @@ module horehound #(
     .sync_rst_n  (ahb_rst_n)
   );
 
+  // CORE RESET COPIES
+  // Each unit leaves reset from its own copy, one edge after the synchronizer, so no path runs from the
+  // synchronizer to every register in one cycle. Each copy has a kept block of its own, because synthesis
+  // merges identical registers. TREADY, the output valid and the bridge stay on the synchronizer, which keeps
+  // the reset edges at the ports and the bridge's handshake timing as they were.
+  logic input_stage_rst_n;
+  logic registers_rst_n;
+  logic tables_rst_n;
+  logic luma_rst_n;
+  logic statistics_rst_n;
+  logic engine_rst_n;
+  logic interpolator_rst_n;
+  logic delay_line_rst_n;
+  logic apply_rst_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    input_stage_rst_n <= core_rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    registers_rst_n <= core_rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    tables_rst_n <= core_rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    luma_rst_n <= core_rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    statistics_rst_n <= core_rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    engine_rst_n <= core_rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    interpolator_rst_n <= core_rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    delay_line_rst_n <= core_rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    apply_rst_n <= core_rst_n;
+  end
+
   // AHB SLAVE AND BRIDGE
   logic        bridge_request;
   logic        bridge_write;
@@ -155,7 +206,7 @@ module horehound #(
     .TABLE_DEPTH (TABLE_DEPTH)
   ) registers (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (registers_rst_n),
     .scan_en              (scan_en),
     .access               (access),
     .access_write         (access_write),
@@ -195,7 +246,7 @@ module horehound #(
     .TABLE_DEPTH (TABLE_DEPTH)
   ) tables (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (tables_rst_n),
     .scan_en        (scan_en),
     .write_enable   (table_write_enable),
     .write_exponent (table_write_exponent),
@@ -212,11 +263,14 @@ module horehound #(
   );
 
   // GRID STATE
-  // An invalidating commit acts in the cycle of the TUSER handshake, so that frame already sees the cleared grid.
+  // An invalidating commit clears the grid at the end of the cycle after the TUSER handshake. The frame
+  // bundle takes the state as it will be after that edge, so the TUSER frame already sees the cleared grid.
   logic [3:0] epoch_q;
+  logic [3:0] committed_epoch;
+  logic       committed_grid_valid;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!registers_rst_n) begin
       epoch_q <= 4'd0;
       grid_valid_q <= 1'b0;
     end else if (invalidate) begin
@@ -226,6 +280,9 @@ module horehound #(
       grid_valid_q <= 1'b1;
     end
   end
+
+  assign committed_epoch = epoch_q + {3'd0, invalidate};
+  assign committed_grid_valid = grid_valid_q & ~invalidate;
 
   // VIDEO INPUT
   logic        beat_valid;
@@ -257,7 +314,8 @@ module horehound #(
 
   video_in input_stage (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (input_stage_rst_n),
+    .ready_rst_n       (core_rst_n),
     .scan_en           (scan_en),
     .s_axis_tvalid     (s_axis_tvalid),
     .s_axis_tready     (s_axis_tready),
@@ -275,8 +333,8 @@ module horehound #(
     .active_cr         (active_cr),
     .active_cg         (active_cg),
     .active_cb         (active_cb),
-    .grid_valid        (grid_valid_q),
-    .epoch             (epoch_q),
+    .grid_valid        (committed_grid_valid),
+    .epoch             (committed_epoch),
     .frame_start       (frame_start),
     .set_frame_error   (set_frame_error),
     .set_extra_lines   (set_extra_lines),
@@ -328,7 +386,7 @@ module horehound #(
 
   luma_log luma (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (luma_rst_n),
     .scan_en          (scan_en),
     .beat_valid       (beat_valid),
     .beat_data        (beat_data),
@@ -395,7 +453,7 @@ module horehound #(
 
   tile_stats statistics (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (statistics_rst_n),
     .scan_en        (scan_en),
     .luma_valid     (luma_valid),
     .luma_tuser     (luma_tuser),
@@ -473,7 +531,7 @@ module horehound #(
     .TABLE_DEPTH (TABLE_DEPTH)
   ) engine (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (engine_rst_n),
     .scan_en    (scan_en),
     .start      (engine_start),
     .abort      (invalidate),
@@ -525,7 +583,7 @@ module horehound #(
   assign frame_end = beat_valid & beat_tlast & ~beat_bad & ~beat_extra & (beat_y == frame_height - 12'd1);
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!registers_rst_n) begin
       stats_pending_q <= 1'b0;
     end else if (frame_end) begin
       stats_pending_q <= 1'b1;
@@ -535,7 +593,7 @@ module horehound #(
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!registers_rst_n) begin
       late_update_q <= 1'b0;
     end else begin
       late_update_q <= frame_start & (engine_busy | stats_pending_q | frame_end);
@@ -548,12 +606,11 @@ module horehound #(
   logic [1:0]  interp_gg_ce;
   logic [7:0]  interp_gg_addr0;
   logic [7:0]  interp_gg_addr1;
-  logic [15:0] gain0;
-  logic [15:0] gain1;
+  logic [15:0] component_gain [6];
 
   gain_interp interpolator (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (interpolator_rst_n),
     .beat_valid       (beat_valid),
     .beat_tuser       (beat_tuser),
     .beat_column      (beat_column),
@@ -570,8 +627,7 @@ module horehound #(
     .interp_gg_addr1  (interp_gg_addr1),
     .gg_rdata0        (gg_rdata0),
     .gg_rdata1        (gg_rdata1),
-    .gain0            (gain0),
-    .gain1            (gain1)
+    .gain             (component_gain)
   );
 
   // DELAY LINE AND APPLY
@@ -582,7 +638,7 @@ module horehound #(
 
   pixel_delay delay_line (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (delay_line_rst_n),
     .scan_en   (scan_en),
     .in_valid  (beat_valid),
     .in_data   (beat_data),
@@ -596,14 +652,14 @@ module horehound #(
 
   gain_apply apply (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (apply_rst_n),
+    .output_rst_n  (core_rst_n),
     .scan_en       (scan_en),
     .in_valid      (delayed_valid),
     .in_data       (delayed_data),
     .in_tuser      (delayed_tuser),
     .in_tlast      (delayed_tlast),
-    .gain0         (gain0),
-    .gain1         (gain1),
+    .gain          (component_gain),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tuser  (m_axis_tuser),

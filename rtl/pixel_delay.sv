@@ -1,6 +1,6 @@
 // Delay line that carries each beat from the input register to the apply stage.
 module pixel_delay #(
-  parameter int STAGES = 8
+  parameter int STAGES = 9
 ) (
   input  logic        clk,
   input  logic        rst_n,

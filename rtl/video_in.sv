@@ -1,7 +1,8 @@
 // Input register, beat positions, frame checks and the frame state that travels with each frame.
 module video_in (
   input  logic        clk,
-  input  logic        rst_n,                 // core reset synchronizer output
+  input  logic        rst_n,
+  input  logic        ready_rst_n,           // core reset synchronizer output, for TREADY alone
   input  logic        scan_en,
 
   // VIDEO INPUT
@@ -11,7 +12,7 @@ module video_in (
   input  logic        s_axis_tuser,
   input  logic        s_axis_tlast,
 
-  // ACTIVE FRAME STATE
+  // ACTIVE FRAME STATE, WITH A COMMIT OF THIS CYCLE APPLIED
   input  logic        active_enable,
   input  logic [11:0] active_width,
   input  logic [11:0] active_height,
@@ -68,8 +69,11 @@ module video_in (
   logic tready_q;
   logic accept;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  // TREADY takes the synchronizer output directly, while the rest of the unit leaves reset from a registered
+  // copy one edge later, still before the first beat can be accepted. tready_q is kept, because it equals the
+  // units' reset copies and would be merged into one of them.
+  (* keep *) always_ff @(posedge clk) begin
+    if (!ready_rst_n) begin
       tready_q <= 1'b0;
     end else begin
       tready_q <= 1'b1;
@@ -77,7 +81,7 @@ module video_in (
   end
 
   // The reset term makes TREADY fall with rst_n, before the synchronous reset of tready_q acts.
-  assign s_axis_tready = tready_q & rst_n;
+  assign s_axis_tready = tready_q & ready_rst_n;
   assign accept = s_axis_tvalid & s_axis_tready;
   assign frame_start = accept & s_axis_tuser;
 
@@ -107,73 +111,58 @@ module video_in (
     end
   end
 
+  // Kept, because it equals the TUSER copies below and would be merged into one of them.
+  (* keep *) always_ff @(posedge clk) begin
+    in_tuser_q <= s_axis_tuser;
+  end
+
   always_ff @(posedge clk) begin
-    if (accept) begin
-      in_tuser_q <= s_axis_tuser;
-      in_tlast_q <= s_axis_tlast;
-    end
+    in_tlast_q <= s_axis_tlast;
   end
 
   // FRAME BUNDLE
-  // Until the first TUSER the held copy follows the active registers, which cannot change before a frame start.
-  logic        started_q;
-  logic        take_active;
-  logic        held_enable;
-  logic        held_grid_valid;
-  logic [11:0] held_width;
-  logic [11:0] held_height;
-  logic [15:0] held_exposure;
-  logic [8:0]  held_smooth;
-  logic [15:0] held_gain_min;
-  logic [15:0] held_gain_max;
-  logic [15:0] held_luma_floor;
-  logic [15:0] held_cr;
-  logic [15:0] held_cg;
-  logic [15:0] held_cb;
-  logic [3:0]  held_epoch;
+  // The commit of a TUSER beat acts in the cycle that the beat spends in the input register, and the active
+  // inputs already show it then. Only the grid state changes between frame starts, so it alone is held here.
+  logic       started_q;
+  logic       take_grid;
+  logic       held_grid_valid;
+  logic [3:0] held_epoch;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      take_active <= 1'b1;
+      take_grid <= 1'b1;
     end else begin
-      take_active <= frame_start | ~started_q;
+      take_grid <= frame_start | ~started_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take_active) begin
-      held_enable <= active_enable;
+    if (take_grid) begin
       held_grid_valid <= grid_valid;
-      held_width <= active_width;
-      held_height <= active_height;
-      held_exposure <= active_exposure;
-      held_smooth <= active_smooth;
-      held_gain_min <= active_gain_min;
-      held_gain_max <= active_gain_max;
-      held_luma_floor <= active_luma_floor;
-      held_cr <= active_cr;
-      held_cg <= active_cg;
-      held_cb <= active_cb;
       held_epoch <= epoch;
     end
   end
 
-  assign frame_enable = take_active ? active_enable : held_enable;
-  assign frame_grid_valid = take_active ? grid_valid : held_grid_valid;
-  assign frame_width = take_active ? active_width : held_width;
-  assign frame_height = take_active ? active_height : held_height;
-  assign frame_exposure = take_active ? active_exposure : held_exposure;
-  assign frame_smooth = take_active ? active_smooth : held_smooth;
-  assign frame_gain_min = take_active ? active_gain_min : held_gain_min;
-  assign frame_gain_max = take_active ? active_gain_max : held_gain_max;
-  assign frame_luma_floor = take_active ? active_luma_floor : held_luma_floor;
-  assign frame_cr = take_active ? active_cr : held_cr;
-  assign frame_cg = take_active ? active_cg : held_cg;
-  assign frame_cb = take_active ? active_cb : held_cb;
-  assign frame_epoch = take_active ? epoch : held_epoch;
+  assign frame_enable = active_enable;
+  assign frame_grid_valid = take_grid ? grid_valid : held_grid_valid;
+  assign frame_width = active_width;
+  assign frame_height = active_height;
+  assign frame_exposure = active_exposure;
+  assign frame_smooth = active_smooth;
+  assign frame_gain_min = active_gain_min;
+  assign frame_gain_max = active_gain_max;
+  assign frame_luma_floor = active_luma_floor;
+  assign frame_cr = active_cr;
+  assign frame_cg = active_cg;
+  assign frame_cb = active_cb;
+  assign frame_epoch = take_grid ? epoch : held_epoch;
 
   // POSITION OF THE NEXT BEAT
-  // x_next and y_next hold the raw position that the next beat takes unless it carries TUSER. Both saturate.
+  // x_next and y_next are the raw position that the next beat takes unless it carries TUSER. Both saturate.
+  // They are formed from the beat in the input register rather than from the ports, so that the handshake and
+  // the port flags reach no adder.
+  logic [11:0] x_state;
+  logic [11:0] y_state;
   logic [11:0] x_next;
   logic [11:0] y_next;
   logic [11:0] x_step;
@@ -186,27 +175,45 @@ module video_in (
   logic [11:0] width_less_two;
   logic [11:0] height_less_one;
 
-  assign x_step = (x_next == 12'd4094) ? x_next : x_next + 12'd2;
-  assign y_step = (y_next == 12'd4095) ? y_next : y_next + 12'd1;
+  assign x_step = (x_state == 12'd4094) ? x_state : x_state + 12'd2;
+  assign y_step = (y_state == 12'd4095) ? y_state : y_state + 12'd1;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      x_next <= 12'd0;
-      y_next <= 12'd0;
-    end else if (accept) begin
-      if (s_axis_tuser) begin
-        x_next <= s_axis_tlast ? 12'd0 : 12'd2;
-        y_next <= s_axis_tlast ? 12'd1 : 12'd0;
+  always_comb begin
+    x_next = x_state;
+    y_next = y_state;
+    if (in_valid_q) begin
+      if (in_tuser_q) begin
+        x_next = in_tlast_q ? 12'd0 : 12'd2;
+        y_next = in_tlast_q ? 12'd1 : 12'd0;
       end else begin
-        x_next <= s_axis_tlast ? 12'd0 : x_step;
-        y_next <= s_axis_tlast ? y_step : y_next;
+        x_next = in_tlast_q ? 12'd0 : x_step;
+        y_next = in_tlast_q ? y_step : y_state;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      x_state <= 12'd0;
+      y_state <= 12'd0;
+    end else begin
+      x_state <= x_next;
+      y_state <= y_next;
+    end
+  end
+
   // LIMITS OF THE CURRENT FRAME
-  assign width_less_two = frame_width - 12'd2;
-  assign height_less_one = frame_height - 12'd1;
+  // The limits are registered from the frame bundle, so they lag a commit by one cycle. The only beat that can
+  // meet the old limits is the one after the TUSER beat, at x 0 or 2 and y 0 or 1, and its clamps and checks
+  // come out the same for every legal size.
+  logic [11:0] width_less_one;
+
+  always_ff @(posedge clk) begin
+    width_less_two <= frame_width - 12'd2;
+    width_less_one <= frame_width - 12'd1;
+    height_less_one <= frame_height - 12'd1;
+  end
+
   assign x_next_past_end = x_next > width_less_two;
   assign x_next_not_last = x_next != width_less_two;
   assign y_next_extra = y_next > height_less_one;
@@ -216,7 +223,6 @@ module video_in (
   // GRID POSITION OF THE NEXT BEAT
   // With P = 2x - 63 the tile index is (x - 32) >> 6 and the weight 2((x - 32) & 63) + 1, so both come from bit
   // slices. A pixel past the line end sits at x = W - 1, whose tile is always the one before the last.
-  logic [11:0] width_less_one;
   logic [5:0]  column_last;
   logic [5:0]  row_last;
   logic        single_row;
@@ -230,7 +236,6 @@ module video_in (
   logic [5:0]  next_row;
   logic [7:0]  next_weight_y;
 
-  assign width_less_one = frame_width - 12'd1;
   assign column_last = width_less_one[11:6];
   assign row_last = height_less_one[11:6];
   assign single_row = row_last == 6'd0;
@@ -307,17 +312,36 @@ module video_in (
   logic [5:0]  beat_row_q;
   logic [7:0]  beat_weight_y_q;
 
+  // TUSER copies that clear the position outputs, one per group of outputs, so that the clear stays a short path
+  // into the interpolator's read logic. Each has a kept block of its own, because synthesis merges identical
+  // registers.
+  logic tuser_position;
+  logic tuser_grid;
+  logic tuser_weight;
+
+  (* keep *) always_ff @(posedge clk) begin
+    tuser_position <= s_axis_tuser;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    tuser_grid <= s_axis_tuser;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    tuser_weight <= s_axis_tuser;
+  end
+
+  // These load in every cycle, because every user qualifies them with beat_valid, and a TUSER beat clears
+  // them at the outputs. That keeps the handshake and TUSER off the position logic.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      beat_x_q <= s_axis_tuser ? 12'd0 : x_next_clamped;
-      beat_y_q <= s_axis_tuser ? 12'd0 : y_next_clamped;
-      beat_extra_q <= ~s_axis_tuser & y_next_extra;
-      beat_column_q <= s_axis_tuser ? 6'd0 : next_column;
-      beat_weight_x0_q <= s_axis_tuser ? 8'd0 : next_weight_x0;
-      beat_weight_x1_q <= s_axis_tuser ? 8'd0 : next_weight_x1;
-      beat_row_q <= s_axis_tuser ? 6'd0 : next_row;
-      beat_weight_y_q <= s_axis_tuser ? 8'd0 : next_weight_y;
-    end
+    beat_x_q <= x_next_clamped;
+    beat_y_q <= y_next_clamped;
+    beat_extra_q <= y_next_extra;
+    beat_column_q <= next_column;
+    beat_weight_x0_q <= next_weight_x0;
+    beat_weight_x1_q <= next_weight_x1;
+    beat_row_q <= next_row;
+    beat_weight_y_q <= next_weight_y;
   end
 
   // OUTPUTS
@@ -325,17 +349,17 @@ module video_in (
   assign beat_data = in_data_q;
   assign beat_tuser = in_tuser_q;
   assign beat_tlast = in_tlast_q;
-  assign beat_x = beat_x_q;
-  assign beat_y = beat_y_q;
-  assign beat_column = beat_column_q;
-  assign beat_weight_x0 = beat_weight_x0_q;
-  assign beat_weight_x1 = beat_weight_x1_q;
-  assign beat_row = beat_row_q;
-  assign beat_weight_y = beat_weight_y_q;
+  assign beat_x = tuser_position ? 12'd0 : beat_x_q;
+  assign beat_y = tuser_position ? 12'd0 : beat_y_q;
+  assign beat_column = tuser_grid ? 6'd0 : beat_column_q;
+  assign beat_weight_x0 = tuser_weight ? 8'd0 : beat_weight_x0_q;
+  assign beat_weight_x1 = tuser_weight ? 8'd0 : beat_weight_x1_q;
+  assign beat_row = tuser_grid ? 6'd0 : beat_row_q;
+  assign beat_weight_y = tuser_grid ? 8'd0 : beat_weight_y_q;
   assign beat_bad = beat_bad_q;
-  assign beat_extra = beat_extra_q;
+  assign beat_extra = ~tuser_position & beat_extra_q;
 
   assign set_frame_error = in_valid_q & (beat_bad_q | early_tuser_q);
-  assign set_extra_lines = in_valid_q & beat_extra_q;
+  assign set_extra_lines = in_valid_q & beat_extra;
 
 endmodule
