@@ -417,7 +417,8 @@ Commit
 * Writes to staged registers and table entries land in the staged copy, and reads return the staged value.
 * Writing 1 to CTRL.COMMIT makes a commit pending, and both CTRL.COMMIT and STATUS.COMMIT_PENDING read 1. Writing 0
   has no effect. At the next accepted TUSER beat every staged register and both tables are copied to the active copy,
-  and the pending flag clears.
+  and the pending flag clears. The copy is made at the clk edge after the TUSER handshake, and that beat's frame
+  already sees the copied values. FRAME_COUNT, GRID_VALID and COMMIT_PENDING change at the same edge.
 * A commit is invalidating when WIDTH, HEIGHT or any table entry has been written since the previous commit or since
   core reset, even with an unchanged value. It clears GRID_VALID, aborts a running update and cancels an update that
   has not started. A commit of other registers only does not invalidate.
@@ -573,12 +574,13 @@ Where two requests meet on one address or resource, the outcome is as follows.
 
    * - Requests that meet
      - Outcome
-   * - A register write reaches the core in the ``clk`` cycle of a commit's copy
+   * - A register write reaches the core in the ``clk`` cycle of a commit's copy (the cycle after the TUSER handshake)
      - The write lands after the copy. The frame of that TUSER beat uses the previously staged value, and the new value
-       waits for the next commit. Seen from the AHB port, a write close to a TUSER beat can therefore land before or
-       after its copy, and both orders are allowed.
+       waits for the next commit. A write that lands at the handshake edge itself is in the copy. Seen from the AHB
+       port, a write close to a TUSER beat can therefore land before or after its copy, and both orders are allowed.
    * - CTRL.COMMIT is written in the cycle of a commit's copy
-     - The new commit stays pending for the next TUSER beat.
+     - The new commit stays pending for the next TUSER beat. A COMMIT that lands at the handshake edge acts on that
+       same TUSER beat.
    * - WIDTH, HEIGHT or a table entry is written in the cycle of a commit's copy
      - The next commit is invalidating.
    * - A table entry is read while an update runs

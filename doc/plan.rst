@@ -232,18 +232,18 @@ remaining two cycles are the only reserve, and the interpolate-and-apply path ge
    * - 0
      - Input register
      - west edge
-   * - 1 to 8
-     - Delay line, one stage about every 47 um (376 um of core over 8 stages). In parallel the interpolator forms
-       the beat's two gains.
-     - channel, interpolator between GG0 and GG1
-   * - 9, 10
-     - 16 x 16 multiply in two stages
+   * - 1 to 9
+     - Delay line, one stage about every 42 um (376 um of core over 9 stages). In parallel the interpolator forms
+       the beat's two gains, ready in cycle 9.
+     - south channel, interpolator east of GG0 and GG1
+   * - 10
+     - 16 x 16 products in carry-save form, one copy of the gain for each component
      - east end
    * - 11
-     - Round and clamp
+     - Two half sums of each product
      - east end
    * - 12
-     - Output register
+     - Round and clamp into the output register
      - east edge
 
 The delay line advances every cycle and carries a valid bit in each stage. The data registers of a stage load only when
