@@ -48,8 +48,26 @@ module luma_log (
   output logic [3:0]  luma_epoch
 );
 
-  localparam int STAGES = 6;
+  localparam int STAGES = 8;
   localparam int SIDE_BITS = 28;
+  localparam int FLOOR_STAGE = 4;             // stage that compares the luma with the floor
+  localparam int PRODUCT_ROWS = 24;           // three 16-bit multipliers of eight radix-4 digits
+  localparam int FIRST_LEVELS = 5;            // carry-save levels before the stage 2 register
+  localparam int LAST_LEVELS = 2;
+  localparam int SLOPE_ROWS = 6;              // five radix-4 digits of the remainder and the base
+  localparam int SLOPE_LEVELS = 3;
+
+  // Each carry-save level turns every full group of three rows into two.
+  function automatic int rows_after(input int rows, input int levels);
+    int count;
+    count = rows;
+    for (int k = 0; k < levels; k++) begin
+      count = count - count / 3;
+    end
+    return count;
+  endfunction
+
+  localparam int KEPT_ROWS = rows_after(PRODUCT_ROWS, FIRST_LEVELS);
 
   // VALID CHAIN
   logic [STAGES-1:0] valid_q;
@@ -96,22 +114,27 @@ module luma_log (
   end
 
   // FRAME STATE
-  // The fields wait in a pending copy from the TUSER beat at the input until that beat reaches the stage
-  // that uses them: the floor at stage 3, the statistics fields at the output. If a malformed frame
-  // brings two TUSER beats into the pipeline at once, the older frame's last beats take the newer fields.
+  // The coefficients load with the TUSER beat into the entry stage and serve only the stage after it.
+  // Beats before the first TUSER after reset see unloaded coefficients, which is harmless because they
+  // belong to a malformed frame whose statistics are discarded.
+  // The other fields wait in a pending copy until that beat reaches the stage that uses them: the floor
+  // at the floor stage, the statistics fields at the output. If a malformed frame brings two TUSER beats
+  // into the pipeline at once, the older frame's last beats take the newer fields.
   logic        take_frame;
   logic        floor_frame;
   logic        show_frame;
   logic        take_clk;
   logic        floor_clk;
   logic        show_clk;
+  logic [15:0] coefficient_q [3];            // CR, CG, CB
+  logic [17:0] coefficient_triple_q [3];
   logic [15:0] pending_floor_q;
   logic [84:0] pending_q;
   logic [15:0] floor_q;
   logic [84:0] shown_q;
 
   assign take_frame = beat_valid & beat_tuser;
-  assign floor_frame = valid_q[0] & side_q[0][0];
+  assign floor_frame = valid_q[FLOOR_STAGE-2] & side_q[FLOOR_STAGE-2][0];
   assign show_frame = valid_q[STAGES-2] & side_q[STAGES-2][0];
 
   clock_gate take_gate (
@@ -136,6 +159,12 @@ module luma_log (
   );
 
   always_ff @(posedge take_clk) begin
+    coefficient_q[0] <= frame_cr;
+    coefficient_q[1] <= frame_cg;
+    coefficient_q[2] <= frame_cb;
+    coefficient_triple_q[0] <= {2'd0, frame_cr} + {1'b0, frame_cr, 1'b0};
+    coefficient_triple_q[1] <= {2'd0, frame_cg} + {1'b0, frame_cg, 1'b0};
+    coefficient_triple_q[2] <= {2'd0, frame_cb} + {1'b0, frame_cb, 1'b0};
     pending_floor_q <= (frame_luma_floor == 16'd0) ? 16'd1 : frame_luma_floor;
     pending_q <= {frame_epoch, frame_gain_max, frame_gain_min, frame_smooth, frame_exposure, frame_height, frame_width};
   end
@@ -152,52 +181,121 @@ module luma_log (
   logic [15:0] log_luma [2];
 
   for (genvar p = 0; p < 2; p++) begin : pixel
-    logic [15:0] red;
-    logic [15:0] green;
-    logic [15:0] blue;
-    logic [3:0][21:0] part;
-    logic [3:0][21:0] part_q;
+    logic [15:0] component_q [3];
+    logic [33:0] product_tree [FIRST_LEVELS+1][PRODUCT_ROWS];
+    logic [33:0] kept_q [KEPT_ROWS];
+    logic [33:0] sum_tree [LAST_LEVELS+1][KEPT_ROWS];
+    logic [33:0] sum_q;
+    logic [33:0] carry_q;
     logic [33:0] weighted;
     logic [15:0] luma_q;
     logic [15:0] floored;
     logic [3:0]  exponent;
-    logic [15:0] shifted;
+    logic [15:0] floored_q;
     logic [3:0]  exponent_q;
-    logic [14:0] fraction_q;
+    logic [15:0] shifted;
     logic [11:0] base;
     logic [7:0]  step;
+    logic [9:0]  step_triple;
     logic [3:0]  exponent_t_q;
     logic [11:0] base_q;
     logic [7:0]  step_q;
+    logic [9:0]  step_triple_q;
     logic [9:0]  remainder_q;
-    logic [17:0] slope;
-    logic [3:0]  exponent_s_q;
-    logic [11:0] base_s_q;
-    logic [7:0]  slope_q;
-    logic [16:0] log_sum;
+    logic [26:0] slope_tree [SLOPE_LEVELS+1][SLOPE_ROWS];
+    logic [26:0] slope_sum_q;
+    logic [26:0] slope_carry_q;
+    logic [26:0] log_sum;
     logic [15:0] log_q;
 
-    assign red = beat_data[48*p +: 16];
-    assign green = beat_data[48*p+16 +: 16];
-    assign blue = beat_data[48*p+32 +: 16];
-
-    // STAGE 1: PARTIAL PRODUCTS BY NIBBLE
-    for (genvar k = 0; k < 4; k++) begin : nibble
-      assign part[k] = frame_cr * red[4*k +: 4] + frame_cg * green[4*k +: 4] + frame_cb * blue[4*k +: 4];
-    end
-
+    // STAGE 1: ENTRY
     always_ff @(posedge stage_clk[0]) begin
-      part_q <= part;
+      component_q[0] <= beat_data[48*p +: 16];
+      component_q[1] <= beat_data[48*p+16 +: 16];
+      component_q[2] <= beat_data[48*p+32 +: 16];
     end
 
-    // STAGE 2: LUMA AND SATURATION
-    assign weighted = {12'd0, part_q[0]} + {8'd0, part_q[1], 4'd0} + {4'd0, part_q[2], 8'd0} + {part_q[3], 12'd0};
+    // STAGE 2: RADIX-4 PICKS AND FIRST CARRY-SAVE LEVELS
+    for (genvar c = 0; c < 3; c++) begin : product
+      for (genvar j = 0; j < 8; j++) begin : digit
+        logic [1:0]  select;
+        logic [17:0] pick;
+
+        assign select = component_q[c][2*j +: 2];
+        assign pick = ({18{select == 2'd1}} & {2'd0, coefficient_q[c]})
+                    | ({18{select == 2'd2}} & {1'b0, coefficient_q[c], 1'b0})
+                    | ({18{select == 2'd3}} & coefficient_triple_q[c]);
+        assign product_tree[0][8*c+j] = {16'd0, pick} << (2*j);
+      end
+    end
+
+    for (genvar l = 0; l < FIRST_LEVELS; l++) begin : first_level
+      localparam int IN_ROWS = rows_after(PRODUCT_ROWS, l);
+      localparam int GROUPS = IN_ROWS / 3;
+
+      for (genvar g = 0; g < GROUPS; g++) begin : compress
+        logic [33:0] upper;
+        logic [33:0] middle;
+        logic [33:0] lower;
+
+        assign upper = product_tree[l][3*g];
+        assign middle = product_tree[l][3*g+1];
+        assign lower = product_tree[l][3*g+2];
+        assign product_tree[l+1][2*g] = upper ^ middle ^ lower;
+        assign product_tree[l+1][2*g+1] = ((upper & middle) | (upper & lower) | (middle & lower)) << 1;
+      end
+
+      for (genvar k = 3*GROUPS; k < IN_ROWS; k++) begin : pass
+        assign product_tree[l+1][k-GROUPS] = product_tree[l][k];
+      end
+    end
 
     always_ff @(posedge stage_clk[1]) begin
+      for (int k = 0; k < KEPT_ROWS; k++) begin
+        kept_q[k] <= product_tree[FIRST_LEVELS][k];
+      end
+    end
+
+    // STAGE 3: LAST CARRY-SAVE LEVELS
+    for (genvar k = 0; k < KEPT_ROWS; k++) begin : kept
+      assign sum_tree[0][k] = kept_q[k];
+    end
+
+    for (genvar l = 0; l < LAST_LEVELS; l++) begin : last_level
+      localparam int IN_ROWS = rows_after(KEPT_ROWS, l);
+      localparam int GROUPS = IN_ROWS / 3;
+
+      for (genvar g = 0; g < GROUPS; g++) begin : compress
+        logic [33:0] upper;
+        logic [33:0] middle;
+        logic [33:0] lower;
+
+        assign upper = sum_tree[l][3*g];
+        assign middle = sum_tree[l][3*g+1];
+        assign lower = sum_tree[l][3*g+2];
+        assign sum_tree[l+1][2*g] = upper ^ middle ^ lower;
+        assign sum_tree[l+1][2*g+1] = ((upper & middle) | (upper & lower) | (middle & lower)) << 1;
+      end
+
+      for (genvar k = 3*GROUPS; k < IN_ROWS; k++) begin : pass
+        assign sum_tree[l+1][k-GROUPS] = sum_tree[l][k];
+      end
+    end
+
+    always_ff @(posedge stage_clk[2]) begin
+      sum_q <= sum_tree[LAST_LEVELS][0];
+      carry_q <= sum_tree[LAST_LEVELS][1];
+    end
+
+    // STAGE 4: LUMA AND SATURATION
+    // The carry-save rows drop their carries past bit 33, which is exact because three products stay below 2^34.
+    assign weighted = sum_q + carry_q;
+
+    always_ff @(posedge stage_clk[3]) begin
       luma_q <= (weighted[33:32] != 2'd0) ? 16'hFFFF : weighted[31:16];
     end
 
-    // STAGE 3: FLOOR, LEADING ONE AND NORMALIZATION
+    // STAGE 5: FLOOR AND LEADING ONE
     assign floored = (luma_q < floor_q) ? floor_q : luma_q;
 
     always_comb begin
@@ -209,42 +307,77 @@ module luma_log (
       end
     end
 
-    assign shifted = floored << (4'd15 - exponent);
-
-    always_ff @(posedge stage_clk[2]) begin
+    always_ff @(posedge stage_clk[4]) begin
+      floored_q <= floored;
       exponent_q <= exponent;
-      fraction_q <= shifted[14:0];
     end
 
-    // STAGE 4: TABLE
+    // STAGE 6: NORMALIZATION AND TABLE
+    assign shifted = floored_q << (4'd15 - exponent_q);
+
     log_table table_read (
-      .index (fraction_q[14:10]),
-      .base  (base),
-      .step  (step)
+      .index       (shifted[14:10]),
+      .base        (base),
+      .step        (step),
+      .step_triple (step_triple)
     );
 
-    always_ff @(posedge stage_clk[3]) begin
+    always_ff @(posedge stage_clk[5]) begin
       exponent_t_q <= exponent_q;
       base_q <= base;
       step_q <= step;
-      remainder_q <= fraction_q[9:0];
+      step_triple_q <= step_triple;
+      remainder_q <= shifted[9:0];
     end
 
-    // STAGE 5: SLOPE
-    assign slope = step_q * remainder_q + 18'd512;
+    // STAGE 7: SLOPE IN CARRY-SAVE FORM
+    // The rows hold the log sum scaled by 1024: the remainder's radix-4 picks of the step, and the
+    // exponent and base with the rounding half in bit 9.
+    for (genvar j = 0; j < 5; j++) begin : slope_digit
+      logic [1:0] select;
+      logic [9:0] pick;
 
-    always_ff @(posedge stage_clk[4]) begin
-      exponent_s_q <= exponent_t_q;
-      base_s_q <= base_q;
-      slope_q <= slope[17:10];
+      assign select = remainder_q[2*j +: 2];
+      assign pick = ({10{select == 2'd1}} & {2'd0, step_q})
+                  | ({10{select == 2'd2}} & {1'b0, step_q, 1'b0})
+                  | ({10{select == 2'd3}} & step_triple_q);
+      assign slope_tree[0][j] = {17'd0, pick} << (2*j);
     end
 
-    // STAGE 6: SUM
+    assign slope_tree[0][5] = {1'b0, exponent_t_q, base_q, 10'd512};
+
+    for (genvar l = 0; l < SLOPE_LEVELS; l++) begin : slope_level
+      localparam int IN_ROWS = rows_after(SLOPE_ROWS, l);
+      localparam int GROUPS = IN_ROWS / 3;
+
+      for (genvar g = 0; g < GROUPS; g++) begin : compress
+        logic [26:0] upper;
+        logic [26:0] middle;
+        logic [26:0] lower;
+
+        assign upper = slope_tree[l][3*g];
+        assign middle = slope_tree[l][3*g+1];
+        assign lower = slope_tree[l][3*g+2];
+        assign slope_tree[l+1][2*g] = upper ^ middle ^ lower;
+        assign slope_tree[l+1][2*g+1] = ((upper & middle) | (upper & lower) | (middle & lower)) << 1;
+      end
+
+      for (genvar k = 3*GROUPS; k < IN_ROWS; k++) begin : pass
+        assign slope_tree[l+1][k-GROUPS] = slope_tree[l][k];
+      end
+    end
+
+    always_ff @(posedge stage_clk[6]) begin
+      slope_sum_q <= slope_tree[SLOPE_LEVELS][0];
+      slope_carry_q <= slope_tree[SLOPE_LEVELS][1];
+    end
+
+    // STAGE 8: SUM
     // Luma of 65531 and above interpolates to exactly 65536, one past U4.12, so the sum saturates.
-    assign log_sum = {1'b0, exponent_s_q, base_s_q} + {9'd0, slope_q};
+    assign log_sum = slope_sum_q + slope_carry_q;
 
-    always_ff @(posedge stage_clk[5]) begin
-      log_q <= log_sum[16] ? 16'hFFFF : log_sum[15:0];
+    always_ff @(posedge stage_clk[7]) begin
+      log_q <= log_sum[26] ? 16'hFFFF : log_sum[25:10];
     end
 
     assign log_luma[p] = log_q;
