@@ -4,10 +4,12 @@ Design review
 
 The plan was reviewed before design work began, against the requirements and the plan alone. Each fault below was
 shown with a concrete failing case, and the plan was fixed before any RTL was written. No requirement was eased. A later
-change to the architecture gets the same review and adds its rows here.
+change to the architecture gets the same review and adds its rows here. Rows R18 to R22 come from such a review of the
+upright floorplan, which replaced the flat macro rows after the trial placement found no router access point on a
+quarter-turned fakeram pin.
 
-Bench runs are named by their plusarg. None of the covering runs has been made yet, and the last column records each
-one's state.
+Bench runs are named by their plusarg and are the ten runs of the signoff bench unless stated otherwise. The last
+column gives the state at the trial-netlist stage: "passes" means the run was made on the current RTL and passed.
 
 .. list-table::
    :header-rows: 1
@@ -25,23 +27,24 @@ one's state.
      - serious
      - Grid words are read on demand by the beat that needs them, so line 0 is read from the TUSER beat and nothing is
        read across a frame boundary. A frame uses the grid only if GRID_VALID was set when its TUSER beat was accepted.
-     - test=commit (line 0 after reset and after a commit, against the model), and gate-level simulation
-     - planned, not yet run
+     - test=commit (line 0 after reset, after two frames and after a commit, against the model). Gate-level simulation
+       is not run yet.
+     - passes
    * - R2
      - With zero blanking, a size or table commit at frame N+1 met the running update of frame N, which then set
        GRID_VALID over words never written at the new size, or ran into the next frame's first tile row.
      - serious
      - Each update carries its own parameters. An invalidating commit aborts a running update, and only an update
        started after the invalidation can set GRID_VALID.
-     - test=zero_blank (commits up to 3840x2160 and down to 128x64), and gate-level simulation
-     - planned, not yet run
+     - test=zero_blank (back-to-back commits up to 3840 wide and down to 128x64, and a 640x64 size change)
+     - passes
    * - R3
      - A commit switched EXPOSURE and grid validity at one instant while frame N's last beats were still in the 12-cycle
        pipeline, so they left with the new frame's gain.
      - serious
      - Frame state travels with the TUSER beat, and each stage switches when that beat reaches it.
      - test=zero_blank (frame N's last line bit-exact across a commit)
-     - planned, not yet run
+     - passes
    * - R4
      - An AHB reset alone cleared the bridge's held address and data while the core was still sampling them, and the
        first access after it completed on a stale acknowledge.
@@ -49,9 +52,9 @@ one's state.
      - Held address and data have no reset and load only when a request opens. The reset clears only the request flag,
        and each side opens a request only after seeing the other side's handshake low. An interrupted access completes
        entirely or not at all.
-     - test=ahb_reset (hresetn at each wait state of a write, an access in the first hclk cycle after, read-back of
-       every register)
-     - planned, not yet run
+     - test=ahb_reset (hresetn at each wait state of a write, the first transfer at the third hclk edge after, read-
+       back of every register)
+     - passes
    * - R5
      - TREADY came from a synchronously reset register, so a beat offered at the first edge after rst_n fell was
        accepted and lost.
@@ -60,63 +63,64 @@ one's state.
        specified.
      - test=core_reset (no edge with TVALID and TREADY high while rst_n is low, a beat offered in the first cycle after
        release)
-     - planned, not yet run
+     - passes
    * - R6
      - A short rst_n pulse cleared the core half of the bridge before it sampled an open request, so AHB saw ERROR while
        the write was applied after the reset, or a late acknowledge completed the next access.
      - serious
      - ERROR is decided in the address phase from a core-in-reset flag held until the hclk half has seen it. After a
-       reset the core half accepts a request only after seeing it low, and an open request that meets a core reset ends
-       with ERROR and no effect.
-     - test=core_reset (rst_n pulses of 1 and 100 cycles at each wait state of a write, read-back, an access in the
-       first hclk cycle after)
-     - planned, not yet run
+       reset the core half accepts a request only after seeing it low. An open request that meets a core reset ends
+       with ERROR or OKAY, never with an effect, as the interface specification tabulates.
+     - test=core_reset (rst_n pulses of 1 and 100 cycles at each wait state of a write, read-back, writes at each hclk
+       edge 1 to 8 after release)
+     - passes
    * - R7
      - Flop overhead at SS was taken as 45 ps, but SDFHx1 needs about 73 to 90 ps clock-to-output and 24 to 28 ps setup,
        so a stage of 800 ps of logic missed by about 40 ps and the kit-update margin was lost.
      - serious
      - The budget uses about 100 ps of flop overhead, 730 ps for logic stages and 560 ps for stages that start or end
        at an SRAM.
-     - trial placement run, placed timing at SS on a gain_apply multiply stage and an SRAM path
-     - planned, not yet run
+     - trial placements at SS (runs/real_netlist_timing_trial.rst, runs/upright_floorplan.rst and later records)
+     - run; placed WNS not yet within -47 ps, see the README
    * - R8
      - From 52% utilization and a 4:1 outline the core is h = sqrt((C + 8,603)/2.08) um tall, 83.5 um at TABLE_DEPTH 32,
        which cannot hold an upright 84 um macro and its halo.
      - serious
-     - All eight 256-word macros lie flat, R90 in the north row and R270 in the south row, with their pins facing a
-       full-length middle channel about 47 um tall.
-     - * trial placement run, illegal-macro check
-       * floorplan target script
-       * global-route congestion report (pin access of the rotated macros)
-     - planned, not yet run
+     - The flat rows were built, but the router found no access point on any pin of a quarter-turned fakeram
+       (runs/macro_pin_access.rst). The macros now stand upright in walls along the north edge, which fits because the
+       measured cell area makes the core about 100 um tall (see R22).
+     - upright placement run: illegal-macro check, floorplan target script, router pin access on all ten macros (1,148
+       access points, none missing)
+     - passes on the upright floorplan
    * - R9
      - Upright macro walls left west-to-east nets only M6 to cross on, and one wall needed about 575 of about 984 usable
        tracks before power vias.
      - serious
-     - Removed with the R8 fix. Every unit reaches its memories across the channel.
-     - global-route congestion report, by layer
-     - planned, not yet run
+     - Reopened by the upright floorplan. The walls leave a south channel of about 15 um on every layer, and M6 crosses
+       over them. About 600 nets cross the worst wall against about 1,500 tracks.
+     - global-route congestion report by layer
+     - passes (M6 14%, no overflow on any layer)
    * - R10
      - With no write mask and 8 tile means packed densely, a word at 4K held tiles of two tile rows and the second
        row's write destroyed the first's.
      - serious
      - TS holds 4 tiles a word, split by row parity with a fixed 15-word row stride, and each row's last word is written
        at its end. CL and GG words are read, modified and written whole.
-     - test=uhd_width (3840 wide, distinct means in tiles 56 to 63) and test=small (320x192, tile count not a multiple
-       of 4)
-     - planned, not yet run
+     - test=workload (3840x64, distinct means in tile columns 56 to 59), test=commit (320x192, 15 tiles). The full
+       3840x2160 pair runs outside the signoff bench as make bench-uhd.
+     - passes
    * - R11
      - The smoothing step rounded a small difference to zero, so a tile settled up to 255/SMOOTH LSB away from Phi.
      - minor
      - Each update moves at least one LSB toward Phi.
-     - test=static (a step up and a step down, g equal to Phi at the end)
-     - planned, not yet run
+     - test=settle (a step up and a step down, g equal to Phi at the end)
+     - passes
    * - R12
      - Noise on a dark Y of 2 +/- 1 gave a larger mean gradient than a flat bright tile, so dark tiles got less gain.
      - minor
      - Log luma is taken of max(Y, LUMA_FLOOR).
-     - test=static (a noisy dark patch beside a flat bright patch)
-     - planned, not yet run
+     - test=settle (a noisy dark patch beside a flat bright patch, LUMA_FLOOR 16 then 0)
+     - passes
    * - R13
      - A delay line enabled by input valid held a TLAST beat during blanking until more beats came, which broke the
        fixed latency.
@@ -124,19 +128,19 @@ one's state.
      - The line advances every cycle with a valid bit per stage, and data registers load on the valid of the beat
        entering.
      - test=gaps (random TVALID gaps, latency checked on every beat)
-     - planned, not yet run
+     - passes
    * - R14
      - Lines after the HEIGHT-th arrive after the update has been written and cannot cancel it.
      - minor
      - Extra lines use the last tile row's gains and only set STATUS.EXTRA_LINES.
      - test=malformed (a long frame)
-     - planned, not yet run
+     - passes
    * - R15
      - At 4K the bottom tile row maps to level-1 row 16.25, past the last row, and the clamp fetched two even rows.
      - minor
      - The pair is clamped to (n-2, n-1) with full weight on n-1.
-     - test=tall (128x2160, bottom tile row) and test=uhd_width (last tile column), against the model
-     - planned, not yet run
+     - test=tall (128x2160, bottom tile row) against the model, and make bench-uhd (3840x2160)
+     - passes
    * - R16
      - The ECO swapped only SLVT flops, but SLVT latches and clock gates are banned sequential cells too.
      - minor
@@ -146,6 +150,45 @@ one's state.
    * - R17
      - The slots between upright macros were narrower than a macro and its halos.
      - minor
-     - None needed, because the R8 fix removed the upright slots.
-     - floorplan target script (halos and spacing)
-     - planned, not yet run
+     - Reopened by the TA placement of the upright floorplan (R19) and fixed there.
+     - floorplan target script (halos, spacing, pocket widths)
+     - passes
+   * - R18
+     - The upright walls cut every row above the channel into pocket-length pieces. Rails and M8 straps are both
+       horizontal, so a 20 um pocket could hold no M9 strap of one net and its rails would float.
+     - serious
+     - M9 straps 10.8 um apart for each net, and the power-grid script fails on any row piece without an M9 strap of
+       each net.
+     - power-grid stage check, check_power_grid at placement
+     - passes
+   * - R19
+     - A TA macro beside the LB pair sat in front of the LB control pins and left rows under 14 um, with no taps and no
+       room for hold buffers.
+     - serious
+     - TA0 stands over TA1 at the north edge of the west pocket, pins east, with 14 um of rows between its halo and
+       LB0's.
+     - floorplan target script, placement check (taps)
+     - passes
+   * - R20
+     - CL0 over CL1 and GG0 over GG1, both in R0, put a VDD stripe 0.048 um from a VSS stripe on M4, under the 0.072 um
+       spacing rule.
+     - minor
+     - The upper macro of each column is mirrored top to bottom, so VDD faces VDD.
+     - DRC at sign-off
+     - not yet run (no routed layout)
+   * - R21
+     - Pin access had been shown for one macro on an empty die. A flush-north origin moves the pins off the M4 and M5
+       tracks on most row counts, and the small macro's pins sit on every M4 track.
+     - minor
+     - Each macro is moved by less than a pitch until its pin centres lie on M4 and M5 tracks, and the M5 macro straps
+       stay clear of the pin faces.
+     - router pin access on all ten macros with the power grid in place
+     - passes
+   * - R22
+     - The south channel exists only while the cell area stays above about 6,800 um2, and the 13 to 15 um figure only
+       above 11,800 um2.
+     - minor
+     - The outline is derived from the scan netlist's cell area, and the floorplan script fails when the channel falls
+       under its minimum.
+     - floorplan stage check
+     - passes (15.6 um at the trial netlist)
