@@ -440,11 +440,10 @@ With a core of h tall and 4h long, 0.52 x 4h^2 = C + 8,603, where C is the stand
 
    h = sqrt((C + 8,603) / 2.08) um          core length 4h
 
-For planning we take C = 9,800 um2. This is an estimate. The first synthesis puts the design at about 70,000 cells
-(section Cell count and TABLE_DEPTH), and about 0.14 um2 a cell is a typical ASAP7 average for this mix of flops and
-arithmetic. The figure is taken before scan, clock-tree and repair cells, so the outline that it gives is slightly
-small. It will be replaced by the measured cell area at RTL freeze, and the outline will be recomputed from it.
-Between 9,000 and 11,000 um2 the core is 92 to 97 um tall and 368 to 388 um long.
+The first placement measured C. RTL commit d20ea22 gave 11,939 um2 of standard cells with scan (scan flops counted at
+their own area), which makes the core 398.5 x 99.6 um (runs/upright_floorplan.rst). The figure moves with every RTL
+change until freeze, and the floorplan script recomputes the outline from the netlist it is given. At RTL freeze the
+outline is fixed from the frozen netlist.
 
 .. list-table::
    :header-rows: 1
@@ -452,65 +451,65 @@ Between 9,000 and 11,000 um2 the core is 92 to 97 um tall and 368 to 388 um long
 
    * - Quantity
      - Formula
-     - Planning value (C = 9,800 um2, estimate)
+     - Trial netlist (C = 11,939 um2)
    * - Core height
      - h
-     - 94.1 um
+     - 99.6 um
    * - Core length
      - 4h
-     - 376.2 um
-   * - Middle channel
-     - h - 2 (16.72 + 2)
-     - 56.6 um
+     - 398.5 um
+   * - South channel under the walls
+     - h - 84 (less row gaps)
+     - 15.6 um
 
-Upright, the 256x128 macros are 84 um tall and would fill the whole height. They would also leave west-to-east nets only
-M6 to cross them on. We therefore lay all eight 256-word macros flat, a quarter turn from their drawn orientation (the
-LEF allows R90), in a row along the north edge and a row along the south edge. The north row is placed R90 and the south
-row R270, so every pin edge faces a middle channel that runs the full length of the strip. The channel holds all the
-logic and the pixel path, and every unit reaches its memories across it, never over a macro.
+The plan first laid the eight 256-word macros flat, a quarter turn from their drawn orientation, in rows along the north
+and south edges with their pins facing a middle channel. The trial placement showed that the router finds no access
+point on any pin of a quarter-turned fakeram, whose M4 pins then lie on a horizontal edge, while every pin of an
+upright one is reached on M4 from its face (runs/macro_pin_access.rst). The macros therefore stand upright, and the
+measured cell area makes the core tall enough to hold them: 84 um of macro and a 15.6 um channel below.
+
+The macros hang from the north edge in three walls. The 256x128 macros stand in back-to-back pairs with their pins
+on both outer faces. The 256x64 macros stand in a double column, CL0 over CL1 facing the engine and GG0 over GG1
+facing the interpolator. The pockets between the walls are sized from the cell count of the units that live in them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 44 20
+   :widths: 16 34 50
 
-   * - Order, west to east
-     - North row
-     - Channel
-     - South row
-   * - 1
-     - TA0
-     - input register, ``luma_log``, and the register units at the north-west
-     - TA1
-   * - 2
-     - LB0
+   * - x (um)
+     - Macros
+     - Logic
+   * - 0 to 59
+     - TA0 over TA1 at the north edge, pins east
+     - AHB-Lite, scan and clock pins, ``ahb_slave``, ``reg_bridge``, ``core_regs``, input register, ``luma_log``,
+       ``tile_stats``
+   * - 59 to 92
+     - LB0 (R0) and LB1 (MY)
+     -
+   * - 92 to 117
+     -
      - ``tile_stats``
-     - LB1
-   * - 3
-     - TS0
-     - ``tile_stats`` writer, first engine pass
-     - TS1
-   * - 4
-     - CL0
+   * - 117 to 150
+     - TS0 (R0) and TS1 (MY)
+     -
+   * - 150 to 298
+     -
      - ``gain_engine``, ``power_tables``
-     - CL1
-   * - 5
-     - GG0
-     - ``gain_interp``
-     - GG1
-   * - 6
+   * - 298 to 331
+     - CL0 (MX) over CL1 (R0), GG0 (R180) over GG1 (MY)
      -
-     - ``gain_apply``, output register
+   * - 331 to 399
      -
+     - ``gain_interp``, ``gain_apply``, output register
 
-Each row holds 2 x 84 + 2 x 42 = 252 um of 256-word macros and one TA macro of at most 14.63 um. With the 14 um minimum
-in the four gaps that is at most 323 um, inside the 376 um strip. The exact positions are set by the floorplan script
-from the measured core size.
-
-* Macros sit flush with the core edge, with a 2 um halo on the pin side. They abut or leave at least 14 um between
-  them, so no short row is left without taps, and the gaps are blocked.
-* A rotated fakeram has its M4 pins on a horizontal edge. Pin access on every rotated macro pin and a global route are
-  checked at the first placement. If any pin has no access point, the floorplan is redesigned before anything else.
-* Each macro's pin edge keeps room for about five hold buffers an input, for the 50 ps hold of every SRAM input
+* The south channel runs under every wall and carries the pixel delay line. Over a wall, west-to-east nets use M6
+  (M5 and M7 are vertical). The worst wall (the TS pair) is crossed by about 600 nets against about 1,500 tracks, and
+  the trial global route used 14% of M6 with no overflow.
+* tile_stats, the engine and the interpolator reach some of their memories over a wall, not only across the channel.
+* The upper macro of each column is mirrored top to bottom, so that facing M4 supply stripes are both VDD.
+* Every macro is moved by less than a pitch until its pin centres lie on M4 and M5 tracks. Rows stop 2 um short of
+  every pin face and 1 um short of the other faces. The TA stack keeps 14 um of rows between its halo and LB0's.
+* Each macro's pin face keeps room for about five hold buffers an input, for the 50 ps hold of every SRAM input
   (estimate, typical-only view).
 * Macro and pin placement, halos and blockages are scripts that find objects by name.
 
@@ -564,7 +563,11 @@ Power
 
 * M1 rails with M2 followpins, M8 horizontal and M9 vertical straps, and via stacks down to the rails. The block's
   supply pins are the M9 straps.
-* On a rotated macro the M4 supply stripes run north to south. A macro grid on M5 or M6 ties them up to M8.
+* An upright macro's M4 supply stripes run west to east. Over each macro, M5 straps cross them at least 2.5 um
+  inside both side faces, and M8 straps every 20 um join the M5 straps to the M9 straps. The M8 straps over the walls
+  are kept sparse because each via stack closes M6, the layer on which nets cross a wall.
+* The walls cut the rails into pocket-length pieces, so the M9 straps stand 10.8 um apart for each net and the
+  power-grid stage fails if any piece of a row lacks an M9 strap of either net.
 * We expect about 130 mW at TT, with 26 mW of it in the macros (8 x 3 mW for the 256-word and 2 x 1 mW for the 64-word
   macros). The 104 mW of logic is the earlier 74 mW for 50,000 cells, scaled to 70,000 cells (estimate). Static drop
   is held within 3% on each rail. As a single level, the block takes the whole 3% itself.
