@@ -411,7 +411,7 @@ class Model:
         self.pending = None
 
     def update_bound(self, frame):
-        return 4 * tile_counts(frame.width) * tile_counts(frame.height) + 256
+        return 4 * tile_counts(frame.width) * tile_counts(frame.height) + 512
 
     # REGISTER ACCESS
 
