@@ -68,13 +68,13 @@ unit-cells: rtl-snapshot
 	cat runs/unit_cells.txt
 
 # FLOORPLAN
-FLOORPLAN_SETTINGS = $(foreach name,CORE_UTILIZATION CORE_ASPECT CORE_HEIGHT CORE_MARGIN MACRO_HALO WEST_ZONE SCAN_EXCLUDE,'=$(name)=$($(name))')
+FLOORPLAN_SETTINGS = $(foreach name,CORE_UTILIZATION MIN_CHANNEL CORE_ASPECT CORE_HEIGHT CORE_MARGIN MACRO_HALO MACRO_ROW_GAP MIN_POCKET MIN_GAP SCAN_EXCLUDE,'=$(name)=$($(name))')
 
 .PHONY: floorplan
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
 $(FLOW_DIR)/2_floorplan.inputs: $(FLOW_DIR)/1_synth.v FORCE
-	$(STAMP) $@ $< flow/floorplan.tcl $(TCL_COMMON) $(FLOORPLAN_SETTINGS)
+	$(STAMP) $@ $< flow/floorplan.tcl $(TCL_COMMON) runs/unit_cells.txt $(FLOORPLAN_SETTINGS)
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.inputs
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/2_floorplan.log flow/floorplan.tcl
@@ -102,7 +102,7 @@ $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/4_scan.inputs
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/4_scan.log flow/scan_replace.tcl
 
 # GLOBAL PLACEMENT AND SCAN STITCHING
-PLACE_SETTINGS = $(foreach name,PLACE_DENSITY PLACE_TIMING_DRIVEN SCAN_CHAINS SCAN_EXCLUDE,'=$(name)=$($(name))')
+PLACE_SETTINGS = $(foreach name,PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_KEEP_RESIZE SCAN_CHAINS SCAN_EXCLUDE,'=$(name)=$($(name))')
 
 .PHONY: gpl
 gpl: $(FLOW_DIR)/5_gpl.odb
@@ -151,24 +151,59 @@ flow-check: $(FLOW_DIR)/5_gpl.odb
 early: $(FLOW_DIR)/5_gpl.odb
 	signoff run signoff/horehound.toml --early $(FLOW_DIR)/5_gpl.odb
 
-.PHONY: floorplan-check
-floorplan-check: $(FLOW_DIR)/5_gpl.odb
+# The floorplan targets on the placed database, then the same check on a copy with LB0 turned to R90, which must
+# fail.
+.PHONY: check-floorplan
+check-floorplan: $(FLOW_DIR)/5_gpl.odb
 	$(FLOW_ENV) CHECK_DATABASE=$< $(OPENROAD) -log $(FLOW_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl
-
-# The same check on a copy with LB0 turned to R270 must fail.
-.PHONY: floorplan-check-bad
-floorplan-check-bad: $(FLOW_DIR)/5_gpl.odb
 	if $(FLOW_ENV) CHECK_DATABASE=$< CHECK_FLOORPLAN_BREAK=LB0 $(OPENROAD) -log $(FLOW_DIR)/logs/check_floorplan_bad.log \
-	        scripts/check_floorplan.tcl; then \
-	    echo "check_floorplan passed a database with LB0 rotated wrong"; exit 1; \
+	        scripts/check_floorplan.tcl > /dev/null; then \
+	    echo "check_floorplan passed a database with LB0 turned to R90"; exit 1; \
 	else \
-	    echo "check_floorplan failed on LB0 rotated wrong, as it must"; \
+	    grep FAIL $(FLOW_DIR)/logs/check_floorplan_bad.log; \
+	    echo "check_floorplan failed on LB0 turned to R90, as it must"; \
 	fi
 
 .PHONY: ci-flow
-ci-flow: flow-check floorplan-check floorplan-check-bad early
+ci-flow: flow-check
 
 # CLEAN
 .PHONY: clean-flow
 clean-flow:
-	rm -rf $(FLOW_DIR)/orfs $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.inputs $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	rm -rf $(FLOW_DIR)/orfs $(FLOW_DIR)/rtl_snapshot $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.inputs $(FLOW_DIR)/1_synth.* \
+	    $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+
+# VERIFICATION
+# The bench, mutants and the model's expected files; the full 3840x2160 pair runs the bench binary that the bench
+# check built, outside the check's own time budget.
+SIGNOFF_CONFIG = signoff/horehound.toml
+
+.PHONY: model-check
+model-check:
+	python3 model/gen_expected.py --check
+
+.PHONY: bench
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+.PHONY: mutants
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+
+.PHONY: bench-uhd
+bench-uhd: bench
+	build/signoff/bench/bench/obj/bench +test=uhd +period_ns=0.943 > build/signoff/bench_uhd.log 2>&1 || true
+	grep -x "BENCH PASS" build/signoff/bench_uhd.log
+	! grep -q "BENCH FAIL" build/signoff/bench_uhd.log
+
+.PHONY: fourstate
+fourstate:
+	scripts/fourstate.sh --out build/checks/fourstate
+
+.PHONY: check-vt
+check-vt: $(FLOW_DIR)/1_synth.v
+	python3 scripts/check_vt.py $<
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci: model-check bench mutants bench-uhd fourstate ci-flow early check-floorplan check-vt

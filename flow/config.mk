@@ -24,13 +24,14 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NL
 
 # SYNTHESIS
 # Synthesis sets the clock here, so it runs at the slow corner with the stock adder map left out (its FAx1 and
-# HAxp5 chains are slow at SS) and ABC's default script, whose SLVT share stays under the 28% limit. The first
-# threshold voltage named gives the flops and clock buffers.
+# HAxp5 chains are slow at SS). ABC_AREA = 1 selects the platform's area script, which maps for delay and placed
+# 170 ps better than the speed script (runs/synthesis_abc_script.rst). ABC_CLOCK_PERIOD_IN_PS does not change
+# the speed script's netlist. The first threshold voltage named gives the flops and clock buffers.
 export SYNTH_HDL_FRONTEND    = slang
 export CORNER                = WC
 export ASAP7_USE_VT          = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 943
-export ABC_AREA              = 0
+export ABC_AREA              = 1
 export ADDER_MAP_FILE        =
 export SYNTH_ARGS            = -noabc
 export SYNTH_HIERARCHICAL    = 0
@@ -44,17 +45,18 @@ export CORE_ASPECT      = 4
 export CORE_HEIGHT      ?=
 export CORE_MARGIN      = 1.08
 export MACRO_HALO       = 2
-export WEST_ZONE        = 40
+export MACRO_ROW_GAP    = 1
+export MIN_POCKET       = 20
+export MIN_GAP          = 14
+export MIN_CHANNEL      = 10
 
 # SCAN
 export SCAN_CHAINS  = 8
 export SCAN_EXCLUDE = *sync*
 
 # PLACEMENT
-# Timing-driven global placement repairs the netlist virtually, and stalls for over 15 minutes on the 12,000 pins
-# of scan_en, whose tree is only built once the cells have locations. It stays off, and timing is repaired at
-# detailed placement.
 export PLACE_DENSITY       = 0.62
-export PLACE_TIMING_DRIVEN = 0
+export PLACE_TIMING_DRIVEN = 1
+export PLACE_KEEP_RESIZE   = 0.3
 export SETUP_SLACK_MARGIN = 0
 export REPAIR_MAX_SLVT    = 28

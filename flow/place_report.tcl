@@ -16,6 +16,55 @@ tee -file $reports/place_summary.rpt [list report_worst_slack -max -digits 1]
 tee -append -file $reports/place_summary.rpt [list report_worst_slack -min -digits 1]
 tee -append -file $reports/place_summary.rpt [list report_tns -digits 1]
 
+# WORST PATH BY UNIT
+# Every endpoint within 100 ps of failing counts for the unit in the first part of its name (a port for itself),
+# and each unit's worst path is listed for the RTL owners.
+proc unit_of {pin} {
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} {
+        return "port $name"
+    }
+    if {[regexp {^\\?([^./]+)\.} $name -> unit]} {
+        return $unit
+    }
+    return "top level"
+}
+
+set worst [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 100] {
+    set endpoint [get_property $path_end endpoint]
+    set unit [unit_of $endpoint]
+    set slack [get_property $path_end slack]
+    if {![dict exists $worst $unit]} {
+        dict set worst $unit [list $slack 0 0 0.0 [get_full_name [get_property $path_end startpoint]] \
+            [get_full_name $endpoint] $endpoint]
+    }
+    lassign [dict get $worst $unit] worst_slack near failing total start end pin
+    incr near
+    if {$slack < 0} {
+        incr failing
+        set total [expr {$total + $slack}]
+    }
+    dict set worst $unit [list $worst_slack $near $failing $total $start $end $pin]
+}
+set listing [open $reports/place_worst_by_unit.rpt w]
+puts $listing [format "%-20s %9s %9s %7s %10s  %s" unit "WNS (ps)" "<100 ps" failing "TNS (ps)" "worst path"]
+foreach {unit entry} [lsort -stride 2 -index {1 0} -real $worst] {
+    lassign $entry slack near failing total start end
+    puts $listing [format "%-20s %9.1f %9d %7d %10.1f  %s -> %s" $unit $slack $near $failing $total $start $end]
+}
+close $listing
+
+# The worst path of each unit in full, with fanouts.
+set worst_paths $reports/place_worst_paths.rpt
+file delete $worst_paths
+foreach {unit entry} [lsort -stride 2 -index {1 0} -real $worst] {
+    set listing [open $worst_paths a]
+    puts $listing "UNIT $unit"
+    close $listing
+    report_checks -path_delay max -to [lindex $entry 6] -fields {fanout} -digits 1 >> $worst_paths
+}
+
 # CELLS
 set cells 0
 set slvt 0
@@ -56,7 +105,9 @@ foreach inst [$block getInsts] {
 tee -file $reports/global_route.rpt [list global_route -congestion_report_file $reports/congestion.rpt -verbose]
 
 # PICTURE
-save_image -width 1400 $reports/placed.png
+# Supply nets are hidden so that the cells show, which needs about 0.1 um a pixel.
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $reports/placed.png
 
 # MACRO PIN ACCESS
 # The router's pin access is judged on the macros alone: the standard cells stay MACRO_HALO away from every pin
@@ -78,9 +129,15 @@ foreach line [split $access_log "\n"] {
         puts $access "$kind $count"
     }
 }
+set pin_count 0
 foreach {name inst} [find_sram_macros] {
-    puts $access [format "%-4s %-16s %s" $name [[$inst getMaster] getName] [$inst getOrient]]
+    set pins [llength [lmap iterm [$inst getITerms] {
+        expr {[[$iterm getMTerm] getSigType] in {SIGNAL CLOCK} ? 1 : [continue]}
+    }]]
+    incr pin_count $pins
+    puts $access [format "%-4s %-16s %-4s %3d pins" $name [[$inst getMaster] getName] [$inst getOrient] $pins]
 }
+puts $access "$pin_count signal and clock pins on the macros, [llength $without] without an access point"
 foreach pin $without {
     puts $access "no access point: $pin"
 }

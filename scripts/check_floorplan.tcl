@@ -16,12 +16,13 @@ proc microns {value} {
 set macros [find_sram_macros]
 
 # BAD INPUT
-# CHECK_FLOORPLAN_BREAK names a flat macro to turn to the other row's orientation, for the run that must fail.
+# CHECK_FLOORPLAN_BREAK names a macro to turn a quarter, to R90, for the run that must fail.
 if {[info exists ::env(CHECK_FLOORPLAN_BREAK)] && $::env(CHECK_FLOORPLAN_BREAK) ne ""} {
     set broken [dict get $macros $::env(CHECK_FLOORPLAN_BREAK)]
     $broken setPlacementStatus PLACED
-    $broken setOrient [expr {[$broken getOrient] eq "R90" ? "R270" : "R90"}]
-    puts "check_floorplan: $::env(CHECK_FLOORPLAN_BREAK) turned to [$broken getOrient] for the failing run"
+    $broken setOrient R90
+    $broken setPlacementStatus FIRM
+    puts "check_floorplan: $::env(CHECK_FLOORPLAN_BREAK) turned to R90 for the failing run"
 }
 
 set core [$block getCoreArea]
@@ -53,18 +54,15 @@ if {abs($aspect - $::env(CORE_ASPECT)) > 0.05} {
     fail [format "core aspect %.2f, target %s" $aspect $::env(CORE_ASPECT)]
 }
 
-# MACRO ORIENTATION AND EDGES
-# The flat rows face the channel: R90 on the north edge, R270 on the south edge. TA0 and TA1 stand upright
-# with their pins to the west. Every signal pin must lie on the face named here.
-set expected [dict create]
-foreach unit {LB TS CL GG} {
-    dict set expected ${unit}0 {R90 north south}
-    dict set expected ${unit}1 {R270 south north}
-}
-dict set expected TA0 {R0 north west}
-dict set expected TA1 {MX south west}
+# MACRO ORIENTATION AND PIN FACES
+# Every macro stands upright with its signal pins on the face named here: the pairs back to back, the CL column
+# facing the engine to the west, the GG column facing the interpolator to the east, the TA stack facing LB0.
+# The upper macro of each column is mirrored top to bottom.
+set expected [dict create \
+    LB0 {R0 west} LB1 {MY east} TS0 {R0 west} TS1 {MY east} CL0 {MX west} CL1 {R0 west} \
+    GG0 {R180 east} GG1 {MY east} TA0 {MY east} TA1 {MY east}]
 
-proc pin_face {inst} {
+proc pin_faces {inst} {
     set box [$inst getBBox]
     set faces {}
     foreach iterm [$inst getITerms] {
@@ -72,14 +70,14 @@ proc pin_face {inst} {
             continue
         }
         set pin [$iterm getBBox]
-        if {[$pin yMin] == [$box yMin]} {
-            dict set faces south 1
-        } elseif {[$pin yMax] == [$box yMax]} {
-            dict set faces north 1
-        } elseif {[$pin xMin] == [$box xMin]} {
+        if {[$pin xMin] == [$box xMin]} {
             dict set faces west 1
         } elseif {[$pin xMax] == [$box xMax]} {
             dict set faces east 1
+        } elseif {[$pin yMin] == [$box yMin]} {
+            dict set faces south 1
+        } elseif {[$pin yMax] == [$box yMax]} {
+            dict set faces north 1
         } else {
             dict set faces inside 1
         }
@@ -88,36 +86,73 @@ proc pin_face {inst} {
 }
 
 dict for {name inst} $macros {
-    lassign [dict get $expected $name] orient edge face
-    set box [$inst getBBox]
+    lassign [dict get $expected $name] orient face
     if {[$inst getOrient] ne $orient} {
         fail "$name stands [$inst getOrient], not $orient"
     }
-    if {$edge eq "north" && [$box yMax] != [$core yMax]} {
-        fail "$name is not flush with the north core edge"
-    }
-    if {$edge eq "south" && [$box yMin] != [$core yMin]} {
-        fail "$name is not flush with the south core edge"
-    }
-    set faces [pin_face $inst]
+    set faces [pin_faces $inst]
     if {$faces ne [list $face]} {
         fail "$name has its pins on the [join $faces {, }] face, not the $face face"
     }
 }
 
-# SPACING
-# Macros in a row abut or stand at least 14 um apart, so that no short row is left without taps.
-foreach row {0 1} {
-    set placed {}
-    foreach unit {TA LB TS CL GG} {
-        set box [[dict get $macros $unit$row] getBBox]
-        lappend placed [list $unit$row [$box xMin] [$box xMax]]
+# STACKING
+# The pairs, CL0, GG0 and TA0 stand flush with the north core edge, and CL1, GG1 and TA1 directly under their
+# partner, within one M4 pitch, which the track alignment may take.
+set pitch [expr {round(0.048 * $units)}]
+foreach name {LB0 LB1 TS0 TS1 CL0 GG0 TA0} {
+    set box [[dict get $macros $name] getBBox]
+    if {[$core yMax] - [$box yMax] >= $pitch || [$box yMax] > [$core yMax]} {
+        fail [format "%s stands %.3f um below the north core edge" $name [microns [expr {[$core yMax] - [$box yMax]}]]]
     }
-    set placed [lsort -integer -index 1 $placed]
-    for {set i 1} {$i < [llength $placed]} {incr i} {
-        set gap [microns [expr {[lindex $placed $i 1] - [lindex $placed [expr {$i - 1}] 2]}]]
-        if {$gap != 0 && $gap < 14} {
-            fail [format "%s and %s stand %.3f um apart" [lindex $placed [expr {$i - 1}] 0] [lindex $placed $i 0] $gap]
+}
+foreach {lower upper} {CL1 CL0 GG1 GG0 TA1 TA0} {
+    set low [[dict get $macros $lower] getBBox]
+    set high [[dict get $macros $upper] getBBox]
+    if {[$high yMin] - [$low yMax] >= $pitch || [$low yMax] > [$high yMin] || [$low xMin] != [$high xMin]} {
+        fail "$lower does not stand directly under $upper"
+    }
+}
+
+# CHANNEL AND POCKETS
+# A channel of at least MIN_CHANNEL runs under every macro. The walls that reach down to it leave pockets of at
+# least MIN_POCKET between them, and any two macros side by side abut (within one M5 pitch) or stand MIN_GAP
+# apart, the TA stack MIN_GAP of rows from LB0.
+set lowest [tcl::mathfunc::min {*}[lmap inst [dict values $macros] {[$inst getBBox] yMin}]]
+set channel [microns [expr {$lowest - [$core yMin]}]]
+if {$channel < $::env(MIN_CHANNEL)} {
+    fail [format "the channel under the macros is %.2f um, less than %s" $channel $::env(MIN_CHANNEL)]
+}
+set walls {}
+foreach name {LB0 LB1 TS0 TS1 CL1 GG1} {
+    set box [[dict get $macros $name] getBBox]
+    lappend walls [list $name [$box xMin] [$box xMax]]
+}
+set walls [lsort -integer -index 1 $walls]
+set edges [concat [list [list core 0 [$core xMin]]] $walls [list [list core [$core xMax] 0]]]
+for {set i 1} {$i < [llength $edges]} {incr i} {
+    lassign [lindex $edges [expr {$i - 1}]] west_name - west_edge
+    lassign [lindex $edges $i] east_name east_edge
+    set width [microns [expr {$east_edge - $west_edge}]]
+    if {$width > 0.048 && $width < $::env(MIN_POCKET)} {
+        fail [format "the pocket between %s and %s is %.2f um wide" $west_name $east_name $width]
+    }
+}
+set names [dict keys $macros]
+foreach first $names {
+    foreach second $names {
+        set a [[dict get $macros $first] getBBox]
+        set b [[dict get $macros $second] getBBox]
+        set gap [microns [expr {[$b xMin] - [$a xMax]}]]
+        if {[$a yMin] < [$b yMax] && [$b yMin] < [$a yMax] && $gap >= 0 && $gap < $::env(MIN_GAP)} {
+            if {$gap > 0.048} {
+                fail [format "%s and %s stand %.3f um apart" $first $second $gap]
+            }
+        }
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+            if {$first ne $second} {
+                fail "$first and $second overlap"
+            }
         }
     }
 }
@@ -128,10 +163,10 @@ set halo [expr {round($::env(MACRO_HALO) * $units)}]
 set keepouts {}
 dict for {name inst} $macros {
     set box [$inst getBBox]
-    switch [lindex [dict get $expected $name] 2] {
-        south {lappend keepouts $name [list [$box xMin] [expr {[$box yMin] - $halo}] [$box xMax] [$box yMin]]}
-        north {lappend keepouts $name [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $halo}]]}
-        west {lappend keepouts $name [list [expr {[$box xMin] - $halo}] [$box yMin] [$box xMin] [$box yMax]]}
+    if {[lindex [dict get $expected $name] 1] eq "west"} {
+        lappend keepouts $name [list [expr {[$box xMin] - $halo}] [$box yMin] [$box xMin] [$box yMax]]
+    } else {
+        lappend keepouts $name [list [$box xMax] [$box yMin] [expr {[$box xMax] + $halo}] [$box yMax]]
     }
 }
 foreach inst [$block getInsts] {
@@ -147,8 +182,13 @@ foreach inst [$block getInsts] {
     }
 }
 
+set rows [microns [expr {[[[dict get $macros LB0] getBBox] xMin] - [[[dict get $macros TA0] getBBox] xMax]}]]
+if {$rows - 2 * $::env(MACRO_HALO) < $::env(MIN_GAP) - 0.048} {
+    fail [format "TA0 leaves %.2f um of rows before LB0" [expr {$rows - 2 * $::env(MACRO_HALO)}]]
+}
+
 # PIN SIDES
-set north_limit [[[dict get $macros LB0] getBBox] xMin]
+set north_limit [[[dict get $macros TA0] getBBox] xMin]
 set middle [expr {([$die yMin] + [$die yMax]) / 2.0}]
 set rules {
     s_axis_* west

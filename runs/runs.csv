@@ -1,0 +1,9 @@
+run,netlist,floorplan,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC,cell area (um2),utilization (%),record
+real-flat-trial,horehound 9f85553 83536 cells,flat rows,global placement and flow checks,,,,,,11591,51.1,macro_pin_access.rst
+real-flat-trial-repair-design,horehound 9f85553 83536 cells,flat rows,repair_design and legalization,-927.3,-984739,,,,,,real_netlist_timing_trial.rst
+real-flat-trial-dpl,horehound 9f85553 83536 cells,flat rows,timing repair at placement and global route,-376.2,-374628,-58.4,0,,12206,52.7,real_netlist_timing_trial.rst
+upright-plain-gpl,horehound d20ea22 83434 cells,upright walls,timing repair at placement and global route,-425.2,-251925,-63.1,0,,12282,52.6,timing_driven_placement.rst
+upright-td-gpl,horehound d20ea22 83434 cells,upright walls,timing repair at placement and global route,-365.4,-226001,-64.2,0,,12276,52.6,upright_floorplan.rst
+upright-abc-area,horehound d20ea22 91760 cells (ABC_AREA=1),upright walls,timing repair at placement and global route,-195.6,-90869,-63.2,0,,12951,53.1,synthesis_abc_script.rst
+trial-8ea331f,horehound 8ea331f 82041 cells,upright walls,timing repair at placement and global route,2.2,0,-66.4,0,,12559,52.4,trial_placement_8ea331f.rst
+e0a0f82-keep-0.3,horehound e0a0f82 (RTL of 8ea331f) 87728 cells,upright walls,timing repair at placement and global route,4.9,0,-66.0,0,,12439,52.1,gpl_kept_buffers.rst
