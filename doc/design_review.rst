@@ -81,7 +81,7 @@ column gives the state at the trial-netlist stage: "passes" means the run was ma
      - The budget uses about 100 ps of flop overhead, 730 ps for logic stages and 560 ps for stages that start or end
        at an SRAM.
      - trial placements at SS (runs/real_netlist_timing_trial.rst, runs/upright_floorplan.rst and later records)
-     - run; placed WNS not yet within -47 ps, see the README
+     - passes at placement: +2.2 ps at SS with ideal clocks (runs/trial_placement_8ea331f.rst)
    * - R8
      - From 52% utilization and a 4:1 outline the core is h = sqrt((C + 8,603)/2.08) um tall, 83.5 um at TABLE_DEPTH 32,
        which cannot hold an upright 84 um macro and its halo.

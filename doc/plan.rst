@@ -12,7 +12,7 @@ Compression Using a Local Poisson Solver* (sections 2.2 and 5.2). Each pyramid l
 gradient magnitude, computed from a normalized mantissa and a summed exponent through two small tables. We replace the
 per-pixel Poisson solve with a per-tile gain, so the pixel path is only interpolation and multiplication.
 
-The design is one flat level, ``horehound``, with about 70,000 cells and ten SRAM macros. There is no hardened
+The design is one flat level, ``horehound``, with about 80,000 cells and ten SRAM macros. There is no hardened
 partition, and flat timing across a hierarchy does not apply. Ports, registers and the behaviour seen at them are
 specified in the Horehound-LTM interface.
 
@@ -669,10 +669,14 @@ The first synthesis kept the hierarchy and mapped with abc at 943 ps to the SS l
 cells. In separate runs ``power_tables`` came to 6,377, 9,573 and 12,686 cells at depths 32, 64 and 96, which is about
 3,150 cells for every 32 entries. Even at depth 32 the design is therefore about 70,400 cells.
 
-We set ``TABLE_DEPTH`` to 32, the lowest accepted value, and correct the planned size from 50,000 to about 70,000
+We set ``TABLE_DEPTH`` to 32, the lowest accepted value, and correct the planned size upwards from 50,000
 cells. The excess lies in arithmetic that the function needs at two pixels a cycle, not in anything that could be
-left out. The exact count at depth 32 will come from the next synthesis. The ID register reports the depth
-(0x484C_0020).
+left out. The ID register reports the depth (0x484C_0020).
+
+The same count at depth 32, on RTL commit 8ea331f after the timing work, gave 74,085 cells (runs/unit_cells.txt): the
+pipeline stages that timing needed added back more than the smaller tables saved. The flow's flat synthesis of that
+commit, with the platform's area script, gave 82,041 cells, and 90,326 after placement repair with scan. We
+therefore take 80,000 cells as the planned size. It stays within the specification's ceiling of 100,000 cells.
 
 .. list-table::
    :header-rows: 1
