@@ -21,11 +21,11 @@ layout figures) or the tree (for bench figures) that gave the figure.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| throughput, `bench_pixels_per_cycle` | at least 2.0 | 2.0 | `make bench`, test=workload | BENCH_COMMIT |
-| latency, `bench_max_latency_cycles` | at most 14 | 12 on every beat | `make bench`, every streaming run | BENCH_COMMIT |
-| bench runs | pass, 12 runs and 40 s at most | 10 of 10 pass; 46 to 57 s on a loaded machine (signoff notes it) | `make bench` | BENCH_COMMIT |
-| mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 19 of 20 | `make mutants` | BENCH_COMMIT |
-| four-state simulation | no control output unknown after reset | pass | `make fourstate` | BENCH_COMMIT |
+| throughput, `bench_pixels_per_cycle` | at least 2.0 | 2.0 | `make bench`, test=workload | 5b1c32a |
+| latency, `bench_max_latency_cycles` | at most 14 | 12 on every beat | `make bench`, every streaming run | 5b1c32a |
+| bench runs | pass, 12 runs and 40 s at most | 10 of 10 pass; the runs took 56 s together on a loaded machine, over the 40 s guide (signoff notes it) | `make bench` | 5b1c32a |
+| mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 19 of 20 | `make mutants` | 5b1c32a |
+| four-state simulation | no control output unknown after reset | pass | `make fourstate` | 5b1c32a |
 | setup at SS, placed, ideal clocks, 5% OCV, 30 ps uncertainty | WNS of -47 ps or better at this stage | +2.2 ps, TNS 0 | trial-8ea331f | 8ea331f |
 | hold | at SS and FF after the clock tree, 8 ps uncertainty | not run; -66.4 ps at SS with ideal clocks before any hold repair | trial-8ea331f | 8ea331f |
 | global-route overflow | none | 0 on every layer (M6 14%) | trial-8ea331f | 8ea331f |
