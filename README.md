@@ -12,7 +12,7 @@ block is one flat level for ASAP7 at 1.06 GHz with ten SRAM macros.
 
 **Status: trial netlist, not signed off.** The design is placed on its floorplan and meets setup at the slow corner
 with ideal clocks, but it has no clock tree, routing or GDS yet, and the whole sign-off run has not been made. RTL is
-not frozen. What misses stands in the table below.
+not frozen. What misses stands in the table below and in `signoff/pending`.
 
 ## Targets and measured results
 
