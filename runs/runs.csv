@@ -6,4 +6,4 @@ upright-plain-gpl,horehound d20ea22 83434 cells,upright walls,timing repair at p
 upright-td-gpl,horehound d20ea22 83434 cells,upright walls,timing repair at placement and global route,-365.4,-226001,-64.2,0,,12276,52.6,upright_floorplan.rst
 upright-abc-area,horehound d20ea22 91760 cells (ABC_AREA=1),upright walls,timing repair at placement and global route,-195.6,-90869,-63.2,0,,12951,53.1,synthesis_abc_script.rst
 trial-8ea331f,horehound 8ea331f 82041 cells,upright walls,timing repair at placement and global route,2.2,0,-66.4,0,,12559,52.4,trial_placement_8ea331f.rst
-e0a0f82-keep-0.3,horehound e0a0f82 (RTL of 8ea331f) 87728 cells,upright walls,timing repair at placement and global route,4.9,0,-66.0,0,,12439,52.1,gpl_kept_buffers.rst
+e0a0f82-kept-buffers,horehound e0a0f82 (RTL of 8ea331f) 87728 cells,upright walls,timing repair at placement and global route,4.9,0,-66.0,0,,12439,52.1,gpl_kept_buffers.rst

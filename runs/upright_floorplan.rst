@@ -63,7 +63,7 @@ macros, with the power grid in place and the standard cells taken out::
     #macroValidPlanarAp    = 1148
     #macroNoAp             = 0
 
-That covers 1,754 signal pins in seven distinct placements (the macros of one master and orientation on the
+That covers 1,754 signal and clock pins in seven distinct placements (the macros of one master and orientation on the
 same track phase share a pattern). Every pin is reached on M4 from its face. The global route, by layer::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
@@ -75,12 +75,18 @@ same track phase share a pattern). Every pin is reached on M4 from its face. The
     M7              618113          3680            0.60%             0 /  0 /  0
     Total          4688292        772106           16.47%             0 /  0 /  0
 
-M6, the layer over the walls, is at 14% and has no overflow anywhere. The congestion map is in
-build/flow/reports/congestion.rpt and the picture in build/flow/reports/placed.png.
+M6, the layer over the walls, is at 14% and has no overflow anywhere. The usage by layer is in
+build/flow/reports/global_route.rpt. global_route writes its congestion map (congestion.rpt) only when a gcell
+overflows, and none did. The picture is build/flow/reports/placed.png, reduced in runs/placed_upright.png.
 
 The same floorplan on the latest RTL (commit e0a0f82, the RTL of 8ea331f, ABC_AREA = 1) met the period at
-placement, with the same pin access (1,754 signal and clock pins, none without an access point) and no
-overflow (M6 at 14.2%).
+placement (WNS +4.9 ps, TNS 0, with the buffers of timing-driven placement kept), with the same pin access
+(1,754 signal and clock pins, none without an access point) and no overflow (M6 at 15.0%). The floorplan check
+passed on it (utilization 51.9% at global placement, eight chains of 1,787 or 1,788 registers), and failed, as
+it must, with LB0 turned to R90::
+
+    FAIL: LB0 stands R90, not R0
+    FAIL: LB0 has its pins on the south face, not the west face
 
 =============================  ==============  ==============  ==============
                                flat rows       upright walls   upright walls
@@ -90,11 +96,12 @@ ABC script                     speed           speed           area
 core (um)                      397.4 x 99.4    398.5 x 99.6    401.8 x 100.4
 macro pins without access      every pin       none            none
 global route overflow          0               0               0
-utilization after repair       52.7%           52.6%           52.4%
-WNS after repair (ps)          -376.2          -365.4          +2.2
+utilization after repair       52.7%           52.6%           52.1%
+WNS after repair (ps)          -376.2          -365.4          +4.9
 =============================  ==============  ==============  ==============
 
 The engine's walls change one statement of the plan: tile_stats now crosses the LB pair to reach LB0, and
-the engine crosses the TS pair and the CL column to reach TS0 and the GG column. Those nets cross on M6.
+the engine crosses the TS pair and the CL column to reach TS0 and the GG column, over the walls on M6 or
+through the south channel.
 
 Not checked: detailed routing, DRC of the macro grid's M8 and V8 cuts, and the drop on the pocket rails.

@@ -26,15 +26,15 @@ layout figures) or the tree (for bench figures) that gave the figure.
 | bench runs | pass, 12 runs and 40 s at most | 10 of 10 pass; the runs took 56 s together on a loaded machine, over the 40 s guide (signoff notes it) | `make bench` | 5b1c32a |
 | mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 19 of 20 | `make mutants` | 5b1c32a |
 | four-state simulation | no control output unknown after reset | pass | `make fourstate` | 5b1c32a |
-| setup at SS, placed, ideal clocks, 5% OCV, 30 ps uncertainty | WNS of -47 ps or better at this stage | +2.2 ps, TNS 0 | trial-8ea331f | 8ea331f |
-| hold | at SS and FF after the clock tree, 8 ps uncertainty | not run; -66.4 ps at SS with ideal clocks before any hold repair | trial-8ea331f | 8ea331f |
-| global-route overflow | none | 0 on every layer (M6 14%) | trial-8ea331f | 8ea331f |
-| macro pin access | every pin | 1,148 access points on the ten macros, none missing | trial-8ea331f | 8ea331f |
-| SLVT share | at most 28% of cells | 18.5% | trial-8ea331f | 8ea331f |
-| utilization | 52% sets the outline | 52.4% (core 401.8 x 100.4 um) | trial-8ea331f | 8ea331f |
-| standard cells | 50,000 planned, corrected to 80,000 in the plan | 82,041 synthesized, 90,326 after placement repair | trial-8ea331f | 8ea331f |
+| setup at SS, placed, ideal clocks, 5% OCV, 30 ps uncertainty | WNS of -47 ps or better at this stage | +4.9 ps, TNS 0 (+2.2 ps without the placer's buffers, trial-8ea331f) | e0a0f82-kept-buffers | 8ea331f |
+| hold | at SS and FF after the clock tree, 8 ps uncertainty | not run; -66.0 ps at SS with ideal clocks before any hold repair | e0a0f82-kept-buffers | 8ea331f |
+| global-route overflow | none | 0 on every layer (M6, the layer over the walls, about 15%) | e0a0f82-kept-buffers | 8ea331f |
+| macro pin access | every pin | 1,148 access points on the ten macros, none missing | e0a0f82-kept-buffers | 8ea331f |
+| SLVT share | at most 28% of cells | 18.2% after placement repair | e0a0f82-kept-buffers | 8ea331f |
+| utilization | 52% sets the outline | 52.1% after repair (core 401.8 x 100.4 um) | e0a0f82-kept-buffers | 8ea331f |
+| standard cells | 50,000 planned, corrected to 80,000 in the plan | 82,041 to 87,728 synthesized, 91,148 after placement repair | trial-8ea331f, e0a0f82-kept-buffers | 8ea331f |
 | TABLE_DEPTH | 32 to 96, nearest 50,000 cells | 32 (73,624 cells at 64 in the first count) | `runs/unit_cells_depth64.txt` | 9a9d34c |
-| scan | eight balanced chains | 8 chains of 1,787 or 1,788 flops, synchronizers left out | trial-8ea331f | 8ea331f |
+| scan | eight balanced chains | 8 chains of 1,787 or 1,788 flops, synchronizers left out | e0a0f82-kept-buffers | 8ea331f |
 | static IR drop | 3% per rail | not run | | |
 | sign-off in both modes at SS, TT and FF | SIGNOFF PASS | not run: no clock tree, routing or GDS yet | | |
 | kit-update ECO | zero banned cells, 90% unmoved, all targets met | not started | | |
