@@ -98,23 +98,24 @@ if {$mode eq "merged"} {
     # then buffers its tree to every SE pin and clock gate without chasing the core period.
     set_multicycle_path -setup 10 -from [get_ports scan_en]
     set_multicycle_path -hold 9 -from [get_ports scan_en]
+
+    # The hclk registers' SE pins would otherwise take the one-period bound of the clk to hclk crossing below,
+    # which outranks a multicycle. The same ten core cycles apply to them.
+    set_max_delay 9430 -from [get_ports scan_en] -to [get_clocks hclk]
 }
 
 # RESETS
-# rst_n asserts the core reset synchronizer asynchronously and reaches s_axis_tready through its output in the
-# same cycle. The bound keeps TREADY low within one core period of the pin, and release is timed by the
-# synchronizer itself, so no hold check applies.
+# rst_n is asynchronous and reaches only the first flop of the core reset synchronizer. One core period bounds
+# that wire, and hold has no meaning for a pin that no clock launches.
 set_max_delay -ignore_clock_latency 943 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# hresetn asserts the AHB reset synchronizer asynchronously and forces HREADYOUT high through its output. The
-# bound is one hclk period, and release is timed by the synchronizer itself, so no hold check applies.
-set_max_delay -ignore_clock_latency 2500 -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
-
-# The zero input delays only name the reference clocks, so that no input is left without one.
+# The zero input delay only names the reference clock, so that the input is not left without one.
 set_input_delay -clock clk 0 [get_ports rst_n]
-set_input_delay -clock hclk 0 [get_ports hresetn]
+
+# hresetn is released on hclk and resets the hclk registers synchronously, so it is timed as an AHB input.
+set_input_delay {*}$ahb_reference -max 1100 [get_ports hresetn]
+set_input_delay {*}$ahb_reference -min 0 [get_ports hresetn]
 
 # CLOCK CROSSING
 # clk and hclk are asynchronous and meet only in the register bridge. Request and acknowledge pass two-flop

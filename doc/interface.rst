@@ -27,7 +27,7 @@ Ports
      - in
      - 1
      -
-     - Core reset, active low, asserted asynchronously
+     - Core reset, active low, asynchronous
    * - ``hclk``
      - in
      - 1
@@ -37,7 +37,7 @@ Ports
      - in
      - 1
      -
-     - AHB reset, active low, asserted asynchronously
+     - AHB reset, active low, asserted asynchronously and released on a rising ``hclk`` edge
    * - ``s_axis_tvalid``
      - in
      - 1
@@ -47,7 +47,7 @@ Ports
      - out
      - 1
      - clk
-     - High whenever the core is out of reset
+     - High whenever the core is out of reset, driven straight from a register
    * - ``s_axis_tdata``
      - in
      - 96
@@ -238,15 +238,24 @@ Grid validity
 
 * GRID_VALID is cleared by a core reset and by an invalidating commit (see Commit below). An update that completes sets
   it.
-* An update starts after the last tile row of a well-formed frame has ended. It starts, and completes, only if no
-  invalidating commit has been accepted since that frame's TUSER beat. An invalidating commit aborts a running update,
-  which writes nothing more.
+* An update starts from the statistics of a well-formed frame after its last tile row has ended. It starts, and sets
+  GRID_VALID when it completes, only if that frame's TUSER beat was accepted at or after the latest invalidating commit
+  and the latest core reset. A commit that acts on a TUSER beat counts as before that beat.
+* Statistics of a frame that entered before the latest invalidating commit or core reset are dropped, even when their
+  last tile row is finished after it. No update starts from them, and the grid stays invalid.
+* An invalidating commit aborts a running update, which writes nothing more.
 * A frame uses the grid only if GRID_VALID was set when its TUSER beat was accepted. No uninitialized grid word can
   reach an output.
 
 For example, after a core reset or an invalidating commit at the TUSER beat of frame N, frame N runs at EXPOSURE (or
 1.0 with ENABLE clear). Its update writes each tile's Phi directly and sets GRID_VALID, and frame N+1 uses the grid when
 the blanking before it is long enough.
+
+With zero vertical blanking, the last tile row of frame N is still being reduced when a commit acts at the TUSER beat
+of frame N+1. If that commit invalidates, the statistics of frame N are dropped and frame N+1 runs at EXPOSURE. The
+statistics of frame N+1 give the first update, which writes Phi without smoothing, and frame N+2 uses that grid when
+the blanking before it is long enough. LATE_UPDATE is set at the TUSER beat of frame N+1, as for any frame that
+starts while statistics are being finished.
 
 Late update
 -----------
@@ -420,8 +429,8 @@ Commit
   and the pending flag clears. The copy is made at the clk edge after the TUSER handshake, and that beat's frame
   already sees the copied values. FRAME_COUNT, GRID_VALID and COMMIT_PENDING change at the same edge.
 * A commit is invalidating when WIDTH, HEIGHT or any table entry has been written since the previous commit or since
-  core reset, even with an unchanged value. It clears GRID_VALID, aborts a running update and cancels an update that
-  has not started. A commit of other registers only does not invalidate.
+  core reset, even with an unchanged value. It clears GRID_VALID, aborts a running update and drops the statistics of
+  every frame that entered before it (see Grid validity). A commit of other registers only does not invalidate.
 
 Bridge timing
 -------------
@@ -432,8 +441,13 @@ the two clocks. The figures in this section and in Access meeting a reset were m
 ``clk`` at 0.943 ns and ``hclk`` at 2.5 ns, over 200 random clock phases per case. In silicon a synchronizer that
 resolves late can move any boundary in these tables by one cycle.
 
-A wait state is a cycle of a transfer with HREADYOUT low, counted from 1. Edge n is the n-th rising ``hclk`` edge after
-a reset pin rises, and a transfer is said to be at the edge at which its address phase is sampled.
+A wait state is a cycle of a transfer with HREADYOUT low, counted from 1, and for an ERROR response the count includes
+the first ERROR cycle. A transfer is said to be at the edge at which its address phase is sampled.
+
+Edge n after a reset pin falls or rises is the n-th rising edge of the named clock, counting from the first edge that
+samples the pin at its new level as edge 1. The count goes on through a later change of the pin, so after a pulse of
+two edges, edge 3 after the fall is edge 1 after the rise. A signal that rises or falls at an edge has its new level
+right after that edge and is sampled at it from the next edge on.
 
 .. list-table:: Wait states
    :header-rows: 1
@@ -449,9 +463,9 @@ a reset pin rises, and a transfer is said to be at the edge at which its address
      - 5 or 6
    * - Core register access back to back with another core register access
      - 7
-   * - First core register access after ``hresetn``, at edge 3
+   * - First core register access after ``hresetn``, at edge 1
      - 6 or 7
-   * - First core register access after ``hresetn``, at edge 4 or later
+   * - First core register access after ``hresetn``, at edge 2 or later
      - 5 or 6
    * - First core register access that is accepted after a core reset
      - 5 or 6
@@ -461,8 +475,14 @@ A back-to-back access waits for the previous request and acknowledge to return l
 Resets
 ======
 
-Each reset pin is asserted asynchronously and synchronized inside its own domain. A reset of one domain alone leaves
-the other domain running.
+A reset of one domain alone leaves the other domain running. No register has an asynchronous clear.
+
+* ``rst_n`` is asynchronous and passes a two-flop synchronizer on ``clk``, so the core reset asserts and releases on
+  ``clk`` edges. It must be held low for at least two rising ``clk`` edges, and a shorter pulse may be missed.
+* ``hresetn`` can fall at any time and rises on a rising ``hclk`` edge, as AHB-Lite requires. We use it directly as the
+  synchronous reset of the ``hclk`` registers, because a release that is already synchronous to ``hclk`` needs no
+  synchronizer, and the first transfer after it can then be served at edge 1. It must be held low for at least two
+  rising ``hclk`` edges.
 
 Core reset
 ----------
@@ -470,11 +490,29 @@ Core reset
 ``rst_n`` low clears the video path, the grid engine, every staged and active register, both tables, STATUS,
 FRAME_COUNT, a pending commit, GRID_VALID and the core half of the bridge.
 
-* ``s_axis_tready`` falls in the same cycle as ``rst_n``, so no beat is accepted while ``rst_n`` is low.
-* ``s_axis_tready`` rises after exactly the third rising ``clk`` edge at which ``rst_n`` is high. The first beat can be
-  accepted at the fourth.
-* Beats still in the pipeline are discarded. ``m_axis_tvalid`` is low from the first rising edge at which ``rst_n`` is
-  low until the first beat accepted after the reset leaves.
+``s_axis_tready`` comes straight from a register and ``m_axis_tvalid`` is a register output, so both change only at
+rising ``clk`` edges. The edges are counted on ``clk``.
+
+.. list-table:: Video ports around a core reset
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Edge
+     - Event
+   * - 3 after ``rst_n`` falls
+     - ``s_axis_tready`` falls. The last beat that can be accepted is the one at edge 3.
+   * - 4 after ``rst_n`` falls
+     - The internal reset acts. Beats still in the pipeline are discarded, and ``m_axis_tvalid`` is low from this edge
+       until the first beat accepted after the reset leaves.
+   * - 3 after ``rst_n`` rises
+     - ``s_axis_tready`` rises, and the logic behind the port leaves reset.
+   * - 4 after ``rst_n`` rises
+     - The first beat can be accepted, and it is processed normally.
+
+No beat is accepted at an edge at which the logic behind the port is in reset. Note that after a pulse of two edges,
+edge 3 after the fall is edge 1 after the rise, so a beat can still be accepted there. It is discarded at the next
+edge.
+
 * Grid contents are not cleared, and GRID_VALID keeps them from the output.
 * The AHB side keeps working. ID and unmapped offsets answer normally, and core registers get ERROR as given in
   Transfers and Access meeting a reset.
@@ -483,15 +521,15 @@ AHB reset
 ---------
 
 ``hresetn`` low clears the AHB slave and, in the ``hclk`` half of the bridge, the request flag, the flop that answers
-the core-reset handshake and a two-cycle settle counter. The held address, write flag and write data have no reset. The video path, every register, a pending commit and a running update are not affected.
+the core-reset handshake and a two-cycle settle counter. The held address, write flag and write data have no reset. The
+video path, every register, a pending commit and a running update are not affected.
 
-While the AHB domain is in reset, HREADYOUT is 1, HRESP is OKAY and no transfer is accepted. The domain stays in reset
-until its synchronizer releases after two ``hclk`` edges, so a transfer at edge 1 or 2 after ``hresetn`` rises is
-ignored. It gets OKAY with no wait state and has no effect, and a read returns stale HRDATA. The first transfer is
-served at edge 3, as on the core side, where ``s_axis_tready`` rises after the third ``clk`` edge.
+From the first ``hclk`` edge that samples ``hresetn`` low until it rises, HREADYOUT is 1, HRESP is OKAY and no transfer
+is accepted. A transfer at edge 1 after ``hresetn`` rises, or at any later edge, is served normally. It ends OKAY, a
+write lands and a read returns the register's value.
 
 After its own reset the ``hclk`` half of the bridge waits two more cycles before it opens a request. This keeps an
-acknowledge of a request that the reset cut off from completing the next access. A core register access at edge 3
+acknowledge of a request that the reset cut off from completing the next access. A core register access at edge 1
 therefore takes one more wait state than usual (see Bridge timing).
 
 Access meeting a reset
@@ -500,11 +538,15 @@ Access meeting a reset
 * A read has no side effect, so a read that meets either reset changes nothing.
 * A write that meets an AHB reset is applied exactly once or not at all, and never in part. The master is reset with
   the bus, so the write gets no response. Whether it is applied depends on the wait state at which ``hresetn`` falls.
-* An open access to a core register that meets a core reset ends with ERROR or OKAY, but it never has an effect. After
-  the reset the register holds its reset value whatever the response, because either the write never reached it or
-  the reset cleared it afterwards. Here a pulse of 1 ``clk`` cycle and one of 100 cycles behave the same.
-* A core register access at edges 1 to 6 after ``rst_n`` rises can get ERROR, and then it has no effect. From edge 7
-  on, every core register access completes normally.
+* A core register access that meets a core reset ends with ERROR or OKAY by edge 16 after ``rst_n`` falls, counted on
+  ``hclk``, and HREADYOUT is never low for longer. This holds for an access that is open when ``rst_n`` falls and for
+  one whose address phase comes just before or after the fall, before the core-in-reset flag reaches ``hclk``. Such an
+  access never has an effect. After the reset the register holds its reset value whatever the response, because
+  either the write never reached it or the reset cleared it afterwards. Pulses of 2 and 100 ``clk`` cycles behave the
+  same, and in simulation every such access had ended by edge 7.
+* A core register access at edge 8 after ``rst_n`` rises, or at any later edge, completes normally. An earlier one can
+  get ERROR, and then it has no effect.
+* Neither reset leaves a request or an acknowledge behind in the bridge, so the access after the reset works.
 
 .. list-table:: AHB reset during a core register write
    :header-rows: 1
@@ -517,50 +559,60 @@ Access meeting a reset
    * - Wait state 2 or later
      - Applied exactly once
 
-.. list-table:: Core reset during a core register write
+.. list-table:: Core reset during a core register access
    :header-rows: 1
-   :widths: 34 40 26
+   :widths: 40 60
 
-   * - ``rst_n`` falls during
+   * - ``rst_n`` falls
      - Response
-     - Register afterwards
-   * - Wait state 1 or 2
-     - ERROR
-     - Reset value
-   * - Wait state 3
-     - ERROR, OKAY at about 3% of phases
-     - Reset value
-   * - Wait state 4
-     - ERROR or OKAY, about half each
-     - Reset value
-   * - Wait state 5 or 6
+   * - Before the address phase, which is at edge 1 to 4 after the fall
+     - ERROR after 1 to 5 wait states
+   * - In wait state 1 or 2
+     - ERROR after 4 to 7 wait states
+   * - In wait state 3
+     - ERROR, or OKAY at about a quarter of phases
+   * - In wait state 4
+     - OKAY, or ERROR at about a tenth of phases
+   * - In wait state 5 or 6
      - OKAY
-     - Reset value
+
+A register that was written holds its reset value afterwards in every row. An access at edge 5 or later after
+``rst_n`` falls gets ERROR in the address phase while the core-in-reset flag is seen on ``hclk``. After a short pulse
+such an access can come after the release, and the next table applies to it.
 
 .. list-table:: First core register access after ``rst_n`` rises
    :header-rows: 1
-   :widths: 24 16 60
+   :widths: 22 14 64
 
    * - ``rst_n`` low for
      - Edge
      - Outcome
    * - 100 ``clk`` cycles
-     - 1 to 3
+     - 1 or 2
      - ERROR in the address phase, no effect
    * - 100 ``clk`` cycles
-     - 4 or later
+     - 3
+     - ERROR in the address phase, or OKAY and applied at about a tenth of phases
+   * - 100 ``clk`` cycles
+     - 4
+     - OKAY and applied, or ERROR at about 3% of phases
+   * - 100 ``clk`` cycles
+     - 5 or later
      - OKAY after 5 or 6 wait states, applied
-   * - 1 ``clk`` cycle
-     - 1 or 2
-     - ERROR after 1 to 3 wait states, no effect
-   * - 1 ``clk`` cycle
-     - 3 or 4
+   * - 2 ``clk`` cycles
+     - 1 to 3
+     - ERROR after 1 to 4 wait states, no effect
+   * - 2 ``clk`` cycles
+     - 4 or 5
      - ERROR in the address phase, no effect
-   * - 1 ``clk`` cycle
-     - 5 or 6
-     - ERROR with no effect, or OKAY and applied
-   * - 1 ``clk`` cycle
-     - 7 or later
+   * - 2 ``clk`` cycles
+     - 6
+     - ERROR with no effect, or OKAY and applied, about half each
+   * - 2 ``clk`` cycles
+     - 7
+     - OKAY and applied, or ERROR at about 2% of phases
+   * - 2 ``clk`` cycles
+     - 8 or later
      - OKAY after 5 or 6 wait states, applied
 
 Collisions
@@ -591,6 +643,8 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - The order is free. The read returns the old or the new count.
    * - An invalidating commit in the cycle in which an update completes
      - The commit wins. GRID_VALID ends clear and the update counts as aborted.
+   * - The last tile row of a frame is finished after an invalidating commit at a later TUSER beat
+     - The statistics of that frame are dropped (see Grid validity).
    * - An update completes in the cycle in which a TUSER beat is accepted
      - The order is free. Either the frame sees the update done, or it sees it running and LATE_UPDATE is set.
    * - The interpolator and the engine address the same GG macro

@@ -298,6 +298,19 @@ at most 4 cycles a tile plus 256 cycles.
 The minimum vertical blanking in the Horehound-LTM interface (section Video stream) adds 256 cycles to this bound
 for the statistics pipeline, which forms the last tile row's means after the frame's last beat.
 
+The statistics also carry a generation, the count of invalidating commits since core reset, in 4 bits. A frame takes it
+with its TUSER beat, after the commit of that beat has acted, and it travels with the frame state through ``luma_log``
+to ``tile_stats``, which copies it with the frame's last beat and holds it with ``stats_done``. The top starts the
+engine only when that generation equals the current count and no invalidating commit acts in the same cycle. The
+statistics of a frame that entered before the latest invalidation are therefore dropped, even when zero blanking lets
+a commit act while their last tile row is still being reduced. A core reset clears the count together with the whole
+statistics path, so nothing from before the reset reaches the engine.
+
+Four bits are enough because the count cannot wrap while a frame waits for its update. Only commits at TUSER beats after
+the frame's last beat can overtake its statistics, because an earlier TUSER beat makes the frame malformed, and the
+last means are written within the 256 cycles allowed for them. An invalidating commit needs two register writes
+through the bridge, at least 12 ``hclk`` cycles, so sixteen of them take more than 500 ``clk`` cycles.
+
 The engine never meets ``tile_stats`` on TS0 and TS1. The next frame writes its first tile means during its line 63,
 at least 63 W/2 cycles after its TUSER beat. The update takes at most 4 x 34 x ncols + 256 cycles, and
 W > 64 (ncols - 1). The smallest margin is at a width of 130 with 34 tile rows, where the first write comes after
@@ -551,10 +564,13 @@ Clocks and resets
 * The bridge is a four-phase request/acknowledge handshake. The held address, write flag and data have no reset, load
   only when a request opens and stay stable while it is open. Each side opens or accepts a request only after it has
   seen the other side's handshake signal low.
-* Each domain has a 2-flop reset synchronizer that asserts asynchronously and releases after two edges of its own clock.
-  Every other flop resets synchronously from it, because ASAP7 scan flops have no asynchronous reset.
-* ``s_axis_tready`` is its register ANDed with the core synchronizer output, with a bounded-delay constraint from
-  ``rst_n``.
+* ``rst_n`` passes a 2-flop synchronizer with no clear, so the core reset asserts and releases on ``clk`` edges. Each
+  unit resets from its own registered copy of the synchronizer output, one edge later. ``hresetn`` is released on
+  ``hclk``, as AHB-Lite requires, and is used directly as the synchronous reset of the ``hclk`` registers. No flop has an
+  asynchronous clear, because ASAP7 scan flops have none.
+* ``s_axis_tready`` is a register that loads from the synchronizer output at the edge at which the units load their
+  copies. TREADY therefore falls one edge before the units enter reset and rises as they leave it. ``rst_n`` has a
+  one-period bounded-delay constraint to the synchronizer, and ``hresetn`` is timed as an AHB input.
 * Clock gates (ICG, test enable on ``scan_en``) cover the engine outside blanking, the table copies, the statistics
   accumulators and the delay line when no beat is valid.
 

@@ -133,9 +133,8 @@ module ahb_slave #(
   assign bridge_word = word_q;
   assign bridge_wdata = ahb_hwdata;
 
-  // The synchronized reset asserts without a clock edge, so it also forces the response lines at once.
-  assign ahb_hreadyout = hreadyout_q || !rst_n;
-  assign ahb_hresp = hresp_q && rst_n;
+  assign ahb_hreadyout = hreadyout_q;
+  assign ahb_hresp = hresp_q;
   assign ahb_hrdata = hrdata_q;
 
 endmodule

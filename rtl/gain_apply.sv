@@ -2,7 +2,6 @@
 module gain_apply (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        output_rst_n,          // core reset synchronizer output, for the output valid alone
   input  logic        scan_en,
 
   // BEAT AND GAINS AT THE END OF THE DELAY LINE
@@ -31,18 +30,9 @@ module gain_apply (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_q[1:0] <= '0;
+      valid_q <= '0;
     end else begin
-      valid_q[1:0] <= entering[1:0];
-    end
-  end
-
-  // The output valid follows the synchronizer, so it falls at the first edge at which rst_n is low.
-  always_ff @(posedge clk) begin
-    if (!output_rst_n) begin
-      valid_q[2] <= 1'b0;
-    end else begin
-      valid_q[2] <= entering[2];
+      valid_q <= entering;
     end
   end
 

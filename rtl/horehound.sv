@@ -40,9 +40,10 @@ module horehound #(
   output logic [7:0]  scan_out
 );
 
-  // RESET SYNCHRONIZERS
+  // RESET SYNCHRONIZER
+  // rst_n is asynchronous and passes two flops. hresetn is released on hclk, as AHB-Lite requires, and is the
+  // synchronous reset of the hclk registers without a synchronizer.
   logic core_rst_n;
-  logic ahb_rst_n;
 
   reset_sync core_reset_sync (
     .clk         (clk),
@@ -50,17 +51,12 @@ module horehound #(
     .sync_rst_n  (core_rst_n)
   );
 
-  reset_sync ahb_reset_sync (
-    .clk         (hclk),
-    .async_rst_n (hresetn),
-    .sync_rst_n  (ahb_rst_n)
-  );
-
   // CORE RESET COPIES
-  // Each unit leaves reset from its own copy, one edge after the synchronizer, so no path runs from the
+  // Each unit takes its reset from its own copy, one edge after the synchronizer, so no path runs from the
   // synchronizer to every register in one cycle. Each copy has a kept block of its own, because synthesis
-  // merges identical registers. TREADY, the output valid and the bridge stay on the synchronizer, which keeps
-  // the reset edges at the ports and the bridge's handshake timing as they were.
+  // merges identical registers. The TREADY register loads from the synchronizer at the same edge as the copies,
+  // so TREADY falls one edge before the units enter reset and rises as they leave it. The bridge's core half
+  // also stays on the synchronizer.
   logic input_stage_rst_n;
   logic registers_rst_n;
   logic tables_rst_n;
@@ -127,7 +123,7 @@ module horehound #(
     .TABLE_DEPTH (TABLE_DEPTH)
   ) slave (
     .clk            (hclk),
-    .rst_n          (ahb_rst_n),
+    .rst_n          (hresetn),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr),
     .ahb_htrans     (ahb_htrans),
@@ -150,7 +146,7 @@ module horehound #(
 
   reg_bridge bridge (
     .hclk          (hclk),
-    .hclk_rst_n    (ahb_rst_n),
+    .hclk_rst_n    (hresetn),
     .request       (bridge_request),
     .request_write (bridge_write),
     .request_word  (bridge_word),
@@ -653,7 +649,6 @@ module horehound #(
   gain_apply apply (
     .clk           (clk),
     .rst_n         (apply_rst_n),
-    .output_rst_n  (core_rst_n),
     .scan_en       (scan_en),
     .in_valid      (delayed_valid),
     .in_data       (delayed_data),

@@ -1,4 +1,4 @@
-// Reset synchronizer that asserts at once and releases on the second clock edge.
+// Core reset synchronizer, two plain flops, so that rst_n asserts and releases on clk edges.
 module reset_sync (
   input  logic clk,
   input  logic async_rst_n,
@@ -8,15 +8,9 @@ module reset_sync (
   logic sync_stage1;
   logic sync_stage2;
 
-  // The only asynchronous clear in the design
-  always_ff @(posedge clk or negedge async_rst_n) begin
-    if (!async_rst_n) begin
-      sync_stage1 <= 1'b0;
-      sync_stage2 <= 1'b0;
-    end else begin
-      sync_stage1 <= 1'b1;
-      sync_stage2 <= sync_stage1;
-    end
+  always_ff @(posedge clk) begin
+    sync_stage1 <= async_rst_n;
+    sync_stage2 <= sync_stage1;
   end
 
   assign sync_rst_n = sync_stage2;

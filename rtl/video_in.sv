@@ -69,8 +69,8 @@ module video_in (
   logic tready_q;
   logic accept;
 
-  // TREADY takes the synchronizer output directly, while the rest of the unit leaves reset from a registered
-  // copy one edge later, still before the first beat can be accepted. tready_q is kept, because it equals the
+  // tready_q loads from the synchronizer output at the edge at which the rest of the unit loads its reset copy,
+  // so TREADY is already low at the first edge at which the unit is in reset. It is kept, because it equals the
   // units' reset copies and would be merged into one of them.
   (* keep *) always_ff @(posedge clk) begin
     if (!ready_rst_n) begin
@@ -80,8 +80,7 @@ module video_in (
     end
   end
 
-  // The reset term makes TREADY fall with rst_n, before the synchronous reset of tready_q acts.
-  assign s_axis_tready = tready_q & ready_rst_n;
+  assign s_axis_tready = tready_q;
   assign accept = s_axis_tvalid & s_axis_tready;
   assign frame_start = accept & s_axis_tuser;
 
