@@ -20,19 +20,32 @@ proc read_physical_views {} {
     }
 }
 
-# SS libraries for every flavor, and the macros' typical views. The SDC derates the macros.
-proc read_timing_views {} {
-    global platform_dir threshold_flavors macro_masters
+# Libraries of every flavor at each corner that a stage loads, and the macros' typical views, which the SDC
+# derates. Placement loads the slow corner alone. From the clock tree on, the fast corner joins it for hold.
+set corner_tags {slow SS typical TT fast FF}
+
+proc read_timing_views {{corners slow}} {
+    global platform_dir threshold_flavors macro_masters corner_tags
     source $platform_dir/liberty_suppressions.tcl
-    foreach flavor $threshold_flavors {
-        foreach group {AO INVBUF OA SIMPLE SEQ} {
-            foreach path [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_*] {
-                read_liberty $path
+    set corner_option {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            set corner_option [list -corner $corner]
+        }
+        set tag [dict get $corner_tags $corner]
+        foreach flavor $threshold_flavors {
+            foreach group {AO INVBUF OA SIMPLE SEQ} {
+                # The platform's dated releases; a later SIMPLE RVT FF file stands beside the one it names.
+                set paths [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${tag}_nldm_*]]
+                read_liberty {*}$corner_option [lindex $paths 0]
             }
         }
-    }
-    foreach macro $macro_masters {
-        read_liberty $platform_dir/lib/NLDM/$macro.lib
+        foreach macro $macro_masters {
+            read_liberty {*}$corner_option $platform_dir/lib/NLDM/$macro.lib
+        }
     }
 }
 
@@ -57,10 +70,10 @@ proc set_cell_restrictions {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 }
 
-proc load_stage {name} {
+proc load_stage {name {corners slow}} {
     global flow_dir
     read_db $flow_dir/$name.odb
-    read_timing_views
+    read_timing_views $corners
     read_constraints
     set_routing_model
     set_cell_restrictions

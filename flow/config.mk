@@ -35,14 +35,19 @@ export ABC_AREA              = 1
 export ADDER_MAP_FILE        =
 export SYNTH_ARGS            = -noabc
 export SYNTH_HIERARCHICAL    = 0
+# Register arrays stay registers with their own names, which the sign-off's RTL match needs. With the default
+# memory inference, arrays such as s8_low were merged into one wide word named after element 0.
+export SYNTH_SLANG_ARGS      = --no-implicit-memories
 # Passed on make's command line as well, because the platform assigns it after this file.
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # FLOORPLAN
-# CORE_HEIGHT stays empty until RTL freeze, and the outline follows the netlist's area.
+# The outline was set at RTL freeze (d2800cb) from the netlist's cells with scan and the macros at 52%: 12,283 plus
+# 8,602 um2 over 0.52 with a 4:1 core gives a height of 100.2 um, 372 rows. The floorplan still derives and prints
+# the figure, and the fixed height keeps the outline when the netlist moves.
 export CORE_UTILIZATION = 52
 export CORE_ASPECT      = 4
-export CORE_HEIGHT      ?=
+export CORE_HEIGHT      ?= 100.44
 export CORE_MARGIN      = 1.08
 export MACRO_HALO       = 2
 export MACRO_ROW_GAP    = 1
@@ -60,3 +65,14 @@ export PLACE_TIMING_DRIVEN = 1
 export PLACE_KEEP_RESIZE   = 0.3
 export SETUP_SLACK_MARGIN = 0
 export REPAIR_MAX_SLVT    = 28
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE     = 20
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_BUFFER_DISTANCE  = 60
+export HOLD_SLACK_MARGIN    = 10
+# Hold repair may add this share of the cell count in buffers. At 20% the first tree ran out with 84 ps to go.
+export HOLD_BUFFER_PERCENT  = 40
+
+# ROUTING
+export DETAILED_ROUTE_END_ITERATION = 64

@@ -27,7 +27,7 @@ foreach iterm [$scan_enable getITerms] {
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 dict for {bin iterms} $bins {
     lassign $bin column row
-    set net [odb::dbNet_create $block scan_en_bin_${column}_$row]
+    set net [odb::dbNet_create $block scan_en_bin_${column}_${row}_net]
     set sum_x 0
     set sum_y 0
     foreach iterm $iterms {

@@ -1,0 +1,23 @@
+source flow/common.tcl
+
+set ::clock_tree_built 1
+load_stage 9_drt {slow fast}
+set block [ord::get_db_block]
+set reports $flow_dir/reports
+
+# FILL
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+# CHECKS ON THE FINAL DATABASE
+if {![design_is_routed]} {
+    error "the design has unrouted nets"
+}
+check_antennas -report_file $reports/final_antennas.rpt
+report_design_area
+
+write_db $flow_dir/final.odb.partial
+file rename -force $flow_dir/final.odb.partial $flow_dir/final.odb
+write_def $flow_dir/final.def
+write_verilog $flow_dir/final.v

@@ -1,0 +1,56 @@
+source flow/common.tcl
+
+set ::clock_tree_built 1
+load_stage 7_cts {slow fast}
+set block [ord::get_db_block]
+set reports $flow_dir/reports
+
+# GLOBAL ROUTE
+tee -file $reports/grt_first.rpt [list global_route -congestion_report_file $reports/grt_congestion.rpt -verbose]
+estimate_parasitics -global_routing
+tee -file $reports/grt_before_repair.rpt [list report_worst_slack -max -digits 1]
+tee -append -file $reports/grt_before_repair.rpt [list report_worst_slack -min -digits 1]
+tee -append -file $reports/grt_before_repair.rpt [list report_tns -digits 1]
+
+# REPAIR ON ROUTED PARASITICS
+# Each repair is legalized and only the nets that it touched are routed again.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Hold repair on global-route parasitics reroutes every net that it touches, about 30 endpoints a minute here, so
+# hold is repaired on the placement estimate with the clock wires on M5, and the design is routed again from the
+# start. The incremental route crashed (signal 11) after a repair on the placement estimate. What the estimate
+# misses is left to the ECO stage on the routed database.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+tee -file $reports/grt_final_route.rpt [list global_route -congestion_report_file $reports/grt_congestion_repaired.rpt \
+    -verbose]
+
+# ANTENNAS
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_antennas -report_file $reports/grt_antennas.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+tee -file $reports/grt.rpt [list report_worst_slack -max -digits 1]
+tee -append -file $reports/grt.rpt [list report_worst_slack -min -digits 1]
+tee -append -file $reports/grt.rpt [list report_tns -digits 1]
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/grt_setup.rpt
+report_checks -path_delay min -group_path_count 5 -corner fast -fields {slew cap fanout} -digits 1 \
+    > $reports/grt_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.rpt
+
+global_connect
+save_stage 8_grt
