@@ -41,7 +41,7 @@ rtl-snapshot:
 	echo $(RTL_HASH) > $(RTL_ROOT)/commit
 
 # SYNTHESIS
-SYNTH_SETTINGS = $(foreach name,MACRO_MASTERS SYNTH_HDL_FRONTEND CORNER ASAP7_USE_VT ABC_CLOCK_PERIOD_IN_PS ABC_AREA ADDER_MAP_FILE SYNTH_ARGS SYNTH_HIERARCHICAL SYNTH_DONT_USE,'=$(name)=$($(name))')
+SYNTH_SETTINGS = $(foreach name,MACRO_MASTERS SYNTH_HDL_FRONTEND CORNER ASAP7_USE_VT ABC_CLOCK_PERIOD_IN_PS ABC_AREA ADDER_MAP_FILE SYNTH_ARGS SYNTH_HIERARCHICAL SYNTH_SLANG_ARGS SYNTH_DONT_USE,'=$(name)=$($(name))')
 
 .PHONY: synth
 synth: $(FLOW_DIR)/1_synth.v
@@ -126,6 +126,74 @@ $(FLOW_DIR)/6_dpl.inputs: $(FLOW_DIR)/5_gpl.odb FORCE
 $(FLOW_DIR)/6_dpl.odb: $(FLOW_DIR)/6_dpl.inputs
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/6_dpl.log flow/detail_place.tcl
 
+# CLOCK TREE AND TIMING REPAIR
+CTS_SETTINGS = $(foreach name,CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT,'=$(name)=$($(name))')
+
+.PHONY: cts
+cts: $(FLOW_DIR)/7_cts.odb
+
+$(FLOW_DIR)/7_tree.inputs: $(FLOW_DIR)/6_dpl.odb FORCE
+	$(STAMP) $@ $< flow/cts.tcl $(TCL_COMMON) $(SDC) $(CTS_SETTINGS)
+
+$(FLOW_DIR)/7_tree.odb: $(FLOW_DIR)/7_tree.inputs
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/7_tree.log flow/cts.tcl
+
+$(FLOW_DIR)/7_cts.inputs: $(FLOW_DIR)/7_tree.odb FORCE
+	$(STAMP) $@ $< flow/cts_repair.tcl $(TCL_COMMON) $(SDC) $(CTS_SETTINGS)
+
+$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/7_cts.inputs
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/7_cts.log flow/cts_repair.tcl
+
+# GLOBAL ROUTE, REPAIR AND ANTENNAS
+.PHONY: grt
+grt: $(FLOW_DIR)/8_grt.odb
+
+$(FLOW_DIR)/8_grt.inputs: $(FLOW_DIR)/7_cts.odb FORCE
+	$(STAMP) $@ $< flow/global_route.tcl $(TCL_COMMON) $(SDC) $(CTS_SETTINGS)
+
+$(FLOW_DIR)/8_grt.odb: $(FLOW_DIR)/8_grt.inputs
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/8_grt.log flow/global_route.tcl
+
+# DETAILED ROUTE
+ROUTE_SETTINGS = $(foreach name,DETAILED_ROUTE_END_ITERATION,'=$(name)=$($(name))')
+
+.PHONY: drt
+drt: $(FLOW_DIR)/9_drt.odb
+
+$(FLOW_DIR)/9_drt.inputs: $(FLOW_DIR)/8_grt.odb FORCE
+	$(STAMP) $@ $< flow/detail_route.tcl $(TCL_COMMON) $(ROUTE_SETTINGS)
+
+$(FLOW_DIR)/9_drt.odb: $(FLOW_DIR)/9_drt.inputs
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/9_drt.log flow/detail_route.tcl
+
+# FILL AND FINAL DATABASE
+.PHONY: final
+final: $(FLOW_DIR)/final.odb
+
+$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/9_drt.odb FORCE
+	$(STAMP) $@ $< flow/finish.tcl $(TCL_COMMON)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/10_final.log flow/finish.tcl
+
+# GDS
+# The layer technology lists its LEFs relative to the DEF's folder, so it is written beside the DEF. The fakeram
+# views have no layout, so their cells stay empty in the stream.
+KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(ADDITIONAL_LEFS)
+CELL_GDS = $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+.PHONY: gds
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(FLOW_DIR)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(abspath $(FLOW_DIR))
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=horehound -rd in_def=$(FLOW_DIR)/final.def \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.partial -rd tech_file=$(FLOW_DIR)/klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/logs/11_gds.log
+	mv $@.partial $@
+
 # PLACEMENT REPORTS
 # Timing at SS, a global route with its congestion by layer, pin access of every macro pin, and a layout picture.
 .PHONY: place-report
@@ -135,7 +203,7 @@ $(FLOW_DIR)/reports/place.inputs: $(FLOW_DIR)/6_dpl.odb FORCE
 	$(STAMP) $@ $< flow/place_report.tcl $(TCL_COMMON) $(SDC)
 
 $(FLOW_DIR)/reports/place.done: $(FLOW_DIR)/reports/place.inputs
-	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/7_place_report.log flow/place_report.tcl
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/6_place_report.log flow/place_report.tcl
 	touch $@
 
 # CHECKS
@@ -166,6 +234,107 @@ check-floorplan: $(FLOW_DIR)/5_gpl.odb
 
 .PHONY: ci-flow
 ci-flow: flow-check
+
+# SCAN SHIFT
+# Every chain of the final database shifted at gate level, then copies with two chains' SI pins swapped and with
+# one SE pin tied low, which must both fail.
+.PHONY: scan-shift
+scan-shift: $(FLOW_DIR)/final.odb
+	scripts/scan_shift.sh $< --listing $(FLOW_DIR)/scan_chains.txt --out $(FLOW_DIR)/scan_shift
+	for fault in swap enable; do \
+	    if scripts/scan_shift.sh $< --listing $(FLOW_DIR)/scan_chains.txt --break $$fault \
+	            --out $(FLOW_DIR)/scan_break_$$fault > $(FLOW_DIR)/logs/scan_break_$$fault.log; then \
+	        echo "scan_shift passed a database with the $$fault fault"; exit 1; \
+	    fi; \
+	    grep "FAIL" $(FLOW_DIR)/logs/scan_break_$$fault.log; \
+	done
+
+# HAND-OFF VIEWS
+# LEF, netlists and SPEF in one session, the SDC of each mode and the Liberty of each corner in a session of its
+# own, then the pin order. HANDOFF_PLACED=1 writes them from a placed database for trials, without SPEF or GDS.
+HANDOFF_DATABASE ?= $(FLOW_DIR)/final.odb
+HANDOFF_DIR      ?= $(FLOW_DIR)/handoff
+HANDOFF_PLACED   ?=
+HANDOFF_ENV = $(FLOW_ENV) HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_PLACED=$(HANDOFF_PLACED)
+
+.PHONY: handoff
+handoff: $(HANDOFF_DATABASE) $(if $(filter 1,$(HANDOFF_PLACED)),,$(FLOW_DIR)/final.gds)
+	$(HANDOFF_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/handoff.log flow/handoff.tcl
+	for mode in func shift; do \
+	    $(HANDOFF_ENV) HANDOFF_MODE=$$mode $(OPENROAD) -log $(FLOW_DIR)/logs/handoff_sdc_$$mode.log \
+	        flow/handoff_sdc.tcl; \
+	done
+	for corner in slow typical fast; do \
+	    $(HANDOFF_ENV) HANDOFF_CORNER=$$corner $(OPENROAD) -log $(FLOW_DIR)/logs/handoff_liberty_$$corner.log \
+	        flow/handoff_liberty.tcl; \
+	done
+	$(HANDOFF_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/pin_order.log scripts/pin_order.tcl
+	$(if $(filter 1,$(HANDOFF_PLACED)),,cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/horehound.gds)
+
+# The pin order on the placed database, then the same check with ahb_haddr[4] and ahb_haddr[5] swapped, which
+# must fail.
+.PHONY: check-pin-order
+check-pin-order: $(FLOW_DIR)/5_gpl.odb
+	HANDOFF_DATABASE=$< HANDOFF_DIR=$(FLOW_DIR)/reports $(OPENROAD) -log $(FLOW_DIR)/logs/check_pin_order.log \
+	    scripts/pin_order.tcl
+	if HANDOFF_DATABASE=$< HANDOFF_DIR=$(FLOW_DIR)/reports CHECK_PIN_ORDER_BREAK=1 $(OPENROAD) \
+	        -log $(FLOW_DIR)/logs/check_pin_order_bad.log scripts/pin_order.tcl > /dev/null; then \
+	    echo "pin_order passed a database with two pins swapped"; exit 1; \
+	else \
+	    grep FAIL $(FLOW_DIR)/logs/check_pin_order_bad.log; \
+	    echo "pin_order failed on two swapped pins, as it must"; \
+	fi
+
+# KIT REVISION MARGIN
+# Setup at SS and hold at FF with M2 to M7 capacitance raised 12%, beside the platform's figures on the same
+# database, one corner a session. KIT_PARASITICS=estimate times a placed database in place of extraction.
+KIT_DATABASE   ?= $(FLOW_DIR)/final.odb
+KIT_PARASITICS ?= extract
+KIT_DIR        ?= build/kit
+
+.PHONY: kit-margin
+kit-margin: $(KIT_DATABASE)
+	mkdir -p $(KIT_DIR)/logs
+	for corner in slow fast; do \
+	    FLOW_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=4 KIT_CORNER=$$corner KIT_DATABASE=$< \
+	        KIT_PARASITICS=$(KIT_PARASITICS) openroad -no_init -no_splash -threads 4 -exit \
+	        -log $(KIT_DIR)/logs/kit_margin_$$corner.log flow/kit_margin.tcl; \
+	done
+
+# SIGN-OFF
+# Every stage from a clean checkout to GDS, the whole sign-off run in both modes and the project's own checks. Each
+# check runs even when an earlier one fails, and the target fails if any did; the verdicts are listed at the end.
+SIGNOFF_OUT ?= build/signoff/full
+
+.PHONY: signoff
+signoff: $(FLOW_DIR)/final.gds
+	mkdir -p $(SIGNOFF_OUT)
+	rm -f $(SIGNOFF_OUT)/../full_verdicts.txt
+	for check in "signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)" \
+	        "$(MAKE) scan-shift" "$(MAKE) fourstate" "$(MAKE) check-floorplan" "$(MAKE) check-pin-order" \
+	        "$(MAKE) check-vt" "$(MAKE) clock-report" "$(MAKE) kit-margin" "$(MAKE) handoff"; do \
+	    if $$check > $(SIGNOFF_OUT)/../full_$$(echo $$check | tr -c 'a-z0-9\n' '_' | cut -c1-40).log 2>&1; then \
+	        echo "pass: $$check" >> $(SIGNOFF_OUT)/../full_verdicts.txt; \
+	    else \
+	        echo "FAIL: $$check" >> $(SIGNOFF_OUT)/../full_verdicts.txt; \
+	    fi; \
+	done
+	cat $(SIGNOFF_OUT)/../full_verdicts.txt
+	! grep -q "^FAIL" $(SIGNOFF_OUT)/../full_verdicts.txt
+
+# CLOCK TREE REPORT
+# Arrival at every clock pin by group (ungated registers, each gated branch, the SRAMs, hclk) at SS, TT and FF,
+# one corner a session, on the final database with its extracted parasitics where present.
+CLOCK_REPORT_STAGE ?= final
+
+.PHONY: clock-report
+clock-report: $(FLOW_DIR)/$(CLOCK_REPORT_STAGE).odb
+	for corner in slow typical fast; do \
+	    $(FLOW_ENV) CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE) CLOCK_REPORT_CORNER=$$corner $(OPENROAD) \
+	        -log $(FLOW_DIR)/logs/clock_report_$$corner.log flow/clock_report.tcl > /dev/null; \
+	    head -2 $(FLOW_DIR)/reports/clock_$(CLOCK_REPORT_STAGE).$$corner.rpt; \
+	    grep -E "registers|SRAM|engine" $(FLOW_DIR)/reports/clock_$(CLOCK_REPORT_STAGE).$$corner.rpt; \
+	done
 
 # CLEAN
 .PHONY: clean-flow
@@ -206,4 +375,4 @@ check-vt: $(FLOW_DIR)/1_synth.v
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: model-check bench mutants bench-uhd fourstate ci-flow early check-floorplan check-vt
+ci: model-check bench mutants bench-uhd fourstate ci-flow early check-floorplan check-pin-order check-vt

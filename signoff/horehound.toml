@@ -2,10 +2,13 @@ include = "signoff/horehound.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # MODES
 [[mode]]
@@ -52,3 +55,58 @@ input_ns = [0.0, 0.380]
 output_ns = [0.0, 0.380]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flow swaps in scan flops, stitches the chains and drives scan_out after synthesis, where the RTL ties scan_out low. Functional mode holds scan_en at 0."
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "DLLx1 lockup latch that the scan stitching places where chain 0 passes from the hclk registers to the clk registers. It is only on the shift path."
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "Every beat is taken as a single transfer with no protection control, so HBURST and HPROT are not read. HTRANS bit 0 only tells SEQ from NONSEQ and BUSY from IDLE, and the slave treats both pairs alike."
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["bridge.request_open", "bridge.reset_seen"]
+to = ["bridge.request_sync.sync_stage1", "bridge.reset_seen_sync.sync_stage1"]
+reason = "Request and reset-seen levels of the register bridge's hclk half, each sampled in clk by a two-flop synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bridge.acknowledge", "bridge.reset_flag"]
+to = ["bridge.acknowledge_sync.sync_stage1", "bridge.reset_flag_sync.sync_stage1"]
+reason = "Acknowledge and core-in-reset levels of the register bridge's clk half, each sampled in hclk by a two-flop synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge.access_write", "bridge.access_word", "bridge.access_wdata"]
+to = ["registers.request_write", "registers.request_word", "registers.request_wdata"]
+reason = "Write flag, word address and write data load in hclk when a request opens and hold until the request closes. The core registers take them only on an access, which follows the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge.request_rdata"]
+to = ["slave.ahb_hrdata"]
+reason = "Read data loads in clk in the same cycle as the acknowledge rises and holds until the next access ends. The AHB slave takes it only when the synchronized acknowledge completes the request."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "Core reset input, asynchronous to both clocks. It reaches only the core reset synchronizer, two plain flops on clk, whose output loads the units' reset copies and the TREADY register."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "In shift every scan flop takes SI, so the synchronous resets behind the core reset synchronizer reach no chain, and the synchronizer's flops are left out of the chains."
