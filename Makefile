@@ -355,6 +355,10 @@ model-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
+.PHONY: coverage
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+
 .PHONY: mutants
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
@@ -375,4 +379,4 @@ check-vt: $(FLOW_DIR)/1_synth.v
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: model-check bench mutants bench-uhd fourstate ci-flow early check-floorplan check-pin-order check-vt
+ci: model-check bench coverage mutants bench-uhd fourstate ci-flow early check-floorplan check-pin-order check-vt

@@ -6,7 +6,8 @@ The plan was reviewed before design work began, against the requirements and the
 shown with a concrete failing case, and the plan was fixed before any RTL was written. No requirement was eased. A later
 change to the architecture gets the same review and adds its rows here. Rows R18 to R22 come from such a review of the
 upright floorplan, which replaced the flat macro rows after the trial placement found no router access point on a
-quarter-turned fakeram pin.
+quarter-turned fakeram pin. Rows R23 to R26 come from a second reading of the plan against the requirements, made
+with no runs; each case was then run on the RTL of the trial netlist before anything was changed.
 
 Bench runs are named by their plusarg and are the ten runs of the signoff bench unless stated otherwise. The last
 column gives the state at the trial-netlist stage: "passes" means the run was made on the current RTL and passed.
@@ -192,3 +193,41 @@ column gives the state at the trial-netlist stage: "passes" means the run was ma
        under its minimum.
      - floorplan stage check
      - passes (15.6 um at the trial netlist)
+   * - R23
+     - An AHB access that has opened a request to the core when ``rst_n`` alone is pulsed could leave request high and
+       acknowledge low for good, so HREADYOUT stays low and the fabric hangs. An access whose address phase falls just
+       before the core-in-reset flag reaches ``hclk`` meets the same.
+     - serious
+     - None needed. A sweep of ``rst_n`` over every phase of a read and a write (pulses of 2 and 100 cycles, 200 random
+       clock phases each) ended every access by the 8th ``hclk`` edge after ``rst_n`` fell, with no effect, on the
+       RTL before and after the reset changes of R26. The interface now bounds it at 16 edges.
+     - test=core_reset (sweep of the fall against every wait state, bound and no effect checked)
+     - passes
+   * - R24
+     - After a size-changing commit whose TUSER beat directly follows the last beat of frame N, frame N's statistics
+       are still in flight. An update that starts from them after the invalidation could set GRID_VALID over a grid
+       written at the old size, and frame N+2 would use it.
+     - serious
+     - None needed. Statistics carry a 4-bit count of invalidating commits taken with their frame's TUSER beat, and an
+       update starts only when it equals the current count. The specification now states the rule, and the reference
+       model agrees.
+     - test=stale_commit (size change with zero blanking, every pixel of frames N+1 and N+2 against the model)
+     - passes
+   * - R25
+     - The first AHB transfer after ``hresetn`` rises is accepted by the fabric while the slave is still held by its
+       reset synchronizer, so a write is lost with OKAY and a read returns stale data.
+     - serious
+     - ``hresetn``, released on ``hclk`` as AHB-Lite requires, is the synchronous reset of the ``hclk`` registers with
+       no synchronizer, so a transfer at the first edge after release is served (6 or 7 wait states). The SDC times
+       it as an AHB input.
+     - test=ahb_reset (write and read at edge 1, ID reads at edges 1 and 2, response during reset)
+     - see the README
+   * - R26
+     - ``s_axis_tready`` fell straight from ``rst_n`` through the synchronizer's asynchronous clear and an AND gate, at
+       any point in the cycle, into a source that is still running; ``m_axis_tvalid`` also sampled that edge.
+     - serious
+     - ``rst_n`` passes two plain flops on ``clk`` and no flop has an asynchronous clear. TREADY is a register that
+       falls at edge 3 after ``rst_n`` falls, one edge before the units enter reset, and rises at edge 3 after release.
+       The minimum ``rst_n`` pulse is two ``clk`` edges.
+     - test=core_reset (TREADY and the output valid change only at clock edges, edges checked), four-state check
+     - see the README

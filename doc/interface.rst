@@ -548,6 +548,9 @@ Access meeting a reset
   get ERROR, and then it has no effect.
 * Neither reset leaves a request or an acknowledge behind in the bridge, so the access after the reset works.
 
+The table holds for a write that finds the bridge idle. A write that directly follows another core access opens
+its request later, so a reset in its wait state 2 can still drop it.
+
 .. list-table:: AHB reset during a core register write
    :header-rows: 1
    :widths: 50 50

@@ -215,9 +215,8 @@ module fourstate_tb;
   logic [31:0] status;
 
   initial begin
-    // The resets start unknown and fall before the first clock edge, so that the synchronizers clear
-    // on their asynchronous inputs. Both are held for a few cycles of the slower clock, then released
-    // between edges.
+    // The resets start unknown and fall before the first clock edge. Both are held for a few cycles of
+    // the slower clock, so that every synchronous reset has acted, then released between edges.
     #0.1;
     rst_n = 1'b0;
     hresetn = 1'b0;
