@@ -166,15 +166,29 @@ $(FLOW_DIR)/9_drt.inputs: $(FLOW_DIR)/8_grt.odb FORCE
 $(FLOW_DIR)/9_drt.odb: $(FLOW_DIR)/9_drt.inputs
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/9_drt.log flow/detail_route.tcl
 
+# ECO ON THE ROUTED DATABASE
+# Setup and hold repaired on the extracted wires, new and resized cells legalized, their nets routed again.
+$(FLOW_DIR)/9_drt.spef: $(FLOW_DIR)/9_drt.odb
+	$(FLOW_ENV) EXTRACT_STAGE=9_drt $(OPENROAD) -log $(FLOW_DIR)/logs/9_extract.log flow/extract.tcl
+
+.PHONY: eco
+eco: $(FLOW_DIR)/10_eco.odb
+
+$(FLOW_DIR)/10_eco.inputs: $(FLOW_DIR)/9_drt.odb $(FLOW_DIR)/9_drt.spef FORCE
+	$(STAMP) $@ $(FLOW_DIR)/9_drt.odb $(FLOW_DIR)/9_drt.spef flow/eco.tcl $(TCL_COMMON) $(SDC) $(CTS_SETTINGS) $(ROUTE_SETTINGS)
+
+$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.inputs
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/10_eco.log flow/eco.tcl
+
 # FILL AND FINAL DATABASE
 .PHONY: final
 final: $(FLOW_DIR)/final.odb
 
-$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/9_drt.odb FORCE
+$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/10_eco.odb FORCE
 	$(STAMP) $@ $< flow/finish.tcl $(TCL_COMMON)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
-	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/10_final.log flow/finish.tcl
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/11_final.log flow/finish.tcl
 
 # GDS
 # The layer technology lists its LEFs relative to the DEF's folder, so it is written beside the DEF. The fakeram
@@ -191,7 +205,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	    --output $(FLOW_DIR)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(abspath $(FLOW_DIR))
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=horehound -rd in_def=$(FLOW_DIR)/final.def \
 	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.partial -rd tech_file=$(FLOW_DIR)/klayout.lyt \
-	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/logs/11_gds.log
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/logs/12_gds.log
 	mv $@.partial $@
 
 # PLACEMENT REPORTS

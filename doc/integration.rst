@@ -11,9 +11,9 @@ Horehound-LTM interface, and the floorplan and clocking in the Horehound-LTM pla
 Outline
 =======
 
-The outline is set at RTL freeze, from 52% utilization of the core by the standard cells with scan and the macros.
-Until then it follows the netlist. The figures below are read from the placed database of RTL commit e0a0f82
-(``6_dpl.odb``), which has no clock tree or routing yet.
+The outline was set at RTL freeze (commit d2800cb), from 52% utilization of the core by the standard cells with scan
+and the macros, and is fixed from then on. The figures below were read from the placed database of the trial netlist
+(RTL e0a0f82), whose outline is the same to the site.
 
 .. list-table::
    :header-rows: 1

@@ -557,8 +557,13 @@ Clock, power and test
 Clocks and resets
 -----------------
 
-* ``clk`` (0.943 ns) enters at the middle of the west edge. Its tree runs along the strip with a trunk on M6 and M7.
-  The SRAM clock pins join the register tree, not a separate macro tree.
+* ``clk`` (0.943 ns) enters at the middle of the west edge. The tree builder's H-tree runs along the strip on M4 to
+  M7, with LVT buffers from BUFx4 to BUFx16f, leaf clusters of 20 registers within 40 um, and its own delay buffers
+  to balance the branches behind the 116 clock gates. Clock wires are estimated on M5 until routing.
+* The SRAM clock pins are taken off before the tree is built, because the builder would put them on a separate
+  macro tree that arrives well before the registers. Each then gets a buffer of its own beside the register leaf
+  nearest to its pin, fed from that leaf's input. A fakeram clock pin loads 25 fF, which on a leaf net would slow
+  the leaf by some 90 ps.
 * ``hclk`` (2.5 ns, asynchronous to ``clk``) serves only the north-west corner. Only ``reg_bridge`` crosses between the
   two domains, through 2-flop synchronizers.
 * The bridge is a four-phase request/acknowledge handshake. The held address, write flag and data have no reset, load
@@ -595,6 +600,12 @@ Test
 * A chain keeps to one clock, or crosses with a lockup latch. Synchronizer flops (every instance path that contains
   ``sync``) stay out of the chains.
 * In mode ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz.
+
+Sign-off levels
+---------------
+
+The block is hardened as one flat level with no partitions, so its sign-off is a single run, the IR-drop limit of 3%
+is not shared out, and flat timing across a hierarchy does not apply.
 
 Timing budget and margins
 =========================

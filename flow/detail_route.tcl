@@ -8,7 +8,7 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/drt_violations.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $reports/drt_violations.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 10 -verbose 1
 
 # ANTENNAS
@@ -16,7 +16,7 @@ detailed_route -output_drc $reports/drt_violations.rpt -bottom_routing_layer M2 
 set round 0
 while {[check_antennas] && $round < 3} {
     repair_antennas
-    detailed_route -output_drc $reports/drt_violations.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    detailed_route -output_drc $reports/drt_violations.rpt \
         -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
     incr round
 }

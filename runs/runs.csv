@@ -7,3 +7,7 @@ upright-td-gpl,horehound d20ea22 83434 cells,upright walls,timing repair at plac
 upright-abc-area,horehound d20ea22 91760 cells (ABC_AREA=1),upright walls,timing repair at placement and global route,-195.6,-90869,-63.2,0,,12951,53.1,synthesis_abc_script.rst
 trial-8ea331f,horehound 8ea331f 82041 cells,upright walls,timing repair at placement and global route,2.2,0,-66.4,0,,12559,52.4,trial_placement_8ea331f.rst
 e0a0f82-kept-buffers,horehound e0a0f82 (RTL of 8ea331f) 87728 cells,upright walls,timing repair at placement and global route,4.9,0,-66.0,0,,12439,52.1,gpl_kept_buffers.rst
+cts-trial,horehound 8ea331f (placement of e0a0f82-kept-buffers),upright walls,clock tree with setup and hold repair,-44.6,-1331.0,-85.7,,,,,clock_tree_first.rst
+cts-trial-balance,horehound 8ea331f (placement of e0a0f82-kept-buffers),upright walls,clock tree with own branch balancing (dropped),-46.0,,-140.5,,,,,clock_tree_first.rst
+cts-trial-clones,horehound 8ea331f (placement of e0a0f82-kept-buffers),upright walls,clock tree with cloned clock gates (dropped),-1822.3,,-117.9,,,,,clock_tree_first.rst
+grt-trial,horehound 8ea331f (placement of e0a0f82-kept-buffers),upright walls,global route with repair,-124.4,-10631.5,-174.1,0,,,,clock_tree_first.rst

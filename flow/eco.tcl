@@ -1,0 +1,104 @@
+source flow/common.tcl
+
+set ::clock_tree_built 1
+load_stage 9_drt {slow fast}
+set block [ord::get_db_block]
+set reports $flow_dir/reports
+
+# EXTRACTED PARASITICS
+# The routed wires, extracted in a session of their own, are read over a placement estimate. The repairs then see
+# extracted values on every untouched net and estimate only the nets that they create, without rerouting after
+# each move. ASAP7 has one set of extraction rules, so both corners read the same file.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_spef -corner slow $flow_dir/9_drt.spef
+read_spef -corner fast $flow_dir/9_drt.spef
+tee -file $reports/eco_before.rpt [list report_worst_slack -max -digits 1]
+tee -append -file $reports/eco_before.rpt [list report_worst_slack -min -digits 1]
+tee -append -file $reports/eco_before.rpt [list report_tns -digits 1]
+
+# NETS AND PLACES BEFORE THE REPAIR
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {
+        expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}
+    }]]
+}
+
+set pins_before [dict create]
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+}
+set places_before [dict create]
+foreach inst [$block getInsts] {
+    dict set places_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# REPAIR
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# LEGALIZATION OF NEW AND RESIZED CELLS
+# Cells that kept their master are locked, so that only the new and resized ones move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places_before $name] && [$inst getPlacementStatus] eq "PLACED"
+            && [lindex [dict get $places_before $name] 1] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# WIRES TO ROUTE AGAIN
+# Every net whose pins changed, or that reaches a cell that moved or changed, loses its wires.
+set touched [dict create]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places_before $name]
+            || [dict get $places_before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+# The design is routed globally again for their guides. An incremental route, opened before the repairs, stopped
+# the first repair with GRT-0703 (no segment at a pin position).
+tee -file $reports/eco_global_route.rpt [list global_route -congestion_report_file $reports/eco_congestion.rpt]
+
+# ROUTING
+detailed_route -output_drc $reports/eco_violations.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -verbose 1
+set round 0
+while {[check_antennas] && $round < 3} {
+    repair_antennas
+    detailed_route -output_drc $reports/eco_violations.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+        -verbose 1
+    incr round
+}
+check_antennas -report_file $reports/eco_antennas.rpt
+
+global_connect
+save_stage 10_eco
