@@ -9,8 +9,8 @@ upright floorplan, which replaced the flat macro rows after the trial placement 
 quarter-turned fakeram pin. Rows R23 to R26 come from a second reading of the plan against the requirements, made
 with no runs; each case was then run on the RTL of the trial netlist before anything was changed.
 
-Bench runs are named by their plusarg and are the ten runs of the signoff bench unless stated otherwise. The last
-column gives the state at the trial-netlist stage: "passes" means the run was made on the current RTL and passed.
+Bench runs are named by their plusarg and are runs of the signoff bench unless stated otherwise. The last column
+gives the state at RTL freeze (commit d2800cb): "passes" means the run was made on that RTL and passed.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +221,7 @@ column gives the state at the trial-netlist stage: "passes" means the run was ma
        no synchronizer, so a transfer at the first edge after release is served (6 or 7 wait states). The SDC times
        it as an AHB input.
      - test=ahb_reset (write and read at edge 1, ID reads at edges 1 and 2, response during reset)
-     - see the README
+     - passes
    * - R26
      - ``s_axis_tready`` fell straight from ``rst_n`` through the synchronizer's asynchronous clear and an AND gate, at
        any point in the cycle, into a source that is still running; ``m_axis_tvalid`` also sampled that edge.
@@ -230,4 +230,4 @@ column gives the state at the trial-netlist stage: "passes" means the run was ma
        falls at edge 3 after ``rst_n`` falls, one edge before the units enter reset, and rises at edge 3 after release.
        The minimum ``rst_n`` pulse is two ``clk`` edges.
      - test=core_reset (TREADY and the output valid change only at clock edges, edges checked), four-state check
-     - see the README
+     - passes

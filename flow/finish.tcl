@@ -21,3 +21,8 @@ write_db $flow_dir/final.odb.partial
 file rename -force $flow_dir/final.odb.partial $flow_dir/final.odb
 write_def $flow_dir/final.def
 write_verilog $flow_dir/final.v
+
+# PICTURE
+# Supply nets are hidden so that the cells and signal wires show.
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $reports/final.png

@@ -43,6 +43,14 @@ output_ns = [0.0, 0.380]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# hresetn is released on hclk, as AHB-Lite requires, and is timed as an AHB-Lite input.
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
