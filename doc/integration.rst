@@ -126,19 +126,22 @@ Clocks and resets
    * - ``rst_n``
      - west, beside ``clk``
      -
-     - Active low. Asserted asynchronously and released inside after two ``clk`` edges. ``s_axis_tready`` follows it
-       low within one ``clk`` period.
+     - Active low, asynchronous. It passes a two-flop synchronizer on ``clk`` at both edges and must stay low for two
+       ``clk`` edges. ``s_axis_tready`` falls at the third ``clk`` edge after it falls and rises at the third after it
+       rises.
    * - ``hresetn``
      - north
      -
-     - Active low. Asserted asynchronously and released inside after two ``hclk`` edges. ``ahb_hreadyout`` is high
-       while it is low.
+     - Active low, released on ``hclk`` as AHB-Lite requires, and timed as an AHB-Lite input. It must stay low for
+       two ``hclk`` edges. ``ahb_hreadyout`` is high while it is low, and a transfer at the first edge after release is
+       served.
    * - ``scan_en``
      - north
      -
      - 0 in functional operation, 1 in scan shift, where both clocks run at 100 MHz
 
-Both resets are released by the block's own synchronizers, so the chip can release them at any time. Scan has eight
+``rst_n`` can be released at any time. ``hresetn`` must be released synchronously to ``hclk``, with the setup and
+hold of the AHB-Lite inputs. Scan has eight
 chains. Chain 0 starts on ``hclk`` registers and the others on ``clk`` registers, and every chain ends on a ``clk``
 register.
 

@@ -11,3 +11,5 @@ cts-trial,horehound 8ea331f (placement of e0a0f82-kept-buffers),upright walls,cl
 cts-trial-balance,horehound 8ea331f (placement of e0a0f82-kept-buffers),upright walls,clock tree with own branch balancing (dropped),-46.0,,-140.5,,,,,clock_tree_first.rst
 cts-trial-clones,horehound 8ea331f (placement of e0a0f82-kept-buffers),upright walls,clock tree with cloned clock gates (dropped),-1822.3,,-117.9,,,,,clock_tree_first.rst
 grt-trial,horehound 8ea331f (placement of e0a0f82-kept-buffers),upright walls,global route with repair,-124.4,-10631.5,-174.1,0,,,,clock_tree_first.rst
+freeze-d2800cb,horehound d2800cb 87480 cells,upright walls (frozen outline),global route with repair,-14.0,-29.5,-46.7,0,,,51.9 at placement,freeze_d2800cb.rst
+freeze-d2800cb-drt,horehound d2800cb 87480 cells,upright walls (frozen outline),detailed route first pass (stopped in the second),,,,,48499,,,detailed_route_first.rst

@@ -8,35 +8,56 @@ per tile and smooths the grid against the previous frame. The next frame is mult
 interpolation of that grid, 12 cycles after it enters. Registers sit behind an AHB-Lite slave on their own clock. The
 block is one flat level for ASAP7 at 1.06 GHz with ten SRAM macros.
 
-![Placed layout of the trial netlist](runs/placed_upright.png)
+![Frozen design after global route](runs/frozen_global_route.png)
 
-**Status: trial netlist, not signed off.** The design is placed on its floorplan and meets setup at the slow corner
-with ideal clocks, but it has no clock tree, routing or GDS yet, and the whole sign-off run has not been made. RTL is
-not frozen. What misses stands in the table below and in `signoff/pending`.
+**Status: RTL frozen, first pass through global route, not signed off.** RTL froze at commit d2800cb, and its
+outline was set then (below). The frozen netlist has been placed, given its clock tree and routed globally with no
+overflow. Its first detailed route was stopped after one pass left 48,499 violations, and a shorter route had not
+ended when this was written, so there is no GDS yet, the post-route ECO has not run, and the whole sign-off run has not
+been made. Of the checks that need no layout, all but gatesim have been run on the frozen netlist. What misses stands in the table below
+and in `signoff/pending`. The kit-update ECO has not been started.
+
+From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
+
+## Outline at RTL freeze
+
+The outline comes from the frozen netlist at 52% utilization with a 4:1 core (`doc/plan.rst`, Floorplan): 12,283 um2
+of standard cells counted with their scan flops, plus 8,602 um2 of macros, over 0.52, gives a core of 401.76 x 100.44 um
+(372 rows). With the 1.08 um margin the die is 403.92 x 102.60 um.
+
+| quantity | value |
+|---|---|
+| `die_area_um2` | 41,442.2 |
+| core | 401.76 x 100.44 um |
+| RTL freeze | commit d2800cb |
 
 ## Targets and measured results
 
-Figures from the trial netlist. "Run" names a row of `runs/runs.csv` or a make target; the commit is the RTL (for
-layout figures) or the tree (for bench figures) that gave the figure.
+"Run" names a row of `runs/runs.csv` or a make target; the commit is the RTL (for layout figures) or the tree (for
+bench figures) that gave the figure.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| throughput, `bench_pixels_per_cycle` | at least 2.0 | 2.0 | `make bench`, test=workload | 5b1c32a |
-| latency, `bench_max_latency_cycles` | at most 14 | 12 on every beat | `make bench`, every streaming run | 5b1c32a |
-| bench runs | pass, 12 runs and 40 s at most | 10 of 10 pass; the runs took 56 s together on a loaded machine, over the 40 s guide (signoff notes it) | `make bench` | 5b1c32a |
-| mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 19 of 20 | `make mutants` | 5b1c32a |
-| four-state simulation | no control output unknown after reset | pass | `make fourstate` | 5b1c32a |
-| setup at SS, placed, ideal clocks, 5% OCV, 30 ps uncertainty | WNS of -47 ps or better at this stage | +4.9 ps, TNS 0 (+2.2 ps without the placer's buffers, trial-8ea331f) | e0a0f82-kept-buffers | 8ea331f |
-| hold | at SS and FF after the clock tree, 8 ps uncertainty | not run; -66.0 ps at SS with ideal clocks before any hold repair | e0a0f82-kept-buffers | 8ea331f |
-| global-route overflow | none | 0 on every layer (M6, the layer over the walls, about 15%) | e0a0f82-kept-buffers | 8ea331f |
-| macro pin access | every pin | 1,148 access points on the ten macros, none missing | e0a0f82-kept-buffers | 8ea331f |
-| SLVT share | at most 28% of cells | 18.2% after placement repair | e0a0f82-kept-buffers | 8ea331f |
-| utilization | 52% sets the outline | 52.1% after repair (core 401.8 x 100.4 um) | e0a0f82-kept-buffers | 8ea331f |
-| standard cells | 50,000 planned, corrected to 80,000 in the plan | 82,041 to 87,728 synthesized, 91,148 after placement repair | trial-8ea331f, e0a0f82-kept-buffers | 8ea331f |
-| TABLE_DEPTH | 32 to 96, nearest 50,000 cells | 32 (73,624 cells at 64 in the first count) | `runs/unit_cells_depth64.txt` | 9a9d34c |
-| scan | eight balanced chains | 8 chains of 1,787 or 1,788 flops, synchronizers left out | e0a0f82-kept-buffers | 8ea331f |
+| throughput, `bench_pixels_per_cycle` | at least 2.0 | 2.0 | `make bench`, test=workload | 84085bd |
+| latency, `bench_max_latency_cycles` | at most 14 | 12 on every beat | `make bench`, every streaming run | 84085bd |
+| bench runs | pass, 12 runs and 40 s at most | 11 of 11 pass; 46 s together (39.5 to 47.5 s over four runs on a shared machine), over the 40 s guide | `make bench` | 84085bd |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | `make coverage` | 84085bd |
+| mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 19 of 20 | `make mutants` | 84085bd |
+| four-state simulation | no control output unknown after reset | pass | `make fourstate` | d2800cb |
+| logic checks | size, structure, crossings, equiv, rtl | size, structure, crossings and equiv pass; rtl fails (655 of 13,096 registers unmatched, see `signoff/pending`) | signoff on the globally routed netlist | d2800cb |
+| utilization | 52% sets the outline | outline from 52% at freeze, 401.76 x 100.44 um core | freeze-d2800cb | d2800cb |
+| standard cells | 80,000 planned (50,000 in the requirements, corrected in the plan) | 87,480 synthesized | freeze-d2800cb | d2800cb |
+| SLVT share | at most 28% of cells | 16.0% after placement repair | freeze-d2800cb | d2800cb |
+| floorplan, pins, scan, routing layers | as the plan states | `make check-floorplan` and `make check-pin-order` pass, and fail on their bad copies; 8 chains of 1,787 or 1,788 flops | freeze-d2800cb | d2800cb |
+| setup at SS, global route, propagated clocks, 5% OCV | WNS 0 or better at sign-off | -14.0 ps, TNS -29.5 ps | freeze-d2800cb | d2800cb |
+| hold at SS and FF, global route | 0 or better at sign-off | -46.7 ps (before the post-route ECO) | freeze-d2800cb | d2800cb |
+| global-route overflow | none | 0 on every layer | freeze-d2800cb | d2800cb |
+| clock tree, insertion and skew at SS, TT, FF | trunk along the strip, SRAMs on the register tree, gated branches balanced | clk arrival 471 to 620 ps at SS (branch means 485 to 589), 351 to 488 at TT (365 to 455), 287 to 416 at FF (300 to 380); hclk 89, 64 and 50 ps; SRAMs on their own buffers beside register leaves | `make clock-report` on freeze-d2800cb after global route | d2800cb |
+| detailed route | no violation | first pass left 48,499 violations (50 min, 34 GB); the second pass was stopped, and a route ending after it had not finished | freeze-d2800cb-drt | d2800cb |
+| antennas, fill, GDS | from the final database | not yet, for want of a detailed route; the GDS step was run once on a trial database | | |
+| sign-off in both modes at SS, TT and FF | SIGNOFF PASS | not run whole (no routed database); `make early` passes on the frozen placement | | |
 | static IR drop | 3% per rail | not run | | |
-| sign-off in both modes at SS, TT and FF | SIGNOFF PASS | not run: no clock tree, routing or GDS yet | | |
+| kit-update margin, setup at SS | margin kept at freeze | 40 ps lost: setup -14.0 to -54.2 ps at SS, hold at FF -46.7 to -54.3 ps, on global-route estimates, not extraction | `make kit-margin` on freeze-d2800cb after global route | d2800cb |
 | kit-update ECO | zero banned cells, 90% unmoved, all targets met | not started | | |
 
 The fakeram views are typical-only, so every timing figure that involves an SRAM path is an estimate.
@@ -44,7 +65,8 @@ The fakeram views are typical-only, so every timing figure that involves an SRAM
 ## Documents
 
 - `doc/plan.rst`: the specification, with its arithmetic, frame timing, memories, floorplan, clocking and budgets.
-- `doc/interface.rst`: ports, register map, and the outcome wherever requests meet.
+- `doc/interface.rst`: ports, register map, resets, and the outcome wherever requests meet.
+- `doc/integration.rst`: the outline, pins, clocks, supplies and hand-off views for the chip team.
 - `doc/design_review.rst`: review findings and the runs that cover them.
 - `runs/`: the table of runs (`runs/runs.csv`) and a short record of each run that decided something.
 
@@ -63,14 +85,27 @@ The test command is `bash .ci/run`, which runs `make ci`:
 |---|---|
 | `make model-check` | regenerates the expected outputs from the reference model and compares them with the committed ones |
 | `make bench` | `signoff run signoff/horehound.toml --only lock,design,bench` |
+| `make coverage` | signoff's coverage check (90% of lines and branches) |
 | `make mutants` | signoff's mutant check |
 | `make bench-uhd` | the bench's 3840x2160 frame pair, too long for the sign-off bench |
 | `make fourstate` | the four-state Icarus simulation: no control output unknown after reset |
 | `make ci-flow` | synthesis, floorplan, power grid, scan, global placement and the flow checks in every mode |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan targets on the placed database, and the same script seen to fail on a bad copy |
+| `make check-pin-order` | the pin order of every edge, and the same script seen to fail with two pins swapped |
 | `make check-vt` | the SLVT share of the synthesized netlist |
-| `make place-report` | detailed placement, timing repair, timing at SS, global route, macro pin access and the layout picture |
+
+Outside CI:
+
+| target | what it does |
+|---|---|
+| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run and every own check below (not yet run to its end) |
+| `make final gds` | clock tree, global route, detailed route, ECO, fill and GDS (`build/flow/final.odb`, `final.gds`) |
+| `make scan-shift` | gate-level shift through every chain of the final database, and two broken copies that must fail |
+| `make clock-report` | clock arrival by branch at SS, TT and FF, one corner a session |
+| `make kit-margin` | setup at SS and hold at FF with M2 to M7 capacitance raised 12% |
+| `make handoff` | LEF, Liberty at three corners, netlists, SPEF, SDC by mode, pin order, GDS |
+| `make place-report` | timing at SS, global route, macro pin access and the picture of the placed design |
 
 Stages are saved under `build/` (a link to a cache folder, not committed) and rerun only when the content of their
 inputs changes.
