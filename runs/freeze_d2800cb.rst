@@ -101,6 +101,13 @@ Checks on the frozen design
   (``level_rows[5]`` for ``level_rows[1][0]``), so 1,829 RTL registers find no partner. Keeping register arrays out of
   memory inference (``--no-implicit-memories``) had halved the count from the trial netlist's 1,167. It stands in
   ``signoff/pending``.
+* signoff's gatesim first failed every run from random and all-ones starts with an output beat before any input
+  beat, at edge 4 after the first fall of rst_n. The bench armed its checks at edge 3, while the reset reaches
+  m_axis_tvalid at edge 5, as the interface allows. With the bench arming from edge 5 (commit 95913a8), gatesim passes
+  22 of 22 on the synthesized netlist and on the globally routed one, which stands in for the final netlist.
+* ``scripts/scan_shift.sh`` on the globally routed database: all eight chains shift a walking one and a random word
+  back after exactly their length (1,788 or 1,787 cycles), with the traced inversion, through the hold buffers that
+  repair put on the scan paths.
 * The kit-update margin run (``make kit-margin`` on this database, global-route estimates with M2 to M7 capacitance
   raised 12%) moved setup at SS from -14.0 to -54.2 ps (47 failing endpoints) and hold at FF from -46.7 to -54.3 ps.
   The 30 ps that the plan keeps for the kit update is therefore not there yet; it is 40 ps on this estimate.

@@ -14,7 +14,7 @@ block is one flat level for ASAP7 at 1.06 GHz with ten SRAM macros.
 outline was set then (below). The frozen netlist has been placed, given its clock tree and routed globally with no
 overflow. Its first detailed route was stopped after one pass left 48,499 violations, and a shorter route had not
 ended when this was written, so there is no GDS yet, the post-route ECO has not run, and the whole sign-off run has not
-been made. Of the checks that need no layout, all but gatesim have been run on the frozen netlist. What misses stands in the table below
+been made. The checks that need no layout have been run on the frozen netlist. What misses stands in the table below
 and in `signoff/pending`. The kit-update ECO has not been started.
 
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
@@ -44,10 +44,12 @@ bench figures) that gave the figure.
 | coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | `make coverage` | 84085bd |
 | mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 19 of 20 | `make mutants` | 84085bd |
 | four-state simulation | no control output unknown after reset | pass | `make fourstate` | d2800cb |
+| gate-level simulation | every bench run on the synthesized and final netlists, from random and all-ones starts | 22 of 22 pass, with the globally routed netlist standing in for the final one | signoff gatesim on freeze-d2800cb | 95913a8 |
 | logic checks | size, structure, crossings, equiv, rtl | size, structure, crossings and equiv pass; rtl fails (655 of 13,096 registers unmatched, see `signoff/pending`) | signoff on the globally routed netlist | d2800cb |
 | utilization | 52% sets the outline | outline from 52% at freeze, 401.76 x 100.44 um core | freeze-d2800cb | d2800cb |
 | standard cells | 80,000 planned (50,000 in the requirements, corrected in the plan) | 87,480 synthesized | freeze-d2800cb | d2800cb |
 | SLVT share | at most 28% of cells | 16.0% after placement repair | freeze-d2800cb | d2800cb |
+| scan shift simulation | every chain shifts at gate level | 8 of 8 chains shift back after exactly their 1,787 or 1,788 cycles with their inversion, on the globally routed netlist (the final one does not exist yet) | `scripts/scan_shift.sh` on freeze-d2800cb after global route | d2800cb |
 | floorplan, pins, scan, routing layers | as the plan states | `make check-floorplan` and `make check-pin-order` pass, and fail on their bad copies; 8 chains of 1,787 or 1,788 flops | freeze-d2800cb | d2800cb |
 | setup at SS, global route, propagated clocks, 5% OCV | WNS 0 or better at sign-off | -14.0 ps, TNS -29.5 ps | freeze-d2800cb | d2800cb |
 | hold at SS and FF, global route | 0 or better at sign-off | -46.7 ps (before the post-route ECO) | freeze-d2800cb | d2800cb |
