@@ -24,5 +24,11 @@ detailed routing; that has not been tried yet. The hold buffers also add to the 
 and 1,351 at global route, most of them on scan paths between clock branches that arrive up to 100 ps apart.
 
 The single-pass route (``freeze-d2800cb-drt1``, 12 threads) also ran the router's first optimization pass, since the
-pass limit counts from zero, and had not ended when this record was written.
+pass limit counts from zero. It took 1 h 43 min with a peak of 39 GB and left::
+
+    [INFO DRT-0199]   Number of violations = 16552.
+
+check_antennas found no violation. The database was filled (fillers of all three flavors; the first fill stopped with
+DPL-0050 for want of an RVT filler) and streamed to GDS (158 MB, fakeram cells empty), without the post-route ECO.
+The design area was 22,749 um2, 56% of the core. The whole sign-off run on it was not made in this session.
 

@@ -13,3 +13,4 @@ cts-trial-clones,horehound 8ea331f (placement of e0a0f82-kept-buffers),upright w
 grt-trial,horehound 8ea331f (placement of e0a0f82-kept-buffers),upright walls,global route with repair,-124.4,-10631.5,-174.1,0,,,,clock_tree_first.rst
 freeze-d2800cb,horehound d2800cb 87480 cells,upright walls (frozen outline),global route with repair,-14.0,-29.5,-46.7,0,,,51.9 at placement,freeze_d2800cb.rst
 freeze-d2800cb-drt,horehound d2800cb 87480 cells,upright walls (frozen outline),detailed route first pass (stopped in the second),,,,,48499,,,detailed_route_first.rst
+freeze-d2800cb-drt1,horehound d2800cb 87480 cells,upright walls (frozen outline),detailed route (two passes) fill and GDS without ECO,,,,,16552,22749,56,detailed_route_first.rst

@@ -8,14 +8,14 @@ per tile and smooths the grid against the previous frame. The next frame is mult
 interpolation of that grid, 12 cycles after it enters. Registers sit behind an AHB-Lite slave on their own clock. The
 block is one flat level for ASAP7 at 1.06 GHz with ten SRAM macros.
 
-![Frozen design after global route](runs/frozen_global_route.png)
+![Frozen design, routed with violations left](runs/frozen_routed_first_pass.png)
 
-**Status: RTL frozen, first pass through global route, not signed off.** RTL froze at commit d2800cb, and its
-outline was set then (below). The frozen netlist has been placed, given its clock tree and routed globally with no
-overflow. Its first detailed route was stopped after one pass left 48,499 violations, and a shorter route had not
-ended when this was written, so there is no GDS yet, the post-route ECO has not run, and the whole sign-off run has not
-been made. The checks that need no layout have been run on the frozen netlist. What misses stands in the table below
-and in `signoff/pending`. The kit-update ECO has not been started.
+**Status: RTL frozen, routed with violations left, not signed off.** RTL froze at commit d2800cb, and its outline
+was set then (below). The frozen netlist has been placed, given its clock tree and routed globally with no overflow.
+Detailed routing was stopped after the router's first optimization pass, which left 16,552 violations, and that
+database was filled and streamed to GDS without the post-route ECO. The whole sign-off run has not yet been made on
+it. The checks that need no layout have been run on the frozen netlist. What misses stands in the table below and
+in `signoff/pending`. The kit-update ECO has not been started.
 
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
 
@@ -55,9 +55,9 @@ bench figures) that gave the figure.
 | hold at SS and FF, global route | 0 or better at sign-off | -46.7 ps (before the post-route ECO) | freeze-d2800cb | d2800cb |
 | global-route overflow | none | 0 on every layer | freeze-d2800cb | d2800cb |
 | clock tree, insertion and skew at SS, TT, FF | trunk along the strip, SRAMs on the register tree, gated branches balanced | clk arrival 471 to 620 ps at SS (branch means 485 to 589), 351 to 488 at TT (365 to 455), 287 to 416 at FF (300 to 380); hclk 89, 64 and 50 ps; SRAMs on their own buffers beside register leaves | `make clock-report` on freeze-d2800cb after global route | d2800cb |
-| detailed route | no violation | first pass left 48,499 violations (50 min, 34 GB); the second pass was stopped, and a route ending after it had not finished | freeze-d2800cb-drt | d2800cb |
-| antennas, fill, GDS | from the final database | not yet, for want of a detailed route; the GDS step was run once on a trial database | | |
-| sign-off in both modes at SS, TT and FF | SIGNOFF PASS | not run whole (no routed database); `make early` passes on the frozen placement | | |
+| detailed route | no violation | 16,552 violations after the first optimization pass (48,499 after the first pass); 1 h 43 min at 12 threads, 39 GB | freeze-d2800cb-drt1 | d2800cb |
+| antennas, fill, GDS | from the final database | no antenna violation (check_antennas); fillers of all three flavors; GDS streamed from that database (no ECO), fakeram cells empty | freeze-d2800cb-drt1 | d2800cb |
+| sign-off in both modes at SS, TT and FF | SIGNOFF PASS | not yet run whole; `make early` passes on the frozen placement | | |
 | static IR drop | 3% per rail | not run | | |
 | kit-update margin, setup at SS | margin kept at freeze | 40 ps lost: setup -14.0 to -54.2 ps at SS, hold at FF -46.7 to -54.3 ps, on global-route estimates, not extraction | `make kit-margin` on freeze-d2800cb after global route | d2800cb |
 | kit-update ECO | zero banned cells, 90% unmoved, all targets met | not started | | |
