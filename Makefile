@@ -127,7 +127,7 @@ $(FLOW_DIR)/6_dpl.odb: $(FLOW_DIR)/6_dpl.inputs
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/6_dpl.log flow/detail_place.tcl
 
 # CLOCK TREE AND TIMING REPAIR
-CTS_SETTINGS = $(foreach name,CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT,'=$(name)=$($(name))')
+CTS_SETTINGS = $(foreach name,CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT SCAN_ORDER_WINDOW,'=$(name)=$($(name))')
 
 .PHONY: cts
 cts: $(FLOW_DIR)/7_cts.odb
@@ -139,7 +139,7 @@ $(FLOW_DIR)/7_tree.odb: $(FLOW_DIR)/7_tree.inputs
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/7_tree.log flow/cts.tcl
 
 $(FLOW_DIR)/7_cts.inputs: $(FLOW_DIR)/7_tree.odb FORCE
-	$(STAMP) $@ $< flow/cts_repair.tcl $(TCL_COMMON) $(SDC) $(CTS_SETTINGS)
+	$(STAMP) $@ $< flow/cts_repair.tcl flow/scan_reorder.tcl $(TCL_COMMON) $(SDC) $(CTS_SETTINGS)
 
 $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/7_cts.inputs
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/7_cts.log flow/cts_repair.tcl
@@ -149,7 +149,7 @@ $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/7_cts.inputs
 grt: $(FLOW_DIR)/8_grt.odb
 
 $(FLOW_DIR)/8_grt.inputs: $(FLOW_DIR)/7_cts.odb FORCE
-	$(STAMP) $@ $< flow/global_route.tcl $(TCL_COMMON) $(SDC) $(CTS_SETTINGS)
+	$(STAMP) $@ $< flow/global_route.tcl flow/route_layers.tcl $(TCL_COMMON) $(SDC) $(CTS_SETTINGS)
 
 $(FLOW_DIR)/8_grt.odb: $(FLOW_DIR)/8_grt.inputs
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/8_grt.log flow/global_route.tcl
@@ -175,7 +175,7 @@ $(FLOW_DIR)/9_drt.spef: $(FLOW_DIR)/9_drt.odb
 eco: $(FLOW_DIR)/10_eco.odb
 
 $(FLOW_DIR)/10_eco.inputs: $(FLOW_DIR)/9_drt.odb $(FLOW_DIR)/9_drt.spef FORCE
-	$(STAMP) $@ $(FLOW_DIR)/9_drt.odb $(FLOW_DIR)/9_drt.spef flow/eco.tcl $(TCL_COMMON) $(SDC) $(CTS_SETTINGS) $(ROUTE_SETTINGS)
+	$(STAMP) $@ $(FLOW_DIR)/9_drt.odb $(FLOW_DIR)/9_drt.spef flow/eco.tcl flow/route_layers.tcl $(TCL_COMMON) $(SDC) $(CTS_SETTINGS) $(ROUTE_SETTINGS)
 
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.inputs
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/10_eco.log flow/eco.tcl

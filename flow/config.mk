@@ -74,5 +74,9 @@ export HOLD_SLACK_MARGIN    = 10
 # Hold repair may add this share of the cell count in buffers. At 20% the first tree ran out with 84 ps to go.
 export HOLD_BUFFER_PERCENT  = 40
 
+# Scan chains are put in order of falling clock arrival in windows of this width once the tree is built. The
+# stitch by location alone needed 16,333 hold buffers and left hold 96 ps short; in 10 ps windows, 13,312 met it.
+export SCAN_ORDER_WINDOW    = 10
+
 # ROUTING
 export DETAILED_ROUTE_END_ITERATION = 64

@@ -6,6 +6,10 @@ load_stage 7_tree {slow fast}
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# SCAN ORDER BY CLOCK ARRIVAL
+source flow/scan_reorder.tcl
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # Setup at SS first, then hold with the fast corner loaded. The HB delay cells, which the platform's *xp* rule bars,
 # are freed for hold: each fakeram input needs 50 ps of hold.

@@ -86,6 +86,7 @@ puts "eco: [dict size $touched] nets to route again"
 
 # The design is routed globally again for their guides. An incremental route, opened before the repairs, stopped
 # the first repair with GRT-0703 (no segment at a pin position).
+source flow/route_layers.tcl
 tee -file $reports/eco_global_route.rpt [list global_route -congestion_report_file $reports/eco_congestion.rpt]
 
 # ROUTING

@@ -6,6 +6,9 @@ set block [ord::get_db_block]
 set reports $flow_dir/reports
 
 # GLOBAL ROUTE
+# Global route keeps more of M2 and M3 free than the placer's estimate does, so that wiring moves up before detailed
+# routing. With 0.25 on every layer the router left 48,499 violations after its first pass, most on M2 and M3.
+source flow/route_layers.tcl
 tee -file $reports/grt_first.rpt [list global_route -congestion_report_file $reports/grt_congestion.rpt -verbose]
 estimate_parasitics -global_routing
 tee -file $reports/grt_before_repair.rpt [list report_worst_slack -max -digits 1]

@@ -1,0 +1,230 @@
+# Sourced once the clock tree is built, before hold repair. Each chain keeps its registers and its slice, and its clk
+# registers are put in order of falling clock arrival: the registers are sorted into windows of SCAN_ORDER_WINDOW
+# ps, the latest window first, and the chain snakes through each window in turn. A shift path then never captures
+# more than one window later than it launches, which the stitch by location alone did across gated branches that
+# arrive up to 100 ps apart, at the cost of some longer scan wires.
+set block [ord::get_db_block]
+set window $::env(SCAN_ORDER_WINDOW)
+
+proc scan_location {inst} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    return [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The register whose QN reaches this net, through repair buffers.
+proc scan_source {net} {
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm A] getNet]
+            continue
+        }
+        return $inst
+    }
+}
+
+# Repair buffers left without a load once a scan input moves away.
+proc remove_unloaded {net} {
+    while {$net ne "NULL" && ![llength [net_loads $net]] && ![llength [$net getBTerms]]} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            odb::dbNet_destroy $net
+            return
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            return
+        }
+        set input_net [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input_net
+    }
+}
+
+# Strips of even count across the members' span, alternately west to east and east to west, starting from the
+# north. Their number grows with the square root of the count, which keeps hops and strip ends alike in length.
+proc window_snake {members} {
+    if {[llength $members] < 2} {
+        return $members
+    }
+    set placed {}
+    foreach inst $members {
+        lassign [scan_location $inst] x y
+        lappend placed [list $inst $x $y]
+    }
+    set placed [lsort -real -decreasing -index 2 $placed]
+    set height [expr {max(1.0, [lindex $placed 0 2] - [lindex $placed end 2])}]
+    set xs [lsort -real [lmap member $placed {lindex $member 1}]]
+    set width [expr {max(1.0, [lindex $xs end] - [lindex $xs 0])}]
+    set strips [expr {max(2, 2 * round(sqrt([llength $placed] * $height / (3.0 * $width)) / 2))}]
+    set per_strip [expr {int(ceil([llength $placed] / double($strips)))}]
+    set ordered {}
+    for {set strip 0} {$strip < $strips} {incr strip} {
+        set slice [lrange $placed [expr {$strip * $per_strip}] [expr {($strip + 1) * $per_strip - 1}]]
+        set slice [lsort -real [expr {$strip % 2 ? "-decreasing" : "-increasing"}] -index 1 $slice]
+        foreach member $slice {
+            lappend ordered [lindex $member 0]
+        }
+    }
+    return $ordered
+}
+
+proc distance {first second} {
+    lassign [scan_location $first] x1 y1
+    lassign [scan_location $second] x2 y2
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# CHAINS AS STITCHED
+set listing_name $flow_dir/scan_chains.txt
+set listing [open $listing_name]
+gets $listing
+set chains [dict create]
+while {[gets $listing line] >= 0} {
+    lassign [split [string trim $line]] chain position name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "scan register $name of chain $chain is not in the design"
+    }
+    dict lappend chains $chain $inst
+}
+close $listing
+
+# ORDER AND STITCHING
+set hclk_registers [dict create]
+foreach pin [all_registers -clock hclk -clock_pins] {
+    dict set hclk_registers [[[sta::sta_to_db_pin $pin] getInst] getName] 1
+}
+set clock_arrivals [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+    dict set clock_arrivals [[[sta::sta_to_db_pin $pin] getInst] getName] [get_property $pin arrival_min_rise]
+}
+set listing [open $listing_name.partial w]
+puts $listing "chain position instance"
+set moved 0
+dict for {chain members} $chains {
+    set fixed {}
+    set arrivals {}
+    foreach inst $members {
+        if {[dict exists $hclk_registers [$inst getName]]} {
+            lappend fixed $inst
+            continue
+        }
+        set arrival ""
+        if {[dict exists $clock_arrivals [$inst getName]]} {
+            set arrival [dict get $clock_arrivals [$inst getName]]
+        }
+        if {![string is double -strict $arrival]} {
+            error "no clock arrival at [$inst getName]/CLK"
+        }
+        lappend arrivals [list $inst $arrival [$inst getName]]
+    }
+
+    # By name first, so that a listing already in this order gives the same result.
+    set arrivals [lsort -index 2 $arrivals]
+    if {![llength $arrivals]} {
+        error "chain $chain has no clk register"
+    }
+    set latest [lindex [lsort -real -decreasing -index 1 $arrivals] 0 1]
+    set windows [dict create]
+    foreach entry $arrivals {
+        lassign $entry inst arrival
+        dict lappend windows [expr {int(($latest - $arrival) / $window)}] $inst
+    }
+    set ordered $fixed
+    foreach index [lsort -integer [dict keys $windows]] {
+        set snake [window_snake [dict get $windows $index]]
+        if {[llength $ordered] && [distance [lindex $ordered end] [lindex $snake end]] <
+                [distance [lindex $ordered end] [lindex $snake 0]]} {
+            set snake [lreverse $snake]
+        }
+        lappend ordered {*}$snake
+    }
+
+    # The first clk register of chain 0 follows the lockup latch, every other one its predecessor's QN.
+    set scan_in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous ""
+    set position 0
+    foreach inst $ordered {
+        set scan_input [$inst findITerm SI]
+        set old_net [$scan_input getNet]
+        if {$previous eq ""} {
+            set new_net $scan_in_net
+        } elseif {[dict exists $hclk_registers [$inst getName]] ||
+                ![dict exists $hclk_registers [$previous getName]]} {
+            set new_net [[$previous findITerm QN] getNet]
+        } else {
+            set lockup [$block findInst scan_lockup]
+            if {$lockup eq "NULL" || [scan_source [[$lockup findITerm D] getNet]] ne $previous} {
+                error "chain $chain crosses from hclk to clk without its lockup latch"
+            }
+            set new_net [[$lockup findITerm Q] getNet]
+        }
+        if {$old_net ne $new_net} {
+            $scan_input disconnect
+            $scan_input connect $new_net
+            remove_unloaded $old_net
+            incr moved
+        }
+        puts $listing "$chain $position [$inst getName]"
+        set previous $inst
+        incr position
+    }
+
+    # The scan output follows the new last register, behind the same buffers.
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set net [$out_port getNet]
+    set tail ""
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            error "scan_out\[$chain\] has no driver"
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            break
+        }
+        set tail [$inst findITerm A]
+        set net [$tail getNet]
+    }
+    set last_net [[$previous findITerm QN] getNet]
+    if {$net ne $last_net} {
+        if {$tail eq ""} {
+            $out_port disconnect
+            $out_port connect $last_net
+        } else {
+            $tail disconnect
+            $tail connect $last_net
+        }
+        remove_unloaded $net
+    }
+    puts [format "scan chain %s: %d registers, %d windows of %s ps" $chain $position [dict size $windows] $window]
+}
+close $listing
+file rename -force $listing_name.partial $listing_name
+puts "scan inputs moved: $moved"
