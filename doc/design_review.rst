@@ -7,7 +7,9 @@ shown with a concrete failing case, and the plan was fixed before any RTL was wr
 change to the architecture gets the same review and adds its rows here. Rows R18 to R22 come from such a review of the
 upright floorplan, which replaced the flat macro rows after the trial placement found no router access point on a
 quarter-turned fakeram pin. Rows R23 to R26 come from a second reading of the plan against the requirements, made
-with no runs; each case was then run on the RTL of the trial netlist before anything was changed.
+with no runs; each case was then run on the RTL of the trial netlist before anything was changed. Row R27 comes
+from a review of the scan order by clock arrival, made on copies of the frozen design's tree before and after the
+reorder.
 
 Bench runs are named by their plusarg and are runs of the signoff bench unless stated otherwise. The last column
 gives the state at RTL freeze (commit d2800cb): "passes" means the run was made on that RTL and passed.
@@ -231,3 +233,18 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
        The minimum ``rst_n`` pulse is two ``clk`` edges.
      - test=core_reset (TREADY and the output valid change only at clock edges, edges checked), four-state check
      - passes
+   * - R27
+     - The scan reorder connects each chain's new first register straight to its ``scan_in`` net and removes the
+       placement buffers of the old connection as unloaded. Chains 3 to 7 then drive 194 to 370 um of wire from the
+       port with no buffer, and the new last registers of chains 3 to 5, plain SDFHx1 flops, take the ``scan_out``
+       wire that placement had met by upsizing the old ones. After the tree's repair, ``scan_in[7]`` misses setup by
+       30.9 ps with 1,089 ps of slew at the SI pin, and 15 pins break the 320 ps slew limit and two the capacitance
+       limit, where the same tree before the reorder had none.
+     - minor
+     - The new first register is connected behind the existing ``scan_in`` buffers, as ``scan_out`` already is, and
+       the first window is turned towards the scan pins. repair_design runs between the reorder and timing repair,
+       so that hold is repaired on the buffered nets.
+     - slew, capacitance and setup in the report of the tree's repair stage, which now lists the slew,
+       capacitance and fanout violators (``cts_electrical.rpt``)
+     - fixed: after the fix the stage lists no violator, setup is +0.7 ps and hold +5.8 ps (run
+       ``cts-scan-order``)

@@ -75,7 +75,7 @@ export HOLD_SLACK_MARGIN    = 10
 export HOLD_BUFFER_PERCENT  = 40
 
 # Scan chains are put in order of falling clock arrival in windows of this width once the tree is built. The
-# stitch by location alone needed 16,333 hold buffers and left hold 96 ps short; in 10 ps windows, 13,312 met it.
+# stitch by location alone needed 16,333 hold buffers and left hold 96 ps short; in 10 ps windows, 13,334 met it.
 export SCAN_ORDER_WINDOW    = 10
 
 # ROUTING

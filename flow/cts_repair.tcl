@@ -9,6 +9,7 @@ estimate_parasitics -placement
 # SCAN ORDER BY CLOCK ARRIVAL
 source flow/scan_reorder.tcl
 estimate_parasitics -placement
+repair_design
 
 # TIMING REPAIR
 # Setup at SS first, then hold with the fast corner loaded. The HB delay cells, which the platform's *xp* rule bars,
@@ -27,6 +28,7 @@ tee -append -file $flow_dir/reports/cts.rpt [list report_tns -digits 1]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $flow_dir/reports/cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 -corner fast -fields {slew cap fanout} -digits 1 \
     > $flow_dir/reports/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/cts_electrical.rpt
 
 global_connect
 save_stage 7_cts

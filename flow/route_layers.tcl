@@ -1,3 +1,3 @@
-set_global_routing_layer_adjustment M2 0.65
-set_global_routing_layer_adjustment M3 0.5
-set_global_routing_layer_adjustment M4-M7 0.3
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.25

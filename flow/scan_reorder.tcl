@@ -2,7 +2,7 @@
 # registers are put in order of falling clock arrival: the registers are sorted into windows of SCAN_ORDER_WINDOW
 # ps, the latest window first, and the chain snakes through each window in turn. A shift path then never captures
 # more than one window later than it launches, which the stitch by location alone did across gated branches that
-# arrive up to 100 ps apart, at the cost of some longer scan wires.
+# arrive up to 100 ps apart, at the cost of some longer scan wires. The buffers at the chain's ends stay in place.
 set block [ord::get_db_block]
 set window $::env(SCAN_ORDER_WINDOW)
 
@@ -44,6 +44,26 @@ proc scan_source {net} {
             continue
         }
         return $inst
+    }
+}
+
+# The net behind the scan_in buffers that reaches a scan input.
+proc scan_head {net} {
+    while {1} {
+        set next ""
+        foreach iterm [net_loads $net] {
+            set inst [$iterm getInst]
+            if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+                return $net
+            }
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                set next [[$inst findITerm Y] getNet]
+            }
+        }
+        if {$next eq ""} {
+            error "no scan input behind [$net getName]"
+        }
+        set net $next
     }
 }
 
@@ -95,8 +115,12 @@ proc window_snake {members} {
 }
 
 proc distance {first second} {
-    lassign [scan_location $first] x1 y1
-    lassign [scan_location $second] x2 y2
+    return [distance_to [scan_location $first] $second]
+}
+
+proc distance_to {location inst} {
+    lassign $location x1 y1
+    lassign [scan_location $inst] x2 y2
     return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
@@ -156,25 +180,41 @@ dict for {chain members} $chains {
         lassign $entry inst arrival
         dict lappend windows [expr {int(($latest - $arrival) / $window)}] $inst
     }
+    # The chain's head is the net on its first register's scan input, behind the scan_in buffers that placement
+    # repair put in. The first window starts at the end nearer to the head's driver.
+    set head_net [scan_head [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    set head_driver [net_driver $head_net]
+    if {$head_driver ne ""} {
+        set head_location [scan_location [$head_driver getInst]]
+    } else {
+        set box [[lindex [$head_net getBTerms] 0] getBBox]
+        set units [$block getDbUnitsPerMicron]
+        set head_location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]]
+    }
     set ordered $fixed
     foreach index [lsort -integer [dict keys $windows]] {
         set snake [window_snake [dict get $windows $index]]
-        if {[llength $ordered] && [distance [lindex $ordered end] [lindex $snake end]] <
-                [distance [lindex $ordered end] [lindex $snake 0]]} {
+        if {[llength $ordered]} {
+            set reverse [expr {[distance [lindex $ordered end] [lindex $snake end]] <
+                [distance [lindex $ordered end] [lindex $snake 0]]}]
+        } else {
+            set reverse [expr {[distance_to $head_location [lindex $snake end]] <
+                [distance_to $head_location [lindex $snake 0]]}]
+        }
+        if {$reverse} {
             set snake [lreverse $snake]
         }
         lappend ordered {*}$snake
     }
 
     # The first clk register of chain 0 follows the lockup latch, every other one its predecessor's QN.
-    set scan_in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set previous ""
     set position 0
     foreach inst $ordered {
         set scan_input [$inst findITerm SI]
         set old_net [$scan_input getNet]
         if {$previous eq ""} {
-            set new_net $scan_in_net
+            set new_net $head_net
         } elseif {[dict exists $hclk_registers [$inst getName]] ||
                 ![dict exists $hclk_registers [$previous getName]]} {
             set new_net [[$previous findITerm QN] getNet]

@@ -14,3 +14,4 @@ grt-trial,horehound 8ea331f (placement of e0a0f82-kept-buffers),upright walls,gl
 freeze-d2800cb,horehound d2800cb 87480 cells,upright walls (frozen outline),global route with repair,-14.0,-29.5,-46.7,0,,,51.9 at placement,freeze_d2800cb.rst
 freeze-d2800cb-drt,horehound d2800cb 87480 cells,upright walls (frozen outline),detailed route first pass (stopped in the second),,,,,48499,,,detailed_route_first.rst
 freeze-d2800cb-drt1,horehound d2800cb 87480 cells,upright walls (frozen outline),detailed route (two passes) fill and GDS without ECO,,,,,16552,22749,56,detailed_route_first.rst
+cts-scan-order,horehound d2800cb 87480 cells,upright walls (frozen outline),clock tree with scan order by arrival and repair,0.7,0,5.8,,,,,scan_order.rst
