@@ -34,6 +34,8 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# Slew and capacitance first: the last global route of the previous stage leaves a few pins over the limit.
+repair_design
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
@@ -100,6 +102,13 @@ while {[check_antennas] && $round < 3} {
     incr round
 }
 check_antennas -report_file $reports/eco_antennas.rpt
+
+# REPORTS
+# On the extracted wires of untouched nets and estimates of the rerouted ones; the sign-off run extracts afresh.
+tee -file $reports/eco.rpt [list report_worst_slack -max -digits 1]
+tee -append -file $reports/eco.rpt [list report_worst_slack -min -digits 1]
+tee -append -file $reports/eco.rpt [list report_tns -digits 1]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
 
 global_connect
 save_stage 10_eco
