@@ -40,9 +40,9 @@ bench figures) that gave the figure.
 |---|---|---|---|---|
 | throughput, `bench_pixels_per_cycle` | at least 2.0 | 2.0 | `make bench`, test=workload | 84085bd |
 | latency, `bench_max_latency_cycles` | at most 14 | 12 on every beat | `make bench`, every streaming run | 84085bd |
-| bench runs | pass, 12 runs and 40 s at most | 11 of 11 pass; 46 s together (39.5 to 47.5 s over four runs on a shared machine), over the 40 s guide | `make bench` | 84085bd |
+| bench runs | pass, 12 runs and 40 s at most | 11 of 11 pass; 26.6 and 31.7 s together at load 4 and 14 on a shared machine; side by side at load 12 to 14, 34 to 36 s against 40 to 43 s for the bench before | `make bench` | 74cf941 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | `make coverage` | 84085bd |
-| mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 19 of 20 | `make mutants` | 84085bd |
+| mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 19 of 20; the five survivors (3, 17, 21, 23 and control 95) are argued, not proved, to change no output, since each alters only state that is reloaded or rewritten before an output depends on it | `make mutants` | 74cf941 |
 | four-state simulation | no control output unknown after reset | pass | `make fourstate` | d2800cb |
 | gate-level simulation | every bench run on the synthesized and final netlists, from random and all-ones starts | 22 of 22 pass, with the globally routed netlist standing in for the final one | signoff gatesim on freeze-d2800cb | 95913a8 |
 | logic checks | size, structure, crossings, equiv, rtl | size, structure, crossings and equiv pass; rtl fails (655 of 13,096 registers unmatched, see `signoff/pending`) | signoff on the globally routed netlist | d2800cb |
