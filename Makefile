@@ -325,7 +325,7 @@ signoff: $(FLOW_DIR)/final.gds
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_OUT)/../full_verdicts.txt
 	for check in "signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)" \
-	        "$(MAKE) scan-shift" "$(MAKE) fourstate" "$(MAKE) check-floorplan" "$(MAKE) check-pin-order" \
+	        "$(MAKE) scan-shift" "$(MAKE) fourstate" "$(MAKE) core-reset-seeds" "$(MAKE) check-floorplan" "$(MAKE) check-pin-order" \
 	        "$(MAKE) check-vt" "$(MAKE) clock-report" "$(MAKE) kit-margin" "$(MAKE) handoff"; do \
 	    if $$check > $(SIGNOFF_OUT)/../full_$$(echo $$check | tr -c 'a-z0-9\n' '_' | cut -c1-40).log 2>&1; then \
 	        echo "pass: $$check" >> $(SIGNOFF_OUT)/../full_verdicts.txt; \
@@ -382,6 +382,26 @@ bench-uhd: bench
 	build/signoff/bench/bench/obj/bench +test=uhd +period_ns=0.943 > build/signoff/bench_uhd.log 2>&1 || true
 	grep -x "BENCH PASS" build/signoff/bench_uhd.log
 	! grep -q "BENCH FAIL" build/signoff/bench_uhd.log
+
+# Core reset over seeds 1 to 16: the bench's own run takes the default seed only, and some other seeds meet a second
+# rst_n pulse while the first one's acknowledge is still high.
+RESET_SEEDS = $(shell seq 1 16)
+
+.PHONY: core-reset-seeds
+core-reset-seeds: bench
+	mkdir -p build/checks/core_reset_seeds
+	failed=0; \
+	for seed in $(RESET_SEEDS); do \
+	    log=build/checks/core_reset_seeds/seed_$$seed.log; \
+	    build/signoff/bench/bench/obj/bench +test=core_reset +seed=$$seed +period_ns=0.943 > $$log 2>&1 || true; \
+	    if grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	        echo "seed $$seed: pass"; \
+	    else \
+	        echo "seed $$seed: FAIL"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "core_reset: $$failed of $(words $(RESET_SEEDS)) seeds fail"; \
+	[ $$failed -eq 0 ]
 
 .PHONY: fourstate
 fourstate:

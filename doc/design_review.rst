@@ -9,7 +9,7 @@ upright floorplan, which replaced the flat macro rows after the trial placement 
 quarter-turned fakeram pin. Rows R23 to R26 come from a second reading of the plan against the requirements, made
 with no runs; each case was then run on the RTL of the trial netlist before anything was changed. Row R27 comes
 from a review of the scan order by clock arrival, made on copies of the frozen design's tree before and after the
-reorder.
+reorder. Row R28 comes from runs of the bench with seeds other than its default.
 
 Bench runs are named by their plusarg and are runs of the signoff bench unless stated otherwise. The last column
 gives the state at RTL freeze (commit d2800cb): "passes" means the run was made on that RTL and passed.
@@ -248,3 +248,15 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
        capacitance and fanout violators (``cts_electrical.rpt``)
      - fixed: after the fix the stage lists no violator, setup is +0.7 ps and hold +5.8 ps (run
        ``cts-scan-order``)
+   * - R28
+     - test=core_reset with seeds other than the default gives a second 2-cycle ``rst_n`` pulse 10 ``clk`` cycles
+       after the first, during a core register write. A read at edge 8 after the release then gets ERROR, which the
+       interface forbids. 9 of 16 seeds fail this way; the default seed passes. The likely cause, not yet confirmed
+       in the waveforms, is that the bridge takes the second fall on ``hclk`` only after the release while the
+       first access's acknowledge is still high.
+     - serious
+     - Not fixed. The bridge must take the second fall even while an acknowledge is pending, or the interface must
+       bound the first normal access after back-to-back pulses. Either change needs an RTL or specification change
+       after freeze.
+     - ``make core-reset-seeds`` (seeds 1 to 16 of test=core_reset), in ``make signoff``
+     - open, listed in ``signoff/pending``
