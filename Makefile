@@ -184,11 +184,14 @@ $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.inputs
 .PHONY: final
 final: $(FLOW_DIR)/final.odb
 
-$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/10_eco.odb FORCE
+# FINAL_SOURCE=9_drt fills the routed database as it left the router, without the ECO, for a trial run.
+FINAL_SOURCE ?= 10_eco
+
+$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/$(FINAL_SOURCE).odb FORCE
 	$(STAMP) $@ $< flow/finish.tcl $(TCL_COMMON)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
-	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/11_final.log flow/finish.tcl
+	$(FLOW_ENV) FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) -log $(FLOW_DIR)/logs/11_final.log flow/finish.tcl
 
 # GDS
 # The layer technology lists its LEFs relative to the DEF's folder, so it is written beside the DEF. The fakeram

@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_stage 10_eco {slow fast}
+load_stage $::env(FINAL_SOURCE) {slow fast}
 set block [ord::get_db_block]
 set reports $flow_dir/reports
 
