@@ -386,8 +386,8 @@ bench-uhd: bench
 	grep -x "BENCH PASS" build/signoff/bench_uhd.log
 	! grep -q "BENCH FAIL" build/signoff/bench_uhd.log
 
-# Core reset over seeds 1 to 16: the bench's own run takes the default seed only, and some other seeds meet a second
-# rst_n pulse while the first one's acknowledge is still high.
+# Core reset over seeds 1 to 16. The bench's own run takes the default seed only; other seeds give back-to-back
+# rst_n pulses at other phases.
 RESET_SEEDS = $(shell seq 1 16)
 
 .PHONY: core-reset-seeds

@@ -250,13 +250,15 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
        ``cts-scan-order``)
    * - R28
      - test=core_reset with seeds other than the default gives a second 2-cycle ``rst_n`` pulse 10 ``clk`` cycles
-       after the first, during a core register write. A read at edge 8 after the release then gets ERROR, which the
-       interface forbids. 9 of 16 seeds fail this way; the default seed passes. The likely cause, not yet confirmed
-       in the waveforms, is that the bridge takes the second fall on ``hclk`` only after the release while the
-       first access's acknowledge is still high.
+       after the first, during a core register write. The second fall came while the bridge's answer to the first
+       raise (``reset_seen``) was still high, so the core-in-reset flag was held back until that answer fell, about
+       8 ``clk`` cycles after the release. ``hclk`` still saw the flag at edges 5 to 7 after the release, and the
+       read at edge 8 got ERROR, which the interface forbids. 9 of 16 seeds failed this way; the default seed
+       passed.
      - serious
-     - Not fixed. The bridge must take the second fall even while an acknowledge is pending, or the interface must
-       bound the first normal access after back-to-back pulses. Either change needs an RTL or specification change
-       after freeze.
+     - The ``hclk`` half now echoes a toggle that flips with every raise of the flag, in place of the flag itself.
+       The flag rises at every core reset and falls once the echo matches the latest toggle, so a second reset
+       never waits for the first one's answer to clear. The change is after RTL freeze, for this failing test.
      - ``make core-reset-seeds`` (seeds 1 to 16 of test=core_reset), in ``make signoff``
-     - open, listed in ``signoff/pending``
+     - fixed in the RTL: 16 of 16 seeds pass and every bench run passes; the layout of this session is of the
+       frozen RTL without the fix

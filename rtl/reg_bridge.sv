@@ -28,10 +28,11 @@ module reg_bridge (
   logic reset_seen;                        // hclk, second handshake
   logic acknowledge;                       // clk
   logic reset_flag;                        // clk, core-in-reset flag
-  logic reset_pending;                     // clk, flag waits for reset_seen low
+  logic reset_toggle;                      // clk, flips when the flag rises
 
   logic acknowledge_hclk;
   logic reset_flag_hclk;
+  logic reset_toggle_hclk;
   logic request_clk;
   logic reset_seen_clk;
 
@@ -48,6 +49,13 @@ module reg_bridge (
     .rst_n (1'b1),
     .d     (reset_flag),
     .q     (reset_flag_hclk)
+  );
+
+  sync_2ff reset_toggle_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (reset_toggle),
+    .q     (reset_toggle_hclk)
   );
 
   sync_2ff request_sync (
@@ -83,7 +91,7 @@ module reg_bridge (
       reset_seen <= 1'b0;
       settle <= 2'b00;
     end else begin
-      reset_seen <= reset_flag_hclk;
+      reset_seen <= reset_toggle_hclk;
       settle <= {settle[0], 1'b1};
       if (request_done || request_error) begin
         request_open <= 1'b0;
@@ -113,31 +121,29 @@ module reg_bridge (
   assign access_word = held_word;
   assign access_wdata = held_wdata;
 
-  // The flag is raised only while reset_seen reads low, so every later high of reset_seen answers this raise.
+  // reset_seen echoes reset_toggle, so the flag can rise again at once after it fell, and it falls only when
+  // hclk has answered its latest rise. A new reset during an unanswered raise keeps that raise. The answered
+  // case is tested first because an unknown power-up state then still loads the toggle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
       busy <= 1'b0;
       acknowledge <= 1'b0;
-      if (reset_flag || !reset_seen_clk) begin
-        reset_flag <= 1'b1;
-        reset_pending <= 1'b0;
+      reset_flag <= 1'b1;
+      if (reset_flag && reset_seen_clk == reset_toggle) begin
+        reset_toggle <= reset_toggle;
       end else begin
-        reset_pending <= 1'b1;
+        reset_toggle <= !reset_seen_clk;
       end
     end else begin
-      if (reset_pending && !reset_seen_clk) begin
-        reset_flag <= 1'b1;
-        reset_pending <= 1'b0;
-      end
-      if (reset_flag && reset_seen_clk) begin
+      if (reset_flag && reset_seen_clk == reset_toggle) begin
         reset_flag <= 1'b0;
       end
 
       if (access) begin
         armed <= 1'b0;
         busy <= 1'b1;
-      end else if (!reset_flag && !reset_pending && !request_clk) begin
+      end else if (!reset_flag && !request_clk) begin
         armed <= 1'b1;
       end
 

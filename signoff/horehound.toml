@@ -91,9 +91,9 @@ reason = "Request and reset-seen levels of the register bridge's hclk half, each
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["bridge.acknowledge", "bridge.reset_flag"]
-to = ["bridge.acknowledge_sync.sync_stage1", "bridge.reset_flag_sync.sync_stage1"]
-reason = "Acknowledge and core-in-reset levels of the register bridge's clk half, each sampled in hclk by a two-flop synchronizer."
+from = ["bridge.acknowledge", "bridge.reset_flag", "bridge.reset_toggle"]
+to = ["bridge.acknowledge_sync.sync_stage1", "bridge.reset_flag_sync.sync_stage1", "bridge.reset_toggle_sync.sync_stage1"]
+reason = "Acknowledge, core-in-reset and reset toggle levels of the register bridge's clk half, each sampled in hclk by a two-flop synchronizer."
 
 [[crossing]]
 scheme = "qualified"
