@@ -9,7 +9,9 @@ upright floorplan, which replaced the flat macro rows after the trial placement 
 quarter-turned fakeram pin. Rows R23 to R26 come from a second reading of the plan against the requirements, made
 with no runs; each case was then run on the RTL of the trial netlist before anything was changed. Row R27 comes
 from a review of the scan order by clock arrival, made on copies of the frozen design's tree before and after the
-reorder. Row R28 comes from runs of the bench with seeds other than its default.
+reorder. Row R28 comes from runs of the bench with seeds other than its default. Row R29 comes from a review of the
+R28 fix on a copy of the repository with added bench cases, in which the fix passed every run of close reset pulses
+and only this overlap of the two resets failed.
 
 Bench runs are named by their plusarg and are runs of the signoff bench unless stated otherwise. The last column
 gives the state at RTL freeze (commit d2800cb): "passes" means the run was made on that RTL and passed.
@@ -262,3 +264,20 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
      - ``make core-reset-seeds`` (seeds 1 to 16 of test=core_reset), in ``make signoff``
      - fixed in the RTL: 16 of 16 seeds pass and every bench run passes; the layout of this session is of the
        frozen RTL without the fix
+   * - R29
+     - A core reset meets an AHB reset. When a 2-cycle ``rst_n`` pulse falls about 9 ``clk`` cycles before a 2-cycle
+       ``hresetn`` pulse, a write at ``hclk`` edge 8 after ``rst_n`` rises (edge 3 or 4 after ``hresetn`` rises) gets
+       ERROR in 7 of 40 seeds. With ``hresetn`` held for 40 edges and a 2-cycle ``rst_n`` pulse inside it, the write
+       at edge 1 after ``hresetn`` rises gets ERROR up to 44 edges after ``rst_n`` rose, and the first OKAY read comes
+       at edge 4 to 7. The interface promises OKAY at both edges. The cause is that ``hresetn`` clears
+       ``reset_seen``, so the answer to the toggle waits for the end of the AHB reset and the core-in-reset flag
+       stays up. The ERROR leaves no effect. The RTL before the R28 fix fails the same runs (9 of 40 seeds in the
+       short case), so that fix neither causes nor cures it.
+     - minor
+     - Not fixed. Either the interface states that a core register access can get ERROR up to edge 7 after
+       ``hresetn`` rises when ``rst_n`` pulsed shortly before or during the AHB reset, or the ``hclk`` half keeps
+       answering the toggle while ``hresetn`` is low, which then needs another way out of the unknown power-up
+       state in four-state simulation.
+     - a review case on a copy of the bench (``rst_n`` pulses of 2 and 100 cycles from 24 cycles before to 120
+       after the fall of ``hresetn`` pulses of 2 and 40 edges, seeds 1 to 40), not yet in the bench
+     - open
