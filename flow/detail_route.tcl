@@ -8,8 +8,9 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
+# The markers are written after every pass, so that a run stopped early still shows where its violations lie.
 detailed_route -output_drc $reports/drt_violations.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 10 -verbose 1
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 1 -verbose 1
 
 # ANTENNAS
 # Diodes from the global-route repair may not be enough once the wires are final. Each round routes again.

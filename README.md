@@ -10,12 +10,21 @@ block is one flat level for ASAP7 at 1.06 GHz with ten SRAM macros.
 
 ![Frozen design, routed with violations left](runs/frozen_routed_first_pass.png)
 
-**Status: RTL frozen, routed with violations left, not signed off.** RTL froze at commit d2800cb, and its outline
-was set then (below). The frozen netlist has been placed, given its clock tree and routed globally with no overflow.
-Detailed routing was stopped after the router's first optimization pass, which left 16,552 violations, and that
-database was filled and streamed to GDS without the post-route ECO. The whole sign-off run has not yet been made on
-it. The checks that need no layout have been run on the frozen netlist. What misses stands in the table below and
-in `signoff/pending`. The kit-update ECO has not been started.
+**Status: RTL frozen, one fix since, routed with violations left, not signed off.** RTL froze at commit d2800cb,
+and its outline was set then (below). One RTL change has been made since, at 2b8dfe7, for a failing test (design
+review R28): a second core reset shortly after a first one no longer makes a register access at `hclk` edge 8
+after the release get ERROR. The layout figures below are all of the frozen RTL without that fix.
+
+The frozen design was rebuilt with the scan chains ordered by clock arrival after the tree (13,334 hold buffers
+in place of 16,333, hold met after the tree) and with higher global-route adjustments on M2 and M3 (run
+`freeze-d2800cb-route2`). It routed globally with no overflow, at -58.8 ps of setup and -46.0 ps of hold on
+global-route parasitics. Its detailed route left 42,804 violations after the first pass, 13,968 after the
+second and 13,368 after the third, three quarters of them shorts on M3 that the router did not reduce, and was
+stopped as not converging. No database of it was filled, and no post-route ECO, GDS or whole sign-off run was
+made on it. The only GDS so far is that of the earlier route
+(`freeze-d2800cb-drt1`, no ECO). The checks that need no layout pass on the current RTL. What misses stands in the
+table below, in `signoff/pending` and in `doc/design_review.rst` (R29 is open). The kit-update ECO has not been
+started.
 
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
 
@@ -41,9 +50,10 @@ bench figures) that gave the figure.
 | throughput, `bench_pixels_per_cycle` | at least 2.0 | 2.0 | `make bench`, test=workload | 84085bd |
 | latency, `bench_max_latency_cycles` | at most 14 | 12 on every beat | `make bench`, every streaming run | 84085bd |
 | bench runs | pass, 12 runs and 40 s at most | 11 of 11 pass; 26.6 and 31.7 s together at load 4 and 14 on a shared machine; side by side at load 12 to 14, 34 to 36 s against 40 to 43 s for the bench before | `make bench` | 74cf941 |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | `make coverage` | 84085bd |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | `make coverage` | 2b8dfe7 |
 | mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 19 of 20; the five survivors (3, 17, 21, 23 and control 95) are argued, not proved, to change no output, since each alters only state that is reloaded or rewritten before an output depends on it | `make mutants` | 74cf941 |
-| four-state simulation | no control output unknown after reset | pass | `make fourstate` | d2800cb |
+| four-state simulation | no control output unknown after reset | pass | `make fourstate` | 2b8dfe7 |
+| core reset at every seed | an access at hclk edge 8 after `rst_n` rises completes | 16 of 16 seeds of test=core_reset pass; 9 of 16 failed on the frozen RTL (design review R28) | `make core-reset-seeds` | 2b8dfe7 |
 | gate-level simulation | every bench run on the synthesized and final netlists, from random and all-ones starts | 22 of 22 pass, with the globally routed netlist standing in for the final one | signoff gatesim on freeze-d2800cb | 95913a8 |
 | logic checks | size, structure, crossings, equiv, rtl | size, structure, crossings and equiv pass; rtl fails (655 of 13,096 registers unmatched, see `signoff/pending`) | signoff on the globally routed netlist | d2800cb |
 | utilization | 52% sets the outline | outline from 52% at freeze, 401.76 x 100.44 um core | freeze-d2800cb | d2800cb |
@@ -51,11 +61,12 @@ bench figures) that gave the figure.
 | SLVT share | at most 28% of cells | 16.0% after placement repair | freeze-d2800cb | d2800cb |
 | scan shift simulation | every chain shifts at gate level | 8 of 8 chains shift back after exactly their 1,787 or 1,788 cycles with their inversion, on the globally routed netlist (the final one does not exist yet) | `scripts/scan_shift.sh` on freeze-d2800cb after global route | d2800cb |
 | floorplan, pins, scan, routing layers | as the plan states | `make check-floorplan` and `make check-pin-order` pass, and fail on their bad copies; 8 chains of 1,787 or 1,788 flops | freeze-d2800cb | d2800cb |
-| setup at SS, global route, propagated clocks, 5% OCV | WNS 0 or better at sign-off | -14.0 ps, TNS -29.5 ps | freeze-d2800cb | d2800cb |
-| hold at SS and FF, global route | 0 or better at sign-off | -46.7 ps (before the post-route ECO) | freeze-d2800cb | d2800cb |
-| global-route overflow | none | 0 on every layer | freeze-d2800cb | d2800cb |
+| scan order | chains stitched by location, hold met without excess buffers | ordered by clock arrival in 10 ps windows after the tree: 13,334 hold buffers and hold +5.8 ps, against 16,333 and -96.6 ps stitched by location alone | cts-scan-order | d2800cb |
+| setup at SS, global route, propagated clocks, 5% OCV | WNS 0 or better at sign-off | -58.8 ps, TNS -654.0 ps, worst on the table clock gates' enables (-14.0 and -29.5 ps in freeze-d2800cb, with lower adjustments) | freeze-d2800cb-route2 | d2800cb |
+| hold at SS and FF, global route | 0 or better at sign-off | -46.0 ps (before the post-route ECO) | freeze-d2800cb-route2 | d2800cb |
+| global-route overflow | none | 0 on every layer, M2 and M3 at 40% of their capacity with adjustments of 0.5 and 0.4 | freeze-d2800cb-route2 | d2800cb |
 | clock tree, insertion and skew at SS, TT, FF | trunk along the strip, SRAMs on the register tree, gated branches balanced | clk arrival 471 to 620 ps at SS (branch means 485 to 589), 351 to 488 at TT (365 to 455), 287 to 416 at FF (300 to 380); hclk 89, 64 and 50 ps; SRAMs on their own buffers beside register leaves | `make clock-report` on freeze-d2800cb after global route | d2800cb |
-| detailed route | no violation | 16,552 violations after the first optimization pass (48,499 after the first pass); 1 h 43 min at 12 threads, 39 GB | freeze-d2800cb-drt1 | d2800cb |
+| detailed route | no violation | 42,804 violations after the first pass (38 min), 13,968 after the second (48 min) and 13,368 after the third (36 min), 9,820 of them shorts on M3; stopped as not converging; 12 threads, 39 GB (earlier route: 48,499 and 16,552) | freeze-d2800cb-route2 | d2800cb |
 | antennas, fill, GDS | from the final database | no antenna violation (check_antennas); fillers of all three flavors; GDS streamed from that database (no ECO), fakeram cells empty | freeze-d2800cb-drt1 | d2800cb |
 | sign-off in both modes at SS, TT and FF | SIGNOFF PASS | not yet run whole; `make early` passes on the frozen placement | | |
 | static IR drop | 3% per rail | not run | | |
