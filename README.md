@@ -22,7 +22,9 @@ global-route parasitics. Its detailed route left 42,804 violations after the fir
 second and 13,368 after the third, three quarters of them shorts on M3 that the router did not reduce, and was
 stopped as not converging. No database of it was filled, and no post-route ECO, GDS or whole sign-off run was
 made on it. The only GDS so far is that of the earlier route
-(`freeze-d2800cb-drt1`, no ECO). The checks that need no layout pass on the current RTL. What misses stands in the
+(`freeze-d2800cb-drt1`, no ECO). On the current RTL the bench, the 3840x2160 pair, coverage, mutants, the
+four-state simulation, the core reset over 16 seeds and the CI flow checks through placement pass; gate-level
+simulation has not been run on it. What misses stands in the
 table below, in `signoff/pending` and in `doc/design_review.rst` (R29 is open). The kit-update ECO has not been
 started.
 
@@ -51,7 +53,7 @@ bench figures) that gave the figure.
 | latency, `bench_max_latency_cycles` | at most 14 | 12 on every beat | `make bench`, every streaming run | 84085bd |
 | bench runs | pass, 12 runs and 40 s at most | 11 of 11 pass; 26.6 and 31.7 s together at load 4 and 14 on a shared machine; side by side at load 12 to 14, 34 to 36 s against 40 to 43 s for the bench before | `make bench` | 74cf941 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | `make coverage` | 2b8dfe7 |
-| mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 19 of 20; the five survivors (3, 17, 21, 23 and control 95) are argued, not proved, to change no output, since each alters only state that is reloaded or rewritten before an output depends on it | `make mutants` | 74cf941 |
+| mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 19 of 20; the five survivors (3, 17, 21, 23 and control 95) are argued, not proved, to change no output, since each alters only state that is reloaded or rewritten before an output depends on it | `make mutants` | 2b8dfe7 |
 | four-state simulation | no control output unknown after reset | pass | `make fourstate` | 2b8dfe7 |
 | core reset at every seed | an access at hclk edge 8 after `rst_n` rises completes | 16 of 16 seeds of test=core_reset pass; 9 of 16 failed on the frozen RTL (design review R28) | `make core-reset-seeds` | 2b8dfe7 |
 | gate-level simulation | every bench run on the synthesized and final netlists, from random and all-ones starts | 22 of 22 pass, with the globally routed netlist standing in for the final one | signoff gatesim on freeze-d2800cb | 95913a8 |
