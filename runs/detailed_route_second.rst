@@ -94,13 +94,24 @@ wrote them every tenth pass; it now writes them after every pass.
 Cause and next step
 -------------------
 
-Shorts that survive rip-up and reroute usually touch fixed shapes. The likeliest fixed shapes on M3 are the power
-grid's via stacks. The core grid drops from each 1.2 um M9 strap to every M2 rail of its net through one stack,
+Shorts that survive rip-up and reroute usually touch fixed shapes, here the power grid's via stacks. The core grid drops from each 1.2 um M9 strap to every M2 rail of its net through one stack,
 10,921 of them, each with a 1.18 um pad on M3 to M8. The pads of one strap stand 0.54 um apart, so no M3 track
 passes under an M9 strap, and the 75 straps close 22% of the M3 tracks over the whole core. Global route sees this
 as a capacity loss (M3 was derated by 51% with an adjustment of 0.4), but pin access under the straps and the wires
-around their edges are left to the detailed router. This is a reading of the grid and the counts, not yet tied to
-marker positions.
+around their edges are left to the detailed router.
+
+A first pass of the router was run again on the same globally routed database (``freeze-d2800cb-drt-markers``,
+12 threads, 39 minutes), only to write its markers. Of its 8,798 shorts on M3, 8,703 are between a signal net and
+VDD or VSS, and 8,726 lie within 0.3 um of an M9 strap. They are signal wires run upright on M3 through the
+stacks' pads, 0.54 um apart, for instance::
+
+    violation type: Short
+        srcs: net:_011446_ net:VSS
+        bbox = (3.4200, 9.1630) - (3.4380, 9.1970) on Layer M3
+
+The next route therefore needs a grid whose stacks leave M3 free under the straps, for instance narrow M5 and M6
+straps between the rails and M9, so that each stack to the rails is a few tracks wide. That changes the power grid
+and needs its own review and an IR-drop run before it is taken.
 
 Not done: the post-route ECO, fill, GDS, extraction, the kit-update margin on extracted wires and the whole
 sign-off run, all of which wait for a routed database.

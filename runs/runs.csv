@@ -16,3 +16,4 @@ freeze-d2800cb-drt,horehound d2800cb 87480 cells,upright walls (frozen outline),
 freeze-d2800cb-drt1,horehound d2800cb 87480 cells,upright walls (frozen outline),detailed route (two passes) fill and GDS without ECO,,,,,16552,22749,56,detailed_route_first.rst
 cts-scan-order,horehound d2800cb 87480 cells,upright walls (frozen outline),clock tree with scan order by arrival and repair,0.7,0,5.8,,,,,scan_order.rst
 freeze-d2800cb-route2,horehound d2800cb 87480 cells,upright walls (frozen outline),global route with repair and three router passes (stopped),-58.8,-654.0,-46.0,0,13368,,,detailed_route_second.rst
+freeze-d2800cb-drt-markers,horehound d2800cb 87480 cells,upright walls (frozen outline),first router pass again for its markers,,,,,33846,,,detailed_route_second.rst

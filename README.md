@@ -20,7 +20,8 @@ in place of 16,333, hold met after the tree) and with higher global-route adjust
 `freeze-d2800cb-route2`). It routed globally with no overflow, at -58.8 ps of setup and -46.0 ps of hold on
 global-route parasitics. Its detailed route left 42,804 violations after the first pass, 13,968 after the
 second and 13,368 after the third, three quarters of them shorts on M3 that the router did not reduce, and was
-stopped as not converging. No database of it was filled, and no post-route ECO, GDS or whole sign-off run was
+stopped as not converging. Nearly all of those shorts are signal wires through the power grid's 1.2 um via stacks
+under the M9 straps, which the next route must narrow (`runs/detailed_route_second.rst`). No database of it was filled, and no post-route ECO, GDS or whole sign-off run was
 made on it. The only GDS so far is that of the earlier route
 (`freeze-d2800cb-drt1`, no ECO). On the current RTL the bench, the 3840x2160 pair, coverage, mutants, the
 four-state simulation, the core reset over 16 seeds and the CI flow checks through placement pass; gate-level
