@@ -117,6 +117,7 @@ Outside CI:
 |---|---|
 | `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run and every own check below (not yet run to its end) |
 | `make final gds` | clock tree, global route, detailed route, ECO, fill and GDS (`build/flow/final.odb`, `final.gds`) |
+| `make core-reset-seeds` | test=core_reset of the bench with seeds 1 to 16 |
 | `make scan-shift` | gate-level shift through every chain of the final database, and two broken copies that must fail |
 | `make clock-report` | clock arrival by branch at SS, TT and FF, one corner a session |
 | `make kit-margin` | setup at SS and hold at FF with M2 to M7 capacitance raised 12% |
