@@ -262,7 +262,7 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
        The flag rises at every core reset and falls once the echo matches the latest toggle, so a second reset
        never waits for the first one's answer to clear. The change is after RTL freeze, for this failing test.
      - ``make core-reset-seeds`` (seeds 1 to 16 of test=core_reset), in ``make signoff``
-     - fixed in the RTL: 16 of 16 seeds pass and every bench run passes; the layout of this session is of the
+     - fixed in the RTL: 16 of 16 seeds pass and every bench run passes; the routed layouts so far are of the
        frozen RTL without the fix
    * - R29
      - A core reset meets an AHB reset. When a 2-cycle ``rst_n`` pulse falls about 9 ``clk`` cycles before a 2-cycle

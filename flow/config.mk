@@ -79,6 +79,6 @@ export HOLD_BUFFER_PERCENT  = 40
 export SCAN_ORDER_WINDOW    = 10
 
 # ROUTING
-# The router stops after 20 passes, so that a route ends within a working session (the first pass alone took 50
+# The router stops after 20 passes, so that a route ends within a few hours (the first pass alone took 40 to 50
 # minutes). Violations left at that point stay in the database and in the sign-off report.
 export DETAILED_ROUTE_END_ITERATION = 20
