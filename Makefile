@@ -328,7 +328,8 @@ signoff: $(FLOW_DIR)/final.gds
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_OUT)/../full_verdicts.txt
 	for check in "signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)" \
-	        "$(MAKE) scan-shift" "$(MAKE) fourstate" "$(MAKE) core-reset-seeds" "$(MAKE) check-floorplan" "$(MAKE) check-pin-order" \
+	        "$(MAKE) scan-shift" "$(MAKE) fourstate" "$(MAKE) core-reset-seeds" "$(MAKE) reset-overlap-seeds" \
+	        "$(MAKE) check-floorplan" "$(MAKE) check-pin-order" \
 	        "$(MAKE) check-vt" "$(MAKE) clock-report" "$(MAKE) kit-margin" "$(MAKE) handoff"; do \
 	    if $$check > $(SIGNOFF_OUT)/../full_$$(echo $$check | tr -c 'a-z0-9\n' '_' | cut -c1-40).log 2>&1; then \
 	        echo "pass: $$check" >> $(SIGNOFF_OUT)/../full_verdicts.txt; \
@@ -404,6 +405,26 @@ core-reset-seeds: bench
 	    fi; \
 	done; \
 	echo "core_reset: $$failed of $(words $(RESET_SEEDS)) seeds fail"; \
+	[ $$failed -eq 0 ]
+
+# Core and AHB resets together over seeds 1 to 16. Each seed draws its own offsets between the two falls and its own
+# access edges.
+OVERLAP_SEEDS = $(shell seq 1 16)
+
+.PHONY: reset-overlap-seeds
+reset-overlap-seeds: bench
+	mkdir -p build/checks/reset_overlap_seeds
+	failed=0; \
+	for seed in $(OVERLAP_SEEDS); do \
+	    log=build/checks/reset_overlap_seeds/seed_$$seed.log; \
+	    build/signoff/bench/bench/obj/bench +test=reset_overlap +seed=$$seed +period_ns=0.943 > $$log 2>&1 || true; \
+	    if grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	        echo "seed $$seed: pass"; \
+	    else \
+	        echo "seed $$seed: FAIL, $$(grep -m 1 '^ERROR' $$log || echo 'no verdict')"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "reset_overlap: $$failed of $(words $(OVERLAP_SEEDS)) seeds fail"; \
 	[ $$failed -eq 0 ]
 
 .PHONY: fourstate

@@ -269,15 +269,25 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
        ``hresetn`` pulse, a write at ``hclk`` edge 8 after ``rst_n`` rises (edge 3 or 4 after ``hresetn`` rises) gets
        ERROR in 7 of 40 seeds. With ``hresetn`` held for 40 edges and a 2-cycle ``rst_n`` pulse inside it, the write
        at edge 1 after ``hresetn`` rises gets ERROR up to 44 edges after ``rst_n`` rose, and the first OKAY read comes
-       at edge 4 to 7. The interface promises OKAY at both edges. The cause is that ``hresetn`` clears
+       at edge 4 to 7. The interface promised OKAY at both edges. The cause is that ``hresetn`` clears
        ``reset_seen``, so the answer to the toggle waits for the end of the AHB reset and the core-in-reset flag
-       stays up. The ERROR leaves no effect. The RTL before the R28 fix fails the same runs (9 of 40 seeds in the
-       short case), so that fix neither causes nor cures it.
+       stays up. The RTL before the R28 fix fails the same runs (9 of 40 seeds in the short case), so that fix
+       neither causes nor cures it. The review's grid, run with the bench's new trial at every ``clk`` offset and at
+       every edge from 1 to 12 after the later release (seeds 1 to 40), finds a second case. When a 2-cycle ``rst_n``
+       pulse falls in the ``hclk`` cycle in which ``hresetn`` rises, the core reset still sees the cleared
+       ``reset_seen`` and keeps its toggle at the value that the ``hclk`` half echoes again at its first edge. The
+       flag then falls after about 3 ``clk`` cycles and reaches ``hclk`` only after a write's request has opened, so
+       the core applies the write and the ``hclk`` half ends it with ERROR. This happened in 107 of 278,400 trials,
+       every one at edge 1 or 2 after the later release.
      - minor
-     - Not fixed. Either the interface states that a core register access can get ERROR up to edge 7 after
-       ``hresetn`` rises when ``rst_n`` pulsed shortly before or during the AHB reset, or the ``hclk`` half keeps
-       answering the toggle while ``hresetn`` is low, which then needs another way out of the unknown power-up
-       state in four-state simulation.
-     - a review case on a copy of the bench (``rst_n`` pulses of 2 and 100 cycles from 24 cycles before to 120
-       after the fall of ``hresetn`` pulses of 2 and 40 edges, seeds 1 to 40), not yet in the bench
-     - open
+     - The interface states the outcome, counted on ``hclk`` from the later release. An access at edge 8 or later
+       completes normally, an earlier one can get ERROR, and none waits more than 7 cycles. The measured last ERROR
+       is at edge 7 after 2-cycle pulses and edge 4 after 100-cycle pulses, over the whole grid. The RTL keeps its
+       behaviour, since ``hresetn`` must clear ``reset_seen`` to leave the unknown power-up state. The ERROR on an
+       applied write is stated in the interface as a fault. Removing it needs an RTL change after freeze.
+     - test=reset_overlap (``rst_n`` pulses of 2 and 100 cycles against ``hresetn`` pulses of 2 and 40 edges, 48
+       trials each, half of them spread over the grid and half within 3 ``clk`` cycles of the rise of ``hresetn``),
+       ``make reset-overlap-seeds`` (seeds 1 to 16), in ``make signoff``. With the bound set one edge early (edge 6)
+       the test fails on 13 of 16 seeds, on a read or write at edge 7.
+     - open: 10 of 16 seeds fail, each on a write that ended with ERROR although it was applied. No access after
+       edge 7 got ERROR on any seed. Listed in ``signoff/pending``.

@@ -526,7 +526,8 @@ video path, every register, a pending commit and a running update are not affect
 
 From the first ``hclk`` edge that samples ``hresetn`` low until it rises, HREADYOUT is 1, HRESP is OKAY and no transfer
 is accepted. A transfer at edge 1 after ``hresetn`` rises, or at any later edge, is served normally. It ends OKAY, a
-write lands and a read returns the register's value.
+write lands and a read returns the register's value. A core reset shortly before or during the AHB reset is the
+exception, given at the end of Access meeting a reset.
 
 After its own reset the ``hclk`` half of the bridge waits two more cycles before it opens a request. This keeps an
 acknowledge of a request that the reset cut off from completing the next access. A core register access at edge 1
@@ -545,7 +546,8 @@ Access meeting a reset
   either the write never reached it or the reset cleared it afterwards. Pulses of 2 and 100 ``clk`` cycles behave the
   same, and in simulation every such access had ended by edge 7.
 * A core register access at edge 8 after ``rst_n`` rises, or at any later edge, completes normally. An earlier one can
-  get ERROR, and then it has no effect.
+  get ERROR, and then it has no effect. With an AHB reset close by, the edges are counted from the later release, as
+  given below the last table.
 * Neither reset leaves a request or an acknowledge behind in the bridge, so the access after the reset works.
 
 The table holds for a write that finds the bridge idle. A write that directly follows another core access opens
@@ -617,6 +619,19 @@ such an access can come after the release, and the next table applies to it.
    * - 2 ``clk`` cycles
      - 8 or later
      - OKAY after 5 or 6 wait states, applied
+
+When ``rst_n`` pulses shortly before or during an AHB reset, the edges are counted on ``hclk`` from the later of the
+two releases. A core register access at edge 8 after the later release, or at any later edge, completes normally. An
+earlier one either completes normally or gets ERROR, and no access waits more than 7 cycles. The core-in-reset flag
+stays up longer than after a core reset alone, because ``hresetn`` clears the ``hclk`` half's answer to the core reset
+and the answer is given again only after the release. We measured this with ``rst_n`` pulses of 2 and 100 ``clk``
+cycles falling in every ``clk`` cycle from 24 before to 120 after the fall of ``hresetn`` pulses of 2 and 40 edges,
+with 40 seeds. The last ERROR came at edge 7 after 2-cycle pulses and at edge 4 after 100-cycle pulses.
+
+An access that gets ERROR in this overlap has no effect, except in one case, which is a fault of the current RTL.
+When a 2-cycle ``rst_n`` pulse falls in the ``hclk`` cycle in which ``hresetn`` rises, a write at edge 1 or 2 after
+the later release can end with ERROR although the core applied it (Horehound-LTM design review, R29). In simulation
+about 3 in 10 such writes ended this way.
 
 Collisions
 ==========

@@ -820,6 +820,14 @@ def run_scenario(text, capture=None):
             number(16)
             model.partial = None
             model.reset_core()
+        elif command == "reset_overlap":
+            number(16)
+            number(16)
+            number(16)
+            number()
+            number()
+            model.partial = None
+            model.reset_core()
         elif command == "core_reset_early":
             address = number(16)
             new = number(16)
