@@ -281,13 +281,21 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
        every one at edge 1 or 2 after the later release.
      - minor
      - The interface states the outcome, counted on ``hclk`` from the later release. An access at edge 8 or later
-       completes normally, an earlier one can get ERROR, and none waits more than 7 cycles. The measured last ERROR
-       is at edge 7 after 2-cycle pulses and edge 4 after 100-cycle pulses, over the whole grid. The RTL keeps its
-       behaviour, since ``hresetn`` must clear ``reset_seen`` to leave the unknown power-up state. The ERROR on an
-       applied write is stated in the interface as a fault. Removing it needs an RTL change after freeze.
+       completes normally, an earlier one can get ERROR, and none waits more than 7 cycles. The ERROR on an applied
+       write is removed in the RTL, after freeze, for the failing ``make reset-overlap-seeds``. The toggle became a
+       two-bit Gray count of raises (00 to 10 at the first raise, then 11 and 10 in turn), and the ``hclk`` half
+       echoes it one bit an edge. ``hresetn`` clears the echo bit 1 first (11 by way of 01 to 00), and neither of
+       these values is ever a raise count, so a cleared echo cannot answer a raise. A new raise always moves the
+       count off the value last answered, so an echo given before the raise cannot answer it either. A reset during
+       an unanswered raise still keeps that raise (R28). An answered count is reloaded from the echo, which is the
+       same value in silicon and takes the count out of the unknown power-up state in the four-state simulation.
      - test=reset_overlap (``rst_n`` pulses of 2 and 100 cycles against ``hresetn`` pulses of 2 and 40 edges, 48
        trials each, half of them spread over the grid and half within 3 ``clk`` cycles of the rise of ``hresetn``),
        ``make reset-overlap-seeds`` (seeds 1 to 16), in ``make signoff``. With the bound set one edge early (edge 6)
-       the test fails on 13 of 16 seeds, on a read or write at edge 7.
-     - open: 10 of 16 seeds fail, each on a write that ended with ERROR although it was applied. No access after
-       edge 7 got ERROR on any seed. Listed in ``signoff/pending``.
+       the test fails on 15 of 16 seeds, on a read or write at edge 7. test=core_reset also writes at edge 5 after
+       pulses of 12 to 15 cycles, each twice, which must complete normally.
+     - fixed in the RTL: 16 of 16 seeds of ``make reset-overlap-seeds`` and of ``make core-reset-seeds`` pass, and
+       the bench, the 3840x2160 pair, coverage, mutants and the four-state simulation pass. The review's grid
+       (278,400 trials) has no ERROR on an applied write and no OKAY on a lost one. Its last ERROR is at edge 7 after
+       2-cycle pulses, and at edge 4 (2-edge ``hresetn``) or 5 (40-edge ``hresetn``) after 100-cycle pulses. The
+       routed layouts so far are of the frozen RTL without this fix.

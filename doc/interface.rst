@@ -520,8 +520,9 @@ edge.
 AHB reset
 ---------
 
-``hresetn`` low clears the AHB slave and, in the ``hclk`` half of the bridge, the request flag, the flop that answers
-the core-reset handshake and a two-cycle settle counter. The held address, write flag and write data have no reset. The
+``hresetn`` low clears the AHB slave and, in the ``hclk`` half of the bridge, the request flag, the two-bit answer to
+the core-reset handshake and a two-cycle settle counter. The answer changes one bit an edge, so it takes both of the
+two edges that ``hresetn`` must be held low to clear. The held address, write flag and write data have no reset. The
 video path, every register, a pending commit and a running update are not affected.
 
 From the first ``hclk`` edge that samples ``hresetn`` low until it rises, HREADYOUT is 1, HRESP is OKAY and no transfer
@@ -620,18 +621,22 @@ such an access can come after the release, and the next table applies to it.
      - 8 or later
      - OKAY after 5 or 6 wait states, applied
 
+The ``hclk`` half answers a core reset within 11 ``clk`` cycles of its start. A pulse of 12 cycles or more therefore
+ends answered, and an access at edge 5 after it, or at any later edge, completes normally as after 100 cycles. Shorter
+pulses fall between the two cases in the table.
+
 When ``rst_n`` pulses shortly before or during an AHB reset, the edges are counted on ``hclk`` from the later of the
 two releases. A core register access at edge 8 after the later release, or at any later edge, completes normally. An
 earlier one either completes normally or gets ERROR, and no access waits more than 7 cycles. The core-in-reset flag
 stays up longer than after a core reset alone, because ``hresetn`` clears the ``hclk`` half's answer to the core reset
 and the answer is given again only after the release. We measured this with ``rst_n`` pulses of 2 and 100 ``clk``
 cycles falling in every ``clk`` cycle from 24 before to 120 after the fall of ``hresetn`` pulses of 2 and 40 edges,
-with 40 seeds. The last ERROR came at edge 7 after 2-cycle pulses and at edge 4 after 100-cycle pulses.
+with 40 seeds. The last ERROR came at edge 7 after 2-cycle pulses. After 100-cycle pulses it came at edge 4 with
+2-edge ``hresetn`` pulses and at edge 5 with 40-edge ones.
 
-An access that gets ERROR in this overlap has no effect, except in one case, which is a fault of the current RTL.
-When a 2-cycle ``rst_n`` pulse falls in the ``hclk`` cycle in which ``hresetn`` rises, a write at edge 1 or 2 after
-the later release can end with ERROR although the core applied it (Horehound-LTM design review, R29). In simulation
-about 3 in 10 such writes ended this way.
+An access that gets ERROR in this overlap has no effect, and a write that ends OKAY is applied exactly once. This
+holds because the core-in-reset flag falls only after the ``hclk`` half has answered that very reset. An answer that
+``hresetn`` cleared, or one given before the reset, never counts.
 
 Collisions
 ==========

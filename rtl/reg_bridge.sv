@@ -24,19 +24,20 @@ module reg_bridge (
 );
 
   // HANDSHAKE SIGNALS
-  logic request_open;                      // hclk, the request line
-  logic reset_seen;                        // hclk, second handshake
-  logic acknowledge;                       // clk
-  logic reset_flag;                        // clk, core-in-reset flag
-  logic reset_toggle;                      // clk, flips when the flag rises
+  logic       request_open;                // hclk, the request line
+  logic [1:0] reset_seen;                  // hclk, answer to the latest raise
+  logic       acknowledge;                 // clk
+  logic       reset_flag;                  // clk, core-in-reset flag
+  logic [1:0] reset_count;                 // clk, advances when the flag rises
 
-  logic acknowledge_hclk;
-  logic reset_flag_hclk;
-  logic reset_toggle_hclk;
-  logic request_clk;
-  logic reset_seen_clk;
+  logic       acknowledge_hclk;
+  logic       reset_flag_hclk;
+  logic [1:0] reset_count_hclk;
+  logic       request_clk;
+  logic [1:0] reset_seen_clk;
 
   // The synchronizers have no reset: each side must see the other's true level right after its own reset.
+  // reset_count and reset_seen are Gray-coded and change one bit at a time, so each bit can take its own two flops.
   sync_2ff acknowledge_sync (
     .clk   (hclk),
     .rst_n (1'b1),
@@ -51,11 +52,11 @@ module reg_bridge (
     .q     (reset_flag_hclk)
   );
 
-  sync_2ff reset_toggle_sync (
+  sync_2ff #(.WIDTH(2)) reset_count_sync (
     .clk   (hclk),
     .rst_n (1'b1),
-    .d     (reset_toggle),
-    .q     (reset_toggle_hclk)
+    .d     (reset_count),
+    .q     (reset_count_hclk)
   );
 
   sync_2ff request_sync (
@@ -65,7 +66,7 @@ module reg_bridge (
     .q     (request_clk)
   );
 
-  sync_2ff reset_seen_sync (
+  sync_2ff #(.WIDTH(2)) reset_seen_sync (
     .clk   (clk),
     .rst_n (1'b1),
     .d     (reset_seen),
@@ -88,15 +89,27 @@ module reg_bridge (
   always_ff @(posedge hclk) begin
     if (!hclk_rst_n) begin
       request_open <= 1'b0;
-      reset_seen <= 1'b0;
       settle <= 2'b00;
     end else begin
-      reset_seen <= reset_toggle_hclk;
       settle <= {settle[0], 1'b1};
       if (request_done || request_error) begin
         request_open <= 1'b0;
       end else if (open) begin
         request_open <= 1'b1;
+      end
+    end
+  end
+
+  // RESET ANSWER
+  // The answer copies bit 0 of the count before bit 1 and is cleared bit 1 first, so it changes one bit an
+  // edge. Its cleared values 00 and 01 are never a raise count, so an AHB reset cannot answer a raise.
+  always_ff @(posedge hclk) begin
+    if (!hclk_rst_n) begin
+      reset_seen <= {1'b0, reset_seen[1] & reset_seen[0]};
+    end else begin
+      reset_seen[0] <= reset_count_hclk[0];
+      if (reset_seen[0] == reset_count_hclk[0]) begin
+        reset_seen[1] <= reset_count_hclk[1];
       end
     end
   end
@@ -121,22 +134,26 @@ module reg_bridge (
   assign access_word = held_word;
   assign access_wdata = held_wdata;
 
-  // reset_seen echoes reset_toggle, so the flag can rise again at once after it fell, and it falls only when
-  // hclk has answered its latest rise. A new reset during an unanswered raise keeps that raise. The answered
-  // case is tested first because an unknown power-up state then still loads the toggle.
+  // RAISE COUNT
+  // Every new raise steps the count to a value that neither the answer to the previous raise nor a cleared
+  // answer can hold (00 to 10, then 11 and 10 in turn). A reset during an unanswered raise keeps that raise.
+  // An answered count is reloaded from the answer, which is the same value but takes the count out of an
+  // unknown power-up state.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
       busy <= 1'b0;
       acknowledge <= 1'b0;
       reset_flag <= 1'b1;
-      if (reset_flag && reset_seen_clk == reset_toggle) begin
-        reset_toggle <= reset_toggle;
+      if (!reset_flag) begin
+        reset_count <= {1'b1, reset_count[0] ^ reset_count[1]};
+      end else if (reset_seen_clk != reset_count) begin
+        reset_count <= reset_count;
       end else begin
-        reset_toggle <= !reset_seen_clk;
+        reset_count <= reset_seen_clk;
       end
     end else begin
-      if (reset_flag && reset_seen_clk == reset_toggle) begin
+      if (reset_flag && reset_seen_clk == reset_count) begin
         reset_flag <= 1'b0;
       end
 

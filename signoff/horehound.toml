@@ -87,13 +87,13 @@ reason = "Every beat is taken as a single transfer with no protection control, s
 scheme = "synchroniser"
 from = ["bridge.request_open", "bridge.reset_seen"]
 to = ["bridge.request_sync.sync_stage1", "bridge.reset_seen_sync.sync_stage1"]
-reason = "Request and reset-seen levels of the register bridge's hclk half, each sampled in clk by a two-flop synchronizer."
+reason = "Request level and the two-bit reset answer of the register bridge's hclk half, each bit sampled in clk by its own two flops. The answer changes one bit an edge, so the two bits need no common sampling."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["bridge.acknowledge", "bridge.reset_flag", "bridge.reset_toggle"]
-to = ["bridge.acknowledge_sync.sync_stage1", "bridge.reset_flag_sync.sync_stage1", "bridge.reset_toggle_sync.sync_stage1"]
-reason = "Acknowledge, core-in-reset and reset toggle levels of the register bridge's clk half, each sampled in hclk by a two-flop synchronizer."
+from = ["bridge.acknowledge", "bridge.reset_flag", "bridge.reset_count"]
+to = ["bridge.acknowledge_sync.sync_stage1", "bridge.reset_flag_sync.sync_stage1", "bridge.reset_count_sync.sync_stage1"]
+reason = "Acknowledge and core-in-reset levels and the two-bit Gray raise count of the register bridge's clk half, each bit sampled in hclk by its own two flops. The count changes one bit a raise."
 
 [[crossing]]
 scheme = "qualified"
