@@ -11,7 +11,9 @@ with no runs; each case was then run on the RTL of the trial netlist before anyt
 from a review of the scan order by clock arrival, made on copies of the frozen design's tree before and after the
 reorder. Row R28 comes from runs of the bench with seeds other than its default. Row R29 comes from a review of the
 R28 fix on a copy of the repository with added bench cases, in which the fix passed every run of close reset pulses
-and only this overlap of the two resets failed.
+and only this overlap of the two resets failed. Rows R30 to R34 come from a review of the core power grid's move from
+via stacks under the M9 straps to M5 and M6 straps, made on the grid's database and a legal placement before
+routing.
 
 Bench runs are named by their plusarg and are runs of the signoff bench unless stated otherwise. The last column
 gives the state at RTL freeze (commit d2800cb): "passes" means the run was made on that RTL and passed.
@@ -299,3 +301,48 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
        (278,400 trials) has no ERROR on an applied write and no OKAY on a lost one. Its last ERROR is at edge 7 after
        2-cycle pulses, and at edge 4 (2-edge ``hresetn``) or 5 (40-edge ``hresetn``) after 100-cycle pulses. The
        routed layouts so far are of the frozen RTL without this fix.
+   * - R30
+     - The first M5 and M6 mesh (pairs every 10.8 um, M6 from 3.0 um) was solved with analyze_power_grid on a legal
+       placement, fed over every M9 strap, with 130 mW spread by cell area. The worst drop was 66.5 mV (9.5%) on VDD
+       and 40.2 mV (5.7%) on VSS, against 21 mV. The last VDD M6 strap stood at 90.72 um, so every VDD M5 strap fed
+       the band up to the north core edge from one end.
+     - major
+     - M5 and M6 pitch halved to 5.4 um and the M6 mesh moved to start 2.5 um up, so that VDD has a strap along the
+       north edge. Solved the same way, the worst drop fell to 19.3 mV (VDD) and 24.8 mV (VSS, at the rail of R34).
+     - The review's solve on a legal placement. Sign-off's ``ir`` check on the routed design.
+     - fixed in the grid; sign-off's ``ir`` check on a routed design not yet run
+   * - R31
+     - Each M6 to M9 stack had an M7 pad 1.2 um wide, and the deck's M7.W.2 allows 0.64 um. The grid held 567 such
+       pads. M7.W.2 is not a rule that stock blocks break, so sign-off's ``drc`` fails on it. The first grid broke
+       the same rule at every rail.
+     - major
+     - The M6 to M9 connection is four cuts wide (``-max_columns 4``), so the M7 pads are 0.63 um wide. This also
+       frees M7 tracks under the M9 straps (15% closed instead of 25%).
+     - The kit's deck on windows of the grid's shapes (review). Sign-off's ``drc`` on the final GDS.
+     - fixed in the grid; sign-off's ``drc`` on a routed design not yet run
+   * - R32
+     - The power-grid stage's row-feed check asked only for one strap of each net over each row piece. It passed a
+       trial grid with M5 straps every 120 um, in which a rail of the engine pocket was fed from one strap over about
+       103 um (about 0.39 V of drop).
+     - minor
+     - The check fails any stretch of a row piece longer than the strap pitch (5.4 um), between two M5 straps of one
+       net or from either end to the nearest.
+     - The power-grid stage. It fails with M5 straps every 10.8 um (21,032 gaps) and with the straps of one pocket
+       removed (98 rows), and passes the grid as built.
+     - fixed
+   * - R33
+     - The grid script said that the M6 to M9 cuts stand 0.114 um apart. pdngen's V6 cuts overlap into continuous
+       bars at that pitch, and only the V7 and V8 cuts stand apart. The plan's sentence on the row-feed check, read
+       literally, failed every strap.
+     - minor
+     - Both texts corrected.
+     - Reading.
+     - fixed
+   * - R34
+     - One VSS rail, at y = 98.28 um between x = 106 and 108.76 um beside the west pin face of TS0, reads far worse
+       than the rails 0.54 um above and below it (about 4 mV) in every grid tried: 90.3 mV with the first grid and
+       24.8 mV with the grid of R30. It is not that rail's own load, and its rails and via stack are continuous.
+     - minor
+     - None yet. The cause was not found.
+     - Sign-off's ``ir`` check on the routed design, with the workload's own power.
+     - open

@@ -582,16 +582,27 @@ Clocks and resets
 Power
 -----
 
-* M1 rails with M2 followpins, M8 horizontal and M9 vertical straps, and via stacks down to the rails. The block's
-  supply pins are the M9 straps.
+* M1 rails with M2 followpins. Over the rows, M5 straps 0.12 um wide drop to the rails and an M6 mesh 0.288 um
+  wide crosses them, each with a VDD and VSS pair every 5.4 um. The M9 straps (1.2 um, a pair every 10.8 um) are the
+  block's supply pins and reach down to the M6 mesh only, through stacks four cuts wide. The first grid dropped from
+  each M9 strap to every rail through a stack as wide as the strap, and those stacks closed 22% of the M3 tracks,
+  where the router then left about 9,800 shorts. The M5 stacks close about 5%.
 * An upright macro's M4 supply stripes run west to east. Over each macro, M5 straps cross them at least 2.5 um
   inside both side faces, and M8 straps every 20 um join the M5 straps to the M9 straps. The M8 straps over the walls
   are kept sparse because each via stack closes M6, the layer on which nets cross a wall.
-* The walls cut the rails into pocket-length pieces, so the M9 straps stand 10.8 um apart for each net and the
-  power-grid stage fails if any piece of a row lacks an M9 strap of either net.
+* The walls cut the rails into pocket-length pieces. The power-grid stage fails if a piece of a row has a stretch
+  longer than 5.4 um, between two straps of one net or from either end to the nearest, with no M5 strap of that net.
+  Over the macros the core grid's M5 and M6 straps stop, and the macro grid takes over.
 * We expect about 130 mW at TT, with 26 mW of it in the macros (8 x 3 mW for the 256-word and 2 x 1 mW for the 64-word
-  macros). The 104 mW of logic is the earlier 74 mW for 50,000 cells, scaled to 70,000 cells (estimate). Static drop
-  is held within 3% on each rail. As a single level, the block takes the whole 3% itself.
+  macros). The 104 mW of logic is the earlier 74 mW for 50,000 cells, scaled to 70,000 cells (estimate). As a single level,
+  the block takes the whole 3% (21 mV) of static drop itself.
+* A node where an M5 and an M6 strap of one net cross serves 5.4 x 5.4 um of rows. At 4.9 uA/um2 (130 mW at 0.7 V
+  over 30,500 um2 of rows) that is 140 uA, and 210 uA where cells are densest. Along the worst path (the rail to a
+  cell midway between M5 straps, the M2 to M5 stack, M5 to the next M6 crossing, V5, M6 to the M9 stack) the drop
+  is then under 10 mV. Solved on a legal placement with power spread by cell area, the grid gave a worst drop of
+  19 mV on VDD and 25 mV on VSS, the latter at one rail beside the west pin face of TS0 that reads far worse than
+  its neighbours in every grid tried (90 mV with the first grid), for a reason not yet found. Elsewhere VSS stays
+  under 17 mV.
 
 Test
 ----

@@ -45,6 +45,21 @@ repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 check_antennas -report_file $reports/grt_antennas.rpt
 
+# REPAIR ON THE FINAL ROUTE
+# The full route above does not follow the incremental routes that the repairs were judged on. On the grid with
+# M5 and M6 straps it took 3% more wire and left -92 ps where the repairs had found no setup violation, so slew,
+# setup and hold are repaired once more on its parasitics.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_antennas -report_file $reports/grt_antennas.rpt
+
 # REPORTS
 estimate_parasitics -global_routing
 tee -file $reports/grt.rpt [list report_worst_slack -max -digits 1]
