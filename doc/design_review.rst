@@ -11,9 +11,9 @@ with no runs; each case was then run on the RTL of the trial netlist before anyt
 from a review of the scan order by clock arrival, made on copies of the frozen design's tree before and after the
 reorder. Row R28 comes from runs of the bench with seeds other than its default. Row R29 comes from a review of the
 R28 fix on a copy of the repository with added bench cases, in which the fix passed every run of close reset pulses
-and only this overlap of the two resets failed. Rows R30 to R34 come from a review of the core power grid's move from
-via stacks under the M9 straps to M5 and M6 straps, made on the grid's database and a legal placement before
-routing.
+and only this overlap of the two resets failed. A review of the R29 fix, made the same way, added its four-state
+case to that row. Rows R30 to R34 come from a review of the core power grid's move from via stacks under the M9
+straps to M5 and M6 straps, made on the grid's database and a legal placement before routing.
 
 Bench runs are named by their plusarg and are runs of the signoff bench unless stated otherwise. The last column
 gives the state at RTL freeze (commit d2800cb): "passes" means the run was made on that RTL and passed.
@@ -280,7 +280,13 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
        ``reset_seen`` and keeps its toggle at the value that the ``hclk`` half echoes again at its first edge. The
        flag then falls after about 3 ``clk`` cycles and reaches ``hclk`` only after a write's request has opened, so
        the core applies the write and the ``hclk`` half ends it with ERROR. This happened in 107 of 278,400 trials,
-       every one at edge 1 or 2 after the later release.
+       every one at edge 1 or 2 after the later release. The review of the Gray count found a third case, in the
+       four-state simulation only. Both resets fall together at power-up, ``rst_n`` is held over 2 ``clk`` edges and
+       ``hresetn`` over 5 ``hclk`` edges. The echo needs two ``hclk`` edges to clear from XX and two ``clk`` edges to
+       cross, so it is still unknown when the core reset ends. The count was reloaded only in reset, so it stayed X,
+       the core-in-reset flag stayed up and every core register access ended with ERROR. The one-bit toggle passed
+       this order. With ``hresetn`` high at power-up and first asserted after a 20-edge ``rst_n``, the same happens
+       with the toggle and with the count.
      - minor
      - The interface states the outcome, counted on ``hclk`` from the later release. An access at edge 8 or later
        completes normally, an earlier one can get ERROR, and none waits more than 7 cycles. The ERROR on an applied
@@ -289,18 +295,29 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
        echoes it one bit an edge. ``hresetn`` clears the echo bit 1 first (11 by way of 01 to 00), and neither of
        these values is ever a raise count, so a cleared echo cannot answer a raise. A new raise always moves the
        count off the value last answered, so an echo given before the raise cannot answer it either. A reset during
-       an unanswered raise still keeps that raise (R28). An answered count is reloaded from the echo, which is the
-       same value in silicon and takes the count out of the unknown power-up state in the four-state simulation.
+       an unanswered raise still keeps that raise (R28). For the four-state case, an answered count is now reloaded
+       from the echo whenever the flag is up, in reset or out of it, and no longer in reset only. The reload writes
+       back the value that the count already holds, so silicon behaves as before, but in four-state simulation the
+       count leaves its unknown power-up state as soon as the echo is known. Stepping and keeping the count in reset
+       are unchanged. This second RTL change after freeze is made for the failing four-state order.
      - test=reset_overlap (``rst_n`` pulses of 2 and 100 cycles against ``hresetn`` pulses of 2 and 40 edges, 48
        trials each, half of them spread over the grid and half within 3 ``clk`` cycles of the rise of ``hresetn``),
        ``make reset-overlap-seeds`` (seeds 1 to 16), in ``make signoff``. With the bound set one edge early (edge 6)
        the test fails on 15 of 16 seeds, on a read or write at edge 7. test=core_reset also writes at edge 5 after
-       pulses of 12 to 15 cycles, each twice, which must complete normally.
-     - fixed in the RTL: 16 of 16 seeds of ``make reset-overlap-seeds`` and of ``make core-reset-seeds`` pass, and
-       the bench, the 3840x2160 pair, coverage, mutants and the four-state simulation pass. The review's grid
-       (278,400 trials) has no ERROR on an applied write and no OKAY on a lost one. Its last ERROR is at edge 7 after
-       2-cycle pulses, and at edge 4 (2-edge ``hresetn``) or 5 (40-edge ``hresetn``) after 100-cycle pulses. The
-       routed layouts so far are of the frozen RTL without this fix.
+       pulses of 12 to 15 cycles, each twice, which must complete normally. It then gives pairs of 2-cycle pulses
+       12 to 20 cycles apart, in both parities of the count, and a write at edge 4 after the second pulse must get
+       ERROR in the address phase. This catches a mutant of the reload out of reset that clears bit 0 of an answered
+       count, after which a raise soon after steps back to the value that the old echo still holds. ``make
+       fourstate`` runs three power-up orders: both resets held for 4 ``hclk`` edges, the 2-edge ``rst_n`` inside a
+       5-edge ``hresetn``, and ``hresetn`` high at power-up and held for 4 edges after a 20-edge ``rst_n``. Before
+       the reload change the last two fail (4 errors each, every core register access answered ERROR).
+     - fixed in the RTL: after the reload change, 16 of 16 seeds of ``make reset-overlap-seeds`` and of ``make
+       core-reset-seeds`` pass, and the bench, the 3840x2160 pair, coverage, mutants and the four-state simulation
+       in all three orders pass. The review's grid (278,400 trials) has no ERROR on an applied write and no OKAY on
+       a lost one. Its last ERROR is at edge 7 after 2-cycle pulses, and at edge 4 (2-edge ``hresetn``) or 5
+       (40-edge ``hresetn``) after 100-cycle pulses. The review of the Gray count ran its grid, aligned edges and
+       two-reset cases with the reload change (38,376 trials, seed 5) and found no fault. The routed layouts so far
+       are of the frozen RTL without these changes.
    * - R30
      - The first M5 and M6 mesh (pairs every 10.8 um, M6 from 3.0 um) was solved with analyze_power_grid on a legal
        placement, fed over every M9 strap, with 130 mW spread by cell area. The worst drop was 66.5 mV (9.5%) on VDD

@@ -137,8 +137,9 @@ module reg_bridge (
   // RAISE COUNT
   // Every new raise steps the count to a value that neither the answer to the previous raise nor a cleared
   // answer can hold (00 to 10, then 11 and 10 in turn). A reset during an unanswered raise keeps that raise.
-  // An answered count is reloaded from the answer, which is the same value but takes the count out of an
-  // unknown power-up state.
+  // While the flag is up, in reset or not, an answered count is reloaded from the answer. The value is the same,
+  // but the reload takes the count out of an unknown power-up state, also when the answer becomes known only after
+  // a short core reset has ended.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
@@ -155,6 +156,12 @@ module reg_bridge (
     end else begin
       if (reset_flag && reset_seen_clk == reset_count) begin
         reset_flag <= 1'b0;
+      end
+
+      if (reset_flag && reset_seen_clk != reset_count) begin
+        reset_count <= reset_count;
+      end else if (reset_flag) begin
+        reset_count <= reset_seen_clk;
       end
 
       if (access) begin

@@ -27,7 +27,7 @@ while [ $# -gt 0 ]; do
 done
 
 mkdir -p "$out" || verdict FAIL "cannot create $out"
-rm -f "$out"/fakeram_256x128.v "$out"/fakeram_256x64.v "$out"/fourstate.vvp "$out"/compile.log "$out"/simulate.log
+rm -f "$out"/fakeram_256x128.v "$out"/fakeram_256x64.v "$out"/fourstate.vvp "$out"/compile.log "$out"/simulate*.log
 command -v iverilog > /dev/null || verdict FAIL "iverilog not found"
 
 # SOURCES
@@ -71,13 +71,24 @@ grep -v "sorry: constant selects in always_\* processes" "$out/compile.log"
 [ $status = 0 ] || verdict FAIL "compile error (see $out/compile.log)"
 
 # SIMULATE
-timeout 600 vvp -n "$out/fourstate.vvp" > "$out/simulate.log" 2>&1
-status=$?
-tail -n 30 "$out/simulate.log"
-[ $status = 124 ] && verdict FAIL "simulation timed out"
-[ $status = 0 ] || verdict FAIL "simulator exit $status (see $out/simulate.log)"
+# Each power-up order is a run of its own, and every one must pass. vvp carries on after some runtime
+# errors, so their messages fail the order too.
+orders=(together short_core late_ahb)
+failed=()
+for order in "${orders[@]}"; do
+  log=$out/simulate_$order.log
+  timeout 600 vvp -n "$out/fourstate.vvp" +order=$order > "$log" 2>&1
+  status=$?
+  echo "== order $order"
+  tail -n 30 "$log"
+  if [ $status = 124 ]; then
+    failed+=("$order (timed out)")
+  elif [ $status != 0 ]; then
+    failed+=("$order (simulator exit $status)")
+  elif ! grep -qx "FOURSTATE PASS" "$log" || grep -q "FOURSTATE FAIL\|VVP ERROR\|%load/v error" "$log"; then
+    failed+=("$order")
+  fi
+done
 
-if grep -qx "FOURSTATE PASS" "$out/simulate.log" && ! grep -q "FOURSTATE FAIL" "$out/simulate.log"; then
-  verdict PASS "no control output unknown after reset"
-fi
-verdict FAIL "control output unknown or bench error (see $out/simulate.log)"
+[ ${#failed[@]} = 0 ] && verdict PASS "no control output unknown after reset in ${#orders[@]} power-up orders"
+verdict FAIL "order ${failed[*]} (see $out/simulate_ORDER.log)"

@@ -102,14 +102,15 @@ module fourstate_tb;
 
   // EDGES SINCE RELEASE
   // Each domain is checked from the third rising edge of its clock after its reset pin rose, and then
-  // at every edge of either clock. A value is taken as it stands just before the edge.
-  int core_edges = 0;
-  int ahb_edges = 0;
+  // at every edge of either clock. A value is taken as it stands just before the edge. A domain whose
+  // pin has not yet been low is not checked, because one power-up order holds hresetn high at first.
+  int core_edges = -1;                     // -1 until rst_n has been low
+  int ahb_edges = -1;                      // -1 until hresetn has been low
 
   always @(posedge clk) begin
-    if (rst_n !== 1'b1) begin
+    if (rst_n === 1'b0) begin
       core_edges = 0;
-    end else if (core_edges < 3) begin
+    end else if (core_edges >= 0 && core_edges < 3) begin
       core_edges++;
     end
     if (core_edges >= 3) check_core();
@@ -117,9 +118,9 @@ module fourstate_tb;
   end
 
   always @(posedge hclk) begin
-    if (hresetn !== 1'b1) begin
+    if (hresetn === 1'b0) begin
       ahb_edges = 0;
-    end else if (ahb_edges < 3) begin
+    end else if (ahb_edges >= 0 && ahb_edges < 3) begin
       ahb_edges++;
     end
     if (core_edges >= 3) check_core();
@@ -210,21 +211,58 @@ module fourstate_tb;
     finish();
   end
 
+  // POWER-UP ORDERS
+  // The resets start unknown and are released between edges. In "together" both fall before the first
+  // clock edge and are held for four hclk edges. In "short_core" both fall together but rst_n is held
+  // over its two-edge minimum only, which ends before the bridge's reset answer is known on clk. In
+  // "late_ahb" hresetn is held high at power-up and first asserted after the core reset has ended.
+  string order = "together";
+
+  task automatic power_up;
+    #0.1;
+    if (order == "together") begin
+      rst_n = 1'b0;
+      hresetn = 1'b0;
+      repeat (4) @(posedge hclk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      @(negedge hclk);
+      hresetn = 1'b1;
+    end else if (order == "short_core") begin
+      rst_n = 1'b0;
+      hresetn = 1'b0;
+      repeat (2) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      repeat (4) @(posedge hclk);
+      @(negedge hclk);
+      hresetn = 1'b1;
+    end else if (order == "late_ahb") begin
+      rst_n = 1'b0;
+      hresetn = 1'b1;
+      repeat (20) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      repeat (2) @(posedge hclk);
+      @(negedge hclk);
+      hresetn = 1'b0;
+      repeat (4) @(posedge hclk);
+      @(negedge hclk);
+      hresetn = 1'b1;
+    end else begin
+      fail($sformatf("unknown power-up order %s", order));
+      finish();
+    end
+  endtask
+
   // SEQUENCE
   logic [31:0] id;
   logic [31:0] status;
 
   initial begin
-    // The resets start unknown and fall before the first clock edge. Both are held for a few cycles of
-    // the slower clock, so that every synchronous reset has acted, then released between edges.
-    #0.1;
-    rst_n = 1'b0;
-    hresetn = 1'b0;
-    repeat (4) @(posedge hclk);
-    @(negedge clk);
-    rst_n = 1'b1;
-    @(negedge hclk);
-    hresetn = 1'b1;
+    void'($value$plusargs("order=%s", order));
+    $display("order %s", order);
+    power_up();
 
     repeat (300) @(posedge clk);
     if (s_axis_tready !== 1'b1) fail($sformatf("s_axis_tready is %b after reset", s_axis_tready));
