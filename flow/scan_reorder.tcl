@@ -124,6 +124,64 @@ proc distance_to {location inst} {
     return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
+# The driver that reaches a net through repair buffers, as instance and pin, or the input port.
+proc signal_source {net} {
+    global source_of
+    set start $net
+    while {1} {
+        if {[info exists source_of($net)]} {
+            set source $source_of($net)
+            break
+        }
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            set ports [$net getBTerms]
+            set source [expr {[llength $ports] ? "port [[lindex $ports 0] getName]" : "none"}]
+            break
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set source "[$inst getName]/[[$driver getMTerm] getName]"
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    set source_of($start) $source
+    return $source
+}
+
+# Every load of the logic with its source, leaving out scan inputs and scan outputs, which the order may change.
+proc functional_sources {} {
+    global source_of
+    array unset source_of
+    set sources [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[regexp {^(BUF|HB)} [$master getName]]} {
+            continue
+        }
+        set scan_register [string match SDF* [$master getName]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal]} {
+                continue
+            }
+            if {$scan_register && [[$iterm getMTerm] getName] eq "SI"} {
+                continue
+            }
+            dict set sources "[$inst getName]/[[$iterm getMTerm] getName]" [signal_source $net]
+        }
+    }
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {[$port getIoType] eq "OUTPUT" && ![string match scan_out* [$port getName]]} {
+            dict set sources "port [$port getName]" [signal_source [$port getNet]]
+        }
+    }
+    return $sources
+}
+
+set sources_before [functional_sources]
+
 # CHAINS AS STITCHED
 set listing_name $flow_dir/scan_chains.txt
 set listing [open $listing_name]
@@ -236,11 +294,12 @@ dict for {chain members} $chains {
         incr position
     }
 
-    # The scan output follows the new last register, behind the same buffers.
+    # The scan output follows the new last register, behind the buffers that serve it alone. Placement repair can
+    # hang logic loads on a buffer of the scan output's path, and those stay where they are.
     set out_port [$block findBTerm "scan_out\[$chain\]"]
     set net [$out_port getNet]
     set tail ""
-    while {1} {
+    while {![llength [net_loads $net]]} {
         set driver [net_driver $net]
         if {$driver eq ""} {
             error "scan_out\[$chain\] has no driver"
@@ -266,5 +325,23 @@ dict for {chain members} $chains {
     puts [format "scan chain %s: %d registers, %d windows of %s ps" $chain $position [dict size $windows] $window]
 }
 close $listing
+
+# FUNCTION UNCHANGED
+# Only scan inputs and scan outputs may change their source. The first version of this script moved a buffer of
+# the scan output's path that also drove logic, and so fed that logic from another register.
+set changed 0
+set sources_after [functional_sources]
+dict for {load source} $sources_before {
+    if {![dict exists $sources_after $load] || [dict get $sources_after $load] ne $source} {
+        if {$changed < 20} {
+            puts "scan order changed the source of $load from $source to [expr {[dict exists $sources_after $load] ? [dict get $sources_after $load] : "nothing"}]"
+        }
+        incr changed
+    }
+}
+if {$changed} {
+    error "scan order changed the source of $changed logic loads"
+}
+
 file rename -force $listing_name.partial $listing_name
 puts "scan inputs moved: $moved"
