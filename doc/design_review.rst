@@ -13,7 +13,8 @@ reorder. Row R28 comes from runs of the bench with seeds other than its default.
 R28 fix on a copy of the repository with added bench cases, in which the fix passed every run of close reset pulses
 and only this overlap of the two resets failed. A review of the R29 fix, made the same way, added its four-state
 case to that row. Rows R30 to R34 come from a review of the core power grid's move from via stacks under the M9
-straps to M5 and M6 straps, made on the grid's database and a legal placement before routing.
+straps to M5 and M6 straps, made on the grid's database and a legal placement before routing. Row R35 comes from
+the sign-off workload run on copies of each flow stage's database.
 
 Bench runs are named by their plusarg and are runs of the signoff bench unless stated otherwise. The last column
 gives the state at RTL freeze (commit d2800cb): "passes" means the run was made on that RTL and passed.
@@ -363,3 +364,16 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
      - None yet. The cause was not found.
      - Sign-off's ``ir`` check on the routed design, with the workload's own power.
      - open
+   * - R35
+     - The sign-off workload passed on the netlist after the tree and failed on all 129 output lines after the
+       tree's repair. The scan order walked back from each ``scan_out`` port through every buffer and moved the
+       first one to the chain's new last register, but placement repair had hung logic loads on a buffer of that
+       path in some chains. Three logic loads (``_090416_/B``, ``_091575_/A``, ``_095556_/A2``) then took a
+       ``gain_apply`` carry, a delay-line bit and an engine gradient from the wrong registers.
+     - serious
+     - The walk stops at the first net with other loads, so that only buffers serving the scan output alone move.
+       The scan order now compares the source of every logic load and output port, through buffers, before and
+       after, and stops the flow on any change.
+     - The comparison in the scan order. It fails with the old walk (3 loads changed) and passes with the new one
+       on the same tree. The workload on the netlist after the tree's repair.
+     - fixed in the flow; the workload after the repaired tree not yet rerun

@@ -612,7 +612,8 @@ Test
 * Once the clock tree is built, each chain's clk registers are put in 10 ps windows of clock arrival at FF, the
   latest window first, and the chain snakes through one window after another. A shift path then captures at most one
   window after it launches, which saves hold buffers where neighbouring registers hang on gated branches that arrive
-  up to 100 ps apart.
+  up to 100 ps apart. The reorder changes only scan inputs and the buffers that serve a scan output alone, and the
+  flow stops if any logic load would take its data from another source.
 * A chain keeps to one clock, or crosses with a lockup latch. Synchronizer flops (every instance path that contains
   ``sync``) stay out of the chains.
 * In mode ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz.
