@@ -314,7 +314,12 @@ dict for {chain members} $chains {
     set last_net [[$previous findITerm QN] getNet]
     if {$net ne $last_net} {
         if {$tail eq ""} {
+            # The port leaves logic loads on its old net, which keeps the port's name unless renamed, and a
+            # netlist written from the database then drives the port from both nets.
             $out_port disconnect
+            if {[llength [net_loads $net]]} {
+                $net rename "scan_out_${chain}_logic"
+            }
             $out_port connect $last_net
         } else {
             $tail disconnect
@@ -341,6 +346,12 @@ dict for {load source} $sources_before {
 }
 if {$changed} {
     error "scan order changed the source of $changed logic loads"
+}
+foreach port [$block getBTerms] {
+    set namesake [$block findNet [$port getName]]
+    if {$namesake ne "NULL" && $namesake ne [$port getNet]} {
+        error "net [$port getName] is not the net of the port of that name"
+    }
 }
 
 file rename -force $listing_name.partial $listing_name
