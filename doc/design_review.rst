@@ -370,10 +370,19 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
        first one to the chain's new last register, but placement repair had hung logic loads on a buffer of that
        path in some chains. Three logic loads (``_090416_/B``, ``_091575_/A``, ``_095556_/A2``) then took a
        ``gain_apply`` carry, a delay-line bit and an engine gradient from the wrong registers.
+       With the walk fixed, a second case remained. Where the logic loads sat on the port's own net, the port
+       moved to the new last register and the old net kept the port's name, so a netlist written from the database
+       drove ``scan_out[3]``, ``[4]``, ``[6]`` and ``[7]`` from two nets. Sign-off's ``structure`` check found
+       drivers that can fight, ``equiv`` found 30 registers and 2 SRAM inputs changed, and the workload failed from
+       the second frame on (run ``current-06d211e-grt``).
      - serious
      - The walk stops at the first net with other loads, so that only buffers serving the scan output alone move.
-       The scan order now compares the source of every logic load and output port, through buffers, before and
-       after, and stops the flow on any change.
-     - The comparison in the scan order. It fails with the old walk (3 loads changed) and passes with the new one
-       on the same tree. The workload on the netlist after the tree's repair.
-     - fixed in the flow; the workload after the repaired tree not yet rerun
+       The net that a port leaves with logic loads on it is renamed. The scan order now compares the source of
+       every logic load and output port, through buffers, before and after, and stops the flow on any change or on
+       a net that has a port's name but not its port.
+     - The comparisons in the scan order. The source comparison fails with the old walk (3 loads changed), the name
+       check fails without the rename, and both pass on the same tree with the fixes. Sign-off's ``structure``,
+       ``equiv`` and ``power`` (the workload) on the globally routed database with the four nets renamed.
+     - fixed in the flow: on a copy of the globally routed database of ``current-06d211e-grt`` with the four nets
+       renamed as the scan order now does, ``structure``, ``equiv`` and ``crossings`` pass and the workload passes on
+       all 129 output lines. The flow has not been rerun from the tree with the renaming script.

@@ -120,6 +120,34 @@ this run it failed with the old walk (3 loads changed) and passed with the new o
 scan order (``cts-scan-order``, ``freeze-d2800cb-route2``) were built with the same script, and their netlists
 were not simulated.
 
+Current RTL
+-----------
+
+Run ``current-06d211e-grt`` took the current RTL (06d211e, with the bridge fixes of design review R29) through the
+same flow with the fixed scan order (flow commit b160339), stages up to the tree at 3 threads and from the tree's
+repair on at 8. Global route ended with no overflow at +15.9 ps of setup (TNS 0) and -1.0 ps of hold at SS and FF,
+with no slew, capacitance or fanout violator. Its worst setup paths end on the table clock gates' enables again::
+
+    Startpoint: registers.request_word[5]$_DFFE_PP_
+    Endpoint: tables.g_staged_exponent[14].entry_gate.icg
+      15.9   slack (MET)
+
+Before repair, setup was -136.5 ps (TNS -2,318 ps) and hold -92.3 ps. The repair on the final route added 23 hold
+buffers after the 424 of the incremental one.
+
+Sign-off's logic checks on a copy of this database (filled, not detailed-routed) found the second part of design
+review R35: the netlist drove four scan outputs from two nets each, because the net that a scan output port had
+left kept the port's name. With those four nets renamed, as the scan order now does::
+
+    PASS  structure    7 of 7 items passed, 78 s
+    PASS  equiv        6 of 6 items passed, 143 s
+    PASS  crossings    8 of 8 items passed, 138 s      (before the renaming; it does not read net names)
+    workload: 129 output lines checked, 0 failed        (power then stops, since extraction finds no routed net)
+
+The crossings check passed the bridge's new two-bit synchronizers. The rtl check, run before the renaming only,
+failed on 686 of 13,075 registers (655 of 13,096 on the frozen netlist, ``signoff/pending``), and the first it lists
+are those that equiv found behind the four scan outputs.
+
 Not checked
 -----------
 

@@ -20,3 +20,4 @@ freeze-d2800cb-drt-markers,horehound d2800cb 87480 cells,upright walls (frozen o
 mesh10-8464910-grt,horehound 8464910 87513 cells,upright walls (frozen outline),global route on the first M5 and M6 mesh (10.8 um),-92.4,-1574.1,-60.2,0,,,,power_grid_mesh.rst
 mesh10-8464910-grt-final-repair,horehound 8464910 87513 cells,upright walls (frozen outline),global route with repair on the final route (10.8 um mesh),7.4,0,8.9,0,,,,power_grid_mesh.rst
 mesh-8464910-route,horehound 8464910 87513 cells,upright walls (frozen outline),global route and detailed route on the 5.4 um mesh (stopped in its last passes),-9.6,-17.0,6.0,0,1,,,power_grid_mesh.rst
+current-06d211e-grt,horehound 06d211e 87212 cells,upright walls (frozen outline),global route with repair on the final route (5.4 um mesh; scan order fixed),15.9,0,-1.0,0,,,,power_grid_mesh.rst

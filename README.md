@@ -22,16 +22,22 @@ straps, which had closed 22% of the M3 tracks (`runs/power_grid_mesh.rst`). On i
 (snapshot 8464910) routed globally with no overflow at -9.6 ps of setup and +6.0 ps of hold, and the detailed route
 converged from 20,965 violations after its first pass to 1 in its seventh (about two hours at 12 threads). That
 run was stopped before it wrote its database, because the sign-off workload had meanwhile failed on its netlist:
-the scan order by clock arrival had fed three logic loads from wrong registers (design review R35). The scan order
-now moves only buffers that serve a scan output alone and stops the flow if any logic load changes its source.
-No layout since the scan order was introduced has been functionally correct, no routed database of the current
-flow exists, and no GDS, post-route ECO or whole sign-off run has been made on it. The only GDS so far is that of
-an earlier route (`freeze-d2800cb-drt1`, no ECO).
+the scan order by clock arrival had fed three logic loads from wrong registers, and in a second case left a net
+with a scan output's name that drove the port a second time in the written netlist (design review R35). Both are
+fixed in the flow, which now stops if any logic load changes its source or a net takes a port's name. The earlier
+layouts made with the scan order were not simulated.
+
+The current RTL (06d211e) then routed globally with no overflow at +15.9 ps of setup and -1.0 ps of hold
+(`current-06d211e-grt`). On that database, with the four nets renamed as the fixed flow does, sign-off's
+structure, equiv and crossings checks pass and the workload passes. Its tree was built before the renaming fix,
+and its detailed route had not finished when this was recorded. No routed database, GDS, post-route ECO or whole
+sign-off run exists for the current flow. The only GDS so far is that of an earlier route (`freeze-d2800cb-drt1`,
+no ECO).
 
 On the current RTL (06d211e) the bench, the 3840x2160 pair, coverage, mutants, the four-state simulation in three
 power-up orders, the core reset and the reset overlap over 16 seeds each, and the CI flow checks through placement
-pass. Gate-level simulation and the crossings check have not been run on it. What misses stands in the table
-below, in `signoff/pending` and in `doc/design_review.rst` (R34 is open). The kit-update ECO has not been started.
+pass. Gate-level simulation beyond the workload at global route has not been run on it. What misses stands in the
+table below, in `signoff/pending` and in `doc/design_review.rst` (R34 is open). The kit-update ECO has not been started.
 
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
 
@@ -63,16 +69,16 @@ bench figures) that gave the figure.
 | core reset at every seed | an access at hclk edge 8 after `rst_n` rises completes | 16 of 16 seeds of test=core_reset pass; 9 of 16 failed on the frozen RTL (design review R28) | `make core-reset-seeds` | 06d211e |
 | core reset meeting an AHB reset | an access at hclk edge 8 after the later release completes, an earlier one completes entirely or not at all | 16 of 16 seeds of test=reset_overlap pass; 10 of 16 failed on 2b8dfe7 with a write that ended with ERROR although it was applied (design review R29) | `make reset-overlap-seeds` | 06d211e |
 | gate-level simulation | every bench run on the synthesized and final netlists, from random and all-ones starts | 22 of 22 passed on the globally routed netlist of freeze-d2800cb, made before the scan order by clock arrival. The workload failed on all 129 output lines of the netlist after the tree's repair in mesh-8464910-route and passed after the tree (design review R35, fixed in the flow, not yet rerun) | signoff gatesim on freeze-d2800cb; signoff power on stage copies of mesh-8464910-route | 95913a8, 8464910 |
-| logic checks | size, structure, crossings, equiv, rtl | size, structure, crossings and equiv pass; rtl fails (655 of 13,096 registers unmatched, see `signoff/pending`) | signoff on the globally routed netlist | d2800cb |
+| logic checks | size, structure, crossings, equiv, rtl | size, structure, crossings and equiv pass; rtl fails (686 of 13,075 registers unmatched before the renaming, 655 of 13,096 on the frozen netlist, see `signoff/pending`) | signoff on a copy of the globally routed database, four nets renamed | 06d211e |
 | utilization | 52% sets the outline | outline from 52% at freeze, 401.76 x 100.44 um core | freeze-d2800cb | d2800cb |
 | standard cells | 80,000 planned (50,000 in the requirements, corrected in the plan) | 87,480 synthesized | freeze-d2800cb | d2800cb |
 | SLVT share | at most 28% of cells | 16.0% after placement repair | freeze-d2800cb | d2800cb |
 | scan shift simulation | every chain shifts at gate level | 8 of 8 chains shift back after exactly their 1,787 or 1,788 cycles with their inversion, on the globally routed netlist (the final one does not exist yet) | `scripts/scan_shift.sh` on freeze-d2800cb after global route | d2800cb |
 | floorplan, pins, scan, routing layers | as the plan states | `make check-floorplan` and `make check-pin-order` pass, and fail on their bad copies; 8 chains of 1,787 or 1,788 flops | freeze-d2800cb | d2800cb |
 | scan order | chains stitched by location, hold met without excess buffers | ordered by clock arrival in 10 ps windows after the tree: 13,334 hold buffers and hold +5.8 ps, against 16,333 and -96.6 ps stitched by location alone | cts-scan-order | d2800cb |
-| setup at SS, global route, propagated clocks, 5% OCV | WNS 0 or better at sign-off | -9.6 ps, TNS -17.0 ps, worst from `s_axis_tvalid` to `registers.select_blue` (-58.8 ps on the grid of stacks, freeze-d2800cb-route2) | mesh-8464910-route | 8464910 |
-| hold at SS and FF, global route | 0 or better at sign-off | +6.0 ps (before the post-route ECO) | mesh-8464910-route | 8464910 |
-| global-route overflow | none | 0 on every layer, M2 and M3 at 38.0% and 33.8% of their capacity | mesh-8464910-route | 8464910 |
+| setup at SS, global route, propagated clocks, 5% OCV | WNS 0 or better at sign-off | +15.9 ps, TNS 0, worst on the table clock gates' enables (-9.6 ps in mesh-8464910-route, -58.8 ps on the grid of stacks in freeze-d2800cb-route2) | current-06d211e-grt | 06d211e |
+| hold at SS and FF, global route | 0 or better at sign-off | -1.0 ps (before the post-route ECO) | current-06d211e-grt | 06d211e |
+| global-route overflow | none | 0 on every layer, M2 and M3 at 37.9% and 33.5% of their capacity | current-06d211e-grt | 06d211e |
 | clock tree, insertion and skew at SS, TT, FF | trunk along the strip, SRAMs on the register tree, gated branches balanced | clk arrival 471 to 620 ps at SS (branch means 485 to 589), 351 to 488 at TT (365 to 455), 287 to 416 at FF (300 to 380); hclk 89, 64 and 50 ps; SRAMs on their own buffers beside register leaves | `make clock-report` on freeze-d2800cb after global route | d2800cb |
 | detailed route | no violation | 20,965 violations after the first pass, 2,341, 1,466, 66, 14, 14 and 1 after the next six (124 minutes at 12 threads, 35 GB); stopped in its last passes without a database because its netlist was wrong (R35). The route through the grid of stacks left 13,368 after three passes | mesh-8464910-route | 8464910 |
 | antennas, fill, GDS | from the final database | no antenna violation (check_antennas); fillers of all three flavors; GDS streamed from that database (no ECO), fakeram cells empty | freeze-d2800cb-drt1 | d2800cb |
