@@ -345,8 +345,7 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
      - minor
      - The check fails any stretch of a row piece longer than the strap pitch (5.4 um), between two M5 straps of one
        net or from either end to the nearest.
-     - The power-grid stage. It fails with M5 straps every 10.8 um (21,032 gaps) and with the straps of one pocket
-       removed (98 rows), and passes the grid as built.
+     - The power-grid stage. It fails with M5 straps every 10.8 um (21,032 gaps) and passes the grid as built.
      - fixed
    * - R33
      - The grid script said that the M6 to M9 cuts stand 0.114 um apart. pdngen's V6 cuts overlap into continuous

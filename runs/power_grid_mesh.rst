@@ -21,7 +21,8 @@ every 5.4 um, and the M9 straps drop only to the M6 mesh, through stacks four cu
 meshes at a 10.8 um pitch. Its review (design review R30 to R34) solved it at 9.5% drop on VDD and found its M7 pads
 over the M7.W.2 width limit, so the pitch was halved and the stacks narrowed before any routing. The power-grid stage
 now also fails any stretch of a row longer than 5.4 um with no M5 strap of one net. It failed with M5 straps every
-10.8 um (21,032 gaps) and with one pocket's straps removed (98 rows), and passes the grid as built.
+10.8 um (21,032 gaps) and passes the grid as built. Its first version, which asked only for one strap of each net
+over each row piece, failed with one pocket's straps removed (98 rows).
 
 Global route
 ------------
