@@ -145,6 +145,12 @@ left kept the port's name. With those four nets renamed, as the scan order now d
     PASS  crossings    8 of 8 items passed, 138 s      (before the renaming; it does not read net names)
     workload: 129 output lines checked, 0 failed        (power then stops, since extraction finds no routed net)
 
+Its detailed route (12 threads) was stopped after the first pass, which took 32 minutes at a peak of 33 GB and
+left about as many violations as the first pass of ``mesh-8464910-route``::
+
+    [INFO DRT-0199]   Number of violations = 21334.
+    Short                0      1   1340     28    386     12    211     21    104     16    159     23     30
+
 The crossings check passed the bridge's new two-bit synchronizers. The rtl check, run before the renaming only,
 failed on 686 of 13,075 registers (655 of 13,096 on the frozen netlist, ``signoff/pending``), and the first it lists
 are those that equiv found behind the four scan outputs.

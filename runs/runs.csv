@@ -21,3 +21,4 @@ mesh10-8464910-grt,horehound 8464910 87513 cells,upright walls (frozen outline),
 mesh10-8464910-grt-final-repair,horehound 8464910 87513 cells,upright walls (frozen outline),global route with repair on the final route (10.8 um mesh),7.4,0,8.9,0,,,,power_grid_mesh.rst
 mesh-8464910-route,horehound 8464910 87513 cells,upright walls (frozen outline),global route and detailed route on the 5.4 um mesh (stopped in its last passes),-9.6,-17.0,6.0,0,1,,,power_grid_mesh.rst
 current-06d211e-grt,horehound 06d211e 87212 cells,upright walls (frozen outline),global route with repair on the final route (5.4 um mesh; scan order fixed),15.9,0,-1.0,0,,,,power_grid_mesh.rst
+current-06d211e-drt-pass0,horehound 06d211e 87212 cells,upright walls (frozen outline),first detailed-route pass on current-06d211e-grt (stopped),,,,,21334,,,power_grid_mesh.rst

@@ -30,7 +30,7 @@ layouts made with the scan order were not simulated.
 The current RTL (06d211e) then routed globally with no overflow at +15.9 ps of setup and -1.0 ps of hold
 (`current-06d211e-grt`). On that database, with the four nets renamed as the fixed flow does, sign-off's
 structure, equiv and crossings checks pass and the workload passes. Its tree was built before the renaming fix,
-and its detailed route had not finished when this was recorded. No routed database, GDS, post-route ECO or whole
+and its detailed route was stopped after the first pass (21,334 violations, as on the earlier route). No routed database, GDS, post-route ECO or whole
 sign-off run exists for the current flow. The only GDS so far is that of an earlier route (`freeze-d2800cb-drt1`,
 no ECO).
 
