@@ -384,4 +384,6 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
        ``equiv`` and ``power`` (the workload) on the globally routed database with the four nets renamed.
      - fixed in the flow: on a copy of the globally routed database of ``current-06d211e-grt`` with the four nets
        renamed as the scan order now does, ``structure``, ``equiv`` and ``crossings`` pass and the workload passes on
-       all 129 output lines. The flow has not been rerun from the tree with the renaming script.
+       all 129 output lines. Rerun from the tree with the renaming script (run ``current-06d211e-grt2``), the
+       scan order passed both comparisons, and on a filled copy of that globally routed database ``structure``,
+       ``equiv`` and ``crossings`` pass and the workload passes on all 129 output lines.
