@@ -207,9 +207,9 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $(FLOW_DIR)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(abspath $(FLOW_DIR))
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=horehound -rd in_def=$(FLOW_DIR)/final.def \
-	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.partial -rd tech_file=$(FLOW_DIR)/klayout.lyt \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(@:.gds=.partial.gds) -rd tech_file=$(FLOW_DIR)/klayout.lyt \
 	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/logs/12_gds.log
-	mv $@.partial $@
+	mv $(@:.gds=.partial.gds) $@
 
 # PLACEMENT REPORTS
 # Timing at SS, a global route with its congestion by layer, pin access of every macro pin, and a layout picture.
