@@ -175,7 +175,8 @@ $(FLOW_DIR)/9_drt.spef: $(FLOW_DIR)/9_drt.odb
 eco: $(FLOW_DIR)/10_eco.odb
 
 $(FLOW_DIR)/10_eco.inputs: $(FLOW_DIR)/9_drt.odb $(FLOW_DIR)/9_drt.spef FORCE
-	$(STAMP) $@ $(FLOW_DIR)/9_drt.odb $(FLOW_DIR)/9_drt.spef flow/eco.tcl flow/route_layers.tcl $(TCL_COMMON) $(SDC) $(CTS_SETTINGS) $(ROUTE_SETTINGS)
+	$(STAMP) $@ $(FLOW_DIR)/9_drt.odb $(FLOW_DIR)/9_drt.spef flow/eco.tcl flow/route_layers.tcl $(TCL_COMMON) $(SDC) $(CTS_SETTINGS) $(ROUTE_SETTINGS) \
+	    '=ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)'
 
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.inputs
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/10_eco.log flow/eco.tcl
@@ -210,6 +211,15 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(@:.gds=.partial.gds) -rd tech_file=$(FLOW_DIR)/klayout.lyt \
 	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/logs/12_gds.log
 	mv $(@:.gds=.partial.gds) $@
+
+# LAYOUT PICTURE
+# The final database at 0.45 um a pixel, small enough to commit under runs/.
+PICTURE_FILE ?= $(FLOW_DIR)/reports/final_small.png
+
+.PHONY: picture
+picture: $(FLOW_DIR)/final.odb
+	PICTURE_DATABASE=$< PICTURE_FILE=$(PICTURE_FILE) PICTURE_RESOLUTION=0.45 $(OPENROAD) \
+	    -log $(FLOW_DIR)/logs/picture.log scripts/layout_picture.tcl
 
 # PLACEMENT REPORTS
 # Timing at SS, a global route with its congestion by layer, pin access of every macro pin, and a layout picture.

@@ -82,3 +82,7 @@ export SCAN_ORDER_WINDOW    = 10
 # The router stops after 20 passes, so that a route ends within a few hours (the first pass alone took 40 to 50
 # minutes). Violations left at that point stay in the database and in the sign-off report.
 export DETAILED_ROUTE_END_ITERATION = 20
+
+# ECO
+# Slew margin of the repair on the routed database, in percent of the limit.
+export ECO_SLEW_MARGIN = 5
