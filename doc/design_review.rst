@@ -14,7 +14,8 @@ R28 fix on a copy of the repository with added bench cases, in which the fix pas
 and only this overlap of the two resets failed. A review of the R29 fix, made the same way, added its four-state
 case to that row. Rows R30 to R34 come from a review of the core power grid's move from via stacks under the M9
 straps to M5 and M6 straps, made on the grid's database and a legal placement before routing. Row R35 comes from
-the sign-off workload run on copies of each flow stage's database.
+the sign-off workload run on copies of each flow stage's database. Rows R36 to R39 come from the first whole
+sign-off run of a routed database (run ``full-06d211e-noeco``).
 
 Bench runs are named by their plusarg and are runs of the signoff bench unless stated otherwise. The last column
 gives the state at RTL freeze (commit d2800cb): "passes" means the run was made on that RTL and passed.
@@ -362,7 +363,8 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
      - minor
      - None yet. The cause was not found.
      - Sign-off's ``ir`` check on the routed design, with the workload's own power.
-     - open
+     - not seen at sign-off: in ``full-06d211e-noeco`` the rail reads 0.1 mV on both nets. That check fails
+       elsewhere, at the TA macros (R39 and ``signoff/pending``). The cause of the review's figure was not found.
    * - R35
      - The sign-off workload passed on the netlist after the tree and failed on all 129 output lines after the
        tree's repair. The scan order walked back from each ``scan_out`` port through every buffer and moved the
@@ -387,3 +389,39 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
        all 129 output lines. Rerun from the tree with the renaming script (run ``current-06d211e-grt2``), the
        scan order passed both comparisons, and on a filled copy of that globally routed database ``structure``,
        ``equiv`` and ``crossings`` pass and the workload passes on all 129 output lines.
+   * - R36
+     - The router ended with one marker that 20 passes did not clear: M4 spacing between TA0's ``rd_out[0]`` and
+       TA1's obstruction. The floorplan stacks TA0 directly on TA1 (both from the track at y = 95.52 um) with the
+       same orientation, so TA0's lowest pin, 0.048 um above its edge, lies within the wide-metal spacing of the
+       obstruction below. The earlier route of this grid ended on the same marker.
+     - minor
+     - Mirror TA0 about the x axis (R180, pins still east), as the upper macro of the CL and GG columns is, or
+       leave a gap between the two. Not yet made, since it needs a rebuild from the floorplan.
+     - Sign-off's ``routing`` check and the router's own markers.
+     - open (``signoff/pending``)
+   * - R37
+     - Sign-off's ``port_buffers`` item found ``scan_out[0]`` on a net with logic. The scan order moves each port
+       to its chain's new last register, and where that register's output also drives logic (an inverter in chain
+       0), the port hangs on that net with no buffer.
+     - minor
+     - A buffer of its own for every output port whose net reaches a cell other than a buffer, placed by the ECO
+       stage on the routed database. Written and tried on the routed database in a scratch session (it buffered
+       ``scan_out[0]`` alone), not yet run as a stage.
+     - Sign-off's ``electrical`` check.
+     - open (``signoff/pending``)
+   * - R38
+     - Clock slew at TT reached 191.7 ps against 60 ps on 260 of 14,321 clock pins. The leaf buffers switch in
+       about 10 ps, but a leaf net of up to 40 um runs through up to 1.5 kohm of thin metal and vias, so the last
+       wire adds up to 56 ps of delay. The flow sized the tree for M5 wires.
+     - serious
+     - Not yet made. Candidates are a smaller leaf diameter, a non-default rule or higher layers for leaf nets,
+       and the flow's clock wire estimate set to the layers the router uses.
+     - Sign-off's ``clocks`` check, and the clock report at TT.
+     - open (``signoff/pending``)
+   * - R39
+     - Static drop reached 3.20% on VDD and 3.33% on VSS, against 3%, at the solver's node for TA0 and TA1, which
+       carries the 1 mW that the specification's limits give each small fakeram. The standard cells' worst is 1.0%.
+     - minor
+     - Not yet made. The macro grid over the TA stack is the first candidate.
+     - Sign-off's ``ir`` check.
+     - open (``signoff/pending``)

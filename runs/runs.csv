@@ -22,3 +22,7 @@ mesh10-8464910-grt-final-repair,horehound 8464910 87513 cells,upright walls (fro
 mesh-8464910-route,horehound 8464910 87513 cells,upright walls (frozen outline),global route and detailed route on the 5.4 um mesh (stopped in its last passes),-9.6,-17.0,6.0,0,1,,,power_grid_mesh.rst
 current-06d211e-grt,horehound 06d211e 87212 cells,upright walls (frozen outline),global route with repair on the final route (5.4 um mesh; scan order fixed),15.9,0,-1.0,0,,,,power_grid_mesh.rst
 current-06d211e-drt-pass0,horehound 06d211e 87212 cells,upright walls (frozen outline),first detailed-route pass on current-06d211e-grt (stopped),,,,,21334,,,power_grid_mesh.rst
+current-06d211e-grt2,horehound 06d211e 87212 cells,upright walls (frozen outline),tree and global route rerun with the scan-order renaming (5.4 um mesh),1.7,0,7.0,0,,,,route_06d211e.rst
+current-06d211e-route,horehound 06d211e 87212 cells,upright walls (frozen outline),detailed route of current-06d211e-grt2 (20 passes) and fill; extracted timing before any ECO,47.4,0,-5.2,0,1,,,route_06d211e.rst
+current-06d211e-eco,horehound 06d211e 87212 cells,upright walls (frozen outline),ECO on current-06d211e-route: repair then reroute (stopped by the memory limit in the first pass),,,,,,,,route_06d211e.rst
+full-06d211e-noeco,horehound 06d211e 87212 cells,upright walls (frozen outline),whole sign-off run in both modes on the filled current-06d211e-route (SIGNOFF FAIL),48.4,0,-5.2,0,1,13746,56,route_06d211e.rst

@@ -6,38 +6,32 @@ luminance and mean gradient of every 64x64 tile; in the vertical blanking a gain
 forms a power-law contrast term for each through two programmable tables, upsamples and multiplies them into one gain
 per tile and smooths the grid against the previous frame. The next frame is multiplied, pixel by pixel, by a bilinear
 interpolation of that grid, 12 cycles after it enters. Registers sit behind an AHB-Lite slave on their own clock. The
-block is one flat level for ASAP7 at 1.06 GHz with ten SRAM macros.
+block is one flat level for ASAP7 at 1.06 GHz with ten SRAM macros, so flat timing across a hierarchy does not
+apply.
 
-![Frozen design, routed with violations left](runs/frozen_routed_first_pass.png)
+![Current RTL, routed and filled, supply nets hidden](runs/current_routed.png)
 
-**Status: RTL frozen, three fixes since, not yet routed to the end, not signed off.** RTL froze at commit d2800cb,
-and its outline was set then (below). Three RTL changes have been made since, each for a failing test or review
-(design review R28 and R29): at 2b8dfe7 a second core reset shortly after a first no longer makes a register access
-at `hclk` edge 8 after the release get ERROR, and at 9992166 and 06d211e the bridge counts core-reset raises in Gray
-code, so that an AHB reset can no longer answer one (a write had ended with ERROR although it was applied), and the
-count leaves the unknown power-up state after a short core reset in four-state simulation.
+**Status: RTL frozen, three fixes since, routed to GDS, not signed off.** RTL froze at commit d2800cb, and its
+outline was set then (below). Three RTL changes have been made since, each for a failing test or review (design
+review R28 and R29): at 2b8dfe7 a second core reset shortly after a first no longer makes a register access at
+`hclk` edge 8 after the release get ERROR, and at 9992166 and 06d211e the bridge counts core-reset raises in Gray
+code, so that an AHB reset can no longer answer one, and the count leaves the unknown power-up state after a short
+core reset in four-state simulation.
 
-The core power grid now reaches the rails through M5 and M6 straps every 5.4 um instead of via stacks under the M9
-straps, which had closed 22% of the M3 tracks (`runs/power_grid_mesh.rst`). On it the frozen RTL with the R28 fix
-(snapshot 8464910) routed globally with no overflow at -9.6 ps of setup and +6.0 ps of hold, and the detailed route
-converged from 20,965 violations after its first pass to 1 in its seventh (about two hours at 12 threads). That
-run was stopped before it wrote its database, because the sign-off workload had meanwhile failed on its netlist:
-the scan order by clock arrival had fed three logic loads from wrong registers, and in a second case left a net
-with a scan output's name that drove the port a second time in the written netlist (design review R35). Both are
-fixed in the flow, which now stops if any logic load changes its source or a net takes a port's name. The earlier
-layouts made with the scan order were not simulated.
+The current RTL (06d211e) has been routed in detail, filled and streamed to GDS with the flow of commit 92372f6
+(run `current-06d211e-route`, `runs/route_06d211e.rst`). The router converged from 21,056 violations to one, which
+the floorplan causes: TA0 stands directly on TA1, so its lowest pin lies within the M4 spacing of TA1's obstruction
+(design review R36). The whole sign-off run in both modes on that database (`full-06d211e-noeco`) ended SIGNOFF
+FAIL. 22 checks pass, among them the bench on the final netlist, equiv, crossings, lvs, drc, grid and power, and
+setup passes with +48.4 ps at SS. Hold misses by 5.2 ps at FF on 18 endpoints, 12 pins miss the slew limit by up
+to 8 ps, one scan output has no buffer, the clock slew at TT reaches 191.7 ps against 60 on 260 leaf pins, two scan
+head registers miss the port skew, the static drop reads 3.2% and 3.3% at the TA macros, and the rtl check still
+pairs registers by names that synthesis spells differently. Each miss stands in `signoff/pending` with its cause.
+The ECO stage that would repair hold and slew did not complete: its detailed route worked over every net again and
+ran out of memory beside the sign-off run. The GDS is therefore that of the detailed route, without an ECO.
 
-The current RTL (06d211e) then routed globally with no overflow at +15.9 ps of setup and -1.0 ps of hold
-(`current-06d211e-grt`). On that database, with the four nets renamed as the fixed flow does, sign-off's
-structure, equiv and crossings checks pass and the workload passes. Its tree was built before the renaming fix,
-and its detailed route was stopped after the first pass (21,334 violations, as on the earlier route). No routed database, GDS, post-route ECO or whole
-sign-off run exists for the current flow. The only GDS so far is that of an earlier route (`freeze-d2800cb-drt1`,
-no ECO).
-
-On the current RTL (06d211e) the bench, the 3840x2160 pair, coverage, mutants, the four-state simulation in three
-power-up orders, the core reset and the reset overlap over 16 seeds each, and the CI flow checks through placement
-pass. Gate-level simulation beyond the workload at global route has not been run on it. What misses stands in the
-table below, in `signoff/pending` and in `doc/design_review.rst` (R34 is open). The kit-update ECO has not been started.
+The project's own checks ran on the same database: the scan shift through all eight chains, the clock report at
+SS, TT and FF, the kit-update margin and the hand-off views. The kit-update ECO has not been started.
 
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
 
@@ -68,23 +62,25 @@ bench figures) that gave the figure.
 | four-state simulation | no control output unknown after reset | pass in three power-up orders (both resets together, a 2-cycle core reset inside a 5-edge AHB reset, an AHB reset after the core reset); the second failed on 9992166 | `make fourstate` | 06d211e |
 | core reset at every seed | an access at hclk edge 8 after `rst_n` rises completes | 16 of 16 seeds of test=core_reset pass; 9 of 16 failed on the frozen RTL (design review R28) | `make core-reset-seeds` | 06d211e |
 | core reset meeting an AHB reset | an access at hclk edge 8 after the later release completes, an earlier one completes entirely or not at all | 16 of 16 seeds of test=reset_overlap pass; 10 of 16 failed on 2b8dfe7 with a write that ended with ERROR although it was applied (design review R29) | `make reset-overlap-seeds` | 06d211e |
-| gate-level simulation | every bench run on the synthesized and final netlists, from random and all-ones starts | 22 of 22 passed on the globally routed netlist of freeze-d2800cb, made before the scan order by clock arrival. The workload failed on all 129 output lines of the netlist after the tree's repair in mesh-8464910-route and passed after the tree (design review R35, fixed in the flow, not yet rerun) | signoff gatesim on freeze-d2800cb; signoff power on stage copies of mesh-8464910-route | 95913a8, 8464910 |
-| logic checks | size, structure, crossings, equiv, rtl | size, structure, crossings and equiv pass; rtl fails (686 of 13,075 registers unmatched before the renaming, 655 of 13,096 on the frozen netlist, see `signoff/pending`) | signoff on a copy of the globally routed database, four nets renamed | 06d211e |
-| utilization | 52% sets the outline | outline from 52% at freeze, 401.76 x 100.44 um core | freeze-d2800cb | d2800cb |
+| gate-level simulation | every bench run on the synthesized and final netlists, from random and all-ones starts | 22 of 22 pass on the routed, filled netlist | full-06d211e-noeco | 06d211e |
+| logic checks | size, structure, crossings, equiv, rtl | size, structure, crossings and equiv pass; rtl fails on 656 of 13,102 registers and 20 SRAM inputs, which it pairs by names that synthesis spells differently (`signoff/pending`) | full-06d211e-noeco | 06d211e |
+| utilization | 52% sets the outline | outline from 52% at freeze, 401.76 x 100.44 um core; 56% after routing (22,482 um2 with the macros) | freeze-d2800cb; current-06d211e-route | d2800cb; 06d211e |
 | standard cells | 80,000 planned (50,000 in the requirements, corrected in the plan) | 87,480 synthesized | freeze-d2800cb | d2800cb |
-| SLVT share | at most 28% of cells | 16.0% after placement repair | freeze-d2800cb | d2800cb |
-| scan shift simulation | every chain shifts at gate level | 8 of 8 chains shift back after exactly their 1,787 or 1,788 cycles with their inversion, on the globally routed netlist (the final one does not exist yet) | `scripts/scan_shift.sh` on freeze-d2800cb after global route | d2800cb |
-| floorplan, pins, scan, routing layers | as the plan states | `make check-floorplan` and `make check-pin-order` pass, and fail on their bad copies; 8 chains of 1,787 or 1,788 flops | freeze-d2800cb | d2800cb |
+| SLVT share | at most 28% of cells | 19.1% of the synthesized cells (`make check-vt`); 13.3% of the 101,882 cells of the routed netlist, fillers and taps left out | `make check-vt`; current-06d211e-route | 06d211e |
+| scan shift simulation | every chain shifts at gate level | 8 of 8 chains of 1,788 flops shift back after exactly 1,788 cycles on the routed, filled database; the copies with two chains swapped and with one scan enable tied low both fail | `make scan-shift` on current-06d211e-route | 06d211e |
+| floorplan, pins, scan, routing layers | as the plan states | `make check-floorplan` and `make check-pin-order` pass, and fail on their bad copies; 8 chains of 1,788 flops | current-06d211e-grt2 | 06d211e |
 | scan order | chains stitched by location, hold met without excess buffers | ordered by clock arrival in 10 ps windows after the tree: 13,334 hold buffers and hold +5.8 ps, against 16,333 and -96.6 ps stitched by location alone | cts-scan-order | d2800cb |
-| setup at SS, global route, propagated clocks, 5% OCV | WNS 0 or better at sign-off | +15.9 ps, TNS 0, worst on the table clock gates' enables (-9.6 ps in mesh-8464910-route, -58.8 ps on the grid of stacks in freeze-d2800cb-route2) | current-06d211e-grt | 06d211e |
-| hold at SS and FF, global route | 0 or better at sign-off | -1.0 ps (before the post-route ECO) | current-06d211e-grt | 06d211e |
-| global-route overflow | none | 0 on every layer, M2 and M3 at 37.9% and 33.5% of their capacity | current-06d211e-grt | 06d211e |
-| clock tree, insertion and skew at SS, TT, FF | trunk along the strip, SRAMs on the register tree, gated branches balanced | clk arrival 471 to 620 ps at SS (branch means 485 to 589), 351 to 488 at TT (365 to 455), 287 to 416 at FF (300 to 380); hclk 89, 64 and 50 ps; SRAMs on their own buffers beside register leaves | `make clock-report` on freeze-d2800cb after global route | d2800cb |
-| detailed route | no violation | 20,965 violations after the first pass, 2,341, 1,466, 66, 14, 14 and 1 after the next six (124 minutes at 12 threads, 35 GB); stopped in its last passes without a database because its netlist was wrong (R35). The route through the grid of stacks left 13,368 after three passes | mesh-8464910-route | 8464910 |
-| antennas, fill, GDS | from the final database | no antenna violation (check_antennas); fillers of all three flavors; GDS streamed from that database (no ECO), fakeram cells empty | freeze-d2800cb-drt1 | d2800cb |
-| sign-off in both modes at SS, TT and FF | SIGNOFF PASS | not yet run whole; `make early` passes on the frozen placement | | |
-| static IR drop | 3% per rail | not run by sign-off. Solved on a legal placement with power spread by cell area: 19.3 mV on VDD (2.8%) and 24.8 mV on VSS (3.5%), the latter at one rail beside TS0 that is worse in every grid (design review R34) | analyze_power_grid in the grid's review | c850d24 |
-| kit-update margin, setup at SS | margin kept at freeze | 40 ps lost: setup -14.0 to -54.2 ps at SS, hold at FF -46.7 to -54.3 ps, on global-route estimates, not extraction | `make kit-margin` on freeze-d2800cb after global route | d2800cb |
+| setup at SS, propagated clocks, extracted, 5% OCV | WNS 0 or better | +48.4 ps at SS, TNS 0, in both modes (+1.7 ps at global route, worst on the table clock gates' enables) | full-06d211e-noeco; current-06d211e-grt2 | 06d211e |
+| hold at SS and FF, extracted | 0 or better | -5.2 ps at FF, 18 of 29,652 endpoints, 23.6 ps in all, without an ECO (+7.0 ps at global route) | full-06d211e-noeco; current-06d211e-grt2 | 06d211e |
+| global-route overflow | none | 0 on every layer | current-06d211e-grt2 | 06d211e |
+| clock tree, insertion and skew at SS, TT, FF | trunk along the strip, SRAMs on the register tree, gated branches balanced | clk at SS: ungated registers 342.6 to 355.4 ps, SRAMs 353.7 to 360.5, `registers.active_gate` 343.7 to 345.7, `engine.engine_gate` 277.2 to 294.0 (65 ps before the rest); TT 256.2 to 265.4 for the registers (engine 203.3 to 215.3); FF 207.4 to 214.7 (engine 162.5 to 172.0); hclk 62.5 to 64.9, 45.4 to 47.2 and 35.9 to 37.3. Sign-off: clock slew at TT 191.7 ps against 60 on 260 leaf pins (design review R38), port skew 93.8 ps against 47.2 on two scan head registers | `make clock-report` on current-06d211e-route; full-06d211e-noeco | 06d211e |
+| detailed route | no violation | 21,056 violations after the first pass, then 2,346, 1,502, 56, 7, 7, and 1 from the seventh pass to the twentieth (1 h 55 min at 12 threads, 35.4 GB). The one left is TA0's lowest pin against TA1's obstruction (design review R36) | current-06d211e-route | 06d211e |
+| antennas, fill, GDS | from the final database | no antenna violation after the route; fillers of all three flavors; GDS streamed from the filled route without an ECO, fakeram cells empty | current-06d211e-route | 06d211e |
+| sign-off in both modes at SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing, ir, slack, clocks and electrical fail, rtl is open, every miss in `signoff/pending` | full-06d211e-noeco | 06d211e |
+| slew, capacitance, fanout, port buffers | no violation | 2 pins at SS and 10 scan-enable pins at FF over 320 ps (worst 327.8 ps); `scan_out[0]` shares its net with logic (design review R37) | full-06d211e-noeco | 06d211e |
+| power, workload activity | reported | 80.1 mW | full-06d211e-noeco | 06d211e |
+| static IR drop | 3% per rail | 3.20% on VDD and 3.33% on VSS, at the node of TA0 and TA1 (1 mW each); the standard cells' worst is 1.0%, and the rail of design review R34 reads 0.1 mV | full-06d211e-noeco | 06d211e |
+| kit-update margin, setup at SS | margin kept at freeze | 32.5 ps lost: setup at SS +48.4 ps with the platform's rules and +15.9 ps with M2 to M7 capacitance raised 12%, both on extraction of the routed database; hold at FF -5.2 and -4.9 ps | `make kit-margin` on current-06d211e-route | 06d211e |
 | kit-update ECO | zero banned cells, 90% unmoved, all targets met | not started | | |
 
 The fakeram views are typical-only, so every timing figure that involves an SRAM path is an estimate.
@@ -96,6 +92,7 @@ The fakeram views are typical-only, so every timing figure that involves an SRAM
 - `doc/integration.rst`: the outline, pins, clocks, supplies and hand-off views for the chip team.
 - `doc/design_review.rst`: review findings and the runs that cover them.
 - `runs/`: the table of runs (`runs/runs.csv`) and a short record of each run that decided something.
+- `runs/signoff.csv`: the main figures of the last whole sign-off run, written by `signoff run` with `--record`.
 
 ## Tools
 
@@ -126,7 +123,8 @@ Outside CI:
 
 | target | what it does |
 |---|---|
-| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run and every own check below (not yet run to its end) |
+| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run and every own check below (not yet run as one target; its parts have run separately) |
+| `make picture` | the final database's picture at 0.45 um a pixel, as committed under `runs/` |
 | `make final gds` | clock tree, global route, detailed route, ECO, fill and GDS (`build/flow/final.odb`, `final.gds`) |
 | `make core-reset-seeds` | test=core_reset of the bench with seeds 1 to 16 |
 | `make reset-overlap-seeds` | test=reset_overlap of the bench with seeds 1 to 16 |
