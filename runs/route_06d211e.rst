@@ -56,7 +56,7 @@ Sign-off
 --------
 
 Run ``full-06d211e-noeco`` is ``signoff run signoff/horehound.toml --record`` on this database, filled
-(``make final FINAL_SOURCE=9_drt``) and streamed, in both modes at SS, TT and FF with extracted parasitics. It took
+by ``flow/finish.tcl`` with ``FINAL_SOURCE=9_drt`` in a folder of its own and streamed, in both modes at SS, TT and FF with extracted parasitics. It took
 53 minutes alongside the stopped ECO below::
 
     FAIL  electrical   8 of 13 items passed
@@ -85,7 +85,7 @@ main figures to ``runs/signoff.csv``.
 
 Each miss has a row in ``signoff/pending`` with its cause:
 
-* Hold and the two SS slew pins are what the ECO stage is for.
+* Hold and the slew pins are what the ECO stage is for.
 * ``scan_out[0]`` hangs on its chain's last register, whose output also drives an inverter (design review R37).
 * The clock slew at TT comes from the leaf nets. Their buffers switch in about 10 ps, but a leaf of 14 flops runs
   through up to 1.5 kohm of thin metal and vias, so its last wire adds 56 ps of delay and the slew at the flops
@@ -102,13 +102,46 @@ Extraction of the routed database gave +47.4 ps of setup and -5.2 ps of hold bef
 (run ``current-06d211e-eco``, 6 threads, beside the sign-off run) added 13 hold buffers, took hold to its 10 ps
 margin on the estimates, and marked 1,167 nets for rerouting. Its global route of the whole design then gave the
 detailed router guides for every net, and the router's first pass worked over the whole die as a full route does
-(track assignment of 418,424 vertical wires, 27.7 GB at 20% of the pass). The kernel stopped it for want of
-memory at 31.8 GB, about 20 minutes into that pass, while the sign-off run was using the rest. An ECO that routes again only the nets it touched needs an incremental global route, which
-stopped the first repair with GRT-0703 when it was tried before, so the stage needs rework before it can run.
+(track assignment of 418,424 vertical wires, 27.7 GB at 20% of the pass). The kernel stopped it for want of memory
+at 31.8 GB, about 20 minutes into that pass, while the sign-off run was using the rest.
 
-The stage now also gives every output port whose net reaches logic a buffer of its own, and repairs slew with a 5%
-margin. Both were written after this run. The buffer loop was tried on the routed database in a scratch session,
-where it buffered ``scan_out[0]`` alone. Neither has run as part of the stage.
+A trial in a scratch folder (12 threads, nothing else running) then ran a copy of the stage with the port buffers
+and the slew margin below, and with an incremental global route: the whole design was routed globally first, the
+incremental route was opened before the edits and closed after the touched nets had lost their wires. The GRT-0703
+error that had stopped an earlier incremental attempt did not recur. The copy buffered ``scan_out[0]`` alone,
+repaired 7 slew violations and added 83 hold buffers, and marked 1,182 nets. The detailed router again assigned
+tracks to every net (418,457 vertical wires) and took 31 minutes over its first pass, at a peak of 36.7 GB. That
+pass ended with 1,458 violations against 21,056 in the full route's first pass, so the kept wires shorten the later
+passes, but an ECO on this database costs at least half an hour of routing at 12 threads. The trial was stopped
+after that pass to leave the session's end clear, and its database was not kept.
+
+The stage as committed now holds the port buffers and the 5% slew margin, written after the sign-off run. It has
+not run with them, and it still routes globally from scratch rather than incrementally as the trial did.
+
+Own checks
+----------
+
+On the same filled database (flow of commit 92372f6):
+
+=====================  ==================================================================================
+check                  result
+=====================  ==================================================================================
+``make scan-shift``    8 chains of 1,788 flops shift back after exactly 1,788 cycles; the copies with two
+                       chains swapped and with one scan enable tied low both fail
+``make clock-report``  clk at SS: ungated registers 342.6 to 355.4 ps, SRAMs 353.7 to 360.5,
+                       ``registers.active_gate`` 343.7 to 345.7, ``engine.engine_gate`` 277.2 to 294.0;
+                       hclk 62.5 to 64.9 ps. TT and FF scale alike (registers 256.2 to 265.4 and 207.4 to
+                       214.7 ps)
+``make kit-margin``    setup at SS +48.4 ps with the platform's rules, +15.9 ps with M2 to M7 capacitance
+                       raised 12%; hold at FF -5.2 and -4.9 ps
+``make handoff``       LEF, Liberty at three corners, netlists, SPEF, SDC of both modes, pin order and GDS
+                       written; the pin order check passed
+=====================  ==================================================================================
+
+The engine's gated branch reaches its 5,313 flops about 65 ps before the ungated registers at SS, which the gated
+branches' balancing was meant to prevent. Setup passes across it at sign-off, and it was not changed here.
+``make check-floorplan``, ``make check-pin-order`` and ``make check-vt`` (19.1% SLVT in the synthesized netlist)
+passed on the placed database of this flow, and the first two failed on their bad copies.
 
 Not run or not checked
 ----------------------
