@@ -113,7 +113,7 @@ repaired 7 slew violations and added 83 hold buffers, and marked 1,182 nets. The
 tracks to every net (418,457 vertical wires) and took 31 minutes over its first pass, at a peak of 36.7 GB. That
 pass ended with 1,458 violations against 21,056 in the full route's first pass, so the kept wires shorten the later
 passes, but an ECO on this database costs at least half an hour of routing at 12 threads. The trial was stopped
-after that pass to leave the session's end clear, and its database was not kept.
+after that pass, and its database was not kept.
 
 The stage as committed now holds the port buffers and the 5% slew margin, written after the sign-off run. It has
 not run with them, and it still routes globally from scratch rather than incrementally as the trial did.

@@ -29,7 +29,7 @@ head registers miss the port skew, the static drop reads 3.2% and 3.3% at the TA
 pairs registers by names that synthesis spells differently. Each miss stands in `signoff/pending` with its cause.
 The ECO stage that would repair hold and slew did not complete: its detailed route worked over every net again and
 ran out of memory beside the sign-off run, and a trial with an incremental global route was stopped after
-its 31-minute first pass to end the session on time. The GDS is therefore that of the detailed route, without an ECO.
+its 31-minute first pass. The GDS is therefore that of the detailed route, without an ECO.
 
 The project's own checks ran on the same database: the scan shift through all eight chains, the clock report at
 SS, TT and FF, the kit-update margin and the hand-off views. The kit-update ECO has not been started.
