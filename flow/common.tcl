@@ -136,3 +136,22 @@ proc clock_port {iterm} {
     }
     error "no clock port found behind [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
+
+# PORT BUFFERS
+# Every output port whose net reaches a cell other than a buffer gets a buffer of its own. The scan order can hang
+# a scan output on its last register's net beside logic loads.
+proc buffer_output_ports {} {
+    foreach port [[ord::get_db_block] getBTerms] {
+        set net [$port getNet]
+        if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} {
+            continue
+        }
+        set logic [lsearch -all -inline -not -regexp \
+            [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}] {^(BUF|HB)}]
+        if {[llength $logic]} {
+            puts "port buffer for [$port getName], whose net reaches $logic"
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_ports [$port getName]] \
+                -buffer_name port_buffer
+        }
+    }
+}

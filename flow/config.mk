@@ -38,6 +38,7 @@ export SYNTH_HIERARCHICAL    = 0
 # Register arrays stay registers with their own names, which the sign-off's RTL match needs. With the default
 # memory inference, arrays such as s8_low were merged into one wide word named after element 0.
 export SYNTH_SLANG_ARGS      = --no-implicit-memories
+# The sign-off's read keeps those arrays as memories, so their bits are renamed to its memory word names.
 # Passed on make's command line as well, because the platform assigns it after this file.
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
@@ -70,7 +71,16 @@ export REPAIR_MAX_SLVT    = 28
 export CTS_CLUSTER_SIZE     = 20
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_BUFFER_DISTANCE  = 60
-export HOLD_SLACK_MARGIN    = 10
+# Leaves wider than this are split after the tree is built, and gated branches that arrive earlier than the
+# ungated registers by more than the tolerance get delay in front of their gate (ps).
+export CTS_LEAF_SPAN         = 20
+export CTS_BALANCE_TOLERANCE = 10
+# Hold margin for the repairs before detailed routing. Extraction read the worst hold 12 ps below the global
+# route's estimate (current-06d211e-grt2 against current-06d211e-route), so the margin covers that gap.
+export HOLD_SLACK_MARGIN    = 20
+# Slew margin of every repair_design before detailed routing, in percent of the limit. Sign-off found 12 pins up
+# to 8 ps (2.5%) over the limit on a route whose repairs had no margin.
+export SLEW_MARGIN          = 10
 # Hold repair may add this share of the cell count in buffers. At 20% the first tree ran out with 84 ps to go.
 export HOLD_BUFFER_PERCENT  = 40
 
@@ -84,5 +94,7 @@ export SCAN_ORDER_WINDOW    = 10
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # ECO
-# Slew margin of the repair on the routed database, in percent of the limit.
+# Slew margin of the repair on the routed database, in percent of the limit, and its hold margin in ps. The routed
+# database is repaired on extracted wires, so the margins stay small.
 export ECO_SLEW_MARGIN = 5
+export ECO_HOLD_MARGIN = 3

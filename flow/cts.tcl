@@ -85,6 +85,102 @@ proc driver_location {net} {
     return [[$iterm getInst] getLocation]
 }
 
+# WIDE LEAVES
+# The tree builder splits a gated branch's sinks by halving their bounding box, and a gated branch whose registers
+# lie far apart got leaves up to 74 by 65 um across with 14 loads, whose thin wires gave 192 ps of slew at TT. Each
+# leaf wider than CTS_LEAF_SPAN is cut by halving its sinks along the longer side until every part fits, and each
+# part gets a buffer of its own at its centre, on the same input net as the leaf buffer.
+proc sink_span {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+
+proc split_sinks {iterms limit} {
+    lassign [sink_span $iterms] width height
+    if {max($width, $height) <= $limit || [llength $iterms] < 2} {
+        return [list $iterms]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set keyed [lmap iterm $iterms {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]
+    set keyed [lsort -integer -index 1 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set low [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 0}]
+    set high [lmap entry [lrange $keyed $half end] {lindex $entry 0}]
+    return [concat [split_sinks $low $limit] [split_sinks $high $limit]]
+}
+
+proc centre {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+set leaf_limit [expr {round($::env(CTS_LEAF_SPAN) * [$block getDbUnitsPerMicron])}]
+set split_count 0
+set split_leaves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] || ![drives_flops $net]} {
+        continue
+    }
+    set parts [split_sinks $sinks $leaf_limit]
+    if {[llength $parts] < 2} {
+        continue
+    }
+    incr split_leaves
+    set leaf_buffer [$driver getInst]
+    set feed [[$leaf_buffer findITerm A] getNet]
+    lassign [$leaf_buffer getLocation] buffer_x buffer_y
+    set kept [lindex [lsort -integer -index 1 [lmap part $parts {
+        lassign [centre $part] x y
+        list $part [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+    }]] 0 0]
+    foreach part $parts {
+        if {$part eq $kept} {
+            continue
+        }
+        set name clkleaf_split_$split_count
+        set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+        set part_net [odb::dbNet_create $block ${name}_net]
+        $part_net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $part_net
+        foreach iterm $part {
+            $iterm disconnect
+            $iterm connect $part_net
+        }
+        $buffer setLocation {*}[centre $part]
+        $buffer setPlacementStatus PLACED
+        incr split_count
+    }
+}
+puts "wide leaves: $split_leaves split, $split_count buffers added"
+
+# SRAM CLOCK BUFFERS
 foreach {name pin root} $sram_clock_pins {
     set box [$pin getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -126,6 +222,96 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+
+# GATED BRANCH BALANCE
+# The tree builder treats a clock gate as a sink and does not add the latency of the branch below it, so the
+# engine's branch of 5,300 registers arrived 65 ps before the ungated registers, and hold repair padded every path
+# from it. Buffers go in front of the gate of each branch that arrives more than CTS_BALANCE_TOLERANCE early, one
+# round at a time, until none does. Branches that arrive late are only reported, since they need an earlier tap.
+proc registers_below {net} {
+    set pins {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV)} $master]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[regexp {^(SDF|DFF)} $master]} {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+set gate_of [dict create]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        foreach iterm [registers_below [[$inst findITerm GCLK] getNet]] {
+            dict set gate_of $iterm $inst
+        }
+    }
+}
+set branches [dict create]
+set ungated {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[dict exists $gate_of $iterm]} {
+        dict lappend branches [dict get $gate_of $iterm] $pin
+    } elseif {![[[$iterm getInst] getMaster] isBlock]} {
+        lappend ungated $pin
+    }
+}
+set gates {}
+dict for {inst pins} $branches {
+    lappend gates [list $inst $pins]
+}
+set tolerance $::env(CTS_BALANCE_TOLERANCE)
+set delay_count 0
+for {set round 0} {$round < 12} {incr round} {
+    set reference [mean_arrival $ungated]
+    set early 0
+    foreach gate $gates {
+        lassign $gate inst pins
+        set offset [expr {[mean_arrival $pins] - $reference}]
+        if {$offset < -$tolerance} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins "[$inst getName]/CLK"] \
+                -buffer_name clock_delay
+            incr delay_count
+            incr early
+        }
+    }
+    puts [format "balance round %d: ungated mean %.1f ps, %d branches early" $round $reference $early]
+    if {!$early} {
+        break
+    }
+    estimate_parasitics -placement
+}
+set reference [mean_arrival $ungated]
+foreach gate $gates {
+    lassign $gate inst pins
+    set offset [expr {[mean_arrival $pins] - $reference}]
+    if {abs($offset) > $tolerance} {
+        puts [format "gated branch %s: %d registers, %+.1f ps from the ungated mean" [$inst getName] [llength $pins] $offset]
+    }
+}
+puts "gated branch balance: $delay_count delay buffers"
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 1

@@ -9,7 +9,7 @@ estimate_parasitics -placement
 # SCAN ORDER BY CLOCK ARRIVAL
 source flow/scan_reorder.tcl
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 
 # TIMING REPAIR
 # Setup at SS first, then hold with the fast corner loaded. The HB delay cells, which the platform's *xp* rule bars,

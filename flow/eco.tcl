@@ -34,21 +34,8 @@ foreach inst [$block getInsts] {
 }
 
 # PORT BUFFERS
-# The scan order can hang a scan output port on its last register's net beside logic loads. Every output port
-# whose net reaches a cell other than a buffer gets a buffer of its own.
-foreach port [$block getBTerms] {
-    set net [$port getNet]
-    if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} {
-        continue
-    }
-    set logic [lsearch -all -inline -not -regexp [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}] \
-        {^(BUF|HB)}]
-    if {[llength $logic] > 0} {
-        puts "eco: buffer for port [$port getName], whose net reaches $logic"
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_ports [$port getName]] \
-            -buffer_name port_buffer
-    }
-}
+# The scan stage buffers every output port. A port that the repairs left on a net with logic is buffered again.
+buffer_output_ports
 
 # REPAIR
 # Slew and capacitance first: the last global route of the previous stage leaves a few pins over the limit. The
@@ -56,7 +43,7 @@ foreach port [$block getBTerms] {
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 # LEGALIZATION OF NEW AND RESIZED CELLS
 # Cells that kept their master are locked, so that only the new and resized ones move.

@@ -60,7 +60,8 @@ source $platform_dir/openRoad/make_tracks.tcl
 # the GG column. A pair stands back to back with its pins on both outer faces, and each column faces the unit
 # that owns it (CL the engine to the west, GG the interpolator to the east). In a column the upper macro is
 # mirrored, so that the two macros' facing M4 supply stripes are both VDD, since VDD beside VSS there would be
-# 0.048 um apart and break the M4 spacing to wide metal. TA1 under TA0 stands at the north edge of the west
+# 0.048 um apart and break the M4 spacing to wide metal. The flip also keeps each macro's lowest pin, 0.048 um
+# above its own edge, away from the partner's M4 obstruction. TA1 under TA0 stands at the north edge of the west
 # pocket, pins east, with MIN_GAP of rows between its halo and LB0's. Below the walls a channel runs the length
 # of the strip for the pixel path.
 set macros [find_sram_macros]
@@ -188,7 +189,7 @@ set box [place_on_track GG0 [microns [$box xMax]] [expr {$core_top - [macro_heig
 place_on_track GG1 [microns [$box xMin]] [expr {[microns [$box yMin]] - [macro_height GG1]}] MY
 
 set ta_left [expr {[microns [[[dict get $macros LB0] getBBox] xMin]] - $ta_gap - [macro_width TA0]}]
-set box [place_on_track TA0 $ta_left [expr {$core_top - [macro_height TA0]}] MY]
+set box [place_on_track TA0 $ta_left [expr {$core_top - [macro_height TA0]}] R180]
 place_on_track TA1 [microns [$box xMin]] [expr {[microns [$box yMin]] - [macro_height TA1]}] MY
 
 set channel [expr {[microns [tcl::mathfunc::min {*}[lmap inst [dict values $macros] {[$inst getBBox] yMin}]]] - $core_bottom}]

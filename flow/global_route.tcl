@@ -17,7 +17,7 @@ tee -append -file $reports/grt_before_repair.rpt [list report_tns -digits 1]
 
 # REPAIR ON ROUTED PARASITICS
 # Each repair is legalized and only the nets that it touched are routed again.
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -50,7 +50,7 @@ check_antennas -report_file $reports/grt_antennas.rpt
 # M5 and M6 straps it took 3% more wire and left -92 ps where the repairs had found no setup violation, so slew,
 # setup and hold are repaired once more on its parasitics.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 global_route -start_incremental

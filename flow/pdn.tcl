@@ -36,12 +36,25 @@ add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns
 # The stacks' cuts stand 0.34 by 0.08 apart, since pdngen's default 34 nm between V6 cuts breaks the V6 rule,
 # and the V8 cuts 0.114 apart, since its default array fails the GDS check.
 define_pdn_grid -name sram -macro -orient {R0 R180 MX MY} -halo {0 0 0 0} \
-    -cells {fakeram_256x128 fakeram_256x64 fakeram7_64x28} -voltage_domains CORE
+    -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width 0.408 -spacing 1.536 -pitch 7.008 -offset 2.496
 add_pdn_stripe -grid sram -layer M8 -width 0.5 -spacing 1.0 -pitch 20.0 -offset 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
+
+# TA MACRO GRID
+# The TA macros are 14.6 by 6 um and draw 4 mW each, which the sparse grid above fed through one M8 strap and two
+# M5 straps a net, 3.3% of drop at the macro's centre. Three M5 straps a net across the width between the pin
+# keep-outs, and two M8 straps a net in each macro's height, shorten the thin M4 pin stripes and multiply the via
+# stacks.
+define_pdn_grid -name ta -macro -orient {R0 R180 MX MY} -halo {0 0 0 0} -cells {fakeram7_64x28} \
+    -voltage_domains CORE
+add_pdn_stripe -grid ta -layer M5 -width 0.408 -spacing 1.344 -pitch 3.504 -offset 2.496 -number_of_straps 3
+add_pdn_stripe -grid ta -layer M8 -width 0.5 -spacing 1.0 -pitch 3.0 -offset 0.5
+add_pdn_connect -grid ta -layers {M4 M5}
+add_pdn_connect -grid ta -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid ta -layers {M8 M9} -cut_pitch 0.114
 
 pdngen -failed_via_report $flow_dir/reports/pdn_failed_vias.rpt
 

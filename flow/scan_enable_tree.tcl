@@ -1,10 +1,11 @@
 # Sourced after global placement. scan_en reaches every scan flop and clock gate, over 12,000 pins, and
 # repair_design spends most of an hour on a net that size. The pins are therefore split first into bins of about
-# 25 um square by location, each bin driven by its own buffer at the centre of its pins, and repair_design then
-# sizes a net of a hundred bins.
+# 12.5 um square by location, each bin driven by its own buffer at the centre of its pins, and repair_design then
+# sizes a net of a few hundred bins. Bins of 25 um left ten scan-enable pins 8 ps over the slew limit at FF once
+# routed.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set bin_size [expr {round(25.0 * $units)}]
+set bin_size [expr {round(12.5 * $units)}]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # The port buffer, when there is one, drives the pins.

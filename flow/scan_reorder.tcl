@@ -2,7 +2,9 @@
 # registers are put in order of falling clock arrival: the registers are sorted into windows of SCAN_ORDER_WINDOW
 # ps, the latest window first, and the chain snakes through each window in turn. A shift path then never captures
 # more than one window later than it launches, which the stitch by location alone did across gated branches that
-# arrive up to 100 ps apart, at the cost of some longer scan wires. The buffers at the chain's ends stay in place.
+# arrive up to 100 ps apart, at the cost of some longer scan wires. The first and last registers are the
+# exception, taken about the median arrival for the port skew limit. The buffers at the chain's ends stay in place,
+# and a scan output left on a net with logic gets a buffer of its own.
 set block [ord::get_db_block]
 set window $::env(SCAN_ORDER_WINDOW)
 
@@ -180,6 +182,31 @@ proc functional_sources {} {
     return $sources
 }
 
+proc port_location {port} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$port getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
+# Of the registers whose arrival lies within half a window of the median clk arrival, the one nearest the
+# location, or the register nearest the median in arrival when none does.
+proc mean_window_register {arrivals location} {
+    global median_arrival window
+    set best ""
+    foreach entry $arrivals {
+        lassign $entry inst arrival
+        set offset [expr {abs($arrival - $median_arrival)}]
+        set inside [expr {$offset <= $window / 2.0}]
+        set key [list [expr {!$inside}] [expr {$inside ? [distance_to $location $inst] : $offset}]]
+        if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
+                ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+            set best $inst
+            set best_key $key
+        }
+    }
+    return $best
+}
+
 set sources_before [functional_sources]
 
 # CHAINS AS STITCHED
@@ -206,6 +233,8 @@ set clock_arrivals [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
     dict set clock_arrivals [[[sta::sta_to_db_pin $pin] getInst] getName] [get_property $pin arrival_min_rise]
 }
+set median_arrival [lindex [lsort -real [dict values $clock_arrivals]] [expr {[dict size $clock_arrivals] / 2}]]
+puts [format "median clk arrival %.1f ps" $median_arrival]
 set listing [open $listing_name.partial w]
 puts $listing "chain position instance"
 set moved 0
@@ -229,41 +258,49 @@ dict for {chain members} $chains {
 
     # By name first, so that a listing already in this order gives the same result.
     set arrivals [lsort -index 2 $arrivals]
-    if {![llength $arrivals]} {
-        error "chain $chain has no clk register"
+    if {[llength $arrivals] < 3} {
+        error "chain $chain has fewer than three clk registers"
     }
+
+    # The chain's head is the net on its first register's scan input, behind the scan_in buffers that placement
+    # repair put in.
+    set head_net [scan_head [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    set head_driver [net_driver $head_net]
+    if {$head_driver ne ""} {
+        set head_location [scan_location [$head_driver getInst]]
+    } else {
+        set head_location [port_location [lindex [$head_net getBTerms] 0]]
+    }
+
+    # PORT REGISTERS
+    # The registers on scan_in and scan_out are port registers, held to the port skew limit about the mean
+    # arrival. Each is taken from the window about the median arrival, the one nearest its port, and the rest of
+    # the chain runs between them. Ordered by arrival alone, a chain started on its latest register and ended on
+    # its earliest.
+    set ends {}
+    if {![llength $fixed]} {
+        set head [mean_window_register $arrivals $head_location]
+        lappend ends $head
+        set arrivals [lsearch -all -inline -not -exact -index 0 $arrivals $head]
+    }
+    set tail [mean_window_register $arrivals [port_location [$block findBTerm "scan_out\[$chain\]"]]]
+    set arrivals [lsearch -all -inline -not -exact -index 0 $arrivals $tail]
+
     set latest [lindex [lsort -real -decreasing -index 1 $arrivals] 0 1]
     set windows [dict create]
     foreach entry $arrivals {
         lassign $entry inst arrival
         dict lappend windows [expr {int(($latest - $arrival) / $window)}] $inst
     }
-    # The chain's head is the net on its first register's scan input, behind the scan_in buffers that placement
-    # repair put in. The first window starts at the end nearer to the head's driver.
-    set head_net [scan_head [[$block findBTerm "scan_in\[$chain\]"] getNet]]
-    set head_driver [net_driver $head_net]
-    if {$head_driver ne ""} {
-        set head_location [scan_location [$head_driver getInst]]
-    } else {
-        set box [[lindex [$head_net getBTerms] 0] getBBox]
-        set units [$block getDbUnitsPerMicron]
-        set head_location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]]
-    }
-    set ordered $fixed
+    set ordered [concat $fixed $ends]
     foreach index [lsort -integer [dict keys $windows]] {
         set snake [window_snake [dict get $windows $index]]
-        if {[llength $ordered]} {
-            set reverse [expr {[distance [lindex $ordered end] [lindex $snake end]] <
-                [distance [lindex $ordered end] [lindex $snake 0]]}]
-        } else {
-            set reverse [expr {[distance_to $head_location [lindex $snake end]] <
-                [distance_to $head_location [lindex $snake 0]]}]
-        }
-        if {$reverse} {
+        if {[distance [lindex $ordered end] [lindex $snake end]] < [distance [lindex $ordered end] [lindex $snake 0]]} {
             set snake [lreverse $snake]
         }
         lappend ordered {*}$snake
     }
+    lappend ordered $tail
 
     # The first clk register of chain 0 follows the lockup latch, every other one its predecessor's QN.
     set previous ""
@@ -356,3 +393,6 @@ foreach port [$block getBTerms] {
 
 file rename -force $listing_name.partial $listing_name
 puts "scan inputs moved: $moved"
+
+# PORT BUFFERS
+buffer_output_ports

@@ -16,13 +16,20 @@ proc microns {value} {
 set macros [find_sram_macros]
 
 # BAD INPUT
-# CHECK_FLOORPLAN_BREAK names a macro to turn a quarter, to R90, for the run that must fail.
+# CHECK_FLOORPLAN_BREAK names a macro to turn a quarter, to R90, for the run that must fail, or NAME=ORIENT to give
+# it another orientation on the same spot.
 if {[info exists ::env(CHECK_FLOORPLAN_BREAK)] && $::env(CHECK_FLOORPLAN_BREAK) ne ""} {
-    set broken [dict get $macros $::env(CHECK_FLOORPLAN_BREAK)]
+    lassign [split $::env(CHECK_FLOORPLAN_BREAK) =] broken_name broken_orient
+    if {$broken_orient eq ""} {
+        set broken_orient R90
+    }
+    set broken [dict get $macros $broken_name]
+    lassign [$broken getLocation] broken_x broken_y
     $broken setPlacementStatus PLACED
-    $broken setOrient R90
+    $broken setOrient $broken_orient
+    $broken setLocation $broken_x $broken_y
     $broken setPlacementStatus FIRM
-    puts "check_floorplan: $::env(CHECK_FLOORPLAN_BREAK) turned to R90 for the failing run"
+    puts "check_floorplan: $broken_name turned to $broken_orient for the failing run"
 }
 
 set core [$block getCoreArea]
@@ -60,7 +67,7 @@ if {abs($aspect - $::env(CORE_ASPECT)) > 0.05} {
 # The upper macro of each column is mirrored top to bottom.
 set expected [dict create \
     LB0 {R0 west} LB1 {MY east} TS0 {R0 west} TS1 {MY east} CL0 {MX west} CL1 {R0 west} \
-    GG0 {R180 east} GG1 {MY east} TA0 {MY east} TA1 {MY east}]
+    GG0 {R180 east} GG1 {MY east} TA0 {R180 east} TA1 {MY east}]
 
 proc pin_faces {inst} {
     set box [$inst getBBox]
@@ -111,6 +118,30 @@ foreach {lower upper} {CL1 CL0 GG1 GG0 TA1 TA0} {
     set high [[dict get $macros $upper] getBBox]
     if {[$high yMin] - [$low yMax] >= $pitch || [$low yMax] > [$high yMin] || [$low xMin] != [$high xMin]} {
         fail "$lower does not stand directly under $upper"
+    }
+}
+
+# PIN CLEARANCE IN A COLUMN
+# A macro's M4 obstruction covers the whole macro, so a partner's signal pin must stand at least the M4 spacing to
+# wide metal (0.072 um) from it. The fakerams' lowest pin sits 0.048 um above their own edge, and two macros of a
+# column in the same orientation break the rule there.
+set wide_spacing [expr {round(0.072 * $units)}]
+foreach {lower upper} {CL1 CL0 GG1 GG0 TA1 TA0} {
+    set low [dict get $macros $lower]
+    set high [dict get $macros $upper]
+    foreach {inst partner} [list $low $high $high $low] {
+        set partner_box [$partner getBBox]
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [$iterm getBBox]
+            set clearance [expr {$inst eq $low ? [$partner_box yMin] - [$pin yMax] : [$pin yMin] - [$partner_box yMax]}]
+            if {$clearance < $wide_spacing} {
+                fail [format "%s/%s stands %.3f um from %s, less than the M4 spacing to wide metal" [$inst getName] \
+                    [[$iterm getMTerm] getName] [microns $clearance] [$partner getName]]
+            }
+        }
     }
 }
 
