@@ -75,9 +75,10 @@ export CTS_BUFFER_DISTANCE  = 60
 # ungated registers by more than the tolerance get delay in front of their gate (ps).
 export CTS_LEAF_SPAN         = 20
 export CTS_BALANCE_TOLERANCE = 10
-# Hold margin for the repairs before detailed routing. Extraction read the worst hold 12 ps below the global
-# route's estimate (current-06d211e-grt2 against current-06d211e-route), so the margin covers that gap.
-export HOLD_SLACK_MARGIN    = 20
+# Hold margin for the repairs before detailed routing. Of the endpoints within 30 ps of the hold limit at global
+# route, extraction read 99% at most 10 ps worse than the global route's estimate, and SRAM inputs up to 24 ps
+# worse (current-06d211e-grt2 against current-06d211e-route). The margin covers the first, and the ECO the rest.
+export HOLD_SLACK_MARGIN    = 15
 # Slew margin of every repair_design before detailed routing, in percent of the limit. Sign-off found 12 pins up
 # to 8 ps (2.5%) over the limit on a route whose repairs had no margin.
 export SLEW_MARGIN          = 10

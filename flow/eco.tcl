@@ -33,6 +33,14 @@ foreach inst [$block getInsts] {
     dict set places_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# INCREMENTAL ROUTE
+# The routed database holds no guides, so the design is routed globally once before the edits, and the router
+# then follows every net that the edits touch. Opened without that route, the incremental route stopped the first
+# repair with GRT-0703 (no segment at a pin position).
+source flow/route_layers.tcl
+global_route
+global_route -start_incremental
+
 # PORT BUFFERS
 # The scan stage buffers every output port. A port that the repairs left on a net with logic is buffered again.
 buffer_output_ports
@@ -91,10 +99,7 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 
-# The design is routed globally again for their guides. An incremental route, opened before the repairs, stopped
-# the first repair with GRT-0703 (no segment at a pin position).
-source flow/route_layers.tcl
-tee -file $reports/eco_global_route.rpt [list global_route -congestion_report_file $reports/eco_congestion.rpt]
+global_route -end_incremental
 
 # ROUTING
 detailed_route -output_drc $reports/eco_violations.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
