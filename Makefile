@@ -361,8 +361,16 @@ clock-report: $(FLOW_DIR)/$(CLOCK_REPORT_STAGE).odb
 	    $(FLOW_ENV) CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE) CLOCK_REPORT_CORNER=$$corner $(OPENROAD) \
 	        -log $(FLOW_DIR)/logs/clock_report_$$corner.log flow/clock_report.tcl > /dev/null; \
 	    head -2 $(FLOW_DIR)/reports/clock_$(CLOCK_REPORT_STAGE).$$corner.rpt; \
-	    grep -E "registers|SRAM|engine" $(FLOW_DIR)/reports/clock_$(CLOCK_REPORT_STAGE).$$corner.rpt; \
+	    grep -E "registers|SRAM|engine|clock pin slew" $(FLOW_DIR)/reports/clock_$(CLOCK_REPORT_STAGE).$$corner.rpt; \
 	done
+
+# HOLD BUFFERS BY ENDPOINT CLASS
+HOLD_DATABASE ?= $(FLOW_DIR)/final.odb
+
+.PHONY: hold-buffers
+hold-buffers: $(HOLD_DATABASE)
+	HOLD_DATABASE=$< $(OPENROAD) -log $(FLOW_DIR)/logs/hold_buffers.log scripts/hold_buffers.tcl \
+	    | tee $(FLOW_DIR)/reports/hold_buffers.rpt
 
 # CLEAN
 .PHONY: clean-flow

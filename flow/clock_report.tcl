@@ -64,20 +64,29 @@ proc group_of {pin clock} {
     return "$clock registers"
 }
 
+# SLEW AT CLOCK PINS
+# The specification holds the slew at every register's clock pin to 60 ps at TT. Each group gives its worst slew
+# and the count of pins over that limit.
+set slew_limit 60.0
 set groups [dict create]
+set slews [dict create]
 foreach clock {clk hclk} {
     foreach pin [all_registers -clock $clock -clock_pins] {
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
             continue
         }
-        dict lappend groups [group_of $pin $clock] $arrival
+        set group [group_of $pin $clock]
+        dict lappend groups $group $arrival
+        dict lappend slews $group [get_property $pin slew_max]
     }
 }
 
 set listing [open $reports/clock_$stage.$corner.rpt w]
 puts $listing "Clock arrival at $corner, $stage, $parasitics (ps)"
-puts $listing [format "%-50s %7s %8s %8s %8s %8s" group pins min mean max spread]
+puts $listing [format "%-50s %7s %8s %8s %8s %8s %8s %6s" group pins min mean max spread "max slew" "> $slew_limit"]
+set over_total 0
+set worst_slew 0.0
 foreach group [lsort [dict keys $groups]] {
     set values [lsort -real [dict get $groups $group]]
     set count [llength $values]
@@ -85,9 +94,15 @@ foreach group [lsort [dict keys $groups]] {
     foreach value $values {
         set total [expr {$total + $value}]
     }
-    puts $listing [format "%-50s %7d %8.1f %8.1f %8.1f %8.1f" $group $count [lindex $values 0] \
-        [expr {$total / $count}] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+    set group_slews [lsort -real [dict get $slews $group]]
+    set over [llength [lmap slew $group_slews {expr {$slew > $slew_limit ? 1 : [continue]}}]]
+    incr over_total $over
+    set worst_slew [expr {max($worst_slew, [lindex $group_slews end])}]
+    puts $listing [format "%-50s %7d %8.1f %8.1f %8.1f %8.1f %8.1f %6d" $group $count [lindex $values 0] \
+        [expr {$total / $count}] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}] \
+        [lindex $group_slews end] $over]
 }
+puts $listing [format "clock pin slew: worst %.1f ps, %d pins over %.0f ps" $worst_slew $over_total $slew_limit]
 close $listing
 report_clock_skew -digits 1 >> $reports/clock_$stage.$corner.rpt
 puts [read [open $reports/clock_$stage.$corner.rpt]]

@@ -87,9 +87,10 @@ proc driver_location {net} {
 
 # WIDE LEAVES
 # The tree builder splits a gated branch's sinks by halving their bounding box, and a gated branch whose registers
-# lie far apart got leaves up to 74 by 65 um across with 14 loads, whose thin wires gave 192 ps of slew at TT. Each
-# leaf wider than CTS_LEAF_SPAN is cut by halving its sinks along the longer side until every part fits, and each
-# part gets a buffer of its own at its centre, on the same input net as the leaf buffer.
+# lie far apart got leaves up to 74 by 65 um across, and leaf buffers 70 um from their registers, whose thin wires
+# gave 192 ps of slew at TT. Each leaf wider than CTS_LEAF_SPAN is cut by halving its sinks along the longer side
+# until every part fits. Each part gets a buffer of its own at its centre, on the same input net as the leaf
+# buffer, and the leaf buffer moves to the centre of the part that it keeps.
 proc sink_span {iterms} {
     set xs {}
     set ys {}
@@ -128,9 +129,20 @@ proc centre {iterms} {
     return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
-set leaf_limit [expr {round($::env(CTS_LEAF_SPAN) * [$block getDbUnitsPerMicron])}]
+proc leaf_master {count} {
+    if {$count <= 6} {
+        return BUFx4_ASAP7_75t_L
+    } elseif {$count <= 14} {
+        return BUFx8_ASAP7_75t_L
+    }
+    return BUFx12f_ASAP7_75t_L
+}
+
+set units [$block getDbUnitsPerMicron]
+set leaf_limit [expr {round($::env(CTS_LEAF_SPAN) * $units)}]
 set split_count 0
 set split_leaves 0
+set moved_leaves 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -148,10 +160,6 @@ foreach net [$block getNets] {
         continue
     }
     set parts [split_sinks $sinks $leaf_limit]
-    if {[llength $parts] < 2} {
-        continue
-    }
-    incr split_leaves
     set leaf_buffer [$driver getInst]
     set feed [[$leaf_buffer findITerm A] getNet]
     lassign [$leaf_buffer getLocation] buffer_x buffer_y
@@ -159,12 +167,21 @@ foreach net [$block getNets] {
         lassign [centre $part] x y
         list $part [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
     }]] 0 0]
+    lassign [centre $kept] kept_x kept_y
+    if {abs($kept_x - $buffer_x) + abs($kept_y - $buffer_y) > $leaf_limit / 2} {
+        $leaf_buffer setLocation $kept_x $kept_y
+        incr moved_leaves
+    }
+    if {[llength $parts] < 2} {
+        continue
+    }
+    incr split_leaves
     foreach part $parts {
         if {$part eq $kept} {
             continue
         }
         set name clkleaf_split_$split_count
-        set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [leaf_master [llength $part]]] $name]
         set part_net [odb::dbNet_create $block ${name}_net]
         $part_net setSigType CLOCK
         [$buffer findITerm A] connect $feed
@@ -178,7 +195,7 @@ foreach net [$block getNets] {
         incr split_count
     }
 }
-puts "wide leaves: $split_leaves split, $split_count buffers added"
+puts "wide leaves: $split_leaves split with $split_count buffers, $moved_leaves leaf buffers moved to their registers"
 
 # SRAM CLOCK BUFFERS
 foreach {name pin root} $sram_clock_pins {
@@ -218,10 +235,12 @@ foreach {name pin root} $sram_clock_pins {
 
 
 # LEGALIZATION
+# The moved and added leaf buffers lengthen the wires above them, which are buffered again.
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
