@@ -47,7 +47,7 @@ SYNTH_SETTINGS = $(foreach name,MACRO_MASTERS SYNTH_HDL_FRONTEND CORNER ASAP7_US
 synth: $(FLOW_DIR)/1_synth.v
 
 $(FLOW_DIR)/1_synth.inputs: rtl-snapshot
-	$(STAMP) $@ $(VERILOG_FILES) $(SYNTH_SETTINGS)
+	$(STAMP) $@ $(VERILOG_FILES) flow/synth_names.tcl scripts/array_names.py $(SYNTH_SETTINGS)
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.inputs
 	rm -rf $(ORFS_RESULTS) $(ORFS_WORK)/logs $(ORFS_WORK)/reports $(ORFS_WORK)/objects

@@ -39,6 +39,7 @@ export SYNTH_HIERARCHICAL    = 0
 # memory inference, arrays such as s8_low were merged into one wide word named after element 0.
 export SYNTH_SLANG_ARGS      = --no-implicit-memories
 # The sign-off's read keeps those arrays as memories, so their bits are renamed to its memory word names.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_names.tcl
 # Passed on make's command line as well, because the platform assigns it after this file.
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
