@@ -5,15 +5,42 @@ Horehound-LTM integration notes
 Horehound-LTM is delivered as one flat hard block, ``horehound``, on ASAP7. It is a 4:1 strip that sits between
 neighbours on its north and south edges. Video enters on the west edge and leaves on the east edge, and the AHB-Lite
 and scan ports sit at the west end of the north edge. The ten SRAM macros hang from the north core edge in three walls,
-and a channel under them carries the pixel path the length of the strip. Ports and their behaviour are specified in the
-Horehound-LTM interface, and the floorplan and clocking in the Horehound-LTM plan.
+and a channel under them carries the pixel path the length of the strip. Ports and their behaviour are specified in
+the Horehound-LTM interface, and the floorplan and clocking in the Horehound-LTM plan.
+
+Databases
+=========
+
+Two databases are handed off. The frozen design is the RTL and flow as they stand, and the kit-update ECO is a script
+that works on the frozen design's final database with the revised kit. The ECO must keep the outline, the macros and
+the pins, and it is timed with the same constraints, so the outline, pin order, clocks and port budgets below apply
+to both. Its own figures will come from its own sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Database
+     - Content
+     - State
+   * - Frozen design
+     - RTL of commit 06d211e, routed in detail and filled with the flow of commit 1482894, streamed with the flow of
+       commit 92372f6, without an ECO (run ``current-06d211e-route``)
+     - SIGNOFF FAIL in run ``full-06d211e-noeco``, 22 checks passing, so not signed off. Every miss is listed
+       in ``signoff/pending``.
+   * - Kit-update ECO
+     - Planned as the frozen database with every banned cell replaced, timing repaired under the revised RC and the
+       touched nets routed again
+     - Not run. No figure exists for it yet.
+
+Because the frozen database has had no ECO, its views carry the misses of its sign-off run, among them hold at FF
+(-5.2 ps on 18 endpoints) and one M4 spacing marker between TA0 and TA1.
 
 Outline
 =======
 
 The outline was set at RTL freeze (commit d2800cb), from 52% utilization of the core by the standard cells with scan
-and the macros, and is fixed from then on. The figures below were read from the placed database of the trial netlist
-(RTL e0a0f82), whose outline is the same to the site.
+and the macros, and stays fixed for both databases. The figures below were read in run ``full-06d211e-noeco``.
 
 .. list-table::
    :header-rows: 1
@@ -32,15 +59,16 @@ and the macros, and is fixed from then on. The figures below were read from the 
      - 1.080 um
      - 1.080 um
 
-The 1.08 um between the die and core edges holds no cell on any side. Coordinates in these notes are pin centres in
-um from the die's lower-left corner.
+The die area is 41,442.2 um2. The 1.08 um between the die and core edges holds no cell on any side. Coordinates in
+these notes are pin centres in um from the die's lower-left corner.
 
 Pins
 ====
 
 Every signal pin is a rectangle on the die edge, 0.24 um deep and 0.024 um wide (one wire), centred on a routing track
 of its layer and on a track of its own. West and east pins are on M4, north pins on M5. Within each group a bus runs
-from bit 0, and the AHB-Lite signals follow each other in the order of their names.
+from bit 0, and the AHB-Lite signals follow each other in the order of their names. The coordinates below are those
+of the pin order that ``make handoff`` wrote on the database of run ``current-06d211e-route``.
 
 .. list-table:: West edge (M4), north to south
    :header-rows: 1
@@ -101,52 +129,54 @@ from bit 0, and the AHB-Lite signals follow each other in the order of their nam
      - 15.852 to 16.812
 
 The south edge carries no signal pin. The hand-off folder holds the full order of each edge, one pin a line with its
-direction, layer and centre (``pin_order_north.txt`` and the like). ``scripts/pin_order.tcl`` writes these files from
-the database and fails, writing none, if the order above or the track rule is broken.
+direction, layer and centre (``pin_order_north.txt``, ``pin_order_south.txt`` and so on). ``scripts/pin_order.tcl``
+writes these files from the database and fails, writing none, if the order above or the track rule is broken.
 
-Clocks and resets
-=================
+Neighbours
+----------
+
+The abstract blocks M1 to M9 over the whole outline, so no chip net crosses the block.
+
+* The north neighbour sees the 112 north pins within x = 1.596 to 16.812 um, at a pitch of 0.096 or 0.144 um on M5,
+  in the order of ``pin_order_north.txt``. It keeps that span of the common edge open, so that each pin can be reached
+  straight on M5 from the north, or else places pins of its own opposite them in the same order.
+* The south neighbour gets ``pin_order_south.txt``, which lists no pin. No routing channel is needed on that edge.
+* The M9 straps end on the north and south die edges. A neighbour that abuts either edge keeps its own M9 at M9
+  spacing from them, or continues the same straps across.
+* The west and east pins cover y = 3.084 to 99.516 um on M4. The chip's video nets reach them from the west and east.
+
+The ECO must leave every pin where it is. That is one of its targets, and it has not been checked, because the ECO
+has not been run.
+
+Clocks and budgets
+==================
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 22 50
+   :widths: 12 16 20 22 30
 
    * - Port
      - Edge
      - Period
+     - Uncertainty
      - Notes
    * - ``clk``
      - west, middle
-     - 943 ps, 10 ns in shift
+     - 943 ps (1.06 GHz), 10 ns in shift
+     - 30 ps setup, 8 ps hold
      - Core clock. Every video port is timed on it.
    * - ``hclk``
      - north
-     - 2.5 ns, 10 ns in shift
+     - 2.5 ns (400 MHz), 10 ns in shift
+     - 75 ps setup and hold
      - AHB-Lite clock, asynchronous to ``clk``
-   * - ``rst_n``
-     - west, beside ``clk``
-     -
-     - Active low, asynchronous. It passes a two-flop synchronizer on ``clk`` at both edges and must stay low for two
-       ``clk`` edges. ``s_axis_tready`` falls at the third ``clk`` edge after it falls and rises at the third after it
-       rises.
-   * - ``hresetn``
-     - north
-     -
-     - Active low, released on ``hclk`` as AHB-Lite requires, and timed as an AHB-Lite input. It must stay low for
-       two ``hclk`` edges. ``ahb_hreadyout`` is high while it is low, and a transfer at the first edge after release is
-       served.
-   * - ``scan_en``
-     - north
-     -
-     - 0 in functional operation, 1 in scan shift, where both clocks run at 100 MHz
 
-``rst_n`` can be released at any time. ``hresetn`` must be released synchronously to ``hclk``, with the setup and
-hold of the AHB-Lite inputs. Scan has eight
-chains. Chain 0 starts on ``hclk`` registers and the others on ``clk`` registers, and every chain ends on a ``clk``
-register.
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), with a derate of 5% on cell and net
+delays and 10% on the fakeram cells, whose views are typical-only. The two clocks meet only in the register bridge,
+and each direction between them is bounded to one core period.
 
 Port budgets count from the mean clock arrival at the block's registers, and the SDC takes the register nearest that
-mean as each budget's reference pin. Every port is driven by a BUFx2-class cell and loaded with 4 fF.
+mean as each budget's reference pin. Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
 
 .. list-table::
    :header-rows: 1
@@ -158,98 +188,224 @@ mean as each budget's reference pin. Every port is driven by a BUFx2-class cell 
    * - ``s_axis_*``, ``m_axis_*``
      - ``clk``
      - 380 ps
-   * - ``ahb_*``
+   * - ``ahb_*``, ``hresetn``
      - ``hclk``
      - 1.1 ns
    * - ``scan_in``, ``scan_out``
-     - ``hclk`` for chain 0, else ``clk``
+     - ``hclk`` for ``scan_in[0]``, else ``clk``
      - 380 ps, 2 ns in shift
+   * - ``rst_n``
+     - ``clk``, as a reference only
+     - 0, with at most 943 ps from the pin to the first flop of the core reset synchronizer and no hold check
 
-Supply
-======
+The chip's clock tree must allow for the block's insertion delay. ``make clock-report`` on the database of run
+``current-06d211e-route`` gave the ranges below. The Liberty views carry the block's insertion delay on their
+clock-tree-path arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Branch
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``, ungated registers
+     - 342.6 to 355.4
+     - 256.2 to 265.4
+     - 207.4 to 214.7
+   * - ``clk``, ``engine.engine_gate``
+     - 277.2 to 294.0
+     - 203.3 to 215.3
+     - 162.5 to 172.0
+   * - ``hclk``
+     - 62.5 to 64.9
+     - 45.4 to 47.2
+     - 35.9 to 37.3
+
+In run ``full-06d211e-noeco``, two port registers of 207 were outside the allowed skew from the mean arrival (worst
+93.8 ps against 47.2 ps at SS, on the first register of scan chain 2). The ECO's insertion delays have not been measured.
+
+Resets and scan
+---------------
+
+* ``rst_n`` is active low and asynchronous. It passes a two-flop synchronizer on ``clk`` and must stay low for two
+  ``clk`` edges. ``s_axis_tready`` falls at the third ``clk`` edge after it falls and rises at the third after it rises.
+  It can be released at any time.
+* ``hresetn`` is active low and must be released synchronously to ``hclk``, with the setup and hold of the AHB-Lite
+  inputs. It must stay low for two ``hclk`` edges. ``ahb_hreadyout`` is high while it is low, and a transfer at the
+  first edge after release is served.
+* ``scan_en`` is 0 in functional operation and 1 in scan shift, where both clocks run at 100 MHz. Scan has eight
+  chains of 1,788 flops (``make scan-shift`` on run ``current-06d211e-route``). Chain 0 starts on ``hclk`` registers
+  and the others on ``clk`` registers, and every chain ends on a ``clk`` register.
+
+Supplies and power
+==================
 
 The supply pins are the block's M9 straps, VDD and VSS, which run north to south over the full height of the die and
 reach both the north and the south edge. Each strap is 1.2 um wide, and each net has one every 10.8 um. The first VSS
-strap spans x = 2.48 to 3.68 um and the first VDD strap x = 4.88 to 6.08 um, 38 VSS and 37 VDD straps in all.
+strap spans x = 2.48 to 3.68 um and the first VDD strap x = 4.88 to 6.08 um, 38 VSS and 37 VDD straps in all. These
+figures are from the LEF that ``make handoff`` wrote on the database of run ``current-06d211e-route``.
 
-* Inside, M1 rails with M2 followpins reach the M9 straps through via stacks. Over each macro, M5 straps cross its M4
-  supply stripes, and M8 straps (0.5 um every 20 um) join them to M9. There is no M8 over the standard-cell rows.
-* The chip connects its grid to the M9 straps. The block's static drop is held to the specification's 3% per rail,
-  counted from its M9 straps, and has not been run yet. Drop in the chip's grid down to the straps adds to it.
-* We expect about 130 mW at TT, 26 mW of it in the macros (estimate).
+* Inside the frozen database, the M1 rails with M2 followpins are fed by M5 straps and an M6 mesh, with a VDD and VSS
+  pair every 5.4 um. The M9 straps reach down to the M6 mesh through stacks four cuts wide.
+* Over each macro, M5 straps cross its M4 supply stripes, and M8 straps (0.5 um every 20 um) join them to M9. There is
+  no M8 over the standard-cell rows.
+* The chip connects its grid to the M9 straps. Drop in the chip's grid down to the straps adds to the block's own.
 
-Neighbours
-==========
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
 
-The abstract blocks M1 to M9 over the whole outline, so no chip net crosses the block.
+   * - Figure
+     - Frozen design
+     - Kit-update ECO
+   * - Power, TT, mode func, workload
+     - 80.1 mW, of which 55.9 mW in the macros (estimate)
+     - not run
+   * - Static drop on VDD, limit 3%
+     - 3.20% (22.4 mV) at the TA macros
+     - not run
+   * - Static drop on VSS, limit 3%
+     - 3.33% (23.3 mV) at the TA macros
+     - not run
+   * - Worst standard-cell drop
+     - 7.2 mV (1.0%)
+     - not run
 
-* The 112 north pins lie within x = 1.596 to 16.812 um, at a pitch of 0.096 or 0.144 um on M5. The north neighbour
-  keeps that span of the shared edge open, so that each pin can be reached straight on M5 from the north, or else
-  places pins of its own opposite them in the same order.
-* The M9 straps end on the north and south die edges. A neighbour that abuts either edge keeps its own M9 at M9
-  spacing from it, or continues the same straps across.
-* The south edge carries no signal pin, and no routing channel is needed there.
-* The west and east pins cover y = 3.084 to 99.516 um on M4. The chip's video nets reach them from the west and east.
+The frozen design's figures are from run ``full-06d211e-noeco``. The workload is the testbench's sustained run
+(test=workload), which streams 3840x64 frames back to back at the minimum vertical blanking, with ``clk`` at
+0.943 ns and ``hclk`` at 2.5 ns. Its activity annotated every pin of the netlist. The macros' power is what their
+typical-only fakeram views and the specification's 3 mW for each 256-word and 1 mW for each 64-word macro give, so the
+power and the drop are estimates. The drop is static, with the block fed over its M9 pin shapes. As a single level,
+the block takes the whole 3% itself, and the drop at the TA macros is an open item.
+
+Kit revision
+============
+
+The kit revision, which came after the freeze, changes two things:
+
+* It bans every SLVT sequential cell (flip-flops, scan flip-flops, latches and clock gates) and every AOI and OAI
+  cell with three input groups (211, 221, 222, 311, 321, 322, 331, 332 and 333).
+* It raises M2 to M7 capacitance by 12%, in both the implementation RC and the extraction rules.
+
+The revised kit is built by script (``scripts/kit_update.py``) from the installed one, outside the repository. The
+script derives the banned cells by rule from the kit's LEF, Liberty and netlists, and writes the scaled layer RC and
+extraction rules. The ECO then swaps each SLVT sequential cell for its LVT twin in place, replaces each banned AOI or
+OAI with legal cells beside it, repairs timing under the revised RC and routes the touched nets again. It has the same
+limits as the frozen design, and in addition no banned instance, every macro and pin unmoved and at least 90% of the
+standard-cell instances unmoved from the freeze.
+
+The frozen database was built with the installed kit, so it may hold banned cells. No run has counted them yet.
+
+The added capacitance falls mainly on the long west-to-east nets. ``make kit-margin`` on the database of run
+``current-06d211e-route`` measured it as below, on extraction of the routed database, before any ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Installed kit
+     - M2 to M7 capacitance raised 12%
+   * - Setup at SS
+     - +48.4 ps
+     - +15.9 ps
+   * - Hold at FF
+     - -5.2 ps
+     - -4.9 ps
+
+For the chip, the revision leaves the outline, the pins and the pin order as they are, which the ECO's targets
+require. It changes the block's timing arcs and its parasitics, so the chip must take the Liberty and SPEF views of
+the ECO database once it has been run.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes the views into ``build/flow/handoff`` (``HANDOFF_DIR``) from the final database
-(``HANDOFF_DATABASE``, by default ``build/flow/final.odb``).
+(``HANDOFF_DATABASE``, by default ``build/flow/final.odb``). For the frozen design it ran on the database of run
+``current-06d211e-route`` and wrote every view in the table below except the reports. For the ECO no view has been
+written.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 28 34 22 16
 
    * - File
      - Content
      - Corner and use
+     - Kit-update ECO
    * - ``horehound.gds``
      - Layout of the final database
      - Chip merge, DRC and LVS
+     - not run
    * - ``horehound.lef``
-     - Abstract: outline, pins, M1 to M9 blocked
+     - Abstract with the outline and pins, M1 to M9 blocked
      - Chip floorplan and routing
+     - not run
    * - ``horehound_slow.lib``
      - Timing model
      - SS, 0.63 V, 100 C, sign-off corner
+     - not run
    * - ``horehound_typical.lib``
      - Timing model
      - TT, 0.70 V, 25 C, power
+     - not run
    * - ``horehound_fast.lib``
      - Timing model
      - FF, 0.77 V, 0 C, sign-off corner
+     - not run
    * - ``horehound.v``
      - Gate netlist without supply pins or physical-only cells
      - Simulation, flat timing
+     - not run
    * - ``horehound_pg.v``
      - Gate netlist with VDD and VSS on every instance, taps and fill included
      - LVS
+     - not run
+   * - ``horehound_slow.spef``, ``horehound_typical.spef``, ``horehound_fast.spef``
+     - Parasitics from OpenRCX, one file for each extraction corner
+     - Flat timing (``read_spef -path``)
+     - not run
    * - ``horehound_func.sdc``, ``horehound_shift.sdc``
      - The block's constraints in each mode, as the flow reads them at SS (ps and fF)
      - Reference for the chip's budgets
-   * - ``horehound_slow.spef``, ``horehound_typical.spef``, ``horehound_fast.spef``
-     - Parasitics from OpenRCX with the platform's extraction rules
-     - Flat timing (``read_spef -path``)
+     - not run
    * - ``pin_order_north.txt``, ``_south``, ``_west``, ``_east``
      - Pin order of each edge
      - Neighbours
+     - not run
+   * - Timing reports
+     - Setup, hold, slew, capacitance, fanout, skew, period and pulse width in each mode and corner
+     - Sign-off evidence
+     - not run
+   * - IR-drop reports
+     - Voltage and current of every segment and pin, for VDD and VSS
+     - Sign-off evidence
+     - not run
+
+The timing and IR-drop reports are not written by ``make handoff``. They are taken from the output folder of the
+sign-off run (``build/signoff/full`` after ``make signoff``), under ``timing/MODE/CORNER/`` (``setup.rpt``,
+``hold.rpt``, ``max_slew.rpt`` and the like) and ``ir/`` (``VDD.voltage.csv``, ``VSS.current.csv`` and the like).
+For the frozen design they are those of run ``full-06d211e-noeco``.
 
 Notes on the views:
 
 * Each Liberty view is written in an OpenROAD session of its own. With several corners loaded, the fast view would get
   the slow clock-to-output and hide hold misses at the chip.
-* The views are written without the SDC's driving cell, because write_timing_model would count it into every arc from
-  a port. The chip's own driver is then counted once.
+* The views are written without the SDC's driving cell, because ``write_timing_model`` would count it into every arc
+  from a port. The chip's own driver is then counted once.
 * The views carry no OCV derate. The chip applies its own derates to the block instances.
 * The views are written with ``scan_en`` free, so they hold the scan arcs for the chip's shift mode as well as the
   functional arcs. The chip sets ``scan_en`` by case analysis in each mode.
 * From the final database the clocks are propagated, and each clock pin's clock-tree-path arcs give the block's
-  insertion delay. The chip's tree must allow for it.
+  insertion delay.
 * ASAP7's extraction rules hold a single RC model, so the three SPEF files are the same. They are named by corner for
   ``read_spef -corner``.
 * The fakeram views exist at the typical corner only, and serve at every corner. Every figure that rests on an SRAM
   path is therefore an estimate.
+* The ECO's views must come from the ECO's own final database and GDS, and its SPEF and Liberty views from extraction
+  with the revised rules. ``make handoff`` as it stands extracts with the installed kit's rules.
 
 A placed database can be written for trials with ``HANDOFF_PLACED=1``. Without it, a database whose nets are not
 routed stops the run, because no SPEF can be extracted. With it, the SPEF and the GDS are left out, the wires are
