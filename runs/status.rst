@@ -115,8 +115,8 @@ Function and verification
      - 84085bd
    * - Bench runs
      - pass, 12 runs and 40 s at most
-     - 11 of 11 pass. 26.6 and 31.7 s together at load 4 and 14 on a shared machine. Side by side at load 12 to 14,
-       34 to 36 s against 40 to 43 s for the bench before.
+     - 11 of 11 pass. 26.6 and 31.7 s together at load 4 and 14 on a machine running other work. Side by side at
+       load 12 to 14, 34 to 36 s against 40 to 43 s for the bench before.
      - ``make bench``
      - 74cf941
    * - Coverage
