@@ -75,8 +75,8 @@ SS. These checks fail or stay open:
 * The static drop reads 3.2% on VDD and 3.3% on VSS, at the TA macros.
 * The rtl check still pairs registers by names that synthesis spells differently.
 
-The flow has taken changes for design review R36 to R39 since this run. No whole sign-off run has been made with
-them yet, so every layout figure here is of the flow named above.
+The flow has taken changes for design review R36 to R39, and for the register names that the rtl check reads, since
+this run. No whole sign-off run has been made with them yet, so every layout figure here is of the flow named above.
 
 ECO stage
 =========

@@ -35,7 +35,8 @@ SRAM path, the power and the drop rest on typical-only fakeram views, so they ar
 
 **Horehound-LTM is not signed off.** Its first whole sign-off run ended SIGNOFF FAIL, the ECO stage that would
 repair hold and slew has not completed, and the kit-update ECO has not been run. The flow has since taken changes for
-design review R36 to R39, and the database they build has not yet been through a whole sign-off run. The status
+design review R36 to R39 and for the register names that the rtl check reads, and the database they build has not
+yet been through a whole sign-off run. The status
 record in `runs/` (Status of the frozen design) holds every figure with its run and commit.
 
 These pass in `full-06d211e-noeco`, or in the project's own checks on the same database:
