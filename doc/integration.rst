@@ -11,10 +11,10 @@ the Horehound-LTM interface, and the floorplan and clocking in the Horehound-LTM
 Databases
 =========
 
-Two databases are handed off. The frozen design is the RTL and flow as they stand, and the kit-update ECO is a script
-that works on the frozen design's final database with the revised kit. The ECO must keep the outline, the macros and
-the pins, and it is timed with the same constraints, so the outline, pin order, clocks and port budgets below apply
-to both. Its own figures will come from its own sign-off run.
+Two databases are handed off. The frozen design is the database that make builds from the repository's RTL and
+scripts, and the kit-update ECO is a script that works on its final database with the revised kit. The ECO must keep
+the outline, the macros and the pins, and it is timed with the same constraints, so the outline, pin order, clocks and
+port budgets below apply to both. Its own figures will come from its own sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +224,8 @@ clock-tree-path arcs.
      - 35.9 to 37.3
 
 In run ``full-06d211e-noeco``, two port registers of 207 were outside the allowed skew from the mean arrival (worst
-93.8 ps against 47.2 ps at SS, on the first register of scan chain 2). The ECO's insertion delays have not been measured.
+93.8 ps against 47.2 ps at SS, on the first register of scan chain 2). The ECO's insertion delays have not been
+measured.
 
 Resets and scan
 ---------------
@@ -274,8 +275,8 @@ figures are from the LEF that ``make handoff`` wrote on the database of run ``cu
      - not run
 
 The frozen design's figures are from run ``full-06d211e-noeco``. The workload is the testbench's sustained run
-(test=workload), which streams 3840x64 frames back to back at the minimum vertical blanking, with ``clk`` at
-0.943 ns and ``hclk`` at 2.5 ns. Its activity annotated every pin of the netlist. The macros' power is what their
+(test=workload), which streams two 3840x64 frames and one line of a third, back to back at the minimum vertical
+blanking, with ``clk`` at 0.943 ns and ``hclk`` at 2.5 ns. Its activity annotated every pin of the netlist. The macros' power is what their
 typical-only fakeram views and the specification's 3 mW for each 256-word and 1 mW for each 64-word macro give, so the
 power and the drop are estimates. The drop is static, with the block fed over its M9 pin shapes. As a single level,
 the block takes the whole 3% itself, and the drop at the TA macros is an open item.
