@@ -276,10 +276,10 @@ figures are from the LEF that ``make handoff`` wrote on the database of run ``cu
 
 The frozen design's figures are from run ``full-06d211e-noeco``. The workload is the testbench's sustained run
 (test=workload), which streams two 3840x64 frames and one line of a third, back to back at the minimum vertical
-blanking, with ``clk`` at 0.943 ns and ``hclk`` at 2.5 ns. Its activity annotated every pin of the netlist. The macros' power is what their
-typical-only fakeram views and the specification's 3 mW for each 256-word and 1 mW for each 64-word macro give, so the
-power and the drop are estimates. The drop is static, with the block fed over its M9 pin shapes. As a single level,
-the block takes the whole 3% itself, and the drop at the TA macros is an open item.
+blanking, with ``clk`` at 0.943 ns and ``hclk`` at 2.5 ns. Its activity annotated every pin of the netlist. The
+macros' power is what their typical-only fakeram views and the specification's 3 mW for each 256-word and 1 mW for
+each 64-word macro give, so the power and the drop are estimates. The drop is static, with the block fed over its M9
+pin shapes. As a single level, the block takes the whole 3% itself, and the drop at the TA macros is an open item.
 
 Kit revision
 ============
