@@ -246,18 +246,19 @@ flow-check: $(FLOW_DIR)/5_gpl.odb
 early: $(FLOW_DIR)/5_gpl.odb
 	signoff run signoff/horehound.toml --early $(FLOW_DIR)/5_gpl.odb
 
-# The floorplan targets on the placed database, then the same check on a copy with LB0 turned to R90, which must
-# fail.
+# The floorplan targets on the placed database, then the same check on a copy with LB0 turned to R90 and on one
+# with TA0 in TA1's orientation, which must both fail.
 .PHONY: check-floorplan
 check-floorplan: $(FLOW_DIR)/5_gpl.odb
 	$(FLOW_ENV) CHECK_DATABASE=$< $(OPENROAD) -log $(FLOW_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl
-	if $(FLOW_ENV) CHECK_DATABASE=$< CHECK_FLOORPLAN_BREAK=LB0 $(OPENROAD) -log $(FLOW_DIR)/logs/check_floorplan_bad.log \
-	        scripts/check_floorplan.tcl > /dev/null; then \
-	    echo "check_floorplan passed a database with LB0 turned to R90"; exit 1; \
-	else \
-	    grep FAIL $(FLOW_DIR)/logs/check_floorplan_bad.log; \
-	    echo "check_floorplan failed on LB0 turned to R90, as it must"; \
-	fi
+	for fault in LB0 TA0=MY; do \
+	    if $(FLOW_ENV) CHECK_DATABASE=$< CHECK_FLOORPLAN_BREAK=$$fault $(OPENROAD) \
+	            -log $(FLOW_DIR)/logs/check_floorplan_bad.log scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan_bad.out; then \
+	        echo "check_floorplan passed a database with the fault $$fault"; exit 1; \
+	    fi; \
+	    grep FAIL $(FLOW_DIR)/logs/check_floorplan_bad.out; \
+	    echo "check_floorplan failed on the fault $$fault, as it must"; \
+	done
 
 .PHONY: ci-flow
 ci-flow: flow-check
