@@ -58,6 +58,25 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.inputs
 	cp $(RTL_ROOT)/commit $(FLOW_DIR)/1_synth.commit
 	cp $(ORFS_WORK)/reports/asap7/horehound/base/synth_stat.txt $(FLOW_DIR)/1_synth_stat.txt
 
+# Every flop of the synthesized netlist must have a namesake register bit in the RTL as the sign-off reads it, with
+# its fan-in, then the same check on a copy with engine.col_odd[0] and engine.col_odd[2] swapped, which must fail.
+NAMES_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,$(wildcard \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) $(ADDITIONAL_LIBS)
+NAMES_CHECK = python3 scripts/check_register_names.py $(addprefix --liberty ,$(NAMES_LIBERTY))
+
+.PHONY: check-names
+check-names: $(FLOW_DIR)/1_synth.v
+	$(NAMES_CHECK) $<
+	sed -e 's/\\engine\.col_odd\[0\]\$$_/\\engine.col_odd[swap]$$_/' \
+	    -e 's/\\engine\.col_odd\[2\]\$$_/\\engine.col_odd[0]$$_/' \
+	    -e 's/\\engine\.col_odd\[swap\]\$$_/\\engine.col_odd[2]$$_/' $< > $(FLOW_DIR)/reports/1_synth_swapped.v
+	if $(NAMES_CHECK) $(FLOW_DIR)/reports/1_synth_swapped.v > $(FLOW_DIR)/logs/check_names_bad.log; then \
+	    echo "check_register_names passed a netlist with two names swapped"; exit 1; \
+	else \
+	    grep -E "outside|FAIL" $(FLOW_DIR)/logs/check_names_bad.log; \
+	    echo "check_register_names failed on two swapped names, as it must"; \
+	fi
+
 # Per-unit cell count of a hierarchical synthesis, for sizing TABLE_DEPTH.
 .PHONY: unit-cells
 unit-cells: rtl-snapshot
