@@ -395,4 +395,6 @@ file rename -force $listing_name.partial $listing_name
 puts "scan inputs moved: $moved"
 
 # PORT BUFFERS
+# The chains were stitched in the database, so the estimate is made again before the buffers go in (EST-0104).
+estimate_parasitics -placement
 buffer_output_ports
