@@ -473,6 +473,8 @@ fourstate:
 check-vt: $(FLOW_DIR)/1_synth.v
 	python3 scripts/check_vt.py $<
 
+include flow/kit_eco.mk
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci: model-check bench coverage mutants bench-uhd fourstate ci-flow early check-floorplan check-pin-order check-vt
