@@ -26,3 +26,4 @@ current-06d211e-grt2,horehound 06d211e 87212 cells,upright walls (frozen outline
 current-06d211e-route,horehound 06d211e 87212 cells,upright walls (frozen outline),detailed route of current-06d211e-grt2 (20 passes) and fill; extracted timing before any ECO,47.4,0,-5.2,0,1,,,route_06d211e.rst
 current-06d211e-eco,horehound 06d211e 87212 cells,upright walls (frozen outline),ECO on current-06d211e-route: repair then reroute (stopped by the memory limit in the first pass),,,,,,,,route_06d211e.rst
 full-06d211e-noeco,horehound 06d211e 87212 cells,upright walls (frozen outline),whole sign-off run in both modes on the filled current-06d211e-route (SIGNOFF FAIL),48.4,0,-5.2,0,1,13746,56,route_06d211e.rst
+names-06d211e,horehound 06d211e 87554 cells,upright walls (frozen outline),synthesis with array names and floorplan; sign-off rtl (16 of 14819 registers differ; macros pass) and equiv on the floorplan database,,,,,,,,rtl_naming.rst
