@@ -12,15 +12,15 @@ set liberty_args {}
 foreach path $::env(LIB_FILES) {
     lappend liberty_args --liberty $path
 }
-set helper [file dirname [info script]]/../scripts/array_names.py
+set array_names [file dirname [info script]]/../scripts/array_names.py
 set split_script $::env(OBJECTS_DIR)/array_split.ys
 set names_table $::env(REPORTS_DIR)/array_names.tsv
-puts [exec python3 $helper plan --yosys $::env(YOSYS_EXE) --top $::env(DESIGN_NAME) --script $split_script \
+puts [exec python3 $array_names plan --yosys $::env(YOSYS_EXE) --top $::env(DESIGN_NAME) --script $split_script \
     --table $names_table {*}$liberty_args -- {*}$slang_args {*}$::env(VERILOG_FILES)]
 
 script $split_script
 write_rtlil $::env(OBJECTS_DIR)/array_split.rtlil
-puts [exec python3 $helper apply --table $names_table $::env(OBJECTS_DIR)/array_split.rtlil \
+puts [exec python3 $array_names apply --table $names_table $::env(OBJECTS_DIR)/array_split.rtlil \
     $::env(OBJECTS_DIR)/array_named.rtlil]
 design -reset
 read_rtlil $::env(OBJECTS_DIR)/array_named.rtlil
