@@ -263,7 +263,7 @@ flow-check: $(FLOW_DIR)/5_gpl.odb
 
 .PHONY: early
 early: $(FLOW_DIR)/5_gpl.odb
-	signoff run signoff/horehound.toml --early $(FLOW_DIR)/5_gpl.odb
+	$(SIGNOFF_RUN) --early $(FLOW_DIR)/5_gpl.odb
 
 # The floorplan targets on the placed database, then the same check on a copy with LB0 turned to R90 and on one
 # with TA0 in TA1's orientation, which must both fail.
@@ -403,21 +403,27 @@ clean-flow:
 # check built, outside the check's own time budget.
 SIGNOFF_CONFIG = signoff/horehound.toml
 
+# An empty SIGNOFF_CORES leaves the cores to the command. Checks added to BENCH_CHECKS share the bench's run and its
+# folder, where the targets below find the bench binary.
+SIGNOFF_CORES ?=
+SIGNOFF_RUN   = signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
+BENCH_CHECKS ?= lock,design,bench
+
 .PHONY: model-check
 model-check:
 	python3 model/gen_expected.py --check
 
 .PHONY: bench
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF_RUN) --only $(BENCH_CHECKS) --out build/signoff/bench
 
 .PHONY: coverage
 coverage:
-	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+	$(SIGNOFF_RUN) --only coverage --out build/signoff/coverage
 
 .PHONY: mutants
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+	$(SIGNOFF_RUN) --only mutants --out build/signoff/mutants
 
 .PHONY: bench-uhd
 bench-uhd: bench
@@ -476,5 +482,12 @@ check-vt: $(FLOW_DIR)/1_synth.v
 include flow/kit_eco.mk
 
 # CONTINUOUS INTEGRATION
+# The verification and the flow share only the RTL, so they run side by side, and coverage and mutants join the
+# bench's sign-off run. Each sign-off run is held to 6 cores beside placement's 8, so that two such runs and the
+# three single-threaded checks after placement also fit in the machine's 15.
+CI_CHECKS = model-check bench bench-uhd fourstate ci-flow early check-floorplan check-pin-order check-vt
+
 .PHONY: ci
-ci: model-check bench coverage mutants bench-uhd fourstate ci-flow early check-floorplan check-pin-order check-vt
+ci:
+	$(MAKE) --no-print-directory -j6 -k --output-sync=target NUM_CORES=8 SIGNOFF_CORES=6 \
+	    BENCH_CHECKS=lock,design,bench,coverage,mutants $(CI_CHECKS)
