@@ -55,6 +55,13 @@ proc read_constraints {} {
     read_sdc constraints/horehound.sdc
 }
 
+# Hold repair before routing keeps SRAM_HOLD_GUARD ps more at the SRAM inputs, which extraction read up to 24 ps
+# worse than the global route's estimate. The guard is the specification's 8 ps hold uncertainty of clk raised at
+# the ten SRAM clock pins, in the repair stages only.
+proc guard_sram_hold {} {
+    set_clock_uncertainty -hold [expr {8 + $::env(SRAM_HOLD_GUARD)}] [get_pins {*ram/clk}]
+}
+
 # Parasitic estimates and routing layers. M8 and M9 carry only the grid.
 proc set_routing_model {} {
     global platform_dir

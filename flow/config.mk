@@ -80,6 +80,7 @@ export CTS_BALANCE_TOLERANCE = 10
 # route, extraction read 99% at most 10 ps worse than the global route's estimate, and SRAM inputs up to 24 ps
 # worse (current-06d211e-grt2 against current-06d211e-route). The margin covers the first, and the ECO the rest.
 export HOLD_SLACK_MARGIN    = 15
+export SRAM_HOLD_GUARD      = 10
 # Slew margin of every repair_design before detailed routing, in percent of the limit. Sign-off found 12 pins up
 # to 8 ps (2.5%) over the limit on a route whose repairs had no margin.
 export SLEW_MARGIN          = 10

@@ -26,7 +26,7 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers -sin
     -library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120 -dont_use_dummy_load
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each pin gets a buffer of its own beside the leaf buffer nearest to the pin, on the same input net, so that it
+# Each pin gets a BUFx12f of its own beside the leaf buffer nearest to the pin, on the same input net, so that it
 # arrives with the flops of that leaf. A fakeram clock pin loads 25 fF, and hung on a leaf net it slowed that
 # leaf by some 90 ps. A leaf here drives flop clock pins directly, so that delay nets in front of clock gates are
 # never taken.
@@ -221,7 +221,7 @@ foreach {name pin root} $sram_clock_pins {
     }
     set leaf_buffer [[driver_iterm $best] getInst]
     set feed [[$leaf_buffer findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_buffer_$name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] sram_clock_buffer_$name]
     set net [odb::dbNet_create $block sram_clock_$name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed
@@ -248,7 +248,8 @@ estimate_parasitics -placement
 # The tree builder treats a clock gate as a sink and does not add the latency of the branch below it, so the
 # engine's branch of 5,300 registers arrived 65 ps before the ungated registers, and hold repair padded every path
 # from it. Buffers go in front of the gate of each branch that arrives more than CTS_BALANCE_TOLERANCE early, one
-# round at a time, until none does. Branches that arrive late are only reported, since they need an earlier tap.
+# round at a time, until none does. A branch that arrives late has its gate moved once to an earlier net of the
+# tree: the net nearest the gate whose driver switches at least as much earlier as the branch is late.
 proc registers_below {net} {
     set pins {}
     set pending [list $net]
@@ -301,7 +302,86 @@ set gates {}
 dict for {inst pins} $branches {
     lappend gates [list $inst $pins]
 }
+# Buffers of clk's tree above every clock gate, with the arrival at their output, for earlier taps. A net below a
+# gate carries that gate's enable and is never a tap.
+proc tree_taps {} {
+    set taps {}
+    set pending [list [[[ord::get_db_block] findBTerm clk] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+            set arrival [get_property $pin arrival_max_rise]
+            if {[string is double -strict $arrival]} {
+                lassign [$inst getLocation] x y
+                lappend taps [list $output $arrival $x $y]
+            }
+            lappend pending $output
+        }
+    }
+    return $taps
+}
+
+proc remove_unloaded_buffers {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set driver [lindex [$net getITerms] 0]
+        set inst [$driver getInst]
+        if {![$driver isOutputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+            return
+        }
+        set input_net [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input_net
+    }
+}
+
 set tolerance $::env(CTS_BALANCE_TOLERANCE)
+set reference [mean_arrival $ungated]
+set taps [tree_taps]
+set retapped 0
+foreach gate $gates {
+    lassign $gate inst pins
+    set late [expr {[mean_arrival $pins] - $reference}]
+    if {$late <= $tolerance} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set gate_arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    lassign [$inst getLocation] gate_x gate_y
+    # The latest tap that is early enough, within 50 um of the gate, else the nearest early enough tap.
+    set reach [expr {50 * $units}]
+    set best ""
+    foreach tap $taps {
+        lassign $tap net arrival x y
+        if {$net eq [$clock_pin getNet] || $arrival > $gate_arrival - $late} {
+            continue
+        }
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        set key [list [expr {$distance > $reach}] [expr {$distance > $reach ? $distance : -$arrival}]]
+        if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
+                ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+            set best $net
+            set best_key $key
+        }
+    }
+    if {$best ne ""} {
+        set old_net [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect $best
+        remove_unloaded_buffers $old_net
+        incr retapped
+    }
+}
+puts "gated branch balance: $retapped late gates moved to earlier taps"
+estimate_parasitics -placement
+
 set delay_count 0
 for {set round 0} {$round < 12} {incr round} {
     set reference [mean_arrival $ungated]

@@ -3,6 +3,7 @@ source flow/common.tcl
 # The port budgets count from the mean arrival at the registers, so the SDC is read with propagated clocks.
 set ::clock_tree_built 1
 load_stage 7_tree {slow fast}
+guard_sram_hold
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 

@@ -2,6 +2,7 @@ source flow/common.tcl
 
 set ::clock_tree_built 1
 load_stage 7_cts {slow fast}
+guard_sram_hold
 set block [ord::get_db_block]
 set reports $flow_dir/reports
 

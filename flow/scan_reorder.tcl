@@ -188,8 +188,30 @@ proc port_location {port} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
 }
 
-# Of the registers whose arrival lies within half a window of the median clk arrival, the one nearest the
-# location, or the register nearest the median in arrival when none does.
+# Whether a register's clock passes a clock gate. A gated branch's arrival moves more than the rest between the
+# placement estimate and extraction, so chain ends are taken from ungated registers where the chain has one.
+proc behind_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+# Of the ungated registers whose arrival lies within half a window of the median clk arrival, the one nearest the
+# location, else the same among gated registers, else the register nearest the median in arrival.
 proc mean_window_register {arrivals location} {
     global median_arrival window
     set best ""
@@ -197,7 +219,8 @@ proc mean_window_register {arrivals location} {
         lassign $entry inst arrival
         set offset [expr {abs($arrival - $median_arrival)}]
         set inside [expr {$offset <= $window / 2.0}]
-        set key [list [expr {!$inside}] [expr {$inside ? [distance_to $location $inst] : $offset}]]
+        set tier [expr {$inside ? [behind_gate $inst] : 2}]
+        set key [list $tier [expr {$inside ? [distance_to $location $inst] : $offset}]]
         if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
                 ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
             set best $inst
@@ -384,12 +407,6 @@ dict for {load source} $sources_before {
 if {$changed} {
     error "scan order changed the source of $changed logic loads"
 }
-foreach port [$block getBTerms] {
-    set namesake [$block findNet [$port getName]]
-    if {$namesake ne "NULL" && $namesake ne [$port getNet]} {
-        error "net [$port getName] is not the net of the port of that name"
-    }
-}
 
 file rename -force $listing_name.partial $listing_name
 puts "scan inputs moved: $moved"
@@ -398,3 +415,9 @@ puts "scan inputs moved: $moved"
 # The chains were stitched in the database, so the estimate is made again before the buffers go in (EST-0104).
 estimate_parasitics -placement
 buffer_output_ports
+foreach port [$block getBTerms] {
+    set namesake [$block findNet [$port getName]]
+    if {$namesake ne "NULL" && $namesake ne [$port getNet]} {
+        error "net [$port getName] is not the net of the port of that name"
+    }
+}
