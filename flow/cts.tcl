@@ -89,8 +89,10 @@ proc driver_location {net} {
 # The tree builder splits a gated branch's sinks by halving their bounding box, and a gated branch whose registers
 # lie far apart got leaves up to 74 by 65 um across, and leaf buffers 70 um from their registers, whose thin wires
 # gave 192 ps of slew at TT. Each leaf wider than CTS_LEAF_SPAN is cut by halving its sinks along the longer side
-# until every part fits. Each part gets a buffer of its own at its centre, on the same input net as the leaf
-# buffer, and the leaf buffer moves to the centre of the part that it keeps.
+# until every part fits. Each part gets a buffer of its own, on the same input net as the leaf buffer, and the leaf
+# buffer keeps the part nearest to it. Every buffer stands at the point of its part's bounding box nearest to the
+# leaf buffer's place, which bounds the leaf wire by the part's span and lengthens the wire above as little as it
+# can. Moved to the parts' centres instead, the buffers lengthened 26 more feed nets beyond 60 um.
 proc sink_span {iterms} {
     set xs {}
     set ys {}
@@ -127,6 +129,22 @@ proc centre {iterms} {
         incr sum_y $y
     }
     return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# The point of a part's bounding box nearest to a location, so that a buffer placed there drives a wire no longer
+# than the part's span and lengthens the wire above it as little as it can.
+proc nearest_in_box {iterms x y} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        lappend xs $sink_x
+        lappend ys $sink_y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [list [expr {min(max($x, [lindex $xs 0]), [lindex $xs end])}] \
+        [expr {min(max($y, [lindex $ys 0]), [lindex $ys end])}]]
 }
 
 proc leaf_master {count} {
@@ -167,8 +185,8 @@ foreach net [$block getNets] {
         lassign [centre $part] x y
         list $part [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
     }]] 0 0]
-    lassign [centre $kept] kept_x kept_y
-    if {abs($kept_x - $buffer_x) + abs($kept_y - $buffer_y) > $leaf_limit / 2} {
+    lassign [nearest_in_box $kept $buffer_x $buffer_y] kept_x kept_y
+    if {$kept_x != $buffer_x || $kept_y != $buffer_y} {
         $leaf_buffer setLocation $kept_x $kept_y
         incr moved_leaves
     }
@@ -190,7 +208,7 @@ foreach net [$block getNets] {
             $iterm disconnect
             $iterm connect $part_net
         }
-        $buffer setLocation {*}[centre $part]
+        $buffer setLocation {*}[nearest_in_box $part $buffer_x $buffer_y]
         $buffer setPlacementStatus PLACED
         incr split_count
     }
@@ -235,12 +253,10 @@ foreach {name pin root} $sram_clock_pins {
 
 
 # LEGALIZATION
-# The moved and added leaf buffers lengthen the wires above them, which are buffered again.
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
