@@ -484,7 +484,7 @@ include flow/kit_eco.mk
 # CONTINUOUS INTEGRATION
 # The verification and the flow share only the RTL, so they run side by side, and coverage and mutants join the
 # bench's sign-off run. Each sign-off run is held to 6 cores beside placement's 8, so that two such runs and the
-# three single-threaded checks after placement also fit in the machine's 15.
+# three checks after placement, which use about one core each, also fit in the machine's 15.
 CI_CHECKS = model-check bench bench-uhd fourstate ci-flow early check-floorplan check-pin-order check-vt
 
 .PHONY: ci

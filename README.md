@@ -67,7 +67,9 @@ PASS alone counts as signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with Ope
 `read_slang`), Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the ASAP7 kit in `$PDK_ROOT` with its
 platform in `$FLOW_HOME/platforms/asap7`.
 
-CI runs `bash .ci/run`, which runs `make ci`:
+CI runs `bash .ci/run`, which runs `make ci`. That target runs the checks below in one parallel make, the
+verification beside the flow, with coverage and mutants inside the bench's sign-off run. A clean clone took 16
+minutes (run record "CI wall time").
 
 | Target | What it does |
 |---|---|
