@@ -493,7 +493,7 @@ facing the interpolator. The pockets between the walls are sized from the cell c
      - Macros
      - Logic
    * - 0 to 59
-     - TA0 over TA1 at the north edge, pins east
+     - TA0 (R180) over TA1 (MY) at the north edge, pins east
      - AHB-Lite, scan and clock pins, ``ahb_slave``, ``reg_bridge``, ``core_regs``, input register, ``luma_log``,
        ``tile_stats``
    * - 59 to 92
@@ -519,7 +519,10 @@ facing the interpolator. The pockets between the walls are sized from the cell c
   (M5 and M7 are vertical). The worst wall (the TS pair) is crossed by about 600 nets against about 1,500 tracks, and
   the trial global route used 14% of M6 with no overflow.
 * tile_stats, the engine and the interpolator reach some of their memories over a wall, not only across the channel.
-* The upper macro of each column is mirrored top to bottom, so that facing M4 supply stripes are both VDD.
+* The upper macro of each column, the TA stack included, is mirrored top to bottom, so that facing M4 supply
+  stripes are both VDD and no signal pin lies within the M4 spacing to wide metal (0.072 um) of the other macro's
+  obstruction. The fakeram's lowest pin sits 0.048 um above its edge, and with TA0 in TA1's orientation the router
+  left one M4 spacing marker there.
 * Every macro is moved by less than a pitch until its pin centres lie on M4 and M5 tracks. Rows stop 2 um short of
   every pin face and 1 um short of the other faces. The TA stack keeps 14 um of rows between its halo and LB0's.
 * Each macro's pin face keeps room for about five hold buffers an input, for the 50 ps hold of every SRAM input
@@ -558,8 +561,17 @@ Clocks and resets
 -----------------
 
 * ``clk`` (0.943 ns) enters at the middle of the west edge. The tree builder's H-tree runs along the strip on M4 to
-  M7, with LVT buffers from BUFx4 to BUFx16f, leaf clusters of 20 registers within 40 um, and its own delay buffers
-  to balance the branches behind the 116 clock gates. Clock wires are estimated on M5 until routing.
+  M7, with LVT buffers from BUFx4 to BUFx16f, leaf clusters of 20 registers within 40 um, and its own delay buffers.
+  Clock wires are estimated on M5 until routing.
+* The builder splits a gated branch by halving the bounding box of its registers, so a branch whose registers lie
+  far apart got leaves up to 74 um across, with leaf buffers up to 70 um from their registers, and 192 ps of clock
+  slew at TT against the 60 ps limit. After the tree is built, every leaf wider than 20 um is cut into parts that
+  fit, each part gets a buffer on the leaf buffer's input net, and every leaf buffer stands at the point of its
+  part's bounding box nearest its old place.
+* The builder also treats a clock gate as a sink and ignores the latency of the branch below it, which left the
+  engine's branch 65 ps before the ungated registers. After the tree, a gate whose branch arrives late is moved to
+  the latest earlier net of the ungated tree within 50 um, and BUFx2 delay cells go in front of each gate whose
+  branch arrives more than 10 ps early, both judged on the placement estimate.
 * The SRAM clock pins are taken off before the tree is built, because the builder would put them on a separate
   macro tree that arrives well before the registers. Each then gets a buffer of its own beside the register leaf
   nearest to its pin, fed from that leaf's input. A fakeram clock pin loads 25 fF, which on a leaf net would slow
@@ -590,6 +602,9 @@ Power
 * An upright macro's M4 supply stripes run west to east. Over each macro, M5 straps cross them at least 2.5 um
   inside both side faces, and M8 straps every 20 um join the M5 straps to the M9 straps. The M8 straps over the walls
   are kept sparse because each via stack closes M6, the layer on which nets cross a wall.
+* The TA stack is the exception. Each TA macro drew 4 mW in the sign-off power run, and with one M8 strap and two M5
+  straps a net its centre dropped 3.3%. It gets three M5 straps a net across its width and two M8 straps a net in
+  each macro's height. It stands west of every wall, where few nets cross on M6.
 * The walls cut the rails into pocket-length pieces. The power-grid stage fails if a piece of a row has a stretch
   longer than 5.4 um, between two straps of one net or from either end to the nearest, with no M5 strap of that net.
   Over the macros the core grid's M5 and M6 straps stop, and the macro grid takes over.
@@ -614,6 +629,12 @@ Test
   window after it launches, which saves hold buffers where neighbouring registers hang on gated branches that arrive
   up to 100 ps apart. The reorder changes only scan inputs and the buffers that serve a scan output alone, and the
   flow stops if any logic load would take its data from another source.
+* The first and last register of each chain are port registers, held to the port skew limit about the mean
+  arrival. They are taken from the registers within half a window of the median arrival, ungated ones first, the
+  one nearest its port. The two hops into and out of the rest of the chain may then capture later than they
+  launch, and hold repair pads them.
+* Every output port gets a buffer of its own in the scan stage, since the new last register of a chain can also
+  drive logic.
 * A chain keeps to one clock, or crosses with a lockup latch. Synchronizer flops (every instance path that contains
   ``sync``) stay out of the chains.
 * In mode ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz.
@@ -688,6 +709,17 @@ most 28% of cells.
 
 Budgets count from the mean clock arrival at the registers. Every port is driven by a BUFx2-class cell and loaded with
 4 fF. Hold is checked at SS and FF with 8 ps of uncertainty.
+
+The repairs before detailed routing work on estimates, so they keep margins that the last route measured against
+extraction (runs ``current-06d211e-grt2`` and ``current-06d211e-route``):
+
+* Hold margin 15 ps. Of the endpoints within 30 ps of the hold limit at global route, 99% read at most 10 ps worse
+  once extracted.
+* A further 10 ps of hold uncertainty at the ten SRAM clock pins, in the repair stages only. SRAM inputs read up to
+  24 ps worse once extracted.
+* Slew margin 10% in every repair_design. Sign-off found pins up to 8 ps (2.5%) over the 320 ps limit on a route
+  repaired with none.
+* The post-route ECO repairs on extracted wires with 3 ps of hold margin and 5% of slew margin.
 
 The kit update raises M2 to M7 capacitance by 12% and falls mainly on the long west-to-east nets. The frozen design is
 therefore closed with at least 30 ps of setup slack at SS, and that margin is checked at freeze in a separate timing run
