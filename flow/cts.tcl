@@ -85,136 +85,6 @@ proc driver_location {net} {
     return [[$iterm getInst] getLocation]
 }
 
-# WIDE LEAVES
-# The tree builder splits a gated branch's sinks by halving their bounding box, and a gated branch whose registers
-# lie far apart got leaves up to 74 by 65 um across, and leaf buffers 70 um from their registers, whose thin wires
-# gave 192 ps of slew at TT. Each leaf wider than CTS_LEAF_SPAN is cut by halving its sinks along the longer side
-# until every part fits. Each part gets a buffer of its own, on the same input net as the leaf buffer, and the leaf
-# buffer keeps the part nearest to it. Every buffer stands at the point of its part's bounding box nearest to the
-# leaf buffer's place, which bounds the leaf wire by the part's span and lengthens the wire above as little as it
-# can. Moved to the parts' centres instead, the buffers lengthened 26 more feed nets beyond 60 um.
-proc sink_span {iterms} {
-    set xs {}
-    set ys {}
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
-}
-
-proc split_sinks {iterms limit} {
-    lassign [sink_span $iterms] width height
-    if {max($width, $height) <= $limit || [llength $iterms] < 2} {
-        return [list $iterms]
-    }
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set keyed [lmap iterm $iterms {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]
-    set keyed [lsort -integer -index 1 $keyed]
-    set half [expr {[llength $keyed] / 2}]
-    set low [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 0}]
-    set high [lmap entry [lrange $keyed $half end] {lindex $entry 0}]
-    return [concat [split_sinks $low $limit] [split_sinks $high $limit]]
-}
-
-proc centre {iterms} {
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-}
-
-# The point of a part's bounding box nearest to a location, so that a buffer placed there drives a wire no longer
-# than the part's span and lengthens the wire above it as little as it can.
-proc nearest_in_box {iterms x y} {
-    set xs {}
-    set ys {}
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] sink_x sink_y
-        lappend xs $sink_x
-        lappend ys $sink_y
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    return [list [expr {min(max($x, [lindex $xs 0]), [lindex $xs end])}] \
-        [expr {min(max($y, [lindex $ys 0]), [lindex $ys end])}]]
-}
-
-proc leaf_master {count} {
-    if {$count <= 6} {
-        return BUFx4_ASAP7_75t_L
-    } elseif {$count <= 14} {
-        return BUFx8_ASAP7_75t_L
-    }
-    return BUFx12f_ASAP7_75t_L
-}
-
-set units [$block getDbUnitsPerMicron]
-set leaf_limit [expr {round($::env(CTS_LEAF_SPAN) * $units)}]
-set split_count 0
-set split_leaves 0
-set moved_leaves 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set driver ""
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } else {
-            lappend sinks $iterm
-        }
-    }
-    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] || ![drives_flops $net]} {
-        continue
-    }
-    set parts [split_sinks $sinks $leaf_limit]
-    set leaf_buffer [$driver getInst]
-    set feed [[$leaf_buffer findITerm A] getNet]
-    lassign [$leaf_buffer getLocation] buffer_x buffer_y
-    set kept [lindex [lsort -integer -index 1 [lmap part $parts {
-        lassign [centre $part] x y
-        list $part [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
-    }]] 0 0]
-    lassign [nearest_in_box $kept $buffer_x $buffer_y] kept_x kept_y
-    if {$kept_x != $buffer_x || $kept_y != $buffer_y} {
-        $leaf_buffer setLocation $kept_x $kept_y
-        incr moved_leaves
-    }
-    if {[llength $parts] < 2} {
-        continue
-    }
-    incr split_leaves
-    foreach part $parts {
-        if {$part eq $kept} {
-            continue
-        }
-        set name clkleaf_split_$split_count
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [leaf_master [llength $part]]] $name]
-        set part_net [odb::dbNet_create $block ${name}_net]
-        $part_net setSigType CLOCK
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $part_net
-        foreach iterm $part {
-            $iterm disconnect
-            $iterm connect $part_net
-        }
-        $buffer setLocation {*}[nearest_in_box $part $buffer_x $buffer_y]
-        $buffer setPlacementStatus PLACED
-        incr split_count
-    }
-}
-puts "wide leaves: $split_leaves split with $split_count buffers, $moved_leaves leaf buffers moved to their registers"
-
 # SRAM CLOCK BUFFERS
 foreach {name pin root} $sram_clock_pins {
     set box [$pin getBBox]
@@ -251,6 +121,113 @@ foreach {name pin root} $sram_clock_pins {
         [expr {$best_distance / 1000.0}]]
 }
 
+
+# WIDE LEAVES
+# The tree builder splits a gated branch's sinks by halving their bounding box, and a gated branch whose registers
+# lie far apart got leaves up to 74 by 65 um across, and leaf buffers 70 um from their registers, whose thin wires
+# gave 192 ps of slew at TT. The sinks of such a leaf are cut by halving them along the longer side until every part
+# fits in CTS_LEAF_SPAN, and each part gets a buffer of its own below the leaf buffer, at the point of the part's
+# bounding box nearest to the leaf buffer. The leaf then drives only those buffers, and the nets above keep the loads
+# that the tree builder sized them for. Hung on the leaf buffer's input instead, the part buffers and moved leaf
+# buffers loaded one net with 26 buffers over 90 by 55 um, and the SRAM clocks on it arrived 115 ps late at FF.
+proc sink_span {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+
+proc split_sinks {iterms limit} {
+    lassign [sink_span $iterms] width height
+    if {max($width, $height) <= $limit || [llength $iterms] < 2} {
+        return [list $iterms]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set keyed [lmap iterm $iterms {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]
+    set keyed [lsort -integer -index 1 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set low [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 0}]
+    set high [lmap entry [lrange $keyed $half end] {lindex $entry 0}]
+    return [concat [split_sinks $low $limit] [split_sinks $high $limit]]
+}
+
+# The point of a part's bounding box nearest to a location, so that a buffer placed there drives a wire no longer
+# than the part's span and lengthens the wire above it as little as it can.
+proc nearest_in_box {iterms x y} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        lappend xs $sink_x
+        lappend ys $sink_y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [list [expr {min(max($x, [lindex $xs 0]), [lindex $xs end])}] \
+        [expr {min(max($y, [lindex $ys 0]), [lindex $ys end])}]]
+}
+
+proc leaf_master {count} {
+    if {$count <= 6} {
+        return BUFx4_ASAP7_75t_L
+    } elseif {$count <= 14} {
+        return BUFx8_ASAP7_75t_L
+    }
+    return BUFx12f_ASAP7_75t_L
+}
+
+set units [$block getDbUnitsPerMicron]
+set leaf_limit [expr {round($::env(CTS_LEAF_SPAN) * $units)}]
+set part_count 0
+set split_leaves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] || ![drives_flops $net]} {
+        continue
+    }
+    set parts [split_sinks $sinks $leaf_limit]
+    lassign [[$driver getInst] getLocation] buffer_x buffer_y
+    if {[llength $parts] == 1} {
+        lassign [nearest_in_box $sinks $buffer_x $buffer_y] near_x near_y
+        if {abs($near_x - $buffer_x) + abs($near_y - $buffer_y) <= $leaf_limit / 2} {
+            continue
+        }
+    }
+    incr split_leaves
+    foreach part $parts {
+        set name clkleaf_part_$part_count
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [leaf_master [llength $part]]] $name]
+        set part_net [odb::dbNet_create $block ${name}_net]
+        $part_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $part_net
+        foreach iterm $part {
+            $iterm disconnect
+            $iterm connect $part_net
+        }
+        $buffer setLocation {*}[nearest_in_box $part $buffer_x $buffer_y]
+        $buffer setPlacementStatus PLACED
+        incr part_count
+    }
+}
+puts "wide or distant leaves: $split_leaves given $part_count part buffers"
 
 # LEGALIZATION
 set ::clock_tree_built 1
