@@ -15,7 +15,9 @@ and only this overlap of the two resets failed. A review of the R29 fix, made th
 case to that row. Rows R30 to R34 come from a review of the core power grid's move from via stacks under the M9
 straps to M5 and M6 straps, made on the grid's database and a legal placement before routing. Row R35 comes from
 the sign-off workload run on copies of each flow stage's database. Rows R36 to R39 come from the first whole
-sign-off run of a routed database (run ``full-06d211e-noeco``).
+sign-off run of a routed database (run ``full-06d211e-noeco``). Rows R40 to R50 come from a review of the closure
+rebuild's flow changes (commits 06d8f61 to 5d97671), made on the changed scripts and on the rebuild's tree and grid
+databases before routing.
 
 Bench runs are named by their plusarg and are runs of the signoff bench unless stated otherwise. The last column
 gives the state at RTL freeze (commit d2800cb): "passes" means the run was made on that RTL and passed.
@@ -395,33 +397,122 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
        same orientation, so TA0's lowest pin, 0.048 um above its edge, lies within the wide-metal spacing of the
        obstruction below. The earlier route of this grid ended on the same marker.
      - minor
-     - Mirror TA0 about the x axis (R180, pins still east), as the upper macro of the CL and GG columns is, or
-       leave a gap between the two. Not yet made, since it needs a rebuild from the floorplan.
-     - Sign-off's ``routing`` check and the router's own markers.
-     - open (``signoff/pending``)
+     - TA0 is mirrored about the x axis (R180, pins still east), as the upper macro of the CL and GG columns is
+       (06d8f61). ``make check-floorplan`` holds every signal pin of a column at least 0.072 um from the other
+       macro, and failed on the last route's placement (``TA0.ram/rd_out[0] stands 0.048 um from TA1.ram``).
+     - ``make check-floorplan`` and its bad copies; sign-off's ``routing`` check on the rebuild
+       (``runs/closure_rebuild.rst``).
+     - made; routing of the rebuild pending
    * - R37
      - Sign-off's ``port_buffers`` item found ``scan_out[0]`` on a net with logic. The scan order moves each port
        to its chain's new last register, and where that register's output also drives logic (an inverter in chain
        0), the port hangs on that net with no buffer.
      - minor
-     - A buffer of its own for every output port whose net reaches a cell other than a buffer, placed by the ECO
-       stage on the routed database. Written and tried on the routed database in a scratch session (it buffered
-       ``scan_out[0]`` alone), not yet run as a stage.
-     - Sign-off's ``electrical`` check.
-     - open (``signoff/pending``)
+     - A buffer of its own for every output port whose net reaches a cell other than a buffer, placed in the scan
+       stage after the order is stitched, and again by the ECO stage (06d8f61, 321770f). The rebuild's scan stage
+       buffered all eight ``scan_out`` ports.
+     - Sign-off's ``electrical`` check on the rebuild.
+     - made; sign-off of the rebuild pending
    * - R38
      - Clock slew at TT reached 191.7 ps against 60 ps on 260 of 14,321 clock pins. The leaf buffers switch in
        about 10 ps, but a leaf net of up to 40 um runs through up to 1.5 kohm of thin metal and vias, so the last
        wire adds up to 56 ps of delay. The flow sized the tree for M5 wires.
      - serious
-     - Not yet made. Candidates are a smaller leaf diameter, a non-default rule or higher layers for leaf nets,
-       and the flow's clock wire estimate set to the layers the router uses.
-     - Sign-off's ``clocks`` check, and the clock report at TT.
-     - open (``signoff/pending``)
+     - The leaves were up to 74 um across, and some leaf buffers stood 70 um from their registers. After the tree
+       is built, every such leaf is cut into parts no wider than 20 um, each with a buffer below the leaf buffer at
+       the point of its part nearest the leaf buffer (0f5d054). The clock report then reads no clock pin over 60 ps
+       at TT on the placement estimate (worst 28.8 ps, against 136.2 ps for the old tree).
+     - ``make clock-report`` at TT after global route and on the routed database; sign-off's ``clocks`` check.
+     - made; routed figures pending
    * - R39
      - Static drop reached 3.20% on VDD and 3.33% on VSS, against 3%, at the solver's node for TA0 and TA1, which
        carries the 1 mW that the specification's limits give each small fakeram. The standard cells' worst is 1.0%.
      - minor
-     - Not yet made. The macro grid over the TA stack is the first candidate.
-     - Sign-off's ``ir`` check.
-     - open (``signoff/pending``)
+     - The TA macros drew 4 mW each in the sign-off power run. They get a macro grid of their own, with three M5
+       straps a net across each macro and two M8 straps a net in each macro's height, four times the via stacks
+       of the sparse grid (06d8f61).
+     - Sign-off's ``ir`` check on the rebuild.
+     - made; sign-off of the rebuild pending
+   * - R40
+     - The scan stage stopped with ``EST-0104`` in ``insert_buffer``, because the chains are stitched in the
+       database after the parasitics are estimated. The port-name check also ran before the port buffers went in.
+     - serious
+     - The estimate is made again before the port buffers, and the port-name check follows them (321770f, e6896a8).
+     - The rebuild's scan stage (``closure-06d211e-r3``).
+     - fixed
+   * - R41
+     - The comment said that ``repair_clock_nets`` buffers the wires lengthened above moved leaf buffers, but the
+       command buffers only the root wire. Nets feeding leaf buffers grew from 66 to 92 over 60 um, the longest 199
+       um.
+     - serious
+     - Leaf buffers no longer move, and part buffers hang below the leaf buffer, so the nets above keep their loads
+       (0f5d054). ``repair_clock_nets`` is dropped. The first tree after the review, which hung part buffers on the
+       leaf buffer's input, loaded one net with 26 buffers and made the TA clocks 115 ps late.
+     - ``make clock-report`` after the tree, at global route and routed.
+     - fixed in 0f5d054; routed figures pending
+   * - R42
+     - The gated-branch balance works on the placement estimate, which put the engine's branch 17 ps early where
+       extraction put it about 60 ps early. Some small branches were left 26 to 54 ps late.
+     - minor
+     - Late gates now move to the latest earlier tap of the ungated tree within 50 um (e6896a8). The balance still
+       works on the placement estimate. Whether the routed offsets stay within 30 ps is read from the routed clock
+       report.
+     - ``make clock-report`` at SS on the routed database.
+     - open
+   * - R43
+     - The SRAM clock buffers copied the master of the leaf buffer beside them, which after the cut could be a
+       BUFx4 driving a 25 fF pin. The TT slew margin from the estimate to extraction was about 1.4 on the old tree.
+     - minor
+     - SRAM clock buffers are BUFx12f (e6896a8).
+     - Sign-off's ``clocks`` check and the routed clock report at TT.
+     - made
+   * - R44
+     - Chain ends taken about the median arrival could be engine registers, whose routed offset the estimate
+       misreads, and the two hops into and out of the chain's body capture later than they launch.
+     - minor
+     - Chain ends prefer ungated registers (e6896a8). The two hops are left to hold repair, and the plan says so.
+     - Sign-off's ``port_skew`` items and the scan shift simulation.
+     - made; sign-off pending
+   * - R45
+     - The bad copy with TA0 in TA1's orientation fails on the orientation rule, not on the pin-clearance rule,
+       because the rebuild's floorplan leaves 0.024 um between the two macros.
+     - minor
+     - The clearance rule was seen to fail on the last route's placement, where TA0 stood directly on TA1
+       (``runs/closure_rebuild.rst``). No bad copy in ``make check-floorplan`` exercises it alone.
+     - ``make check-floorplan`` on ``flow_fix``'s placement.
+     - open (listed)
+   * - R46
+     - The TA grid's comment gives 4 mW a macro where the specification's limit is 1 mW, and the plan kept M8
+       sparse over every macro.
+     - minor
+     - 4 mW is what the sign-off power run gave each TA macro on the workload. The plan now states the TA exception
+       and its reason.
+     - Sign-off's ``ir`` check on the rebuild.
+     - made
+   * - R47
+     - The ECO's incremental route is the configuration of the stopped trial, which took 31 minutes over its first
+       pass at 36.7 GB and was never seen to converge, and the stage reads no extracted hold after routing.
+     - minor
+     - The ECO runs alone on the rebuild's route, and the whole sign-off run that follows reads its hold.
+     - The ECO stage on the rebuild and the sign-off run after it.
+     - open
+   * - R48
+     - SRAM inputs read up to 24 ps worse after extraction and are left to the ECO.
+     - minor
+     - The repair stages add 10 ps of hold uncertainty at the ten SRAM clock pins (e6896a8).
+     - ``make hold-buffers`` and the sign-off ``slack`` check on the rebuild.
+     - made
+   * - R49
+     - The plan did not describe the tree steps, the TA grid, the chain ends or the margins, and the rows above
+       still said not yet made.
+     - note
+     - The plan and these rows are updated (259f025).
+     - Reading.
+     - fixed
+   * - R50
+     - At the tree stage the estimate read setup -75.0 ps and hold -127.5 ps against -54.7 ps and -97.3 ps for the
+       old tree.
+     - note
+     - Watched in the repair reports of the rebuild.
+     - ``reports/cts.rpt`` and ``reports/grt.rpt`` of the rebuild.
+     - open

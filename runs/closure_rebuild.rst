@@ -1,0 +1,193 @@
+=======================================
+Closure rebuild of RTL 06d211e
+=======================================
+
+The first whole sign-off run (``full-06d211e-noeco``) left nine classes of misses. This record covers the rebuild
+from the floorplan that puts every fix we could justify before routing into one run, and the trials that decided
+the clock tree steps. The RTL is 06d211e throughout. The synthesis of the final rebuild also renames register array
+bits as the sign-off's RTL check names them (``runs/rtl_naming.rst``).
+
+Measurements on the last route
+==============================
+
+Hold buffers
+------------
+
+``make hold-buffers`` on the routed database of ``current-06d211e-route`` counts each hold buffer by the pins that
+its chain of buffers reaches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint class
+     - Hold buffers
+     - Share
+   * - functional data pins
+     - 5,444
+     - 37.9%
+   * - scan inputs (shift paths)
+     - 5,136
+     - 35.7%
+   * - SRAM inputs
+     - 1,879
+     - 13.1%
+   * - shared by data and scan inputs
+     - 1,858
+     - 12.9%
+   * - other (clock-gate enables, scan enables, SRAM with data)
+     - 51
+     - 0.4%
+   * - total, of 106,493 cells
+     - 14,368
+     - 13.5%
+
+The data class comes mostly from clock skew between gated branches. The clock report of that route puts the
+engine's branch of 5,313 registers at 277 to 294 ps at SS and the ungated registers at 343 to 355 ps, while a few
+small branches (``statistics.tile[*]``, ``statistics.mean_l_gate``, 16 to 32 registers each) arrive 40 to 55 ps late.
+The scan class comes from the shift hops: a scan input's hold at FF exceeds the clock-to-output of its
+neighbour, and the order by arrival windows leaves neighbours within 10 ps of each other. The SRAM class is the
+50 ps hold of every fakeram input.
+
+Hold at global route against extraction
+----------------------------------------
+
+The hold slack of each of the 44,094 endpoints at FF was read on ``current-06d211e-grt2`` (global-route estimate)
+and on ``current-06d211e-route`` (extracted). Of the 17,880 endpoints within 30 ps of the limit at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Count
+     - Median loss
+     - 99th percentile
+     - Worst
+   * - functional data pins
+     - 4,340
+     - 0.8 ps
+     - 8.6 ps
+     - 15.0 ps
+   * - scan inputs
+     - 13,261
+     - 0.6 ps
+     - 8.7 ps
+     - 29.8 ps
+   * - SRAM inputs
+     - 279
+     - 7.5 ps
+     - 17.8 ps
+     - 23.7 ps
+
+The hold margin before routing is therefore 15 ps, and the repair stages add 10 ps of hold uncertainty at the ten
+SRAM clock pins. What escapes is left to the post-route ECO, which repairs on extracted wires with a 3 ps margin.
+
+Clock tree trials
+=================
+
+The trials ran the tree stage on the last route's placement (``flow_fix``) and were judged on the placement
+estimate. Clock-pin slew comes from ``make clock-report``.
+
+* The old tree. At TT 324 register clock pins read over 60 ps, worst 136.2 ps, all in leaves whose registers lie up
+  to 74 um apart or whose leaf buffer stands up to 70 um from them (``clkbuf_3_2__f_delay_line.stage[0]...`` at
+  (88.0, 46.7) um drives 14 registers at x 17 to 22 um, y 72 to 80 um).
+* Leaves cut to 20 um with part buffers at the parts' centres. 216 pins stayed over 60 ps (worst 134.5 ps), because
+  a leaf whose registers fit in 20 um but whose buffer stood far away was left as it was.
+* Leaf buffers moved to their registers as well. No pin over 60 ps at TT (worst 43.7 ps, an SRAM clock pin), but
+  the ungated registers spread over 120 ps at TT, against 73 ps at FF before.
+
+The gated-branch balance on the placement estimate moved 9 to 10 late gates to earlier taps and put 51 to 128
+BUFx2 cells in front of early gates, in 4 to 12 rounds.
+
+Rebuilds
+========
+
+First rebuild (``closure-06d211e-r2``)
+-------------------------------------
+
+Commits 06d8f61 to 5d97671, with the scan-stage fix of 321770f. The first tree step (part buffers and moved leaf
+buffers on the leaf's input net) cut 122 leaves with 279 buffers and moved 132 leaf buffers. The scan stage first
+stopped with ``[ERROR EST-0104] inconsistent parasitics state`` in ``insert_buffer``, since the chains are stitched in
+the database. With the estimate made again, it buffered all eight ``scan_out`` ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At FF, placement estimate after the tree's repair
+     - Old tree (``flow_fix``)
+     - First rebuild
+   * - clock pins over 60 ps slew
+     - 324 (worst 136.2 ps)
+     - 0 (worst 33.0 ps)
+   * - ungated registers, spread
+     - 73.2 ps
+     - 97.6 ps
+   * - SRAM clock pins, spread
+     - 56.5 ps
+     - 68.1 ps
+
+The tree's repair inserted 16,489 hold buffers and stopped with ``RSZ-0064`` at -52.4 ps on TA1's write data, and
+global route opened at -101.8 ps setup and -53.7 ps hold. The run was stopped in global route's hold repair.
+
+Second rebuild, first tree (``closure-06d211e-r3a``)
+---------------------------------------------------
+
+Commits up to fc2bd38, on the renamed synthesis. The tree step now placed every buffer at the point of its part's
+bounding box nearest the old leaf buffer, and the late gates moved to earlier taps. The repair after the tree ended
+at +5.0 ps setup and -52.7 ps hold with 17,608 hold buffers. The worst path shows the cause:
+
+::
+
+     26   84.5   10.8   23.7  300.0 ^ clkbuf_4_5__f_clk_regs/Y (BUFx16f_ASAP7_75t_L)
+      1   25.4   22.5  101.1  401.0 ^ sram_clock_buffer_TA1/Y (BUFx12f_ASAP7_75t_L)
+                 17.7    2.8  403.8 ^ TA1.ram/clk (fakeram7_64x28)
+
+The part buffers, hung on the leaf buffers' input nets, had loaded ``clknet_4_5__leaf_clk_regs`` with 26 buffers over
+90 by 55 um (84.5 fF), and the four SRAM clock buffers on it arrived 115 ps after the registers that launch their
+data. The run was stopped at the start of global route.
+
+Second rebuild (``closure-06d211e-r3``)
+--------------------------------------
+
+Commit 0f5d054. Part buffers hang below the leaf buffer, so the nets above keep the loads that the tree builder
+sized them for, at the cost of one more buffer stage in the leaves that are cut, and the SRAM clock buffers go in
+before the leaves are cut.
+
+After the tree step, on the placement estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - TT mean
+     - TT spread
+     - FF mean
+     - FF spread
+   * - ungated registers (2,680)
+     - 418.4 ps
+     - 88.5 ps
+     - 346.0 ps
+     - 82.4 ps
+   * - engine branch (5,313)
+     - 420.1 ps
+     - 58.4 ps
+     - 344.5 ps
+     - 57.4 ps
+   * - SRAM clock pins (10)
+     - 420.6 ps
+     - 44.8 ps
+     - 348.8 ps
+     - 44.9 ps
+   * - ``statistics.tile[0]`` (32)
+     - 418.7 ps
+     - 1.4 ps
+     - 341.1 ps
+     - 1.3 ps
+   * - worst clock-pin slew
+     - 28.8 ps
+     -
+     - 25.3 ps
+     -
+
+The step gave 226 wide or distant leaves 563 part buffers, moved 12 late gates to earlier taps and put 108 BUFx2
+cells in front of early gates in five rounds. Every gated branch's mean now lies within a few ps of the ungated
+registers' mean on this estimate, and no clock pin reads over 60 ps at TT.
