@@ -27,3 +27,6 @@ current-06d211e-route,horehound 06d211e 87212 cells,upright walls (frozen outlin
 current-06d211e-eco,horehound 06d211e 87212 cells,upright walls (frozen outline),ECO on current-06d211e-route: repair then reroute (stopped by the memory limit in the first pass),,,,,,,,route_06d211e.rst
 full-06d211e-noeco,horehound 06d211e 87212 cells,upright walls (frozen outline),whole sign-off run in both modes on the filled current-06d211e-route (SIGNOFF FAIL),48.4,0,-5.2,0,1,13746,56,route_06d211e.rst
 names-06d211e,horehound 06d211e 87554 cells,upright walls (frozen outline),synthesis with array names and floorplan; sign-off rtl (16 of 14819 registers differ; macros pass) and equiv on the floorplan database,,,,,,,,rtl_naming.rst
+kit-eco-trial-06d211e,horehound 06d211e 87212 cells,upright walls (frozen outline),kit-update ECO swaps and repair on the filled current-06d211e-route with the revised RC (stopped before routing),15.9,0,3.0,,,,,kit_update_trial.rst
+closure-06d211e-r2,horehound 06d211e 87212 cells,upright walls (frozen outline) with TA0 R180,tree with moved leaf buffers and repair; global route before repair (stopped in its hold repair),-101.8,-4410.5,-53.7,0,,,,closure_rebuild.rst
+closure-06d211e-r3a,horehound 06d211e 87554 cells,upright walls (frozen outline) with TA0 R180,tree and repair on the renamed synthesis (stopped: TA clocks 115 ps late),5.0,0,-52.7,,,,,closure_rebuild.rst
