@@ -491,3 +491,4 @@ CI_CHECKS = model-check bench bench-uhd fourstate ci-flow early check-floorplan 
 ci:
 	$(MAKE) --no-print-directory -j6 -k --output-sync=target NUM_CORES=8 SIGNOFF_CORES=6 \
 	    BENCH_CHECKS=lock,design,bench,coverage,mutants $(CI_CHECKS)
+include tb/mutants.mk
