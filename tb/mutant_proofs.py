@@ -446,7 +446,7 @@ def main():
     if not chosen:
         print("no proof named %s" % " ".join(args.names))
         return 1
-    build = pathlib.Path(args.build)
+    build = pathlib.Path(args.build).resolve()
     with concurrent.futures.ThreadPoolExecutor(len(chosen)) as pool:
         results = list(pool.map(lambda proof: prove(proof, build), chosen))
     failures = [proof["name"] for proof, passed in zip(chosen, results) if not passed]
