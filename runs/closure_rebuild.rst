@@ -191,3 +191,100 @@ After the tree step, on the placement estimate:
 The step gave 226 wide or distant leaves 563 part buffers, moved 12 late gates to earlier taps and put 108 BUFx2
 cells in front of early gates in five rounds. Every gated branch's mean now lies within a few ps of the ungated
 registers' mean on this estimate, and no clock pin reads over 60 ps at TT.
+
+The tree's repair ended at +4.7 ps setup. Hold repair inserted 17,203 buffers and stopped with ``RSZ-0064`` at
+-19.9 ps on TA1's write data (TA1's clock 81 ps after the launching registers at FF) and -46.0 ps on ``scan_in[0]``
+into the hclk register ``slave.ahb_hreadyout`` (75 ps of hold uncertainty on hclk). Global route then repaired both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route (``closure-06d211e-r3``)
+     - Before repair
+     - After repair
+   * - setup at SS, worst
+     - -88.3 ps
+     - -8.4 ps (1 endpoint)
+   * - hold at FF, worst (with the SRAM guard)
+     - -95.9 ps
+     - +14.8 ps
+   * - overflow
+     - 0
+     - 0
+   * - wire length
+     - 691,179 um
+     - 693,833 um
+   * - slew, capacitance and fanout violators
+     -
+     - none
+
+The clock report on the global route's estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - TT mean
+     - SS mean
+     - SS offset from the ungated mean
+   * - ungated registers (2,680)
+     - 424.4 ps
+     - 559.4 ps
+     -
+   * - engine branch (5,313)
+     - 433.5 ps
+     - 575.9 ps
+     - +16.5 ps
+   * - SRAM clock pins (10)
+     - 421.1 ps
+     - 555.1 ps
+     - -4.3 ps
+   * - earliest branch (``luma.gate[1]``, 258 registers)
+     -
+     -
+     - -16.3 ps
+   * - latest branch (``statistics.divide_gate``, 69 registers)
+     -
+     -
+     - +41.6 ps
+   * - worst clock-pin slew
+     - 31.6 ps
+     - 40.1 ps
+     -
+
+No clock pin reads over 60 ps at TT. Eight branches (269 registers, the ``statistics.tile[*]`` and
+``statistics.divide`` gates among them) still arrive 30 to 42 ps after the ungated registers at SS. Their gates were
+moved to earlier taps on the placement estimate, which reads them closer than the global route does.
+
+The hold buffers of the global route, by endpoint class (``make hold-buffers``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint class
+     - Last route
+     - Rebuild, global route
+   * - functional data pins
+     - 5,444
+     - 5,389
+   * - scan inputs
+     - 5,136
+     - 6,709
+   * - shared by data and scan inputs
+     - 1,858
+     - 4,980
+   * - SRAM inputs
+     - 1,879
+     - 1,735
+   * - other
+     - 51
+     - 65
+   * - total
+     - 14,368 of 106,493 cells
+     - 18,878 of 112,158 cells
+
+The data and SRAM classes did not grow although the hold margin rose from 10 to 15 ps and SRAM inputs carry 10 ps
+more. The scan classes grew by 4,695. Most scan hops sit within a few ps of the limit, so the 5 ps of added margin
+padded thousands of them, and the two hops at each chain's ends now capture later than they launch. A margin for scan
+inputs of its own is the next step. Their loss from global route to extraction was 0.6 ps at the median and 8.7 ps at
+the 99th percentile, against SRAM inputs' 7.5 and 17.8 ps.
