@@ -17,6 +17,37 @@ tee -file $reports/eco_before.rpt [list report_worst_slack -max -digits 1]
 tee -append -file $reports/eco_before.rpt [list report_worst_slack -min -digits 1]
 tee -append -file $reports/eco_before.rpt [list report_tns -digits 1]
 
+# NOTHING TO REPAIR
+# When the extracted route already meets setup, hold with the ECO's margin, and slew and capacitance with the
+# ECO's slew margin, and no output port shares its net with logic, the routed database is kept as it is. Every
+# repair below would otherwise cost a detailed route over the whole design (31 minutes for its first pass).
+proc shared_output_ports {} {
+    set shared 0
+    foreach port [[ord::get_db_block] getBTerms] {
+        set net [$port getNet]
+        if {[$port getIoType] eq "OUTPUT" && $net ne "NULL" && [llength [lsearch -all -inline -not -regexp \
+                [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}] {^(BUF|HB)}]]} {
+            incr shared
+        }
+    }
+    return $shared
+}
+
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slew_headroom [sta::max_slew_check_slack_limit]
+set capacitance_headroom [sta::max_capacitance_check_slack_limit]
+set shared_ports [shared_output_ports]
+puts [format "eco: setup %.1f ps, hold %.1f ps, slew headroom %.1f%%, capacitance headroom %.1f%%, %d shared ports" \
+    $setup_slack $hold_slack [expr {100 * $slew_headroom}] [expr {100 * $capacitance_headroom}] $shared_ports]
+if {$setup_slack >= $::env(SETUP_SLACK_MARGIN) && $hold_slack >= $::env(ECO_HOLD_MARGIN)
+        && $slew_headroom >= $::env(ECO_SLEW_MARGIN) / 100.0 && $capacitance_headroom >= 0 && $shared_ports == 0} {
+    puts "eco: nothing to repair, the routed database is kept"
+    global_connect
+    save_stage 10_eco
+    exit
+}
+
 # NETS AND PLACES BEFORE THE REPAIR
 proc net_pins {net} {
     return [lsort [lmap iterm [$net getITerms] {
