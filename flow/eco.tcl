@@ -102,7 +102,9 @@ foreach inst $locked {
 check_placement -verbose
 
 # WIRES TO ROUTE AGAIN
-# Every net whose pins changed, or that reaches a cell that moved or changed, loses its wires.
+# Every net whose pins changed, or that reaches a cell that moved or changed, loses its wires, and so does every
+# net of a cell within 1 um of such a cell. The first ECO on the rebuild stopped with DRT-1231 on the scan-enable
+# pin of a flop beside a new hold buffer, whose untouched wire closed the pin's last access point.
 set touched [dict create]
 foreach net [$block getNets] {
     set name [$net getName]
@@ -110,15 +112,32 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
+set changed_boxes {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $places_before $name]
             || [dict get $places_before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
+        set box [$inst getBBox]
+        lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set reach [expr {[$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach changed $changed_boxes {
+        lassign $changed x_low y_low x_high y_high
+        if {[$box xMax] >= $x_low - $reach && [$box xMin] <= $x_high + $reach
+                && [$box yMax] >= $y_low - $reach && [$box yMin] <= $y_high + $reach} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched [$net getName] $net
+                }
             }
+            break
         }
     }
 }
@@ -133,8 +152,38 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
 # ROUTING
-detailed_route -output_drc $reports/eco_violations.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -verbose 1
+# The router can stop with DRT-1231 on a pin beside a new cell whose net was not touched: such a pin's old wire
+# closes its last access point. The wires of every net on that instance are then destroyed too, and the route runs
+# again. The pins are read from the stage's log, since the error carries only its code.
+set attempt 0
+while {[catch {detailed_route -output_drc $reports/eco_violations.rpt \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
+    if {![string match *DRT-1231* $message] || $attempt >= 3} {
+        error $message
+    }
+    set log [open $flow_dir/logs/10_eco.log]
+    set text [read $log]
+    close $log
+    set cleared 0
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} {
+            error "no instance for pin $pin named by DRT-1231"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+    }
+    if {!$cleared} {
+        error "DRT-1231 with no pin in the log to clear"
+    }
+    puts "eco: DRT-1231, $cleared nets around the named pins to route again"
+    incr attempt
+}
 set round 0
 while {[check_antennas] && $round < 3} {
     repair_antennas
