@@ -288,3 +288,54 @@ more. The scan classes grew by 4,695. Most scan hops sit within a few ps of the 
 padded thousands of them, and the two hops at each chain's ends now capture later than they launch. A margin for scan
 inputs of its own is the next step. Their loss from global route to extraction was 0.6 ps at the median and 8.7 ps at
 the 99th percentile, against SRAM inputs' 7.5 and 17.8 ps.
+
+Detailed route
+--------------
+
+The router cleared every marker in five passes, with no antenna violation, in 1 h 49 min at 12 threads and a peak of
+38.1 GB (``/usr/bin/time``). The last route had ended with one marker that 20 passes did not clear (R36).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Last route (``current-06d211e-route``)
+     - 21,056
+     - 2,346
+     - 1,502
+     - 56
+     - 7 (1 from pass 6 to 20)
+   * - Rebuild (``closure-06d211e-r3``)
+     - 20,386
+     - 2,500
+     - 1,533
+     - 104
+     - 0
+
+On the extracted route the ECO stage read:
+
+::
+
+    eco: setup -46.0 ps, hold -1.5 ps, slew headroom 11.8%, capacitance headroom 45.1%, 0 shared ports
+
+Twelve endpoints, all write-data inputs of TS0 and TS1, miss setup. The worst path starts at ``engine.abort_q``,
+whose clock arrives through one of the added leaf stages (``clkleaf_part_334``, 36 ps), fans out over two buffered
+nets of 72 and 64 loads, and ends through four hold buffers, the last of which drives 26 fF of wire into TS0
+(87 ps). Setup on the global route's estimate had been -8.4 ps, so extraction read this path 38 ps worse, where the
+last route gained 46 ps from global route to extraction.
+
+The first ECO repaired setup to +0.4 ps with ten threshold-voltage swaps and hold to +3.1 ps with 25 hold buffers,
+then stopped in its detailed route's first pass:
+
+::
+
+    [ERROR DRT-1231] Pin tables.g_staged_exponent\[12\].entry\[5\]$_DFF_P_/SE does not have access point
+
+The pin's net, a scan-enable bin, was not touched, but its wire closed the pin's last access point once a hold
+buffer stood beside the flop. The ECO now also reroutes the nets of every cell within 1 um of a new or changed
+cell, and on DRT-1231 clears the nets around the pins that the log names and routes again.
