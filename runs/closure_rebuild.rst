@@ -339,3 +339,17 @@ then stopped in its detailed route's first pass:
 The pin's net, a scan-enable bin, was not touched, but its wire closed the pin's last access point once a hold
 buffer stood beside the flop. The ECO now also reroutes the nets of every cell within 1 um of a new or changed
 cell, and on DRT-1231 clears the nets around the pins that the log names and routes again.
+
+The second ECO rerouted 1,523 nets, the touched ones and those of every cell within 1 um of a new or changed
+cell, and stopped on the same pin in the same pass:
+
+::
+
+    [ERROR DRT-1231] Pin tables.g_staged_exponent\[12\].entry\[5\]$_DFF_P_/SE does not have access point
+    Error: eco.tcl, 186 DRT-1231 with no pin in the log to clear
+
+Clearing the wires around the pin did not give it an access point, so the cause is more likely the placement of a
+new cell beside the flop than an old wire. The stage's log had not been written out when the script read it, so
+the retry found no pin to clear and failed, as it must. Both ECO runs took about 16 minutes to the error, with a
+peak of 35.0 GB. The ECO stage has therefore still not completed, and the database was filled and streamed without
+it (``FINAL_SOURCE=9_drt``) for the whole sign-off run below.
