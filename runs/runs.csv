@@ -30,3 +30,6 @@ names-06d211e,horehound 06d211e 87554 cells,upright walls (frozen outline),synth
 kit-eco-trial-06d211e,horehound 06d211e 87212 cells,upright walls (frozen outline),kit-update ECO swaps and repair on the filled current-06d211e-route with the revised RC (stopped before routing),15.9,0,3.0,,,,,kit_update_trial.rst
 closure-06d211e-r2,horehound 06d211e 87212 cells,upright walls (frozen outline) with TA0 R180,tree with moved leaf buffers and repair; global route before repair (stopped in its hold repair),-101.8,-4410.5,-53.7,0,,,,closure_rebuild.rst
 closure-06d211e-r3a,horehound 06d211e 87554 cells,upright walls (frozen outline) with TA0 R180,tree and repair on the renamed synthesis (stopped: TA clocks 115 ps late),5.0,0,-52.7,,,,,closure_rebuild.rst
+closure-06d211e-r3-grt,horehound 06d211e 87554 cells,upright walls (frozen outline) with TA0 R180,tree with leaf parts and branch balance; global route with repair,-8.4,-8.4,14.8,0,,,,closure_rebuild.rst
+closure-06d211e-r3-route,horehound 06d211e 87554 cells,upright walls (frozen outline) with TA0 R180,detailed route (5 passes) and fill; extracted timing before the ECO,-46.0,,-1.5,0,0,,,closure_rebuild.rst
+closure-06d211e-r3-eco,horehound 06d211e 87554 cells,upright walls (frozen outline) with TA0 R180,ECO on closure-06d211e-r3-route: setup +0.4 ps and hold +3.1 ps after repair; detailed route stopped twice by DRT-1231,0.4,,3.1,,,,,closure_rebuild.rst
