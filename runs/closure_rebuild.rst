@@ -353,3 +353,94 @@ new cell beside the flop than an old wire. The stage's log had not been written 
 the retry found no pin to clear and failed, as it must. Both ECO runs took about 16 minutes to the error, with a
 peak of 35.0 GB. The ECO stage has therefore still not completed, and the database was filled and streamed without
 it (``FINAL_SOURCE=9_drt``) for the whole sign-off run below.
+
+Whole sign-off run (``full-06d211e-r3``)
+----------------------------------------
+
+``signoff run signoff/horehound.toml -D flow=build/flow_r3 --record`` on the filled route without the ECO, both modes,
+in 36 minutes. It ended SIGNOFF FAIL with 22 checks passing. The routing, ir, clocks and electrical checks failed
+only on pending rows under which nothing fails any more, and those rows are removed. What is left is setup and hold
+(slack) and the naming of 16 registers (rtl).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``full-06d211e-noeco`` (last route)
+     - ``full-06d211e-r3`` (rebuild)
+   * - router markers
+     - 1 (TA0 against TA1, M4)
+     - 0
+   * - clock slew at TT, worst
+     - 191.7 ps, 260 pins over 60 ps
+     - under 60 ps on every pin (16.6 ps worst in the own clock report)
+   * - port skew
+     - 93.8 ps against 47.2 ps, 2 registers
+     - passes
+   * - port buffers
+     - ``scan_out[0]`` on a logic net
+     - passes
+   * - slew
+     - 12 pins up to 327.8 ps
+     - passes
+   * - static drop, VDD and VSS
+     - 3.20% and 3.33% at TA
+     - 2.10% (GG0) and 1.89% (GG1); TA 0.97% and 1.40%
+   * - setup at SS
+     - +48.4 ps
+     - -46.0 ps, 12 endpoints (TS0 and TS1 write data)
+   * - hold at FF
+     - -5.2 ps, 18 endpoints
+     - -1.5 ps, 10 endpoints
+   * - rtl check
+     - 656 registers and 20 SRAM inputs
+     - 16 registers, SRAM inputs pass
+   * - power at TT
+     - 80.1 mW
+     - 81.7 mW
+   * - cell area
+     - 13,746 um2
+     - 14,200 um2
+
+Own checks on the same database: the scan shift passes through all eight chains of 1,788 (the swapped and the
+disabled copies fail, as they must), ``make check-floorplan`` and ``make check-pin-order`` pass on the rebuild's
+placement with their bad copies failing, and ``make check-vt`` reads 21.45% SLVT in the renamed synthesis. The
+clock report on the extracted route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group at SS
+     - Mean
+     - Spread
+   * - ungated registers (2,680)
+     - 379.3 ps
+     - 38.8 ps
+   * - engine branch (5,313)
+     - 347.9 ps
+     - 37.5 ps
+   * - SRAM clock pins (10)
+     - 376.6 ps
+     - 13.1 ps
+   * - worst clock-pin slew at SS, TT, FF
+     - 24.1, 16.6, 12.9 ps
+     -
+
+The engine's branch arrives 31 ps before the ungated registers at SS, against 65 ps on the last route. The balance
+works on the placement estimate, which read the branch 2 ps late. The ungated registers spread over 38.8 ps, against
+12.7 ps on the last route, because the leaves that were cut carry one more buffer stage.
+
+``make kit-margin`` with M2 to M7 capacitance raised 12% reads setup -76.4 ps at SS (-46.0 ps with the platform's
+rules) and hold -2.7 ps at FF (-1.5 ps), so the kit-update margin of +15 ps is missed by the setup miss itself.
+
+Next
+====
+
+* The ECO's DRT-1231: find the new cell beside ``tables.g_staged_exponent[12].entry[5]`` and keep new cells a site
+  away from existing ones in the ECO's legalization (placement padding on the new instances only), then run the ECO
+  to the end. Its repair alone already met setup (+0.4 ps) and hold (+3.1 ps).
+* Setup margin before routing for the kit update: repair setup at global route to +40 ps or more, since extraction
+  read this route 38 ps worse than the estimate and the kit update costs another 30 ps.
+* Balance the gated branches on the global route's estimate, and give the leaves that are not cut the same extra
+  stage, or cut fewer leaves, so that the ungated spread returns to the last route's.
+* A hold margin of its own for scan inputs, which now hold most of the 18,878 hold buffers.
