@@ -402,7 +402,7 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
        macro, and failed on the last route's placement (``TA0.ram/rd_out[0] stands 0.048 um from TA1.ram``).
      - ``make check-floorplan`` and its bad copies; sign-off's ``routing`` check on the rebuild
        (``runs/closure_rebuild.rst``).
-     - made; routing of the rebuild pending
+     - closed (``full-06d211e-r3``: no router marker)
    * - R37
      - Sign-off's ``port_buffers`` item found ``scan_out[0]`` on a net with logic. The scan order moves each port
        to its chain's new last register, and where that register's output also drives logic (an inverter in chain
@@ -412,7 +412,7 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
        stage after the order is stitched, and again by the ECO stage (06d8f61, 321770f). The rebuild's scan stage
        buffered all eight ``scan_out`` ports.
      - Sign-off's ``electrical`` check on the rebuild.
-     - made; sign-off of the rebuild pending
+     - closed (``full-06d211e-r3``: port_buffers passes)
    * - R38
      - Clock slew at TT reached 191.7 ps against 60 ps on 260 of 14,321 clock pins. The leaf buffers switch in
        about 10 ps, but a leaf net of up to 40 um runs through up to 1.5 kohm of thin metal and vias, so the last
@@ -423,7 +423,7 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
        the point of its part nearest the leaf buffer (0f5d054). The clock report then reads no clock pin over 60 ps
        at TT on the placement estimate (worst 28.8 ps, against 136.2 ps for the old tree).
      - ``make clock-report`` at TT after global route and on the routed database; sign-off's ``clocks`` check.
-     - made; routed figures pending
+     - closed (``full-06d211e-r3``: clock slew passes, 16.6 ps worst at TT in the own report)
    * - R39
      - Static drop reached 3.20% on VDD and 3.33% on VSS, against 3%, at the solver's node for TA0 and TA1, which
        carries the 1 mW that the specification's limits give each small fakeram. The standard cells' worst is 1.0%.
@@ -432,7 +432,7 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
        straps a net across each macro and two M8 straps a net in each macro's height, four times the via stacks
        of the sparse grid (06d8f61).
      - Sign-off's ``ir`` check on the rebuild.
-     - made; sign-off of the rebuild pending
+     - closed (``full-06d211e-r3``: VDD 2.10%, VSS 1.89%, TA 0.97% and 1.40%)
    * - R40
      - The scan stage stopped with ``EST-0104`` in ``insert_buffer``, because the chains are stitched in the
        database after the parasitics are estimated. The port-name check also ran before the port buffers went in.
@@ -449,7 +449,7 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
        (0f5d054). ``repair_clock_nets`` is dropped. The first tree after the review, which hung part buffers on the
        leaf buffer's input, loaded one net with 26 buffers and made the TA clocks 115 ps late.
      - ``make clock-report`` after the tree, at global route and routed.
-     - fixed in 0f5d054; routed figures pending
+     - fixed in 0f5d054 (routed slew passes; the ungated spread grew from 12.7 to 38.8 ps at SS)
    * - R42
      - The gated-branch balance works on the placement estimate, which put the engine's branch 17 ps early where
        extraction put it about 60 ps early. Some small branches were left 26 to 54 ps late.
@@ -458,7 +458,7 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
        works on the placement estimate. Whether the routed offsets stay within 30 ps is read from the routed clock
        report.
      - ``make clock-report`` at SS on the routed database.
-     - open
+     - open (``full-06d211e-r3``: the engine's branch 31 ps early at SS, against 65 ps before)
    * - R43
      - The SRAM clock buffers copied the master of the leaf buffer beside them, which after the cut could be a
        BUFx4 driving a 25 fF pin. The TT slew margin from the estimate to extraction was about 1.4 on the old tree.
@@ -472,7 +472,7 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
      - minor
      - Chain ends prefer ungated registers (e6896a8). The two hops are left to hold repair, and the plan says so.
      - Sign-off's ``port_skew`` items and the scan shift simulation.
-     - made; sign-off pending
+     - closed (``full-06d211e-r3``: port skew passes, scan shift passes)
    * - R45
      - The bad copy with TA0 in TA1's orientation fails on the orientation rule, not on the pin-clearance rule,
        because the rebuild's floorplan leaves 0.024 um between the two macros.
@@ -495,7 +495,7 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
      - minor
      - The ECO runs alone on the rebuild's route, and the whole sign-off run that follows reads its hold.
      - The ECO stage on the rebuild and the sign-off run after it.
-     - open
+     - open (the ECO's detailed route stopped twice with DRT-1231, ``runs/closure_rebuild.rst``)
    * - R48
      - SRAM inputs read up to 24 ps worse after extraction and are left to the ECO.
      - minor
