@@ -4,61 +4,62 @@ Horehound-LTM is a local tone-mapping block that maps HDR video (16-bit linear R
 component), taking and giving two pixels a clock on AXI4-Stream. It is one flat hard block on ASAP7 at 1.06 GHz,
 with ten SRAM macros and AHB-Lite registers on a clock of their own.
 
-![Routed and filled database of RTL 06d211e (run current-06d211e-route), supply nets hidden](runs/current_routed.png)
+![Routed and filled database of the closure rebuild, RTL 06d211e (run closure-06d211e-r3-route, made by make picture), supply nets hidden](runs/current_routed.png)
 
 ## Targets and results
 
-The frozen design's figures come from the whole sign-off run `full-06d211e-noeco` on the routed database of RTL
-06d211e, unless a row names another run. A run is a row of `runs/runs.csv` or a make target. Figures that involve an
+The frozen design's figures come from the whole sign-off run `full-06d211e-r3` on the closure rebuild of RTL
+06d211e (flow commit 0f5d054, filled without the post-route ECO), unless a row names another run. The previous
+route's figures are in the status record and in the closure record under `runs/`. A run is a row of `runs/runs.csv` or a make target. Figures that involve an
 SRAM path, the power and the drop rest on typical-only fakeram views, so they are estimates.
 
 | Target | Specification | Frozen design | Run, commit | Kit-update ECO |
 |---|---|---|---|---|
-| Throughput | 2 pixels a cycle, frames up to 3840x2160 | 2.0 pixels a cycle | full-06d211e-noeco, 06d211e | not run |
-| Pixel latency | at most 14 cycles | 12 cycles | full-06d211e-noeco, 06d211e | not run |
-| Core clock, setup | 1.06 GHz at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | WNS +48.4 ps, TNS 0, both modes | full-06d211e-noeco, 06d211e | not run |
-| Core clock, hold | 0 or better at SS and FF, 8 ps uncertainty | -5.2 ps at FF on 18 of 29,652 endpoints | full-06d211e-noeco, 06d211e | not run |
-| AHB-Lite clock | 400 MHz, asynchronous to the core, 75 ps uncertainty | constrained as specified, and its paths are in the setup and hold rows | full-06d211e-noeco, 06d211e | not run |
-| Scan shift mode | 100 MHz | timed at SS, TT and FF, with the hold and slew misses of the functional mode | full-06d211e-noeco, 06d211e | not run |
-| Port budgets | video 380 ps in and out, AHB-Lite 1.1 ns | applied as specified, with port skew of 93.8 ps against 47.2 ps on 2 of 207 port registers | full-06d211e-noeco, 06d211e | not run |
-| Outline | set at RTL freeze from 52% utilization | die 403.92 x 102.60 um (41,442.2 um2), 56% after routing | full-06d211e-noeco, 06d211e (outline from freeze-d2800cb, d2800cb) | not run |
-| Standard cells | about 50,000 estimated, at most 100,000 | 87,202 synthesized | full-06d211e-noeco, 06d211e | not run |
-| SLVT share | at most 28% of cells | 19.1% synthesized, 13.3% routed | `make check-vt` and current-06d211e-route, 06d211e | not run |
-| Static IR drop | 3% per rail | VDD 3.20%, VSS 3.33%, at the TA macros | full-06d211e-noeco, 06d211e | not run |
-| Power | reported on the workload | 80.1 mW at TT | full-06d211e-noeco, 06d211e | not run |
-| Kit-update margin | margin at freeze for M2 to M7 capacitance raised 12% | setup at SS +15.9 ps with it, +48.4 ps without | `make kit-margin` on current-06d211e-route, 06d211e | not run |
+| Throughput | 2 pixels a cycle, frames up to 3840x2160 | 2.0 pixels a cycle | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
+| Pixel latency | at most 14 cycles | 12 cycles | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
+| Core clock, setup | 1.06 GHz at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | WNS -46.0 ps on 12 SRAM write-data endpoints in mode func (the ECO's repair reached +0.4 ps, but its route did not complete) | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
+| Core clock, hold | 0 or better at SS and FF, 8 ps uncertainty | -1.5 ps at FF on 10 of 29,652 endpoints | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
+| AHB-Lite clock | 400 MHz, asynchronous to the core, 75 ps uncertainty | constrained as specified, and its paths are in the setup and hold rows | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
+| Scan shift mode | 100 MHz | timed at SS, TT and FF; setup passes, hold has the functional mode's -1.5 ps | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
+| Port budgets | video 380 ps in and out, AHB-Lite 1.1 ns | applied as specified; port skew passes on every port register | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
+| Clock slew | at most 60 ps at TT on register clock pins | passes; worst 16.6 ps at TT in `make clock-report` | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
+| Outline | set at RTL freeze from 52% utilization | die 403.92 x 102.60 um (41,442.2 um2), cell area 14,200 um2 | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) (outline from freeze-d2800cb, d2800cb) | not run |
+| Standard cells | about 50,000 estimated, at most 100,000 | 87,544 synthesized | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
+| SLVT share | at most 28% of cells | 21.45% synthesized | `make check-vt` on closure-06d211e-r3, flow 0f5d054 | not run |
+| Static IR drop | 3% per rail | VDD 2.10%, VSS 1.89% (at the GG macros) | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
+| Power | reported on the workload | 81.7 mW at TT | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
+| Kit-update margin | at least +15 ps of setup at SS with M2 to M7 capacitance raised 12% | -76.4 ps with it, -46.0 ps without | `make kit-margin` on closure-06d211e-r3, flow 0f5d054 | not run |
 | Banned cells | none after the ECO | does not apply | | not run |
 | Unmoved from freeze | macros, pins and at least 90% of standard cells | does not apply | | not run |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass | full-06d211e-noeco, 06d211e | not run |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass; with the pending rows updated after the run, only slack (setup and hold) and rtl remain | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
 
 ## Closed and open
 
-**Horehound-LTM is not signed off.** Its first whole sign-off run ended SIGNOFF FAIL, the ECO stage that would
-repair hold and slew has not completed, and the kit-update ECO has not been run. The flow has since taken changes for
-design review R36 to R39 and for the register names that the rtl check reads, and the database they build has not
-yet been through a whole sign-off run. The status
-record in `runs/` (Status of the frozen design) holds every figure with its run and commit.
+**Horehound-LTM is not signed off.** The closure rebuild's whole sign-off run (`full-06d211e-r3`) ended SIGNOFF
+FAIL. Its routing, clock-slew, port-skew, port-buffer, slew and IR-drop misses of the first run are gone, and their
+pending rows are removed. Setup and hold miss because the post-route ECO, whose repair met both, stopped in its
+detailed route, and the route was filled without it. The kit-update ECO has not been run. The closure record in
+`runs/` holds every figure with its run and commit.
 
-These pass in `full-06d211e-noeco`, or in the project's own checks on the same database:
+These pass in `full-06d211e-r3`, or in the project's own checks on the same database:
 
 - the bench (15 runs) on the RTL, with coverage and mutants
 - gate-level simulation (22 runs) on the synthesized and final netlists
 - equivalence, clock-domain crossings and structure
-- setup in both modes at SS, TT and FF
-- LVS, DRC on the 91 windows that the check draws, the power grid and the power run
+- routing with no marker, LVS, DRC on the 91 windows that the check draws, the power grid, static drop and power
+- clock slew, port skew and every electrical limit
 - constraints, exceptions and the outline
-- the scan shift through all eight chains, the four-state simulation, the floorplan and pin-order checks and the
-  SLVT share
+- the scan shift through all eight chains, the floorplan and pin-order checks and the SLVT share
 
-These are open, each with its figure and cause in `signoff/pending`:
+These are open, each with its figure and cause in `signoff/pending` or the closure record:
 
-- hold at FF (-5.2 ps) and slew on 12 pins (up to 8 ps over), which the ECO stage is meant to repair
-- `scan_out[0]`, which shares its net with logic (design review R37)
-- clock slew at TT, 191.7 ps against 60 ps on 260 leaf pins (design review R38)
-- port skew on two scan head registers
-- static drop at the TA macros (design review R39)
-- one M4 spacing marker between TA0 and TA1 (design review R36)
-- the rtl check, which pairs registers by names that synthesis spells differently
+- setup at SS, -46.0 ps on 12 SRAM write-data endpoints, and hold at FF, -1.5 ps on 10 endpoints. The ECO stage
+  repairs both (+0.4 and +3.1 ps) but its detailed route stops with DRT-1231 on a pin beside a new cell.
+- the rtl check, on 16 registers that synthesis names after output ports or merges
+- the kit-update margin (-76.4 ps of setup at SS with the raised capacitance, against at least +15 ps)
+- gated clock branches: the engine's arrives 31 ps before the ungated registers at SS, against 30 ps asked
+- mutants 21 and 23 are argued, not proved, to change no output, and control mutant 95 changes an output that no
+  allowed check can see (testbench documentation, surviving mutants)
 
 ## Build and test
 
