@@ -444,3 +444,41 @@ Next
 * Balance the gated branches on the global route's estimate, and give the leaves that are not cut the same extra
   stage, or cut fewer leaves, so that the ungated spread returns to the last route's.
 * A hold margin of its own for scan inputs, which now hold most of the 18,878 hold buffers.
+
+Worst paths of ``full-06d211e-r3``
+----------------------------------
+
+Setup at SS, mode func (sign-off's ``timing/func/SS/setup.rpt``, times in ns):
+
+::
+
+    Startpoint: engine.abort_q$_SDFF_PN0_
+    Endpoint: TS0.ram (rising edge-triggered flip-flop clocked by clk)
+         5    6.4085    0.0276    0.0364    0.5326 ^ clkleaf_part_334/Y (BUFx4_ASAP7_75t_L)
+                        0.0277    0.0008    0.5335 ^ engine.abort_q$_SDFF_PN0_/CLK (SDFHx2_ASAP7_75t_R)
+         3    3.7067    0.0511    0.1051    0.6386 ^ engine.abort_q$_SDFF_PN0_/QN (SDFHx2_ASAP7_75t_R)
+        72   67.3437    0.1312    0.0623    0.9264 ^ place5699/Y (BUFx6f_ASAP7_75t_SL)
+        64   54.1224    0.1097    0.0609    0.9872 ^ place5696/Y (BUFx6f_ASAP7_75t_SL)
+         2   26.2033    0.1540    0.0869    1.3520 v hold10138/Y (BUFx2_ASAP7_75t_R)
+                        0.1227    0.0215    1.3736 v TS0.ram/wd_in[87] (fakeram_256x128)
+                        0.0260    0.0025    1.3586 ^ TS0.ram/clk (fakeram_256x128)
+                                            1.3276   data required time
+                                           -0.0460   slack (VIOLATED)
+
+Hold at FF, mode func (``timing/func/FF/hold.rpt``):
+
+::
+
+    Startpoint: input_stage.beat_data[14]$_DFF_P_
+    Endpoint: delay_line.stage[0].beat_q[14]$_DFF_P_
+                        0.0081    0.0013    0.2609 ^ input_stage.beat_data[14]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+         2    1.9123    0.0180    0.0319    0.2928 ^ input_stage.beat_data[14]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+         2    5.6291    0.0336    0.0180    0.3108 v _097965_/Y (INVx1_ASAP7_75t_R)
+                        0.0340    0.0021    0.3129 v delay_line.stage[0].beat_q[14]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+        10    7.3976    0.0114    0.0312    0.3221 ^ clkleaf_part_526/Y (BUFx8_ASAP7_75t_L)
+                        0.0118    0.0012    0.3233 ^ delay_line.stage[0].beat_q[14]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                            0.3144   data required time
+                                           -0.0015   slack (VIOLATED)
+
+Both paths pass through a part buffer that the tree step added (``clkleaf_part_*``): the setup path launches one
+stage late, and the hold path captures one stage late.
