@@ -85,7 +85,19 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 # LEGALIZATION OF NEW AND RESIZED CELLS
-# Cells that kept their master are locked, so that only the new and resized ones move.
+# Cells that kept their master are locked, so that only the new and resized ones move. Each new cell keeps a site
+# free on either side: on the rebuild, a hold buffer legalized against a flop left the flop's scan-enable pin with
+# no access point (DRT-1231), and the detailed route stopped after 16 minutes.
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $places_before [$inst getName]]} {
+        lappend new_cells $inst
+    }
+}
+if {[llength $new_cells]} {
+    set_placement_padding -instances $new_cells -left 1 -right 1
+}
+puts "eco: [llength $new_cells] new cells"
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -148,41 +160,49 @@ dict for {name net} $touched {
     }
 }
 puts "eco: [dict size $touched] nets to route again"
+save_stage 10_eco_placed
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
+    puts "eco: stopped after legalization, as ECO_STOP asks"
+    exit
+}
 
 global_route -end_incremental
 
 # ROUTING
 # The router can stop with DRT-1231 on a pin beside a new cell whose net was not touched: such a pin's old wire
-# closes its last access point. The wires of every net on that instance are then destroyed too, and the route runs
-# again. The pins are read from the stage's log, since the error carries only its code.
+# closes its last access point. The error carries only its code and the log is not flushed when it is caught, so
+# the pin is not known here: each retry destroys the wires of every net on a cell within a wider reach of the
+# new and changed cells (3 um, then 6 um) and routes again.
 set attempt 0
 while {[catch {detailed_route -output_drc $reports/eco_violations.rpt \
         -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
-    if {![string match *DRT-1231* $message] || $attempt >= 3} {
+    if {![string match *DRT-1231* $message] || $attempt >= 2} {
         error $message
     }
-    set log [open $flow_dir/logs/10_eco.log]
-    set text [read $log]
-    close $log
+    incr attempt
+    set reach [expr {3 * $attempt * [$block getDbUnitsPerMicron]}]
     set cleared 0
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst eq "NULL"} {
-            error "no instance for pin $pin named by DRT-1231"
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
         }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
+        set box [$inst getBBox]
+        foreach changed $changed_boxes {
+            lassign $changed x_low y_low x_high y_high
+            if {[$box xMax] >= $x_low - $reach && [$box xMin] <= $x_high + $reach
+                    && [$box yMax] >= $y_low - $reach && [$box yMin] <= $y_high + $reach} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$net getWire]
+                        incr cleared
+                    }
+                }
+                break
             }
         }
     }
-    if {!$cleared} {
-        error "DRT-1231 with no pin in the log to clear"
-    }
-    puts "eco: DRT-1231, $cleared nets around the named pins to route again"
-    incr attempt
+    puts "eco: DRT-1231, retry $attempt with [expr {3 * $attempt}] um reach, $cleared more nets to route again"
 }
 set round 0
 while {[check_antennas] && $round < 3} {
