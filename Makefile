@@ -297,26 +297,106 @@ scan-shift: $(FLOW_DIR)/final.odb
 	done
 
 # HAND-OFF VIEWS
-# LEF, netlists and SPEF in one session, the SDC of each mode and the Liberty of each corner in a session of its
-# own, then the pin order. HANDOFF_PLACED=1 writes them from a placed database for trials, without SPEF or GDS.
+# The SPEF of each extraction corner, the timing and IR-drop reports and the figures are taken from the sign-off
+# folder HANDOFF_SIGNOFF, which must hold the sign-off of this very database and GDS. LEF and netlists are written in
+# one session, the SDC of each mode and the Liberty of each corner in a session of their own, then the pin order.
+# HANDOFF_PLACED=1 writes those from a placed database for trials, without sign-off views or GDS.
 HANDOFF_DATABASE ?= $(FLOW_DIR)/final.odb
+HANDOFF_GDS      ?= $(FLOW_DIR)/final.gds
 HANDOFF_DIR      ?= $(FLOW_DIR)/handoff
+HANDOFF_SIGNOFF  ?= $(SIGNOFF_OUT)
+HANDOFF_LOGS     ?= $(FLOW_DIR)/logs
 HANDOFF_PLACED   ?=
+HANDOFF_TRIAL = $(filter 1,$(HANDOFF_PLACED))
 HANDOFF_ENV = $(FLOW_ENV) HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_PLACED=$(HANDOFF_PLACED)
 
+# Every file of the hand-off folder with its view and source. Files whose source lies in the sign-off folder are
+# copied from there.
+define HANDOFF_LISTING
+horehound.gds                  | layout                           | $(HANDOFF_GDS)
+horehound.lef                  | abstract                         | flow/handoff.tcl
+horehound.v                    | netlist                          | flow/handoff.tcl
+horehound_pg.v                 | netlist with supply pins, LVS    | flow/handoff.tcl
+horehound_func.sdc             | constraints, mode func           | flow/handoff_sdc.tcl
+horehound_shift.sdc            | constraints, mode shift          | flow/handoff_sdc.tcl
+horehound_slow.lib             | timing model, SS                 | flow/handoff_liberty.tcl
+horehound_typical.lib          | timing model, TT                 | flow/handoff_liberty.tcl
+horehound_fast.lib             | timing model, FF                 | flow/handoff_liberty.tcl
+horehound_slow.spef            | parasitics, SS extraction corner | $(HANDOFF_SIGNOFF)/parasitics/SS.spef
+horehound_typical.spef         | parasitics, TT extraction corner | $(HANDOFF_SIGNOFF)/parasitics/TT.spef
+horehound_fast.spef            | parasitics, FF extraction corner | $(HANDOFF_SIGNOFF)/parasitics/FF.spef
+horehound_func_setup_slow.rpt  | setup paths, mode func, SS       | $(HANDOFF_SIGNOFF)/timing/func/SS/setup.rpt
+horehound_shift_setup_slow.rpt | setup paths, mode shift, SS      | $(HANDOFF_SIGNOFF)/timing/shift/SS/setup.rpt
+horehound_func_hold_fast.rpt   | hold paths, mode func, FF        | $(HANDOFF_SIGNOFF)/timing/func/FF/hold.rpt
+horehound_shift_hold_fast.rpt  | hold paths, mode shift, FF       | $(HANDOFF_SIGNOFF)/timing/shift/FF/hold.rpt
+horehound_VDD_ir.rpt           | static IR drop, VDD              | $(HANDOFF_SIGNOFF)/ir/VDD.log
+horehound_VSS_ir.rpt           | static IR drop, VSS              | $(HANDOFF_SIGNOFF)/ir/VSS.log
+horehound_VDD_voltage.csv      | VDD voltage at every supply pin  | $(HANDOFF_SIGNOFF)/ir/VDD.voltage.csv
+horehound_VSS_voltage.csv      | VSS voltage at every supply pin  | $(HANDOFF_SIGNOFF)/ir/VSS.voltage.csv
+horehound_signoff.json         | sign-off figures and verdict     | $(HANDOFF_SIGNOFF)/report.json
+pin_order_north.txt            | pin order, north neighbour       | scripts/pin_order.tcl
+pin_order_south.txt            | pin order, south neighbour       | scripts/pin_order.tcl
+pin_order_west.txt             | pin order, west edge             | scripts/pin_order.tcl
+pin_order_east.txt             | pin order, east edge             | scripts/pin_order.tcl
+endef
+export HANDOFF_LISTING
+
+HANDOFF_ROWS = echo "$$HANDOFF_LISTING" | awk -F ' *[|] *' -v OFS='\t' '{ print $$1, $$2, $$3 }' \
+    $(if $(HANDOFF_TRIAL),| grep -v -F -e '$(HANDOFF_SIGNOFF)/' -e '$(HANDOFF_GDS)')
+HANDOFF_TAKEN = $(HANDOFF_ROWS) | awk -F '\t' -v folder='$(HANDOFF_SIGNOFF)/' 'index($$3, folder) == 1 { print $$3, $$1 }'
+HANDOFF_SIGNED_INPUT = python3 -c 'import json, sys; \
+    sys.exit(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2]) != sys.argv[3])'
+HANDOFF_VERDICT = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(HANDOFF_SIGNOFF)/report.json
+
+# The manifest is removed first and written last, so that a hand-off folder with a manifest is a whole one. A
+# database or GDS that changed after the sign-off run stops the hand-off, because the SPEF and reports would then
+# belong to another layout.
+define HANDOFF_VIEWS
+mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+rm -f $(HANDOFF_DIR)/MANIFEST.txt
+$(if $(HANDOFF_TRIAL),,$(HANDOFF_SIGNOFF_CHECK))
+rm -f $(HANDOFF_DIR)/horehound* $(HANDOFF_DIR)/pin_order_*.txt
+$(HANDOFF_TAKEN) | while read source file; do cp $$source $(HANDOFF_DIR)/$$file; done
+$(HANDOFF_ENV) $(OPENROAD) -log $(HANDOFF_LOGS)/handoff.log flow/handoff.tcl
+for mode in func shift; do \
+    $(HANDOFF_ENV) HANDOFF_MODE=$$mode $(OPENROAD) -log $(HANDOFF_LOGS)/handoff_sdc_$$mode.log \
+        flow/handoff_sdc.tcl; \
+done
+for corner in slow typical fast; do \
+    $(HANDOFF_ENV) HANDOFF_CORNER=$$corner $(OPENROAD) -log $(HANDOFF_LOGS)/handoff_liberty_$$corner.log \
+        flow/handoff_liberty.tcl; \
+done
+$(HANDOFF_ENV) $(OPENROAD) -log $(HANDOFF_LOGS)/pin_order.log scripts/pin_order.tcl
+$(if $(HANDOFF_TRIAL),,cp $(HANDOFF_GDS) $(HANDOFF_DIR)/horehound.gds)
+{ \
+    echo "# horehound hand-off views of $(HANDOFF_DATABASE)"; \
+    $(if $(HANDOFF_TRIAL),echo "# placed database for trials: no sign-off views and no GDS";, \
+        echo "# sign-off folder $(HANDOFF_SIGNOFF), verdict $$($(HANDOFF_VERDICT))";) \
+    printf '%-31s %11s  %-33s %s\n' '# file' bytes view source; \
+    $(HANDOFF_ROWS) | while IFS=$$'\t' read file view source; do \
+        if [ ! -f $(HANDOFF_DIR)/$$file ]; then echo "handoff: $$file was not written" >&2; exit 1; fi; \
+        printf '%-31s %11s  %-33s %s\n' $$file $$(stat -c %s $(HANDOFF_DIR)/$$file) "$$view" $$source; \
+    done; \
+} > $(HANDOFF_DIR)/MANIFEST.partial
+mv $(HANDOFF_DIR)/MANIFEST.partial $(HANDOFF_DIR)/MANIFEST.txt
+endef
+
+define HANDOFF_SIGNOFF_CHECK
+missing=$$($(HANDOFF_TAKEN) | while read source file; do [ -s $$source ] || echo $$source; done); \
+if [ -n "$$missing" ]; then \
+    echo "handoff: the sign-off folder $(HANDOFF_SIGNOFF) lacks" $$missing; exit 1; \
+fi; \
+for layout in $(HANDOFF_DATABASE) $(HANDOFF_GDS); do \
+    if ! $(HANDOFF_SIGNED_INPUT) $(HANDOFF_SIGNOFF)/report.json \
+            $$(realpath -s --relative-to=$(PROJECT_DIR) $$layout) $$(sha256sum $$layout | cut -d ' ' -f 1); then \
+        echo "handoff: $(HANDOFF_SIGNOFF) holds no sign-off of $$layout as it stands"; exit 1; \
+    fi; \
+done
+endef
+
 .PHONY: handoff
-handoff: $(HANDOFF_DATABASE) $(if $(filter 1,$(HANDOFF_PLACED)),,$(FLOW_DIR)/final.gds)
-	$(HANDOFF_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/handoff.log flow/handoff.tcl
-	for mode in func shift; do \
-	    $(HANDOFF_ENV) HANDOFF_MODE=$$mode $(OPENROAD) -log $(FLOW_DIR)/logs/handoff_sdc_$$mode.log \
-	        flow/handoff_sdc.tcl; \
-	done
-	for corner in slow typical fast; do \
-	    $(HANDOFF_ENV) HANDOFF_CORNER=$$corner $(OPENROAD) -log $(FLOW_DIR)/logs/handoff_liberty_$$corner.log \
-	        flow/handoff_liberty.tcl; \
-	done
-	$(HANDOFF_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/pin_order.log scripts/pin_order.tcl
-	$(if $(filter 1,$(HANDOFF_PLACED)),,cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/horehound.gds)
+handoff: $(HANDOFF_DATABASE) $(if $(HANDOFF_TRIAL),,$(HANDOFF_GDS))
+	$(HANDOFF_VIEWS)
 
 # The pin order on the placed database, then the same check with ahb_haddr[4] and ahb_haddr[5] swapped, which
 # must fail.

@@ -95,7 +95,11 @@ foreach inst [$block getInsts] {
     }
 }
 if {[llength $new_cells]} {
-    set_placement_padding -instances $new_cells -left 1 -right 1
+    set padded [get_cells [lmap inst $new_cells {$inst getName}]]
+    if {[llength $padded] != [llength $new_cells]} {
+        error "eco: [llength $padded] of [llength $new_cells] new cells found by name for padding"
+    }
+    set_placement_padding -instances $padded -left 1 -right 1
 }
 puts "eco: [llength $new_cells] new cells"
 set locked {}

@@ -112,3 +112,19 @@ eco-targets: $(KIT_UPDATE_DIR)/kit_revision.tcl
 .PHONY: kit-eco-signoff
 kit-eco-signoff: $(KIT_ECO_DIR)/final.gds
 	signoff run signoff/horehound_eco.toml --out build/signoff/eco
+
+# HAND-OFF OF THE ECO
+# The frozen design's hand-off on the ECO's database, GDS and sign-off folder, whose SPEF comes from the revised
+# extraction rules.
+KIT_ECO_SIGNOFF ?= build/signoff/eco
+KIT_ECO_HANDOFF ?= $(KIT_ECO_DIR)/handoff
+
+.PHONY: handoff-eco
+handoff-eco: HANDOFF_DATABASE = $(KIT_ECO_DIR)/final.odb
+handoff-eco: HANDOFF_GDS = $(KIT_ECO_DIR)/final.gds
+handoff-eco: HANDOFF_DIR = $(KIT_ECO_HANDOFF)
+handoff-eco: HANDOFF_SIGNOFF = $(KIT_ECO_SIGNOFF)
+handoff-eco: HANDOFF_LOGS = $(KIT_ECO_DIR)/logs
+handoff-eco: HANDOFF_PLACED =
+handoff-eco: $(KIT_ECO_DIR)/final.odb $(KIT_ECO_DIR)/final.gds
+	$(HANDOFF_VIEWS)
