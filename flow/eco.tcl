@@ -86,8 +86,8 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::
 
 # LEGALIZATION OF NEW AND RESIZED CELLS
 # Cells that kept their master are locked, so that only the new and resized ones move. Each new cell keeps a site
-# free on either side: on the rebuild, a hold buffer legalized against a flop left the flop's scan-enable pin with
-# no access point (DRT-1231), and the detailed route stopped after 16 minutes.
+# free on either side, so that it closes no neighbour's pin access. (The DRT-1231 that the rebuild's ECO met was
+# not of that kind: no new cell stood within 2 um of the pin; see ROUTING.)
 set new_cells {}
 foreach inst [$block getInsts] {
     if {![dict exists $places_before [$inst getName]]} {
@@ -172,57 +172,18 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
 
 global_route -end_incremental
 
-# ROUTING
-# The router can stop with DRT-1231 on a pin beside a new cell whose net was not touched: such a pin's old wire
-# closes its last access point. The error carries only its code and the log is not flushed when it is caught, so
-# the pin is not known here: each retry destroys the wires of every net on a cell within a wider reach of the
-# new and changed cells (3 um, then 6 um) and routes again.
-set attempt 0
-while {[catch {detailed_route -output_drc $reports/eco_violations.rpt \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
-    if {![string match *DRT-1231* $message] || $attempt >= 2} {
-        error $message
-    }
-    incr attempt
-    set reach [expr {3 * $attempt * [$block getDbUnitsPerMicron]}]
-    set cleared 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            continue
-        }
-        set box [$inst getBBox]
-        foreach changed $changed_boxes {
-            lassign $changed x_low y_low x_high y_high
-            if {[$box xMax] >= $x_low - $reach && [$box xMin] <= $x_high + $reach
-                    && [$box yMax] >= $y_low - $reach && [$box yMin] <= $y_high + $reach} {
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                        odb::dbWire_destroy [$net getWire]
-                        incr cleared
-                    }
-                }
-                break
-            }
-        }
-    }
-    puts "eco: DRT-1231, retry $attempt with [expr {3 * $attempt}] um reach, $cleared more nets to route again"
-}
-set round 0
-while {[check_antennas] && $round < 3} {
-    repair_antennas
-    detailed_route -output_drc $reports/eco_violations.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-        -verbose 1
-    incr round
-}
-check_antennas -report_file $reports/eco_antennas.rpt
-
 # REPORTS
-# On the extracted wires of untouched nets and estimates of the rerouted ones; the sign-off run extracts afresh.
+# On the extracted wires of untouched nets and estimates of the rerouted ones, before the route; the sign-off run
+# extracts afresh.
 tee -file $reports/eco.rpt [list report_worst_slack -max -digits 1]
 tee -append -file $reports/eco.rpt [list report_worst_slack -min -digits 1]
 tee -append -file $reports/eco.rpt [list report_tns -digits 1]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
 
+# ROUTING
+# The guided database is routed by scripts/eco_route.sh in sessions of flow/eco_route.tcl. The router can stop
+# with DRT-1231 on a pin of a cell that the ECO did not touch: on the rebuild, a scan-enable pin with no new cell
+# within 2 um, whose nets all kept their wires. The error carries only its code and the log is flushed only when
+# the session ends, so each route runs in a session of its own and the next one clears the named pin's nets.
 global_connect
-save_stage 10_eco
+save_stage 10_eco_guided

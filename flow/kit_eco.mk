@@ -64,12 +64,18 @@ kit-eco: $(KIT_ECO_DIR)/$(KIT_ECO_OUTPUT).odb
 
 $(KIT_ECO_DIR)/$(KIT_ECO_OUTPUT).inputs: $(KIT_ECO_DIR)/frozen_revised.spef FORCE
 	$(STAMP) $@ $(KIT_ECO_DATABASE) $< $(KIT_UPDATE_DIR)/kit_revision.tcl $(KIT_UPDATE_DIR)/layer_rc.tcl \
-	    flow/kit_eco.tcl flow/route_layers.tcl $(TCL_COMMON) $(SDC) $(CTS_SETTINGS) $(ROUTE_SETTINGS) \
+	    flow/kit_eco.tcl flow/eco_route.tcl scripts/eco_route.sh flow/route_layers.tcl $(TCL_COMMON) $(SDC) \
+	    $(CTS_SETTINGS) $(ROUTE_SETTINGS) \
 	    '=ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)' '=ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)' '=KIT_ECO_STOP=$(KIT_ECO_STOP)'
 
+# The repair session saves kit_eco_guided.odb, which is routed and filled in sessions of their own
+# (scripts/eco_route.sh).
 $(KIT_ECO_DIR)/$(KIT_ECO_OUTPUT).odb: $(KIT_ECO_DIR)/$(KIT_ECO_OUTPUT).inputs
+	rm -f $(KIT_ECO_DIR)/kit_eco_guided.odb
 	$(KIT_ECO_ENV) $(OPENROAD) -log $(KIT_ECO_DIR)/logs/kit_eco$(if $(KIT_ECO_STOP),_$(KIT_ECO_STOP)).log \
 	    flow/kit_eco.tcl
+	$(if $(KIT_ECO_STOP),,$(KIT_ECO_ENV) ECO_ROUTE_FILL=1 ECO_ROUTE_VIEWS=1 scripts/eco_route.sh \
+	    $(KIT_ECO_DIR)/kit_eco_guided.odb $@ kit_eco $(KIT_ECO_DIR)/logs/kit_eco)
 
 # GDS OF THE ECO
 # As the frozen design's GDS, from the ECO's DEF; the layer technology is written beside it.

@@ -321,33 +321,8 @@ dict for {name net} $touched {
 puts "kit_eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/kit_eco_congestion_incremental.rpt
 
-# ROUTING
-detailed_route -output_drc $reports/kit_eco_violations.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -verbose 1
-set round 0
-while {[check_antennas] && $round < 3} {
-    repair_antennas
-    detailed_route -output_drc $reports/kit_eco_violations.rpt \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-    incr round
-}
-check_antennas -report_file $reports/kit_eco_antennas.rpt
-
-# FILL
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
-global_connect
-if {![design_is_routed]} {
-    error "kit_eco: the design has unrouted nets"
-}
-
-# REPORTS
-# On the revised extraction of untouched nets and estimates of the rerouted ones; the sign-off run extracts afresh.
-timing_report $reports/kit_eco.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/kit_eco_electrical.rpt
-
-write_db $flow_dir/final.odb.partial
-file rename -force $flow_dir/final.odb.partial $flow_dir/final.odb
-write_def $flow_dir/final.def
-write_verilog $flow_dir/final.v
+# ROUTING AND FILL
+# As in the frozen design's ECO: the guided database is routed and filled by scripts/eco_route.sh in sessions of
+# flow/eco_route.tcl, each of which a DRT-1231 on an untouched pin can stop, and which clears that pin's nets for
+# the next.
+save_stage kit_eco_guided
