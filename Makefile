@@ -436,18 +436,23 @@ kit-margin: $(KIT_DATABASE)
 	done
 
 # SIGN-OFF
-# Every stage from a clean checkout to GDS, the whole sign-off run in both modes and the project's own checks. Each
-# check runs even when an earlier one fails, and the target fails if any did; the verdicts are listed at the end.
-SIGNOFF_OUT ?= build/signoff/full
+# Every stage from a clean checkout to GDS for the frozen design and for its kit-update ECO, the sign-off run of each
+# with the release bars, and the project's own checks. Each check runs even when an earlier one fails, and the
+# target fails if any did; the verdicts are listed at the end. SIGNOFF_RELEASE= runs the two sign-off runs without
+# the release bars.
+SIGNOFF_OUT     ?= build/signoff/full
+SIGNOFF_RELEASE ?= --release
+SIGNOFF_CHECKS = "signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_RELEASE)" \
+    "$(MAKE) kit-eco-signoff" \
+    "$(MAKE) scan-shift" "$(MAKE) fourstate" "$(MAKE) core-reset-seeds" "$(MAKE) reset-overlap-seeds" \
+    "$(MAKE) check-floorplan" "$(MAKE) check-pin-order" "$(MAKE) check-vt" "$(MAKE) clock-report" \
+    "$(MAKE) kit-margin" "$(MAKE) kit-update-bad" "$(MAKE) eco-targets" "$(MAKE) handoff" "$(MAKE) handoff-eco"
 
 .PHONY: signoff
-signoff: $(FLOW_DIR)/final.gds
+signoff: $(FLOW_DIR)/final.gds $(KIT_ECO_DIR)/final.gds
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_OUT)/../full_verdicts.txt
-	for check in "signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)" \
-	        "$(MAKE) scan-shift" "$(MAKE) fourstate" "$(MAKE) core-reset-seeds" "$(MAKE) reset-overlap-seeds" \
-	        "$(MAKE) check-floorplan" "$(MAKE) check-pin-order" \
-	        "$(MAKE) check-vt" "$(MAKE) clock-report" "$(MAKE) kit-margin" "$(MAKE) handoff"; do \
+	for check in $(SIGNOFF_CHECKS); do \
 	    if $$check > $(SIGNOFF_OUT)/../full_$$(echo $$check | tr -c 'a-z0-9\n' '_' | cut -c1-40).log 2>&1; then \
 	        echo "pass: $$check" >> $(SIGNOFF_OUT)/../full_verdicts.txt; \
 	    else \

@@ -45,7 +45,7 @@ kit-update-bad:
 # KIT-UPDATE ECO
 # The ECO starts from the frozen final database and works in a folder of its own. The frozen database is first
 # extracted with the revised rules. KIT_ECO_STOP=repair stops after the repair and legalization, before routing.
-KIT_ECO_DATABASE ?= build/flow/final.odb
+KIT_ECO_DATABASE ?= $(FLOW_DIR)/final.odb
 KIT_ECO_DIR      ?= build/flow_kiteco
 KIT_ECO_STOP     ?=
 KIT_ECO_ENV = FLOW_DIR=$(KIT_ECO_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
@@ -115,14 +115,17 @@ eco-targets: $(KIT_UPDATE_DIR)/kit_revision.tcl
 	echo "eco_targets failed on the frozen DEF and on LB0 moved, as it must"
 
 # SIGN-OFF OF THE ECO
+# With the release bars, as make signoff runs it, unless SIGNOFF_RELEASE is set empty.
+KIT_ECO_SIGNOFF ?= build/signoff/eco
+
 .PHONY: kit-eco-signoff
 kit-eco-signoff: $(KIT_ECO_DIR)/final.gds
-	signoff run signoff/horehound_eco.toml --out build/signoff/eco
+	signoff run signoff/horehound_eco.toml -D flow=$(patsubst %/,%,$(dir $(KIT_ECO_DATABASE))) -D eco=$(KIT_ECO_DIR) \
+	    --out $(KIT_ECO_SIGNOFF) $(SIGNOFF_RELEASE)
 
 # HAND-OFF OF THE ECO
 # The frozen design's hand-off on the ECO's database, GDS and sign-off folder, whose SPEF comes from the revised
 # extraction rules.
-KIT_ECO_SIGNOFF ?= build/signoff/eco
 KIT_ECO_HANDOFF ?= $(KIT_ECO_DIR)/handoff
 
 .PHONY: handoff-eco
