@@ -196,7 +196,7 @@ eco: $(FLOW_DIR)/10_eco.odb
 $(FLOW_DIR)/10_eco.inputs: $(FLOW_DIR)/9_drt.odb $(FLOW_DIR)/9_drt.spef FORCE
 	$(STAMP) $@ $(FLOW_DIR)/9_drt.odb $(FLOW_DIR)/9_drt.spef flow/eco.tcl flow/eco_route.tcl scripts/eco_route.sh \
 	    flow/route_layers.tcl $(TCL_COMMON) $(SDC) $(CTS_SETTINGS) $(ROUTE_SETTINGS) \
-	    '=ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)' '=ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)'
+	    '=ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)' '=ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)' '=ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)'
 
 # The repair session saves 10_eco_guided.odb, or 10_eco.odb itself when there is nothing to repair; the guided
 # database is then routed in sessions of their own (scripts/eco_route.sh).

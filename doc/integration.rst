@@ -323,72 +323,60 @@ the ECO database once it has been run.
 Hand-off views
 ==============
 
-``make handoff`` writes the views into ``build/flow/handoff`` (``HANDOFF_DIR``) from the final database
-(``HANDOFF_DATABASE``, by default ``build/flow/final.odb``). For the frozen design it ran on the database of run
-``current-06d211e-route`` and wrote every view in the table below except the reports. For the ECO no view has been
-written.
+``make handoff`` writes the frozen design's views into ``build/flow/handoff`` (``HANDOFF_DIR``) from the final
+database and GDS (``HANDOFF_DATABASE``, ``HANDOFF_GDS``) and from the output folder of that database's sign-off run
+(``HANDOFF_SIGNOFF``, by default ``build/signoff/full``). ``make handoff-eco`` writes the same views of the kit-update
+ECO into ``build/flow_kiteco/handoff`` from the ECO's final database and GDS and from the ECO's sign-off folder
+(``KIT_ECO_SIGNOFF``, by default ``build/signoff/eco``). ``make signoff`` runs both after the two sign-off runs.
+
+Both targets stop, writing no manifest, when the sign-off folder lacks a file that they take, or when the
+``report.json`` of that folder holds other hashes for the database or the GDS than the files have now: the SPEF and
+the reports would then belong to another layout. Each target writes ``MANIFEST.txt`` last, with every file, its size,
+its view and its source, and the sign-off verdict of the folder that it took them from.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 34 22 16
+   :widths: 30 36 34
 
    * - File
      - Content
-     - Corner and use
-     - Kit-update ECO
+     - Source and use
    * - ``horehound.gds``
      - Layout of the final database
-     - Chip merge, DRC and LVS
-     - not run
+     - Copied from the final GDS; chip merge, DRC and LVS
    * - ``horehound.lef``
      - Abstract with the outline and pins, M1 to M9 blocked
-     - Chip floorplan and routing
-     - not run
-   * - ``horehound_slow.lib``
-     - Timing model
-     - SS, 0.63 V, 100 C, sign-off corner
-     - not run
-   * - ``horehound_typical.lib``
-     - Timing model
-     - TT, 0.70 V, 25 C, power
-     - not run
-   * - ``horehound_fast.lib``
-     - Timing model
-     - FF, 0.77 V, 0 C, sign-off corner
-     - not run
+     - ``flow/handoff.tcl``; chip floorplan and routing
+   * - ``horehound_slow.lib``, ``horehound_typical.lib``, ``horehound_fast.lib``
+     - Timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+     - ``flow/handoff_liberty.tcl``, one session a corner, on the SPEF below; chip timing
    * - ``horehound.v``
      - Gate netlist without supply pins or physical-only cells
-     - Simulation, flat timing
-     - not run
+     - ``flow/handoff.tcl``; simulation, flat timing
    * - ``horehound_pg.v``
      - Gate netlist with VDD and VSS on every instance, taps and fill included
-     - LVS
-     - not run
+     - ``flow/handoff.tcl``; LVS
    * - ``horehound_slow.spef``, ``horehound_typical.spef``, ``horehound_fast.spef``
-     - Parasitics from OpenRCX, one file for each extraction corner
-     - Flat timing (``read_spef -path``)
-     - not run
+     - Parasitics of each extraction corner
+     - The sign-off run's ``parasitics/SS.spef``, ``TT.spef`` and ``FF.spef``; flat timing (``read_spef -path``)
    * - ``horehound_func.sdc``, ``horehound_shift.sdc``
-     - The block's constraints in each mode, as the flow reads them at SS (ps and fF)
-     - Reference for the chip's budgets
-     - not run
+     - The block's constraints in each mode (ps and fF)
+     - ``flow/handoff_sdc.tcl``, one session a mode; reference for the chip's budgets
+   * - ``horehound_func_setup_slow.rpt``, ``horehound_shift_setup_slow.rpt``
+     - Setup paths at SS in each mode
+     - The sign-off run's ``timing/MODE/SS/setup.rpt``; sign-off evidence
+   * - ``horehound_func_hold_fast.rpt``, ``horehound_shift_hold_fast.rpt``
+     - Hold paths at FF in each mode
+     - The sign-off run's ``timing/MODE/FF/hold.rpt``; sign-off evidence
+   * - ``horehound_VDD_ir.rpt``, ``horehound_VSS_ir.rpt``, ``horehound_VDD_voltage.csv``, ``horehound_VSS_voltage.csv``
+     - Static IR drop of each rail and the voltage at every supply pin
+     - The sign-off run's ``ir/`` folder; sign-off evidence
+   * - ``horehound_signoff.json``
+     - Figures and verdict of the sign-off run
+     - The sign-off run's ``report.json``
    * - ``pin_order_north.txt``, ``_south``, ``_west``, ``_east``
-     - Pin order of each edge
-     - Neighbours
-     - not run
-   * - Timing reports
-     - Setup, hold, slew, capacitance, fanout, skew, period and pulse width in each mode and corner
-     - Sign-off evidence
-     - not run
-   * - IR-drop reports
-     - Voltage and current of every segment and pin, for VDD and VSS
-     - Sign-off evidence
-     - not run
-
-The timing and IR-drop reports are not written by ``make handoff``. They are taken from the output folder of the
-sign-off run (``build/signoff/full`` after ``make signoff``), under ``timing/MODE/CORNER/`` (``setup.rpt``,
-``hold.rpt``, ``max_slew.rpt`` and the like) and ``ir/`` (``VDD.voltage.csv``, ``VSS.current.csv`` and the like).
-For the frozen design they are those of run ``full-06d211e-noeco``.
+     - Pin order of each edge, one pin a line with its direction, layer and centre
+     - ``scripts/pin_order.tcl``; the north and south neighbours
 
 Notes on the views:
 
@@ -401,14 +389,16 @@ Notes on the views:
   functional arcs. The chip sets ``scan_en`` by case analysis in each mode.
 * From the final database the clocks are propagated, and each clock pin's clock-tree-path arcs give the block's
   insertion delay.
-* ASAP7's extraction rules hold a single RC model, so the three SPEF files are the same. They are named by corner for
-  ``read_spef -corner``.
+* The frozen design's SPEF comes from the installed kit's extraction rules and the ECO's from the revised rules, as
+  each sign-off configuration names them, and each Liberty view is timed on its own database's SPEF. The chip must
+  take the ECO's Liberty and SPEF views together with the revised kit.
+* ASAP7's extraction rules hold a single RC model, so the three SPEF files of one database are the same. They are
+  named by corner for ``read_spef -corner``.
 * The fakeram views exist at the typical corner only, and serve at every corner. Every figure that rests on an SRAM
   path is therefore an estimate.
-* The ECO's views must come from the ECO's own final database and GDS, and its SPEF and Liberty views from extraction
-  with the revised rules. ``make handoff`` as it stands extracts with the installed kit's rules.
+* The order of the cell groups in the typical Liberty view was seen to change between two sessions on the same
+  database, with the same values; compare the views by content, not byte for byte.
 
-A placed database can be written for trials with ``HANDOFF_PLACED=1``. Without it, a database whose nets are not
-routed stops the run, because no SPEF can be extracted. With it, the SPEF and the GDS are left out, the wires are
-placement estimates and the clocks are ideal, so the Liberty views have no insertion delay and no figure from them
-stands for the finished block.
+A placed database can be written for trials with ``HANDOFF_PLACED=1``. The sign-off files and the GDS are then left
+out, the wires are placement estimates and the clocks are ideal, so the Liberty views have no insertion delay and no
+figure from them stands for the finished block.

@@ -101,3 +101,8 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # database is repaired on extracted wires, so the margins stay small.
 export ECO_SLEW_MARGIN = 5
 export ECO_HOLD_MARGIN = 3
+# Setup margin of the repair on the routed database (ps). The kit revision's 12% more M2 to M7 capacitance cost
+# 30.4 ps of setup at SS on the closure rebuild (make kit-margin, -46.0 ps to -76.4 ps), and the kit-update margin
+# asks for +15 ps under it, so the frozen design is repaired to 50 ps, with 4.6 ps for the rerouted nets, which the
+# repair knows only by estimate.
+export ECO_SETUP_MARGIN = 50

@@ -40,7 +40,7 @@ set capacitance_headroom [sta::max_capacitance_check_slack_limit]
 set shared_ports [shared_output_ports]
 puts [format "eco: setup %.1f ps, hold %.1f ps, slew headroom %.1f%%, capacitance headroom %.1f%%, %d shared ports" \
     $setup_slack $hold_slack [expr {100 * $slew_headroom}] [expr {100 * $capacitance_headroom}] $shared_ports]
-if {$setup_slack >= $::env(SETUP_SLACK_MARGIN) && $hold_slack >= $::env(ECO_HOLD_MARGIN)
+if {$setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_MARGIN)
         && $slew_headroom >= $::env(ECO_SLEW_MARGIN) / 100.0 && $capacitance_headroom >= 0 && $shared_ports == 0} {
     puts "eco: nothing to repair, the routed database is kept"
     global_connect
@@ -81,8 +81,26 @@ buffer_output_ports
 # margin covers the flow's slew at FF, which read under the limit on pins that sign-off found up to 8 ps over it.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# THRESHOLD-VOLTAGE TWINS
+# A cell whose new master is the same cell in another flavor, in the same place, keeps its footprint and its pin
+# shapes: it stays where it is and keeps its wires, so that a setup repair by flavor swaps needs no route.
+proc flavor_twin {inst} {
+    global places_before
+    set name [$inst getName]
+    if {![dict exists $places_before $name]} {
+        return 0
+    }
+    lassign [dict get $places_before $name] location old_name
+    set master [$inst getMaster]
+    set old [[ord::get_db] findMaster $old_name]
+    set pattern {^(.*)_ASAP7_75t_(L|R|SL)$}
+    return [expr {$location eq [$inst getLocation] && $old ne "NULL"
+        && [regsub $pattern $old_name {\1}] eq [regsub $pattern [$master getName] {\1}]
+        && [$old getWidth] == [$master getWidth] && [$old getHeight] == [$master getHeight]}]
+}
 
 # LEGALIZATION OF NEW AND RESIZED CELLS
 # Cells that kept their master are locked, so that only the new and resized ones move. Each new cell keeps a site
@@ -106,7 +124,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $places_before $name] && [$inst getPlacementStatus] eq "PLACED"
-            && [lindex [dict get $places_before $name] 1] eq [[$inst getMaster] getName]} {
+            && ([lindex [dict get $places_before $name] 1] eq [[$inst getMaster] getName] || [flavor_twin $inst])} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -118,9 +136,9 @@ foreach inst $locked {
 check_placement -verbose
 
 # WIRES TO ROUTE AGAIN
-# Every net whose pins changed, or that reaches a cell that moved or changed, loses its wires, and so does every
-# net of a cell within 1 um of such a cell. The first ECO on the rebuild stopped with DRT-1231 on the scan-enable
-# pin of a flop beside a new hold buffer, whose untouched wire closed the pin's last access point.
+# Every net whose pins changed, or that reaches a cell that moved or changed other than by a flavor swap in place,
+# loses its wires, and so does every net of a cell within 1 um of such a cell, so that old wires close no new pin's
+# access.
 set touched [dict create]
 foreach net [$block getNets] {
     set name [$net getName]
@@ -131,8 +149,8 @@ foreach net [$block getNets] {
 set changed_boxes {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $places_before $name]
-            || [dict get $places_before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    if {![dict exists $places_before $name] || ([dict get $places_before $name] ne
+            [list [$inst getLocation] [[$inst getMaster] getName]] && ![flavor_twin $inst])} {
         set box [$inst getBBox]
         lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
