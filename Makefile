@@ -193,19 +193,21 @@ $(FLOW_DIR)/9_drt.spef: $(FLOW_DIR)/9_drt.odb
 .PHONY: eco
 eco: $(FLOW_DIR)/10_eco.odb
 
-$(FLOW_DIR)/10_eco.inputs: $(FLOW_DIR)/9_drt.odb $(FLOW_DIR)/9_drt.spef FORCE
-	$(STAMP) $@ $(FLOW_DIR)/9_drt.odb $(FLOW_DIR)/9_drt.spef flow/eco.tcl flow/eco_route.tcl scripts/eco_route.sh \
-	    flow/route_layers.tcl $(TCL_COMMON) $(SDC) $(CTS_SETTINGS) $(ROUTE_SETTINGS) \
-	    '=ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)' '=ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)' '=ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)'
+# The repair, legalization and global route of the touched nets (10_eco_guided.odb), then the detailed route in
+# sessions of their own (scripts/eco_route.sh), which can start again from the guided database after a DRT-1231 stop.
+$(FLOW_DIR)/10_eco_guided.inputs: $(FLOW_DIR)/9_drt.odb $(FLOW_DIR)/9_drt.spef FORCE
+	$(STAMP) $@ $(FLOW_DIR)/9_drt.odb $(FLOW_DIR)/9_drt.spef flow/eco.tcl flow/route_layers.tcl $(TCL_COMMON) $(SDC) \
+	    $(CTS_SETTINGS) '=ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)' '=ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)' \
+	    '=ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)'
 
-# The repair session saves 10_eco_guided.odb, or 10_eco.odb itself when there is nothing to repair; the guided
-# database is then routed in sessions of their own (scripts/eco_route.sh).
-$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.inputs
-	rm -f $@ $(FLOW_DIR)/10_eco_guided.odb
+$(FLOW_DIR)/10_eco_guided.odb: $(FLOW_DIR)/10_eco_guided.inputs
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/10_eco.log flow/eco.tcl
-	if [ -f $(FLOW_DIR)/10_eco_guided.odb ]; then \
-	    $(FLOW_ENV) scripts/eco_route.sh $(FLOW_DIR)/10_eco_guided.odb $@ eco $(FLOW_DIR)/logs/10_eco; \
-	fi
+
+$(FLOW_DIR)/10_eco.inputs: $(FLOW_DIR)/10_eco_guided.odb FORCE
+	$(STAMP) $@ $< flow/eco_route.tcl scripts/eco_route.sh $(TCL_COMMON) $(ROUTE_SETTINGS)
+
+$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.inputs
+	$(FLOW_ENV) scripts/eco_route.sh $(FLOW_DIR)/10_eco_guided.odb $@ eco $(FLOW_DIR)/logs/10_eco
 
 # FILL AND FINAL DATABASE
 .PHONY: final

@@ -44,7 +44,7 @@ if {$setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_M
         && $slew_headroom >= $::env(ECO_SLEW_MARGIN) / 100.0 && $capacitance_headroom >= 0 && $shared_ports == 0} {
     puts "eco: nothing to repair, the routed database is kept"
     global_connect
-    save_stage 10_eco
+    save_stage 10_eco_guided
     exit
 }
 

@@ -50,13 +50,25 @@ if {[file exists $::env(ECO_CLEAR_LIST)]} {
 }
 puts "eco_route: $listed listed instances, $cleared more nets to route again"
 
-detailed_route -output_drc ${prefix}_violations.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-set round 0
-while {[check_antennas] && $round < 3} {
-    repair_antennas
+# A database that the repair kept as it was has every net routed, and is not routed again.
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+        incr unrouted
+    }
+}
+puts "eco_route: $unrouted nets without wires"
+
+if {$unrouted > 0} {
     detailed_route -output_drc ${prefix}_violations.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
         -verbose 1
-    incr round
+    set round 0
+    while {[check_antennas] && $round < 3} {
+        repair_antennas
+        detailed_route -output_drc ${prefix}_violations.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+            -verbose 1
+        incr round
+    }
 }
 check_antennas -report_file ${prefix}_antennas.rpt
 

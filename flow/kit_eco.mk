@@ -62,20 +62,27 @@ $(KIT_ECO_DIR)/frozen_revised.spef: $(KIT_ECO_DIR)/frozen_revised.inputs
 .PHONY: kit-eco
 kit-eco: $(KIT_ECO_DIR)/$(KIT_ECO_OUTPUT).odb
 
-$(KIT_ECO_DIR)/$(KIT_ECO_OUTPUT).inputs: $(KIT_ECO_DIR)/frozen_revised.spef FORCE
+# Swaps, replacements, repair and legalization, up to the global route of the touched nets (kit_eco_guided.odb),
+# or up to the legalization with KIT_ECO_STOP=repair (kit_eco_repaired.odb).
+KIT_ECO_REPAIR = $(if $(KIT_ECO_STOP),kit_eco_repaired,kit_eco_guided)
+
+$(KIT_ECO_DIR)/$(KIT_ECO_REPAIR).inputs: $(KIT_ECO_DIR)/frozen_revised.spef FORCE
 	$(STAMP) $@ $(KIT_ECO_DATABASE) $< $(KIT_UPDATE_DIR)/kit_revision.tcl $(KIT_UPDATE_DIR)/layer_rc.tcl \
-	    flow/kit_eco.tcl flow/eco_route.tcl scripts/eco_route.sh flow/route_layers.tcl $(TCL_COMMON) $(SDC) \
-	    $(CTS_SETTINGS) $(ROUTE_SETTINGS) \
+	    flow/kit_eco.tcl flow/route_layers.tcl $(TCL_COMMON) $(SDC) $(CTS_SETTINGS) \
 	    '=ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)' '=ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)' '=KIT_ECO_STOP=$(KIT_ECO_STOP)'
 
-# The repair session saves kit_eco_guided.odb, which is routed and filled in sessions of their own
-# (scripts/eco_route.sh).
-$(KIT_ECO_DIR)/$(KIT_ECO_OUTPUT).odb: $(KIT_ECO_DIR)/$(KIT_ECO_OUTPUT).inputs
-	rm -f $(KIT_ECO_DIR)/kit_eco_guided.odb
+$(KIT_ECO_DIR)/$(KIT_ECO_REPAIR).odb: $(KIT_ECO_DIR)/$(KIT_ECO_REPAIR).inputs
 	$(KIT_ECO_ENV) $(OPENROAD) -log $(KIT_ECO_DIR)/logs/kit_eco$(if $(KIT_ECO_STOP),_$(KIT_ECO_STOP)).log \
 	    flow/kit_eco.tcl
-	$(if $(KIT_ECO_STOP),,$(KIT_ECO_ENV) ECO_ROUTE_FILL=1 ECO_ROUTE_VIEWS=1 scripts/eco_route.sh \
-	    $(KIT_ECO_DIR)/kit_eco_guided.odb $@ kit_eco $(KIT_ECO_DIR)/logs/kit_eco)
+
+# Detailed route and fill of the guided database, in sessions of their own (scripts/eco_route.sh), so that the
+# route can start again from the same database after a DRT-1231 stop, and can wait for memory apart from the repair.
+$(KIT_ECO_DIR)/final.inputs: $(KIT_ECO_DIR)/kit_eco_guided.odb FORCE
+	$(STAMP) $@ $< flow/eco_route.tcl scripts/eco_route.sh $(TCL_COMMON) $(ROUTE_SETTINGS)
+
+$(KIT_ECO_DIR)/final.odb: $(KIT_ECO_DIR)/final.inputs
+	$(KIT_ECO_ENV) ECO_ROUTE_FILL=1 ECO_ROUTE_VIEWS=1 scripts/eco_route.sh $(KIT_ECO_DIR)/kit_eco_guided.odb $@ \
+	    kit_eco $(KIT_ECO_DIR)/logs/kit_eco
 
 # GDS OF THE ECO
 # As the frozen design's GDS, from the ECO's DEF; the layer technology is written beside it.

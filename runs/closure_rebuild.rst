@@ -433,6 +433,29 @@ works on the placement estimate, which read the branch 2 ps late. The ungated re
 ``make kit-margin`` with M2 to M7 capacitance raised 12% reads setup -76.4 ps at SS (-46.0 ps with the platform's
 rules) and hold -2.7 ps at FF (-1.5 ps), so the kit-update margin of +15 ps is missed by the setup miss itself.
 
+ECO, third attempt and a probe of the pin
+-----------------------------------------
+
+The third ECO (flow commit 134f64d) kept a free site on either side of each new cell, saved the legalized
+database as ``10_eco_placed.odb`` and, on DRT-1231, cleared the nets of every cell within 3 um, then 6 um, of a new
+or changed cell. Its repair was that of the first two (ten flavor swaps, setup +0.4 ps; 25 hold buffers, hold
++3.1 ps). It padded 36 new cells, rerouted 1,331 nets and stopped on the same pin in the first pass. Its first retry,
+with 2,130 more nets, was cut off when the machine was shut down, and its outcome was not seen.
+
+A probe read ``10_eco_placed.odb``: the flop ``tables.g_staged_exponent[12].entry[5]`` (``SDFHx1_ASAP7_75t_L``)
+kept its place and master, no new or changed cell stood within 2 um of it, and each of its nets (the scan-enable
+net with 62 loads, scan input, data, clock and output) kept its wires. So neither the padding nor clearing around
+changed cells reaches the cause. The stop is on a pin that the ECO did not touch, whose net the router rips up
+once a rerouted neighbour conflicts with it.
+
+The ECO's route now runs in sessions of its own (``flow/eco_route.tcl``, driven by ``scripts/eco_route.sh``): the
+repair session saves a database with its global-route guides (``10_eco_guided.odb``), and a route session that
+stops with DRT-1231 leaves the pin's name in its log, which is complete once the session has ended. The next session
+destroys the wires of every net on that pin's instance as well and routes again, up to four sessions. The kit-update
+ECO routes the same way. The driver was seen to list two pins from two stops and route on the third attempt, and to
+fail when a stop named an instance that was already cleared, with a stand-in for the router; on the design it has
+not yet run.
+
 Next
 ====
 

@@ -108,3 +108,33 @@ The renamed netlist was not placed, scanned, routed or timed, so the cell count'
 and gate-level simulation was not run on it. The rtl check ran on the floorplan database, without scan. The
 whole sign-off run still has to be repeated on a routed database of the new synthesis before the pending rtl row
 can be closed.
+
+The 16 registers left (``rtl-06d211e-dpl``)
+-------------------------------------------
+
+On the closure rebuild's placed database (``6_dpl.odb`` of the rebuild at flow commit 9305f70, which repeats
+``closure-06d211e-r3`` to its global route), ``signoff run signoff/horehound.toml --only rtl`` took 548 s and left
+the same 16 registers as the whole run of ``full-06d211e-r3``. Its ``points.txt``::
+
+    unmatched registers engine.cl_addr0[0]
+    ...
+    unmatched registers engine.cl_addr1[7]
+    differs registers engine.flag_means_addr[2]
+    ...
+    differs registers engine.nx_stride[0]
+
+Nine flops keep the names of the output ports ``cl_addr0`` and ``cl_addr1`` that ``cl_addr_q`` drives. ``nx_stride``
+only ever holds 15, 8 or 4, so synthesis keeps one flop for the bits that are equal in every reachable state and
+drops the constant ones. From random start states the RTL's bits differ, so the surviving flop and the six
+``flag_means_addr`` bits that read it have no partner of the same function.
+
+A trial configuration (not committed) listed ``engine.cl_addr_q``, ``engine.flag_means_addr`` and
+``engine.nx_stride`` under ``[[retimed]]``, so that their fan-out would rest on the check's random runs. The check
+then failed in 1,053 s::
+
+    error run: nothing behind [[retimed]] changed in the random cycles (engine.cl_addr0[0], engine.cl_addr0[1],
+    engine.cl_addr0[2] and 12 more); check the design's clocks and each reset's level
+
+The engine's registers move only inside a tile update, which random inputs never start, so this route cannot
+settle them. The fix left is in synthesis: keep the bits of ``nx_stride`` apart and name the ``cl_addr_q`` flops
+after the array. Both change the netlist, so they wait for the next rebuild from synthesis.
