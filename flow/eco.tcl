@@ -64,14 +64,6 @@ foreach inst [$block getInsts] {
     dict set places_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# INCREMENTAL ROUTE
-# The routed database holds no guides, so the design is routed globally once before the edits, and the router
-# then follows every net that the edits touch. Opened without that route, the incremental route stopped the first
-# repair with GRT-0703 (no segment at a pin position).
-source flow/route_layers.tcl
-global_route
-global_route -start_incremental
-
 # PORT BUFFERS
 # The scan stage buffers every output port. A port that the repairs left on a net with logic is buffered again.
 buffer_output_ports
@@ -188,7 +180,12 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
     exit
 }
 
-global_route -end_incremental
+# GUIDES
+# The routed database holds no guides, so the whole design is routed globally after the edits, and the detailed
+# route follows the guides of the nets without wires. With a global route in place during the repair, rebuffering
+# stopped on RSZ-0074 (a route that reached one of a net's three pins).
+source flow/route_layers.tcl
+global_route
 
 # REPORTS
 # On the extracted wires of untouched nets and estimates of the rerouted ones, before the route; the sign-off run

@@ -21,9 +21,6 @@ set views [expr {[info exists ::env(ECO_ROUTE_VIEWS)] && $::env(ECO_ROUTE_VIEWS)
 read_db $database
 set_routing_model
 set block [ord::get_db_block]
-if {![grt::have_routes]} {
-    error "eco_route: $database holds no global route"
-}
 
 set cleared 0
 set listed 0
@@ -58,6 +55,9 @@ foreach net [$block getNets] {
     }
 }
 puts "eco_route: $unrouted nets without wires"
+if {$unrouted > 0 && ![grt::have_routes]} {
+    error "eco_route: $database holds no global route"
+}
 
 if {$unrouted > 0} {
     detailed_route -output_drc ${prefix}_violations.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \

@@ -105,15 +105,6 @@ foreach inst [$block getInsts] {
     dict set places_before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
-# GUIDES FOR THE INCREMENTAL ROUTE
-# The whole design is routed globally and the incremental route is opened before any edit, so that every net that
-# the edits touch is marked. Opened without a first global route, it stopped the first repair with GRT-0703.
-if {$stop eq ""} {
-    source flow/route_layers.tcl
-    tee -file $reports/kit_eco_global_route.rpt [list global_route -congestion_report_file $reports/kit_eco_congestion.rpt]
-    global_route -start_incremental
-}
-
 # SEQUENTIAL TWINS
 # Each SLVT register, latch and clock gate takes its LVT twin on the same footprint, so its wires stay as routed.
 set swapped [dict create]
@@ -319,7 +310,11 @@ dict for {name net} $touched {
     }
 }
 puts "kit_eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/kit_eco_congestion_incremental.rpt
+# GUIDES
+# As in the frozen design's ECO, the whole design is routed globally after the edits, not before: a global route in
+# place during the repair stopped its rebuffering with RSZ-0074.
+source flow/route_layers.tcl
+tee -file $reports/kit_eco_global_route.rpt [list global_route -congestion_report_file $reports/kit_eco_congestion.rpt]
 
 # ROUTING AND FILL
 # As in the frozen design's ECO: the guided database is routed and filled by scripts/eco_route.sh in sessions of

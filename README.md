@@ -58,8 +58,9 @@ These are open, each with its figure and cause in `signoff/pending` or the closu
 - the rtl check, on 16 registers that synthesis names after output ports or merges
 - the kit-update margin (-76.4 ps of setup at SS with the raised capacitance, against at least +15 ps)
 - gated clock branches: the engine's arrives 31 ps before the ungated registers at SS, against 30 ps asked
-- mutants 21 and 23 are argued, not proved, to change no output, and control mutant 95 changes an output that no
-  allowed check can see (testbench documentation, surviving mutants)
+- mutant 21 is argued, not proved, to change no output, and control mutant 95 changes an output that no allowed
+  check can see (testbench documentation, surviving mutants); mutant 23 is now proved equivalent by three proofs
+  of the divider, whose 26 corner cases rest on a covering argument that no tool checks
 
 ## Build and test
 
