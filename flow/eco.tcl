@@ -73,7 +73,11 @@ buffer_output_ports
 # margin covers the flow's slew at FF, which read under the limit on pins that sign-off found up to 8 ps over it.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+# Setup is repaired by flavor swaps, sizing and pin swaps only: on the routed database with its extraction read,
+# the frozen design's setup repair crashed (segmentation fault) in its first pass with buffering allowed, and
+# stopped on RSZ-0074 in rebuffering with a global route in place.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 # THRESHOLD-VOLTAGE TWINS

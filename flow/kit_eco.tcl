@@ -200,7 +200,9 @@ timing_report $reports/kit_eco_replaced.rpt
 # REPAIR UNDER THE REVISED RC
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+# Flavor swaps, sizing and pin swaps only, as in the frozen design's ECO.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 # LEGALIZATION OF NEW AND RESIZED CELLS
