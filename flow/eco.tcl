@@ -64,6 +64,14 @@ foreach inst [$block getInsts] {
     dict set places_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# INCREMENTAL ROUTE
+# The routed database holds no guides, so the design is routed globally once before the edits, and the router
+# then follows every net that the edits touch. Opened without that route, the incremental route stopped the first
+# repair with GRT-0703 (no segment at a pin position).
+source flow/route_layers.tcl
+global_route
+global_route -start_incremental
+
 # PORT BUFFERS
 # The scan stage buffers every output port. A port that the repairs left on a net with logic is buffered again.
 buffer_output_ports
@@ -73,9 +81,9 @@ buffer_output_ports
 # margin covers the flow's slew at FF, which read under the limit on pins that sign-off found up to 8 ps over it.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-# Setup is repaired by flavor swaps, sizing and pin swaps only: on the routed database with its extraction read,
-# the frozen design's setup repair crashed (segmentation fault) in its first pass with buffering allowed, and
-# stopped on RSZ-0074 in rebuffering with a global route in place.
+# Setup is repaired by flavor swaps, sizing and pin swaps only: with a 50 ps margin, rebuffering stopped on
+# RSZ-0074 (a global route that reached one of a net's three pins), and without the global route the repair
+# crashed (segmentation fault) in its first pass, with or without buffering.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
@@ -184,12 +192,7 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
     exit
 }
 
-# GUIDES
-# The routed database holds no guides, so the whole design is routed globally after the edits, and the detailed
-# route follows the guides of the nets without wires. With a global route in place during the repair, rebuffering
-# stopped on RSZ-0074 (a route that reached one of a net's three pins).
-source flow/route_layers.tcl
-global_route
+global_route -end_incremental
 
 # REPORTS
 # On the extracted wires of untouched nets and estimates of the rerouted ones, before the route; the sign-off run
