@@ -18,8 +18,10 @@ set prefix $flow_dir/reports/$::env(ECO_ROUTE_REPORT)
 set fill [expr {[info exists ::env(ECO_ROUTE_FILL)] && $::env(ECO_ROUTE_FILL) eq "1"}]
 set views [expr {[info exists ::env(ECO_ROUTE_VIEWS)] && $::env(ECO_ROUTE_VIEWS) eq "1"}]
 
+# The layer RC of the routing model needs Liberty units, which this session does not load, so only the routing
+# layers are set.
 read_db $database
-set_routing_model
+set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
 set cleared 0
