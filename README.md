@@ -91,9 +91,13 @@ Outside CI:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run and the own checks (not yet run as one target, though its parts have run separately) |
+| `make signoff` | every stage from a clean checkout to GDS for the frozen design and its kit-update ECO, both sign-off runs with the release bars, the own checks and both hand-offs (not yet run as one target; its parts have run separately) |
 | `make final gds` | clock tree, global route, detailed route, ECO, fill and GDS (`build/flow/final.odb`, `final.gds`) |
-| `make handoff` | LEF, Liberty at three corners, netlists, SPEF, SDC by mode, pin order and GDS |
+| `make handoff` | LEF, Liberty at three corners, netlists, SDC by mode and pin order, with the GDS, SPEF, timing and IR-drop reports of the database's sign-off run |
+| `make kit-update`, `make kit-update-bad` | the revised kit under `build/kit_update`, and the same script on four broken copies of the platform, which must fail |
+| `make kit-eco kit-eco-gds` | the kit-update ECO on the frozen final database, to GDS (`build/flow_kiteco`) |
+| `make kit-eco-signoff`, `make eco-targets`, `make handoff-eco` | the ECO's sign-off run, its own targets (with two bad copies that must fail) and its hand-off views |
+| `make mutant-proofs` | equivalence proofs of the surviving mutants, and two edits that must come out different |
 | `make scan-shift` | gate-level shift through every chain of the final database, and two broken copies that must fail |
 | `make clock-report` | clock arrival by branch at SS, TT and FF |
 | `make kit-margin` | setup at SS and hold at FF with M2 to M7 capacitance raised 12% |
