@@ -456,6 +456,70 @@ ECO routes the same way. The driver was seen to list two pins from two stops and
 fail when a stop named an instance that was already cleared, with a stand-in for the router; on the design it has
 not yet run.
 
+Rebuild on a new machine (``closure-06d211e-r4``)
+-------------------------------------------------
+
+The build folder was lost with the machine, so the design was built again from flow commit 78b4563, whose stage
+scripts and settings up to the detailed route are those of ``closure-06d211e-r3``. With the same thread counts
+(8 to global route, 12 for the detailed route) it repeated that run exactly: global route read setup -8.4 ps, hold
+14.8 ps and no overflow, and the router left 20,386, 2,500, 1,533, 104 and 0 markers after its five passes. The
+detailed route took 2 h 29 min at a peak of 38.3 GB, against 1 h 49 min, because CI, a sign-off rtl check and
+mutant proofs shared the machine during its first hour.
+
+ECO on the rebuild
+------------------
+
+The ECO now repairs setup to 50 ps (``ECO_SETUP_MARGIN``), because the kit revision cost 30.4 ps of setup at SS on
+``full-06d211e-r3`` and the kit-update margin asks for +15 ps under it. A flavor swap in place keeps its cell locked
+and its wires. Three repair sessions failed in their first setup pass before one completed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Global route during the repair
+     - Setup moves
+     - Outcome
+   * - 1
+     - yes, as on the earlier ECOs
+     - all
+     - ``RSZ-0074`` in rebuffering ``engine.abort_q``: route found to 1 of 3 pins
+   * - 2
+     - no, routed after the edits
+     - all
+     - segmentation fault
+   * - 3
+     - no
+     - flavor swaps, sizing, pin swaps
+     - segmentation fault
+   * - 4
+     - yes
+     - flavor swaps, sizing, pin swaps
+     - completed
+
+The fourth read, on the extracted route with estimates for the changed nets::
+
+    eco: setup -46.0 ps, hold -1.5 ps, slew headroom 11.8%, capacitance headroom 45.1%, 0 shared ports
+    [INFO RSZ-0094] Found 67 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 23 instances: 3 up, 0 up match, 0 down, 20 VT
+    [INFO RSZ-0046] Found 37 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 25 hold buffers.
+    eco: 36 new cells
+    eco: 1163 nets to route again
+    worst slack max 52.0
+    worst slack min 3.1
+
+The first route session stopped at once on ``ORD-0013``, because the routing model's layer RC needs Liberty
+units, which the route session does not load; it now sets only the routing layers.
+
+The route then ran in sessions of its own. The first stopped after 18 minutes on the same pin as every earlier
+ECO::
+
+    [ERROR DRT-1231] Pin tables.g_staged_exponent\[12\].entry\[5\]$_DFF_P_/SE does not have access point
+
+The second session destroyed the wires of that flop's five nets as well (1,192 nets without wires) and passed the
+point of the first stop. Its first pass left 749 markers after 28 minutes at a peak of 35.9 GB.
+
 Next
 ====
 
