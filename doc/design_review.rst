@@ -495,7 +495,8 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
      - minor
      - The ECO runs alone on the rebuild's route, and the whole sign-off run that follows reads its hold.
      - The ECO stage on the rebuild and the sign-off run after it.
-     - open (the ECO's detailed route stopped twice with DRT-1231, ``runs/closure_rebuild.rst``)
+     - open (the ECO's detailed route stopped five times with DRT-1231 over two rebuilds, on pins that it had not
+       touched, and did not converge in its longest session, ``runs/closure_rebuild.rst``)
    * - R48
      - SRAM inputs read up to 24 ps worse after extraction and are left to the ECO.
      - minor

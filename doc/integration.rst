@@ -334,6 +334,12 @@ Both targets stop, writing no manifest, when the sign-off folder lacks a file th
 the reports would then belong to another layout. Each target writes ``MANIFEST.txt`` last, with every file, its size,
 its view and its source, and the sign-off verdict of the folder that it took them from.
 
+Both targets have run on the closure rebuild's filled route without the post-route ECO and its sign-off folder (run
+``full-06d211e-r3``). ``make handoff`` took 7 minutes, and ``make handoff-eco``, given that database, GDS and folder
+in place of the ECO's, 8.4 minutes. Each wrote about 700 MB. Both stops were seen, on an empty sign-off folder and on
+a database hash that did not match. No view has been written from an ECO database, since the kit-update ECO has not
+run on the closure rebuild.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 36 34

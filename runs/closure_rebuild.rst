@@ -518,14 +518,35 @@ ECO::
     [ERROR DRT-1231] Pin tables.g_staged_exponent\[12\].entry\[5\]$_DFF_P_/SE does not have access point
 
 The second session destroyed the wires of that flop's five nets as well (1,192 nets without wires) and passed the
-point of the first stop. Its first pass left 749 markers after 28 minutes at a peak of 35.9 GB.
+point of the first stop. It did not converge, and stopped in its third pass on a pin of another flop that the ECO
+had not touched:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 749.
+    [INFO DRT-0199]   Number of violations = 1876.
+        Completing 80% with 723 violations.
+    [ERROR DRT-1231] Pin interpolator.s6_left_weight\[0\]\[7\]$_DFFE_PP_/D does not have access point
+
+That session took 82 minutes (first pass 28 minutes, peak 35.9 GB). The third, with both flops' nets cleared, was
+stopped after two minutes, because it could not end, with the sign-off run after it, within the session's time. So
+the ECO stage has still not completed, and no sign-off run was made of the rebuild: ``full-06d211e-r3`` stands for
+it, since the rebuild repeated that route exactly.
+
+Three different ECO routes have now failed on the same cause: in-session with clearing around new cells (first to
+third ECO), and in sessions of their own with the named pins' nets cleared. Each touched only about 1,200 nets, yet
+the router works over the whole die and meets a pin of an untouched register without an access point. The next
+attempt avoids the route altogether. Every change of this ECO but the 25 hold buffers and the three resizes is a
+flavor swap in place, which keeps the wires. Hold misses by 1.5 ps on ten endpoints, so swapping cells of those
+paths to a slower flavor in place, where their setup slack allows, can close hold with no new cell, and setup may
+be met by flavor swaps alone. The GDS would then be streamed again from the same wires. Neither has been tried.
 
 Next
 ====
 
-* The ECO's DRT-1231: find the new cell beside ``tables.g_staged_exponent[12].entry[5]`` and keep new cells a site
-  away from existing ones in the ECO's legalization (placement padding on the new instances only), then run the ECO
-  to the end. Its repair alone already met setup (+0.4 ps) and hold (+3.1 ps).
+* An ECO without a route: setup by flavor swaps only, and hold by swapping cells of the ten hold paths to a slower
+  flavor in place, then fill, stream and the whole sign-off run. The repair with a 50 ps margin met setup
+  (+52.0 ps) with 20 flavor swaps and three resizes.
 * Setup margin before routing for the kit update: repair setup at global route to +40 ps or more, since extraction
   read this route 38 ps worse than the estimate and the kit update costs another 30 ps.
 * Balance the gated branches on the global route's estimate, and give the leaves that are not cut the same extra

@@ -10,14 +10,16 @@ with ten SRAM macros and AHB-Lite registers on a clock of their own.
 
 The frozen design's figures come from the whole sign-off run `full-06d211e-r3` on the closure rebuild of RTL
 06d211e (flow commit 0f5d054, filled without the post-route ECO), unless a row names another run. The previous
-route's figures are in the status record and in the closure record under `runs/`. A run is a row of `runs/runs.csv` or a make target. Figures that involve an
-SRAM path, the power and the drop rest on typical-only fakeram views, so they are estimates.
+route's figures are in the status record and in the closure record under `runs/`. A rebuild on a new machine
+(`closure-06d211e-r4`, flow commit 78b4563) repeated that route exactly, and its ECO did not complete either, so
+no newer sign-off run exists. A run is a row of `runs/runs.csv` or a make target. Figures that involve an SRAM
+path, the power and the drop rest on typical-only fakeram views, so they are estimates.
 
 | Target | Specification | Frozen design | Run, commit | Kit-update ECO |
 |---|---|---|---|---|
 | Throughput | 2 pixels a cycle, frames up to 3840x2160 | 2.0 pixels a cycle | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
 | Pixel latency | at most 14 cycles | 12 cycles | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
-| Core clock, setup | 1.06 GHz at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | WNS -46.0 ps on 12 SRAM write-data endpoints in mode func (the ECO's repair reached +0.4 ps, but its route did not complete) | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
+| Core clock, setup | 1.06 GHz at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | WNS -46.0 ps on 12 SRAM write-data endpoints in mode func (the ECO's repair reached +0.4 ps, and +52.0 ps with a 50 ps margin on closure-06d211e-r4-eco, but its route did not complete) | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
 | Core clock, hold | 0 or better at SS and FF, 8 ps uncertainty | -1.5 ps at FF on 10 of 29,652 endpoints | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
 | AHB-Lite clock | 400 MHz, asynchronous to the core, 75 ps uncertainty | constrained as specified, and its paths are in the setup and hold rows | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
 | Scan shift mode | 100 MHz | timed at SS, TT and FF; setup passes, hold has the functional mode's -1.5 ps | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
@@ -38,8 +40,12 @@ SRAM path, the power and the drop rest on typical-only fakeram views, so they ar
 **Horehound-LTM is not signed off.** The closure rebuild's whole sign-off run (`full-06d211e-r3`) ended SIGNOFF
 FAIL. Its routing, clock-slew, port-skew, port-buffer, slew and IR-drop misses of the first run are gone, and their
 pending rows are removed. Setup and hold miss because the post-route ECO, whose repair met both, stopped in its
-detailed route, and the route was filled without it. The kit-update ECO has not been run. The closure record in
-`runs/` holds every figure with its run and commit.
+detailed route, and the route was filled without it. The ECO's route has now stopped on DRT-1231 five times over
+two rebuilds, on pins of registers that it had not touched, and the next attempt is an ECO of flavor swaps in place
+that needs no route. The kit-update ECO's scripts, sign-off configuration and hand-off target exist, and its repair
+ran as a trial on an earlier route (`runs/kit_update_trial.rst`), but it has not been run on the closure rebuild, so
+its column reads not run, and release 1.0 has not been made. The closure record in `runs/` holds every figure with its
+run and commit.
 
 These pass in `full-06d211e-r3`, or in the project's own checks on the same database:
 
