@@ -196,9 +196,9 @@ eco: $(FLOW_DIR)/10_eco.odb
 # The repair, legalization and global route of the touched nets (10_eco_guided.odb), then the detailed route in
 # sessions of their own (scripts/eco_route.sh), which can start again from the guided database after a DRT-1231 stop.
 $(FLOW_DIR)/10_eco_guided.inputs: $(FLOW_DIR)/9_drt.odb $(FLOW_DIR)/9_drt.spef FORCE
-	$(STAMP) $@ $(FLOW_DIR)/9_drt.odb $(FLOW_DIR)/9_drt.spef flow/eco.tcl flow/route_layers.tcl $(TCL_COMMON) $(SDC) \
-	    $(CTS_SETTINGS) '=ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)' '=ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)' \
-	    '=ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)'
+	$(STAMP) $@ $(FLOW_DIR)/9_drt.odb $(FLOW_DIR)/9_drt.spef flow/eco.tcl flow/flavor_swaps.tcl flow/route_layers.tcl \
+	    $(TCL_COMMON) $(SDC) $(CTS_SETTINGS) '=ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)' '=ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)' \
+	    '=ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)' '=ECO_SWAP_ONLY=$(ECO_SWAP_ONLY)'
 
 $(FLOW_DIR)/10_eco_guided.odb: $(FLOW_DIR)/10_eco_guided.inputs
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/10_eco.log flow/eco.tcl

@@ -106,3 +106,7 @@ export ECO_HOLD_MARGIN = 3
 # asks for +15 ps under it, so the frozen design is repaired to 50 ps, with 4.6 ps for the rerouted nets, which the
 # repair knows only by estimate.
 export ECO_SETUP_MARGIN = 50
+# The ECO repairs by flavor swaps in place only, which keep every wire, so the routed database needs no detailed
+# route: three incremental routes of the ECO stopped with DRT-1231 on untouched pins (runs/closure_rebuild.rst).
+# On the rebuild's route, swaps alone reached the setup margin (20 swaps) in a trial session.
+export ECO_SWAP_ONLY = 1

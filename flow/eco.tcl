@@ -67,26 +67,55 @@ foreach inst [$block getInsts] {
 # INCREMENTAL ROUTE
 # The routed database holds no guides, so the design is routed globally once before the edits, and the router
 # then follows every net that the edits touch. Opened without that route, the incremental route stopped the first
-# repair with GRT-0703 (no segment at a pin position).
+# repair with GRT-0703 (no segment at a pin position). A flavor swap with no global route in place crashed the
+# session (segmentation fault in the global router's callback on the swapped cell's nets).
 source flow/route_layers.tcl
 global_route
 global_route -start_incremental
 
-# PORT BUFFERS
-# The scan stage buffers every output port. A port that the repairs left on a net with logic is buffered again.
-buffer_output_ports
+# SWAPS ONLY
+# With ECO_SWAP_ONLY=1 the repair changes flavors in place and nothing else, so that every wire stays as routed and
+# the database needs no detailed route: the incremental routes of three earlier ECOs on this design stopped with
+# DRT-1231 on pins of untouched registers (runs/closure_rebuild.rst). Setup takes faster flavors under the hold
+# margin, hold slower ones under the setup margin, so that the kit revision's capacitance still leaves the
+# kit-update margin (flow/flavor_swaps.tcl). The swaps are made by replace_cell, which keeps the wires: repair_timing's
+# own vt_swap move took the wires of the 42 nets of its 20 swapped cells in a trial on the rebuild's route. No port
+# buffer, slew buffer or hold buffer is added; slew and capacitance are reported and left to sign-off.
+set swap_only [expr {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY) eq "1"}]
+source flow/flavor_swaps.tcl
 
-# REPAIR
-# Slew and capacitance first: the last global route of the previous stage leaves a few pins over the limit. The
-# margin covers the flow's slew at FF, which read under the limit on pins that sign-off found up to 8 ps over it.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-# Setup is repaired by flavor swaps, sizing and pin swaps only: with a 50 ps margin, rebuffering stopped on
-# RSZ-0074 (a global route that reached one of a net's three pins), and without the global route the repair
-# crashed (segmentation fault) in its first pass, with or without buffering.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+if {$swap_only} {
+    if {$shared_ports} {
+        error "eco: $shared_ports output ports share their net with logic, and a port buffer needs a route"
+    }
+    set setup_swaps [setup_flavor_swaps $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
+    puts "eco: [llength $setup_swaps] setup swaps to faster flavors"
+    set hold_swaps [hold_flavor_swaps $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]
+    puts "eco: [llength $hold_swaps] hold swaps to slower flavors"
+    set stream [open $reports/eco_swaps.txt w]
+    foreach {kind swaps} [list setup $setup_swaps hold $hold_swaps] {
+        foreach swap $swaps {
+            puts $stream "$kind [join $swap { }]"
+        }
+    }
+    close $stream
+} else {
+    # PORT BUFFERS
+    # The scan stage buffers every output port. A port that the repairs left on a net with logic is buffered again.
+    buffer_output_ports
+
+    # REPAIR
+    # Slew and capacitance first: the last global route of the previous stage leaves a few pins over the limit. The
+    # margin covers the flow's slew at FF, which read under the limit on pins that sign-off found up to 8 ps over it.
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+    unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+    # Setup is repaired by flavor swaps, sizing and pin swaps only: with a 50 ps margin, rebuffering stopped on
+    # RSZ-0074 (a global route that reached one of a net's three pins), and without the global route the repair
+    # crashed (segmentation fault) in its first pass, with or without buffering.
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
+        -skip_gate_cloning -skip_buffer_removal
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+}
 
 # THRESHOLD-VOLTAGE TWINS
 # A cell whose new master is the same cell in another flavor, in the same place, keeps its footprint and its pin
@@ -186,13 +215,34 @@ dict for {name net} $touched {
     }
 }
 puts "eco: [dict size $touched] nets to route again"
+if {$swap_only && ([llength $new_cells] || [dict size $touched])} {
+    error "eco: the swaps-only repair left [llength $new_cells] new cells and [dict size $touched] nets to route"
+}
 save_stage 10_eco_placed
 if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
     puts "eco: stopped after legalization, as ECO_STOP asks"
     exit
 }
 
-global_route -end_incremental
+# Nets of swapped cells are dirty to the global router, and the swaps keep their wires, so a swaps-only repair ends
+# without rerouting them and checks that every net kept its wires.
+proc nets_without_wires {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+            incr count
+        }
+    }
+    return $count
+}
+if {$swap_only} {
+    set unwired [nets_without_wires]
+    if {$unwired} {
+        error "eco: $unwired nets lost their wires in a swaps-only repair"
+    }
+} else {
+    global_route -end_incremental
+}
 
 # REPORTS
 # On the extracted wires of untouched nets and estimates of the rerouted ones, before the route; the sign-off run

@@ -6,7 +6,7 @@ source flow/common.tcl
 # lose their wires as well: scripts/eco_route.sh lists there the instance of each pin that an earlier attempt
 # stopped on with DRT-1231 (a pin without an access point) and routes again. ECO_ROUTE_FILL=1 fills the routed
 # database and ECO_ROUTE_VIEWS=1 writes its DEF and netlist beside it, as the kit-update ECO does. The result is
-# written to ECO_ROUTE_OUTPUT.
+# written to ECO_ROUTE_OUTPUT. ECO_ROUTE_REWIRE=1 routes every net again (below).
 foreach name {ECO_ROUTE_DATABASE ECO_ROUTE_OUTPUT ECO_ROUTE_REPORT ECO_CLEAR_LIST} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "eco_route: $name is not set"
@@ -48,6 +48,22 @@ if {[file exists $::env(ECO_CLEAR_LIST)]} {
     close $stream
 }
 puts "eco_route: $listed listed instances, $cleared more nets to route again"
+
+# ECO_ROUTE_REWIRE=1 takes the wires of every signal net and keeps the guides, so that the router finds each pin's
+# access points with no old wire in the way and routes the whole design along the ECO's global route. The
+# incremental route of the frozen ECO stopped with DRT-1231 on pins of untouched registers in three sessions, after
+# 18 and 82 minutes (runs/closure_rebuild.rst); a full route from the guides took about two hours at 12 threads.
+set rewire [expr {[info exists ::env(ECO_ROUTE_REWIRE)] && $::env(ECO_ROUTE_REWIRE) eq "1"}]
+if {$rewire} {
+    set rewired 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rewired
+        }
+    }
+    puts "eco_route: every signal net loses its wires ($rewired nets), guides kept"
+}
 
 # A database that the repair kept as it was has every net routed, and is not routed again.
 set unrouted 0

@@ -77,11 +77,16 @@ $(KIT_ECO_DIR)/$(KIT_ECO_REPAIR).odb: $(KIT_ECO_DIR)/$(KIT_ECO_REPAIR).inputs
 
 # Detailed route and fill of the guided database, in sessions of their own (scripts/eco_route.sh), so that the
 # route can start again from the same database after a DRT-1231 stop, and can wait for memory apart from the repair.
+# KIT_ECO_REWIRE=1 routes every net again from the ECO's guides (ECO_ROUTE_REWIRE in flow/eco_route.tcl), since
+# the frozen ECO's incremental routes stopped with DRT-1231 on untouched pins; 0 routes only the touched nets.
+KIT_ECO_REWIRE ?= 1
+
 $(KIT_ECO_DIR)/final.inputs: $(KIT_ECO_DIR)/kit_eco_guided.odb FORCE
-	$(STAMP) $@ $< flow/eco_route.tcl scripts/eco_route.sh $(TCL_COMMON) $(ROUTE_SETTINGS)
+	$(STAMP) $@ $< flow/eco_route.tcl scripts/eco_route.sh $(TCL_COMMON) $(ROUTE_SETTINGS) \
+	    '=KIT_ECO_REWIRE=$(KIT_ECO_REWIRE)'
 
 $(KIT_ECO_DIR)/final.odb: $(KIT_ECO_DIR)/final.inputs
-	$(KIT_ECO_ENV) ECO_ROUTE_FILL=1 ECO_ROUTE_VIEWS=1 scripts/eco_route.sh $(KIT_ECO_DIR)/kit_eco_guided.odb $@ \
+	$(KIT_ECO_ENV) ECO_ROUTE_FILL=1 ECO_ROUTE_VIEWS=1 ECO_ROUTE_REWIRE=$(KIT_ECO_REWIRE) scripts/eco_route.sh $(KIT_ECO_DIR)/kit_eco_guided.odb $@ \
 	    kit_eco $(KIT_ECO_DIR)/logs/kit_eco
 
 # GDS OF THE ECO

@@ -105,6 +105,14 @@ foreach inst [$block getInsts] {
     dict set places_before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
+# INCREMENTAL GLOBAL ROUTE
+# The design is routed globally before the edits, and the router follows every net that they touch. In the frozen
+# design's ECO, a flavor swap by repair_timing with no global route in place crashed the session (segmentation
+# fault in the global router's callback on the swapped cell's nets).
+source flow/route_layers.tcl
+global_route
+global_route -start_incremental
+
 # SEQUENTIAL TWINS
 # Each SLVT register, latch and clock gate takes its LVT twin on the same footprint, so its wires stay as routed.
 set swapped [dict create]
@@ -313,13 +321,13 @@ dict for {name net} $touched {
 }
 puts "kit_eco: [dict size $touched] nets to route again"
 # GUIDES
-# As in the frozen design's ECO, the whole design is routed globally after the edits, not before: a global route in
-# place during the repair stopped its rebuffering with RSZ-0074.
-source flow/route_layers.tcl
-tee -file $reports/kit_eco_global_route.rpt [list global_route -congestion_report_file $reports/kit_eco_congestion.rpt]
+# The incremental global route ends with guides for every net, so that the route can also take every wire again
+# (KIT_ECO_REWIRE) along them.
+tee -file $reports/kit_eco_global_route.rpt [list global_route -end_incremental \
+    -congestion_report_file $reports/kit_eco_congestion.rpt]
 
 # ROUTING AND FILL
-# As in the frozen design's ECO: the guided database is routed and filled by scripts/eco_route.sh in sessions of
-# flow/eco_route.tcl, each of which a DRT-1231 on an untouched pin can stop, and which clears that pin's nets for
-# the next.
+# The guided database is routed and filled by scripts/eco_route.sh in sessions of flow/eco_route.tcl. By default
+# (KIT_ECO_REWIRE=1) every net is routed again along the guides, since the frozen design's incremental ECO routes
+# stopped with DRT-1231 on untouched pins; an incremental route clears the nets of such a pin for the next session.
 save_stage kit_eco_guided

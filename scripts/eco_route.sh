@@ -6,7 +6,8 @@
 #
 #   scripts/eco_route.sh DATABASE OUTPUT REPORT_PREFIX LOG_PREFIX
 #
-# FLOW_DIR, PLATFORM_DIR, NUM_CORES and DETAILED_ROUTE_END_ITERATION come from the environment; ECO_ROUTE_FILL=1
+# FLOW_DIR, PLATFORM_DIR, NUM_CORES and DETAILED_ROUTE_END_ITERATION come from the environment; ECO_ROUTE_REWIRE=1
+# routes every net again from the guides; ECO_ROUTE_FILL=1
 # fills the routed database.
 set -euo pipefail
 

@@ -17,7 +17,9 @@ for input in "$@"; do
                 rm -f "$scratch"
                 exit 1
             fi
-            sha256sum "$input" >> "$scratch"
+            # A path inside the checkout is kept relative to it, so that a stamp does not depend on where the
+            # checkout stands.
+            sha256sum "$input" | sed "s|  $PWD/|  |" >> "$scratch"
             ;;
     esac
 done
