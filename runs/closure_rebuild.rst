@@ -541,6 +541,81 @@ flavor swap in place, which keeps the wires. Hold misses by 1.5 ps on ten endpoi
 paths to a slower flavor in place, where their setup slack allows, can close hold with no new cell, and setup may
 be met by flavor swaps alone. The GDS would then be streamed again from the same wires. Neither has been tried.
 
+ECO by flavor swaps (``closure-06d211e-r4-swap``)
+-------------------------------------------------
+
+Flow commit c70562c. The ECO now changes threshold-voltage flavors in place and nothing else
+(``ECO_SWAP_ONLY = 1``, ``flow/flavor_swaps.tcl``). ASAP7 draws each cell alike in its three flavors, so such a
+swap keeps every wire, and the routed database needs no detailed route, only fill and a new GDS.
+
+Two trial sessions on ``9_drt.odb`` decided the method:
+
+* ``repair_timing -setup -sequence vt_swap`` with no global route in place crashed at its first swap (segmentation
+  fault in ``grt::GlobalRouter::addDirtyNet``, called from ``dbInst::swapMaster``). With the global route in place
+  it reached +50.6 ps with 20 swaps, but the database then held 42 nets without wires: the nets of the swapped
+  cells. The earlier ECOs' flavor swaps had lost their wires the same way, so "flavor swaps keep their wires" held
+  for none of them.
+* A swap by ``replace_cell`` from Tcl left every net with its wires (one flop swapped, 0 nets without wires).
+
+The stage therefore swaps by ``replace_cell``, path by path: for setup, each driver on a path under 50 ps at SS
+takes its next faster flavor (registers stop at LVT, which the kit revision keeps) when its output pins keep 3 ps
+of hold at FF; for hold, each driver on a path under 3 ps at FF takes its next slower flavor when its outputs keep
+50 ps of setup. A swap that does not improve its endpoint is undone. The session read::
+
+    eco: setup -46.0 ps, hold -1.5 ps, slew headroom 11.8%, capacitance headroom 45.1%, 0 shared ports
+    setup swap: engine.abort_q$_SDFF_PN0_ SDFHx2_ASAP7_75t_R -> SDFHx2_ASAP7_75t_L, TS0.ram/wd_in[87] setup -46.0 -> -17.7 ps, hold 25.0 ps
+    setup swap: place7067 BUFx5_ASAP7_75t_L -> BUFx5_ASAP7_75t_SL, TS0.ram/wd_in[87] setup -17.7 -> -1.7 ps, hold 60.7 ps
+    ...
+    hold swap: input_stage.beat_data[14]$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R, delay_line.stage[0].beat_q[14]$_DFF_P_/D hold -1.5 -> 6.0 ps, setup 690.5 ps
+    ...
+    eco: 9 setup swaps to faster flavors
+    eco: 38 hold swaps to slower flavors
+    eco: 0 new cells
+    eco: 0 nets to route again
+
+All 38 hold swaps took a launching register from LVT to RVT, most of them ``engine.ts_wdata`` registers whose scan
+outputs feed the statistics tiles' scan inputs. The route session found no net without wires and kept the database;
+fill and GDS followed (17:54 to 18:00).
+
+The session's own report after the swaps (``reports/eco.rpt``) read setup -1605.1 ps and TNS -805,511 ps, while a
+fresh session on the saved database with the same SPEF read +52.0 ps and hold +3.0 ps, as sign-off did. The
+in-session figure comes from the incremental timing after many cell replacements with the global route in place,
+and is not used; the report is left as the stage writes it until the stage changes for another reason.
+
+Whole sign-off run ``full-06d211e-swap`` (``-j 10``, 38 minutes): setup at SS +52.0 ps in
+mode func, hold at FF +3.0 ps in both modes, and every slack item passes. The slack group failed only on its two
+pending rows, which now stood over nothing, and they were removed. ``make kit-margin`` on the same database reads
++52.0 ps at SS with the platform's rules and +21.0 ps with M2 to M7 capacitance raised 12%, so the kit-update margin
+(+15 ps) is met.
+
+The run ended ``SIGNOFF FAIL`` with 26 checks passing, on the slack group's two stale pending rows and the open rtl
+row (16 registers, unchanged). Worst setup path at SS, mode func (``timing/func/SS/setup.rpt``), clock tree cut::
+
+    Startpoint: statistics.s2_select[5]$_DFF_P_
+    Endpoint: statistics.s3_dy0[15]$_SDFF_PP0_
+         5    3.0763    0.0181    0.0413    0.5526 ^ clkleaf_part_145/Y (BUFx4_ASAP7_75t_L)
+         2    1.8920    0.0363    0.0913    0.6440 ^ statistics.s2_select[5]$_DFF_P_/QN (SDFHx2_ASAP7_75t_R)
+         1   15.7727    0.1834    0.1138    0.8700 v _111833_/Y (NOR2x1_ASAP7_75t_R)
+        19   15.6082    0.0962    0.0588    1.2530 ^ _111874_/Y (NAND2x2_ASAP7_75t_SL)
+         1    1.0149    0.0594    0.0181    1.3226 v _151630_/Y (AOI211x1_ASAP7_75t_SL)
+                       0.0594    0.0001    1.3228 v statistics.s3_dy0[15]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+                       0.0155    0.0008    1.3974 ^ statistics.s3_dy0[15]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+                                           1.3748   data required time
+                                           0.0520   slack (MET)
+
+The TS0 write-data path of ``full-06d211e-r3`` (-46.0 ps) is no longer the worst. Worst hold path at FF, mode func
+(``timing/func/FF/hold.rpt``), a scan hop from the engine's gated branch into a statistics register::
+
+    Startpoint: engine.ts_wdata[73]$_DFFE_PP_
+    Endpoint: statistics.mean_l_q[0]$_DFF_P_
+                       0.0128    0.0023    0.2698 ^ engine.ts_wdata[73]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+         1    0.5980    0.0105    0.0265    0.2963 v engine.ts_wdata[73]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+         1    0.7498    0.0052    0.0122    0.3455 v hold13931/Y (BUFx2_ASAP7_75t_R)
+                       0.0053    0.0001    0.3455 v statistics.mean_l_q[0]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+                       0.0065    0.0004    0.3389 ^ statistics.mean_l_q[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                           0.3425   data required time
+                                           0.0030   slack (MET)
+
 Next
 ====
 

@@ -37,3 +37,5 @@ full-06d211e-r3,horehound 06d211e 87544 cells,upright walls (frozen outline) wit
 rtl-06d211e-dpl,horehound 06d211e 87554 cells,upright walls (frozen outline) with TA0 R180,sign-off rtl on the placed database of the rebuild (16 registers differ); a [[retimed]] trial of the 16 that the check refused (no random cycle moves them),,,,,,,,rtl_naming.rst
 closure-06d211e-r4-route,horehound 06d211e 87554 cells,upright walls (frozen outline) with TA0 R180,rebuild of closure-06d211e-r3 on a new machine from flow 78b4563: global route (-8.4 ps, hold 14.8 ps) and detailed route (5 passes) repeated exactly; extracted timing before the ECO,-46.0,,-1.5,0,0,,,closure_rebuild.rst
 closure-06d211e-r4-eco,horehound 06d211e 87554 cells,upright walls (frozen outline) with TA0 R180,ECO on closure-06d211e-r4-route with a 50 ps setup margin: 20 flavor swaps and 3 resizes (setup +52.0 ps on extraction and estimates) and 25 hold buffers (+3.1 ps); route stopped by DRT-1231 in its first session and on another untouched pin in the third pass of its second (749 then 1876 markers); not completed,52.0,0,3.1,,,,,closure_rebuild.rst
+closure-06d211e-r4-swap,horehound 06d211e 87554 cells,upright walls (frozen outline) with TA0 R180,ECO by flavor swaps in place on closure-06d211e-r4-route (9 faster for setup and 38 slower for hold; no new cell and no net rerouted); fill and GDS,52.0,0,3.0,0,0,,,closure_rebuild.rst
+full-06d211e-swap,horehound 06d211e 87554 cells,upright walls (frozen outline) with TA0 R180,whole sign-off run on closure-06d211e-r4-swap (SIGNOFF FAIL: rtl open; slack failed only on its two stale pending rows; setup and hold met),52.0,0,3.0,0,0,,,closure_rebuild.rst
