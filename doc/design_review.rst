@@ -17,7 +17,9 @@ straps to M5 and M6 straps, made on the grid's database and a legal placement be
 the sign-off workload run on copies of each flow stage's database. Rows R36 to R39 come from the first whole
 sign-off run of a routed database (run ``full-06d211e-noeco``). Rows R40 to R50 come from a review of the closure
 rebuild's flow changes (commits 06d8f61 to 5d97671), made on the changed scripts and on the rebuild's tree and grid
-databases before routing.
+databases before routing. Rows R51 to R57 come from a review of the ECO by flavor swaps and of the kit-update ECO's
+full route (commits c70562c and 858fc28), made on the scripts, the kit's LEF and Liberty files, the stage and trial
+logs and the sign-off reports of ``full-06d211e-swap``, with no tool run.
 
 Bench runs are named by their plusarg and are runs of the signoff bench unless stated otherwise. The last column
 gives the state at RTL freeze (commit d2800cb): "passes" means the run was made on that RTL and passed.
@@ -495,8 +497,9 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
      - minor
      - The ECO runs alone on the rebuild's route, and the whole sign-off run that follows reads its hold.
      - The ECO stage on the rebuild and the sign-off run after it.
-     - open (the ECO's detailed route stopped five times with DRT-1231 over two rebuilds, on pins that it had not
-       touched, and did not converge in its longest session, ``runs/closure_rebuild.rst``)
+     - closed by a different method: the routed ECO stopped five times with DRT-1231 over two rebuilds, so the ECO
+       now swaps flavors in place and needs no route (c70562c); ``full-06d211e-swap`` reads hold +3.0 ps at FF in
+       both modes (``runs/closure_rebuild.rst``)
    * - R48
      - SRAM inputs read up to 24 ps worse after extraction and are left to the ECO.
      - minor
@@ -516,4 +519,63 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
      - note
      - Watched in the repair reports of the rebuild.
      - ``reports/cts.rpt`` and ``reports/grt.rpt`` of the rebuild.
+     - open
+   * - R51
+     - After the swaps the ECO stage's own report reads worst setup -1605.1 ps and TNS -805,511 ps, and the stage
+       ends without error, since the swaps-only path checks no margin. ``report_checks`` in the same state found
+       +50.6 ps, so the cached worst slack is wrong. Every swap decision was read in that state.
+     - serious
+     - Not yet made: time the design again in full after the swaps (read the SPEF again), write the report from that,
+       and fail the stage under either margin.
+     - A fresh session on the saved database (+52.0 ps, +3.0 ps) and ``full-06d211e-swap``.
+     - open (the result holds in sign-off; the stage's check is missing)
+   * - R52
+     - The swap guards read only the swapped cell's output pins. A register's own input constraints change with
+       its flavor: SDFHx1 from LVT to RVT adds about 10.7 ps of setup time at D at SS, and SDFHx2 from RVT to LVT
+       about 3 ps of hold requirement at SI at FF, the whole hold margin. A faster flavor also loads its driver's
+       net more.
+     - serious
+     - Not yet made: guard on every signal pin of the swapped cell and on the nets that drive its inputs.
+     - Sign-off slack on ``full-06d211e-swap``: the closest cases kept 178.6 ps (setup at a swapped register's D)
+       and 21.7 ps (hold at ``engine.abort_q``'s SI).
+     - open (latent; no path failed)
+   * - R53
+     - The kit-update ECO routes every net again, clock nets included, so clock latency and skew differ from the
+       frozen extraction on which its repair kept 3 ps of hold. Nothing times the new route before sign-off, the
+       incremental global route wrote no congestion report, and after a DRT-1231 stop a second full session would
+       follow in vain.
+     - serious
+     - The kit-update ECO's sign-off run and ``make clock-report`` on its route judge it. The rest is not yet made.
+     - ``kit-eco-06d211e-swap`` and its sign-off run.
+     - open
+   * - R54
+     - The kit-update ECO now buffers with a global route in place, where the earlier ECO's rebuffering stopped on
+       RSZ-0074, and the comment that recorded the hazard was removed.
+     - minor
+     - Not yet made: keep the hazard in the comment. The run's repair added 3 slew and 10 hold buffers without it.
+     - The kit-update ECO's log.
+     - open
+   * - R55
+     - Relative paths in the stamps rebuild any older build from synthesis once. In this build the rewritten
+       synthesis stamp was set back by hand.
+     - minor
+     - Stated in the closure record (section on the swap ECO).
+     - ``stat build/flow/1_synth.inputs``.
+     - made
+   * - R56
+     - Several statements were not backed by the logs: the 20 swaps in the settings, the global-route crash blamed on
+       any swap, two trials where six ran, and the README, plan and R47 on the old state.
+     - minor
+     - The settings comment, the record, the plan, R47 and the README are corrected. The comment in ``flow/eco.tcl``
+       waits for the stage's next change (R51).
+     - Reading.
+     - made, except ``flow/eco.tcl``
+   * - R57
+     - The hold loop searches at FF but judges a swap on the worst hold over both corners, keeps stale path ends
+       until its next round, does not exclude ports, keeps its own list of sequential masters, and adds SLVT with no
+       cap. Slew is not repaired in swaps-only mode.
+     - note
+     - Not yet made. The SLVT share of the final netlist is 14.5%, and sign-off's worst slew is 282 ps against 320
+       ps.
+     - Reading; sign-off's ``electrical`` check.
      - open

@@ -719,19 +719,22 @@ extraction (runs ``current-06d211e-grt2`` and ``current-06d211e-route``):
   24 ps worse once extracted.
 * Slew margin 10% in every repair_design. Sign-off found pins up to 8 ps (2.5%) over the 320 ps limit on a route
   repaired with none.
-* The post-route ECO repairs on extracted wires with 3 ps of hold margin and 5% of slew margin.
+* The post-route ECO repairs on extracted wires by threshold-voltage swaps in place, which keep every wire, with 50
+  ps of setup margin and 3 ps of hold margin. It adds no cell, so the routed database needs no second detailed route.
 
-The kit update raises M2 to M7 capacitance by 12% and falls mainly on the long west-to-east nets. The frozen design is
-therefore closed with at least 30 ps of setup slack at SS, and that margin is checked at freeze in a separate timing run
-with the updated RC.
+The kit update raises M2 to M7 capacitance by 12% and falls mainly on the long west-to-east nets. It cost 30.4 ps of
+setup at SS on the closure route, and the kit-update margin asks for +15 ps under it, so the post-route ECO closes the
+frozen design with 50 ps of setup slack at SS. ``make kit-margin`` checks the margin in a separate timing run with the
+updated RC.
 
 Kit-update ECO
 ==============
 
 The frozen RTL, scripts and database stay as they are. A script builds the updated kit from the installed one, outside
 the repository, with the scaled RC and extraction rules. The ECO swaps every SLVT sequential cell (flops, latches and
-clock gates) for its LVT twin in place, replaces each banned three-group AOI or OAI with legal cells beside it, repairs
-timing and routes incrementally. Its sign-off uses the same limits, with zero banned instances and at least 90% of
+clock gates) for its LVT twin in place, replaces each banned three-group AOI or OAI with legal cells beside it and
+repairs timing with the global route in place. It then routes every net again along the guides of that global route,
+because incremental routes of the frozen design's earlier ECOs stopped with DRT-1231 on pins of untouched registers. Its sign-off uses the same limits, with zero banned instances and at least 90% of
 standard cells unmoved from freeze.
 
 Cell count and TABLE_DEPTH

@@ -108,5 +108,5 @@ export ECO_HOLD_MARGIN = 3
 export ECO_SETUP_MARGIN = 50
 # The ECO repairs by flavor swaps in place only, which keep every wire, so the routed database needs no detailed
 # route: three incremental routes of the ECO stopped with DRT-1231 on untouched pins (runs/closure_rebuild.rst).
-# On the rebuild's route, swaps alone reached the setup margin (20 swaps) in a trial session.
+# On the rebuild's route, 9 swaps to faster and 38 to slower flavors met both margins (closure-06d211e-r4-swap).
 export ECO_SWAP_ONLY = 1

@@ -548,7 +548,7 @@ Flow commit c70562c. The ECO now changes threshold-voltage flavors in place and 
 (``ECO_SWAP_ONLY = 1``, ``flow/flavor_swaps.tcl``). ASAP7 draws each cell alike in its three flavors, so such a
 swap keeps every wire, and the routed database needs no detailed route, only fill and a new GDS.
 
-Two trial sessions on ``9_drt.odb`` decided the method:
+Six trial sessions on ``9_drt.odb`` decided the method. These three carried the decision:
 
 * ``repair_timing -setup -sequence vt_swap`` with no global route in place crashed at its first swap (segmentation
   fault in ``grt::GlobalRouter::addDirtyNet``, called from ``dbInst::swapMaster``). With the global route in place
@@ -556,6 +556,12 @@ Two trial sessions on ``9_drt.odb`` decided the method:
   cells. The earlier ECOs' flavor swaps had lost their wires the same way, so "flavor swaps keep their wires" held
   for none of them.
 * A swap by ``replace_cell`` from Tcl left every net with its wires (one flop swapped, 0 nets without wires).
+* The first hold loop read its path ends after each swap and crashed after two swaps (segmentation fault in
+  ``sta::Properties::getProperty`` on a path end that the swap had made stale). The loop now reads every endpoint
+  and driver name before the first swap of a round.
+
+The global route stays in place during the swaps, since the crash above came from ``repair_timing``'s swap without
+one. A ``replace_cell`` swap without a global route was not tried.
 
 The stage therefore swaps by ``replace_cell``, path by path: for setup, each driver on a path under 50 ps at SS
 takes its next faster flavor (registers stop at LVT, which the kit revision keeps) when its output pins keep 3 ps
@@ -573,14 +579,23 @@ of hold at FF; for hold, each driver on a path under 3 ps at FF takes its next s
     eco: 0 new cells
     eco: 0 nets to route again
 
-All 38 hold swaps took a launching register from LVT to RVT, most of them ``engine.ts_wdata`` registers whose scan
+The setup swaps touched eight cells (``_103270_`` went from RVT to LVT and then to SLVT). All 38 hold swaps took a
+launching register from LVT to RVT, most of them ``engine.ts_wdata`` registers whose scan
 outputs feed the statistics tiles' scan inputs. The route session found no net without wires and kept the database;
 fill and GDS followed (17:54 to 18:00).
 
-The session's own report after the swaps (``reports/eco.rpt``) read setup -1605.1 ps and TNS -805,511 ps, while a
-fresh session on the saved database with the same SPEF read +52.0 ps and hold +3.0 ps, as sign-off did. The
-in-session figure comes from the incremental timing after many cell replacements with the global route in place,
-and is not used; the report is left as the stage writes it until the stage changes for another reason.
+The session's own report after the swaps (``reports/eco.rpt``) read worst setup -1605.1 ps and TNS -805,511 ps,
+while a fresh session on the saved database with the same SPEF read +52.0 ps and hold +3.0 ps, as sign-off did. A
+trial in the same state gave the same two figures, while ``report_checks`` there found +50.6 ps on the worst path of
+every group, so the cached worst slack and TNS are wrong and the path search is not. Why is not known. The swap
+decisions read pin slacks and path searches in that state, and only the fresh session and sign-off show that the
+result holds. The stage checks no margin of its own after the swaps, which is open (design review).
+
+The build folder had been made in a second checkout, and the synthesis stamp held that checkout's absolute paths,
+so the first ``make`` here rewrote it and would have run synthesis and every later stage again. The stamp now keeps
+paths inside the checkout relative (``scripts/stamp.sh``). Since the RTL has not changed since 78b4563, the rewritten
+stamp was set back to a time before ``1_synth.v`` by hand (``touch``), so that the route was kept. A build made
+before c70562c will rebuild from synthesis once.
 
 Whole sign-off run ``full-06d211e-swap`` (``-j 10``, 38 minutes): setup at SS +52.0 ps in
 mode func, hold at FF +3.0 ps in both modes, and every slack item passes. The slack group failed only on its two

@@ -8,65 +8,61 @@ with ten SRAM macros and AHB-Lite registers on a clock of their own.
 
 ## Targets and results
 
-The frozen design's figures come from the whole sign-off run `full-06d211e-r3` on the closure rebuild of RTL
-06d211e (flow commit 0f5d054, filled without the post-route ECO), unless a row names another run. The previous
-route's figures are in the status record and in the closure record under `runs/`. A rebuild on a new machine
-(`closure-06d211e-r4`, flow commit 78b4563) repeated that route exactly, and its ECO did not complete either, so
-no newer sign-off run exists. A run is a row of `runs/runs.csv` or a make target. Figures that involve an SRAM
-path, the power and the drop rest on typical-only fakeram views, so they are estimates.
+The frozen design's figures come from the whole sign-off run `full-06d211e-swap` on RTL 06d211e: the closure
+rebuild's route (`closure-06d211e-r4`, flow commit 78b4563) with the post-route ECO by flavor swaps of flow commit
+c70562c, unless a row names another run. A run is a row of `runs/runs.csv` or a make target, and the closure record
+under `runs/` holds each run's lines. Figures that involve an SRAM path, the power and the drop rest on typical-only
+fakeram views, so they are estimates.
 
 | Target | Specification | Frozen design | Run, commit | Kit-update ECO |
 |---|---|---|---|---|
-| Throughput | 2 pixels a cycle, frames up to 3840x2160 | 2.0 pixels a cycle | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
-| Pixel latency | at most 14 cycles | 12 cycles | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
-| Core clock, setup | 1.06 GHz at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | WNS -46.0 ps on 12 SRAM write-data endpoints in mode func (the ECO's repair reached +0.4 ps, and +52.0 ps with a 50 ps margin on closure-06d211e-r4-eco, but its route did not complete) | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
-| Core clock, hold | 0 or better at SS and FF, 8 ps uncertainty | -1.5 ps at FF on 10 of 29,652 endpoints | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
-| AHB-Lite clock | 400 MHz, asynchronous to the core, 75 ps uncertainty | constrained as specified, and its paths are in the setup and hold rows | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
-| Scan shift mode | 100 MHz | timed at SS, TT and FF; setup passes, hold has the functional mode's -1.5 ps | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
-| Port budgets | video 380 ps in and out, AHB-Lite 1.1 ns | applied as specified; port skew passes on every port register | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
-| Clock slew | at most 60 ps at TT on register clock pins | passes; worst 16.6 ps at TT in `make clock-report` | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
-| Outline | set at RTL freeze from 52% utilization | die 403.92 x 102.60 um (41,442.2 um2), cell area 14,200 um2 | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) (outline from freeze-d2800cb, d2800cb) | not run |
-| Standard cells | about 50,000 estimated, at most 100,000 | 87,544 synthesized | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
-| SLVT share | at most 28% of cells | 21.45% synthesized | `make check-vt` on closure-06d211e-r3, flow 0f5d054 | not run |
-| Static IR drop | 3% per rail | VDD 2.10%, VSS 1.89% (at the GG macros) | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
-| Power | reported on the workload | 81.7 mW at TT | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
-| Kit-update margin | at least +15 ps of setup at SS with M2 to M7 capacitance raised 12% | -76.4 ps with it, -46.0 ps without | `make kit-margin` on closure-06d211e-r3, flow 0f5d054 | not run |
-| Banned cells | none after the ECO | does not apply | | not run |
-| Unmoved from freeze | macros, pins and at least 90% of standard cells | does not apply | | not run |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass; with the pending rows updated after the run, only slack (setup and hold) and rtl remain | full-06d211e-r3, flow 0f5d054 (RTL 06d211e) | not run |
+| Throughput | 2 pixels a cycle, frames up to 3840x2160 | 2.0 pixels a cycle | full-06d211e-swap, flow c70562c | not yet run |
+| Pixel latency | at most 14 cycles | 12 cycles | full-06d211e-swap, flow c70562c | not yet run |
+| Core clock, setup | 1.06 GHz at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | +52.0 ps at SS in mode func, +555.1 ps in mode shift | full-06d211e-swap, flow c70562c | not yet run |
+| Core clock, hold | 0 or better at SS and FF, 8 ps uncertainty | +3.0 ps at FF in both modes, +19.8 ps at SS | full-06d211e-swap, flow c70562c | not yet run |
+| AHB-Lite clock | 400 MHz, asynchronous to the core, 75 ps uncertainty | constrained as specified; its paths are in the setup and hold rows | full-06d211e-swap, flow c70562c | not yet run |
+| Scan shift mode | 100 MHz | timed at SS, TT and FF (rows above); all eight chains shift at gate level | full-06d211e-swap, flow c70562c; `make scan-shift` on full-06d211e-r3 | not yet run |
+| Port budgets | video 380 ps in and out, AHB-Lite 1.1 ns | applied as specified; port skew passes on every port register (37.9 ps) | full-06d211e-swap, flow c70562c | not yet run |
+| Clock slew | at most 60 ps at TT on register clock pins | passes; worst 16.6 ps at TT | `make clock-report` on full-06d211e-swap's database, flow c70562c | not yet run |
+| Outline | set at RTL freeze from 52% utilization | die 403.92 x 102.60 um (41,442.2 um2) | full-06d211e-swap (outline from freeze-d2800cb, d2800cb) | not yet run |
+| Standard cells | about 50,000 estimated, at most 100,000 | 87,544 synthesized | full-06d211e-swap, flow c70562c | not yet run |
+| SLVT share | at most 28% of cells | 14.49% of the final netlist (21.45% synthesized) | `make check-vt` and `scripts/check_vt.py` on final.v, flow c70562c | not yet run |
+| Static IR drop | 3% per rail | VDD 2.10%, VSS 1.89% (at the GG macros) | full-06d211e-swap, flow c70562c | not yet run |
+| Power | reported on the workload | 81.7 mW at TT | full-06d211e-swap, flow c70562c | not yet run |
+| Kit-update margin | at least +15 ps of setup at SS with M2 to M7 capacitance raised 12% | +21.0 ps with it, +52.0 ps without | `make kit-margin` on full-06d211e-swap's database, flow c70562c | does not apply |
+| Banned cells | none after the ECO | does not apply | | not yet run |
+| Unmoved from freeze | macros, pins and at least 90% of standard cells | does not apply | | not yet run |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass; slack failed only on its two pending rows, which stood over nothing and are removed; rtl is open | full-06d211e-swap, flow c70562c | not yet run |
 
 ## Closed and open
 
-**Horehound-LTM is not signed off.** The closure rebuild's whole sign-off run (`full-06d211e-r3`) ended SIGNOFF
-FAIL. Its routing, clock-slew, port-skew, port-buffer, slew and IR-drop misses of the first run are gone, and their
-pending rows are removed. Setup and hold miss because the post-route ECO, whose repair met both, stopped in its
-detailed route, and the route was filled without it. The ECO's route has now stopped on DRT-1231 five times over
-two rebuilds, on pins of registers that it had not touched, and the next attempt is an ECO of flavor swaps in place
-that needs no route. The kit-update ECO's scripts, sign-off configuration and hand-off target exist, and its repair
-ran as a trial on an earlier route (`runs/kit_update_trial.rst`), but it has not been run on the closure rebuild, so
-its column reads not run, and release 1.0 has not been made. The closure record in `runs/` holds every figure with its
-run and commit.
+**Horehound-LTM is not signed off.** Its whole sign-off run (`full-06d211e-swap`) meets setup and hold in both
+modes, and every other check passes except the RTL check, which stays open on 16 registers. The post-route ECO now
+swaps threshold-voltage flavors in place and needs no route, after five routed ECOs stopped with DRT-1231 on pins of
+registers they had not touched. The kit-update ECO is being routed on that database, so its column reads not yet
+run, and release 1.0 has not been made. The closure record in `runs/` holds every figure with its run and commit.
 
-These pass in `full-06d211e-r3`, or in the project's own checks on the same database:
+These pass in `full-06d211e-swap`, or in the project's own checks on the same database:
 
 - the bench (15 runs) on the RTL, with coverage and mutants
 - gate-level simulation (22 runs) on the synthesized and final netlists
 - equivalence, clock-domain crossings and structure
+- setup at SS and hold at FF in both modes
 - routing with no marker, LVS, DRC on the 91 windows that the check draws, the power grid, static drop and power
 - clock slew, port skew and every electrical limit
 - constraints, exceptions and the outline
-- the scan shift through all eight chains, the floorplan and pin-order checks and the SLVT share
+- the kit-update margin, the floorplan and pin-order checks and the SLVT share
 
-These are open, each with its figure and cause in `signoff/pending` or the closure record:
+These are open, each with its figure and cause in `signoff/pending`, the closure record or the design review:
 
-- setup at SS, -46.0 ps on 12 SRAM write-data endpoints, and hold at FF, -1.5 ps on 10 endpoints. The ECO stage
-  repairs both (+0.4 and +3.1 ps) but its detailed route stops with DRT-1231 on a pin beside a new cell.
 - the rtl check, on 16 registers that synthesis names after output ports or merges
-- the kit-update margin (-76.4 ps of setup at SS with the raised capacitance, against at least +15 ps)
+- the ECO stage reads a wrong worst slack after its swaps and checks no margin of its own, and its swap guards read
+  only output pins (design review R51, R52); sign-off, not the stage, shows that the result holds
 - gated clock branches: the engine's arrives 31 ps before the ungated registers at SS, against 30 ps asked
 - mutant 21 is argued, not proved, to change no output, and control mutant 95 changes an output that no allowed
-  check can see (testbench documentation, surviving mutants); mutant 23 is now proved equivalent by three proofs
+  check can see (testbench documentation, surviving mutants); mutant 23 is proved equivalent by three proofs
   of the divider, whose 26 corner cases rest on a covering argument that no tool checks
+- the scan shift simulation last ran on `full-06d211e-r3`'s database; the swaps changed no connection
 
 ## Build and test
 
