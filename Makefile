@@ -451,7 +451,7 @@ SIGNOFF_CHECKS = "signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGN
     "$(MAKE) kit-margin" "$(MAKE) kit-update-bad" "$(MAKE) eco-targets" "$(MAKE) handoff" "$(MAKE) handoff-eco"
 
 .PHONY: signoff
-signoff: $(FLOW_DIR)/final.gds $(KIT_ECO_DIR)/final.gds
+signoff: $(FLOW_DIR)/final.gds $(KIT_ECO_FINAL)/final.gds
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_OUT)/../full_verdicts.txt
 	for check in $(SIGNOFF_CHECKS); do \

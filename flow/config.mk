@@ -110,3 +110,6 @@ export ECO_SETUP_MARGIN = 50
 # route: three incremental routes of the ECO stopped with DRT-1231 on untouched pins (runs/closure_rebuild.rst).
 # On the rebuild's route, 9 swaps to faster and 38 to slower flavors met both margins (closure-06d211e-r4-swap).
 export ECO_SWAP_ONLY = 1
+# Setup margin of the flavor swaps on the routed kit-update ECO (ps), for the wires that its full route moved. The
+# frozen design kept +21.0 ps under the revised RC (make kit-margin), so hold swaps may take setup down to 10 ps.
+export KIT_ECO_SETUP_MARGIN = 10

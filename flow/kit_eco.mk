@@ -50,7 +50,6 @@ KIT_ECO_DIR      ?= build/flow_kiteco
 KIT_ECO_STOP     ?=
 KIT_ECO_ENV = FLOW_DIR=$(KIT_ECO_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
     KIT_ECO_DATABASE=$(KIT_ECO_DATABASE) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) KIT_ECO_STOP=$(KIT_ECO_STOP)
-KIT_ECO_OUTPUT = $(if $(KIT_ECO_STOP),kit_eco_repaired,final)
 $(shell mkdir -p $(KIT_ECO_DIR)/logs $(KIT_ECO_DIR)/reports)
 
 $(KIT_ECO_DIR)/frozen_revised.inputs: $(KIT_ECO_DATABASE) $(KIT_UPDATE_DIR)/kit_revision.tcl FORCE
@@ -60,7 +59,7 @@ $(KIT_ECO_DIR)/frozen_revised.spef: $(KIT_ECO_DIR)/frozen_revised.inputs
 	$(KIT_ECO_ENV) $(OPENROAD) -log $(KIT_ECO_DIR)/logs/kit_extract.log flow/kit_extract.tcl
 
 .PHONY: kit-eco
-kit-eco: $(KIT_ECO_DIR)/$(KIT_ECO_OUTPUT).odb
+kit-eco: $(if $(KIT_ECO_STOP),$(KIT_ECO_DIR)/kit_eco_repaired.odb,$(KIT_ECO_FINAL)/final.odb)
 
 # Swaps, replacements, repair and legalization, up to the global route of the touched nets (kit_eco_guided.odb),
 # or up to the legalization with KIT_ECO_STOP=repair (kit_eco_repaired.odb).
@@ -89,18 +88,41 @@ $(KIT_ECO_DIR)/final.odb: $(KIT_ECO_DIR)/final.inputs
 	$(KIT_ECO_ENV) ECO_ROUTE_FILL=1 ECO_ROUTE_VIEWS=1 ECO_ROUTE_REWIRE=$(KIT_ECO_REWIRE) scripts/eco_route.sh $(KIT_ECO_DIR)/kit_eco_guided.odb $@ \
 	    kit_eco $(KIT_ECO_DIR)/logs/kit_eco
 
+# TIMING OF THE ROUTED ECO
+# The routed ECO is extracted with the revised rules in a session of its own, timed, and repaired by flavor swaps
+# in place where it misses a margin, in KIT_ECO_FINAL. The extraction script names its SPEF after the frozen
+# database that it was first written for.
+KIT_ECO_FINAL ?= $(KIT_ECO_DIR)/swap
+$(shell mkdir -p $(KIT_ECO_FINAL)/logs $(KIT_ECO_FINAL)/reports)
+KIT_ECO_FINAL_ENV = FLOW_DIR=$(KIT_ECO_FINAL) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+    KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) KIT_ECO_ROUTED=$(KIT_ECO_DIR)/final.odb KIT_ECO_DATABASE=$(KIT_ECO_DIR)/final.odb
+
+$(KIT_ECO_FINAL)/frozen_revised.inputs: $(KIT_ECO_DIR)/final.odb $(KIT_UPDATE_DIR)/kit_revision.tcl FORCE
+	$(STAMP) $@ $< $(KIT_UPDATE_DIR)/rcx_patterns.rules flow/kit_extract.tcl $(TCL_COMMON)
+
+$(KIT_ECO_FINAL)/frozen_revised.spef: $(KIT_ECO_FINAL)/frozen_revised.inputs
+	$(KIT_ECO_FINAL_ENV) $(OPENROAD) -log $(KIT_ECO_FINAL)/logs/kit_extract.log flow/kit_extract.tcl
+
+$(KIT_ECO_FINAL)/final.inputs: $(KIT_ECO_FINAL)/frozen_revised.spef FORCE
+	$(STAMP) $@ $(KIT_ECO_DIR)/final.odb $< $(KIT_UPDATE_DIR)/kit_revision.tcl $(KIT_UPDATE_DIR)/layer_rc.tcl \
+	    flow/kit_eco_swap.tcl flow/flavor_swaps.tcl flow/route_layers.tcl $(TCL_COMMON) $(SDC) \
+	    '=KIT_ECO_SETUP_MARGIN=$(KIT_ECO_SETUP_MARGIN)' '=ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)'
+
+$(KIT_ECO_FINAL)/final.odb: $(KIT_ECO_FINAL)/final.inputs
+	$(KIT_ECO_FINAL_ENV) $(OPENROAD) -log $(KIT_ECO_FINAL)/logs/kit_eco_swap.log flow/kit_eco_swap.tcl
+
 # GDS OF THE ECO
 # As the frozen design's GDS, from the ECO's DEF; the layer technology is written beside it.
 .PHONY: kit-eco-gds
-kit-eco-gds: $(KIT_ECO_DIR)/final.gds
+kit-eco-gds: $(KIT_ECO_FINAL)/final.gds
 
-$(KIT_ECO_DIR)/final.gds: $(KIT_ECO_DIR)/final.odb
+$(KIT_ECO_FINAL)/final.gds: $(KIT_ECO_FINAL)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output $(KIT_ECO_DIR)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(abspath $(KIT_ECO_DIR))
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=horehound -rd in_def=$(KIT_ECO_DIR)/final.def \
+	    --output $(KIT_ECO_FINAL)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(abspath $(KIT_ECO_FINAL))
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=horehound -rd in_def=$(KIT_ECO_FINAL)/final.def \
 	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(@:.gds=.partial.gds) \
-	    -rd tech_file=$(KIT_ECO_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 \
-	    | tee $(KIT_ECO_DIR)/logs/kit_eco_gds.log
+	    -rd tech_file=$(KIT_ECO_FINAL)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 \
+	    | tee $(KIT_ECO_FINAL)/logs/kit_eco_gds.log
 	mv $(@:.gds=.partial.gds) $@
 
 # ECO TARGETS
@@ -108,7 +130,7 @@ $(KIT_ECO_DIR)/final.gds: $(KIT_ECO_DIR)/final.odb
 # share of frozen logic cells unmoved and the SLVT share. Then the same script on the frozen DEF as its own ECO,
 # which still holds the banned cells, and on a copy of the ECO's DEF with LB0 moved one site, which must both fail.
 KIT_FROZEN_DEF ?= $(dir $(KIT_ECO_DATABASE))final.def
-KIT_ECO_DEF    ?= $(KIT_ECO_DIR)/$(KIT_ECO_OUTPUT).def
+KIT_ECO_DEF    ?= $(if $(KIT_ECO_STOP),$(KIT_ECO_DIR)/kit_eco_repaired.def,$(KIT_ECO_FINAL)/final.def)
 ECO_TARGETS = python3 scripts/eco_targets.py --frozen $(KIT_FROZEN_DEF) --banned $(KIT_UPDATE_DIR)/banned_cells.txt \
     --macro-masters $(MACRO_MASTERS)
 
@@ -131,21 +153,21 @@ eco-targets: $(KIT_UPDATE_DIR)/kit_revision.tcl
 KIT_ECO_SIGNOFF ?= build/signoff/eco
 
 .PHONY: kit-eco-signoff
-kit-eco-signoff: $(KIT_ECO_DIR)/final.gds
-	signoff run signoff/horehound_eco.toml -D flow=$(patsubst %/,%,$(dir $(KIT_ECO_DATABASE))) -D eco=$(KIT_ECO_DIR) \
+kit-eco-signoff: $(KIT_ECO_FINAL)/final.gds
+	signoff run signoff/horehound_eco.toml -D flow=$(patsubst %/,%,$(dir $(KIT_ECO_DATABASE))) -D eco=$(KIT_ECO_FINAL) \
 	    --out $(KIT_ECO_SIGNOFF) $(SIGNOFF_RELEASE)
 
 # HAND-OFF OF THE ECO
 # The frozen design's hand-off on the ECO's database, GDS and sign-off folder, whose SPEF comes from the revised
 # extraction rules.
-KIT_ECO_HANDOFF ?= $(KIT_ECO_DIR)/handoff
+KIT_ECO_HANDOFF ?= $(KIT_ECO_FINAL)/handoff
 
 .PHONY: handoff-eco
-handoff-eco: HANDOFF_DATABASE = $(KIT_ECO_DIR)/final.odb
-handoff-eco: HANDOFF_GDS = $(KIT_ECO_DIR)/final.gds
+handoff-eco: HANDOFF_DATABASE = $(KIT_ECO_FINAL)/final.odb
+handoff-eco: HANDOFF_GDS = $(KIT_ECO_FINAL)/final.gds
 handoff-eco: HANDOFF_DIR = $(KIT_ECO_HANDOFF)
 handoff-eco: HANDOFF_SIGNOFF = $(KIT_ECO_SIGNOFF)
-handoff-eco: HANDOFF_LOGS = $(KIT_ECO_DIR)/logs
+handoff-eco: HANDOFF_LOGS = $(KIT_ECO_FINAL)/logs
 handoff-eco: HANDOFF_PLACED =
-handoff-eco: $(KIT_ECO_DIR)/final.odb $(KIT_ECO_DIR)/final.gds
+handoff-eco: $(KIT_ECO_FINAL)/final.odb $(KIT_ECO_FINAL)/final.gds
 	$(HANDOFF_VIEWS)

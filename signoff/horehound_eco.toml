@@ -2,11 +2,12 @@ include = "signoff/horehound.limits.toml"
 design = "design.json"
 patience = 4
 
-# The kit-update ECO works on the frozen final database in a folder of its own. The synthesized netlist stays the
-# frozen one, since the ECO changes no function.
+# The kit-update ECO works on the frozen final database in a folder of its own, and its routed database is timed
+# and repaired by flavor swaps in a subfolder. The synthesized netlist stays the frozen one, since the ECO changes no
+# function.
 [vars]
 flow = "build/flow"
-eco = "build/flow_kiteco"
+eco = "build/flow_kiteco/swap"
 kit = "build/kit_update"
 
 [files]

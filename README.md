@@ -21,7 +21,7 @@ fakeram views, so they are estimates.
 | Core clock, setup | 1.06 GHz at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | +52.0 ps at SS in mode func, +555.1 ps in mode shift | full-06d211e-swap, flow c70562c | not yet run |
 | Core clock, hold | 0 or better at SS and FF, 8 ps uncertainty | +3.0 ps at FF in both modes, +19.8 ps at SS | full-06d211e-swap, flow c70562c | not yet run |
 | AHB-Lite clock | 400 MHz, asynchronous to the core, 75 ps uncertainty | constrained as specified; its paths are in the setup and hold rows | full-06d211e-swap, flow c70562c | not yet run |
-| Scan shift mode | 100 MHz | timed at SS, TT and FF (rows above); all eight chains shift at gate level | full-06d211e-swap, flow c70562c; `make scan-shift` on full-06d211e-r3 | not yet run |
+| Scan shift mode | 100 MHz | timed at SS, TT and FF (rows above); all eight chains shift at gate level | full-06d211e-swap and `make scan-shift` on its database, flow c70562c | not yet run |
 | Port budgets | video 380 ps in and out, AHB-Lite 1.1 ns | applied as specified; port skew passes on every port register (37.9 ps) | full-06d211e-swap, flow c70562c | not yet run |
 | Clock slew | at most 60 ps at TT on register clock pins | passes; worst 16.6 ps at TT | `make clock-report` on full-06d211e-swap's database, flow c70562c | not yet run |
 | Outline | set at RTL freeze from 52% utilization | die 403.92 x 102.60 um (41,442.2 um2) | full-06d211e-swap (outline from freeze-d2800cb, d2800cb) | not yet run |
@@ -51,7 +51,8 @@ These pass in `full-06d211e-swap`, or in the project's own checks on the same da
 - routing with no marker, LVS, DRC on the 91 windows that the check draws, the power grid, static drop and power
 - clock slew, port skew and every electrical limit
 - constraints, exceptions and the outline
-- the kit-update margin, the floorplan and pin-order checks and the SLVT share
+- the kit-update margin, the scan shift through all eight chains, the floorplan and pin-order checks and the SLVT
+  share
 
 These are open, each with its figure and cause in `signoff/pending`, the closure record or the design review:
 
@@ -62,7 +63,6 @@ These are open, each with its figure and cause in `signoff/pending`, the closure
 - mutant 21 is argued, not proved, to change no output, and control mutant 95 changes an output that no allowed
   check can see (testbench documentation, surviving mutants); mutant 23 is proved equivalent by three proofs
   of the divider, whose 26 corner cases rest on a covering argument that no tool checks
-- the scan shift simulation last ran on `full-06d211e-r3`'s database; the swaps changed no connection
 
 ## Build and test
 
