@@ -1,0 +1,35 @@
+Hand-off views
+==============
+
+``make handoff`` wrote the frozen design's views from the database and sign-off folder of run
+``full-06d211e-swap`` (flow commit c70562c) into ``build/flow/handoff``. It took 10 min 9 s at 2 threads with a
+peak of 1.98 GB, beside the kit-update ECO's detailed route. The views are build outputs and are not committed.
+The manifest, as written (the verdict is that of the sign-off folder, whose only open check is rtl)::
+
+    # horehound hand-off views of build/flow/final.odb
+    # sign-off folder build/signoff/full, verdict FAIL
+    # file                                bytes  view                              source
+    horehound.gds                     152979908  layout                            build/flow/final.gds
+    horehound.lef                         55011  abstract                          flow/handoff.tcl
+    horehound.v                        12480463  netlist                           flow/handoff.tcl
+    horehound_pg.v                     52465171  netlist with supply pins, LVS     flow/handoff.tcl
+    horehound_func.sdc                   121216  constraints, mode func            flow/handoff_sdc.tcl
+    horehound_shift.sdc                  127315  constraints, mode shift           flow/handoff_sdc.tcl
+    horehound_slow.lib                   226412  timing model, SS                  flow/handoff_liberty.tcl
+    horehound_typical.lib                226075  timing model, TT                  flow/handoff_liberty.tcl
+    horehound_fast.lib                   225835  timing model, FF                  flow/handoff_liberty.tcl
+    horehound_slow.spef               148324924  parasitics, SS extraction corner  build/signoff/full/parasitics/SS.spef
+    horehound_typical.spef            148324924  parasitics, TT extraction corner  build/signoff/full/parasitics/TT.spef
+    horehound_fast.spef               148324924  parasitics, FF extraction corner  build/signoff/full/parasitics/FF.spef
+    horehound_func_setup_slow.rpt         56077  setup paths, mode func, SS        build/signoff/full/timing/func/SS/setup.rpt
+    horehound_shift_setup_slow.rpt        51882  setup paths, mode shift, SS       build/signoff/full/timing/shift/SS/setup.rpt
+    horehound_func_hold_fast.rpt          39647  hold paths, mode func, FF         build/signoff/full/timing/func/FF/hold.rpt
+    horehound_shift_hold_fast.rpt         39572  hold paths, mode shift, FF        build/signoff/full/timing/shift/FF/hold.rpt
+    horehound_VDD_ir.rpt                    628  static IR drop, VDD               build/signoff/full/ir/VDD.log
+    horehound_VSS_ir.rpt                    628  static IR drop, VSS               build/signoff/full/ir/VSS.log
+    horehound_signoff.json                60017  sign-off figures and verdict      build/signoff/full/report.json
+    pin_order_north.txt                    7217  pin order, north neighbour        scripts/pin_order.tcl
+    pin_order_south.txt                     161  pin order, south neighbour        scripts/pin_order.tcl
+
+The three SPEF files are one extraction, since ASAP7 has one set of rules. The voltage maps of both rails and the pin
+order of the west and east edges are written as well.

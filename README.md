@@ -4,7 +4,7 @@ Horehound-LTM is a local tone-mapping block that maps HDR video (16-bit linear R
 component), taking and giving two pixels a clock on AXI4-Stream. It is one flat hard block on ASAP7 at 1.06 GHz,
 with ten SRAM macros and AHB-Lite registers on a clock of their own.
 
-![Routed and filled database of the closure rebuild, RTL 06d211e (run closure-06d211e-r3-route, made by make picture), supply nets hidden](runs/current_routed.png)
+![Routed and filled frozen database, RTL 06d211e (run closure-06d211e-r4-swap, made by make picture), supply nets hidden](runs/current_routed.png)
 
 ## Targets and results
 
