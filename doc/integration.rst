@@ -12,9 +12,10 @@ Databases
 =========
 
 Two databases are handed off. The frozen design is the database that make builds from the repository's RTL and
-scripts, and the kit-update ECO is a script that works on its final database with the revised kit. The ECO must keep
-the outline, the macros and the pins, and it is timed with the same constraints, so the outline, pin order, clocks and
-port budgets below apply to both. Its own figures will come from its own sign-off run.
+scripts. The kit-update ECO is a script that works on the frozen final database with the revised kit. The ECO must
+keep the outline, the macros and the pins, and it is timed with the same constraints, so the outline, pin order,
+clocks and port budgets below apply to both. Its own figures will come from its own sign-off run, which is not yet
+run.
 
 .. list-table::
    :header-rows: 1
@@ -24,23 +25,30 @@ port budgets below apply to both. Its own figures will come from its own sign-of
      - Content
      - State
    * - Frozen design
-     - RTL of commit 06d211e, routed in detail and filled with the flow of commit 1482894, streamed with the flow of
-       commit 92372f6, without an ECO (run ``current-06d211e-route``)
-     - SIGNOFF FAIL in run ``full-06d211e-noeco``, 22 checks passing, so not signed off. Every miss is listed
-       in ``signoff/pending``.
+     - RTL of commit 06d211e, placed and routed by the closure rebuild with the flow of commit 78b4563 (run
+       ``closure-06d211e-r4-route``). The post-route ECO of flow commit c70562c then swapped threshold-voltage
+       flavors in place, which kept every wire, and the database was filled and streamed (run
+       ``closure-06d211e-r4-swap``).
+     - SIGNOFF FAIL in run ``full-06d211e-swap``, with 26 checks passing, so not signed off. Setup and hold are met
+       in both modes. The slack check failed only on two pending rows under which nothing failed any more, and
+       they have since been removed. The rtl check is open on 16 registers.
    * - Kit-update ECO
-     - Planned as the frozen database with every banned cell replaced, timing repaired under the revised RC and the
-       touched nets routed again
-     - Not run. No figure exists for it yet.
+     - The frozen database with its 132 banned instances replaced and timing repaired under the revised RC, every
+       net routed again along the ECO's global route, then extracted with the revised rules and repaired by flavor
+       swaps in place
+     - Being routed. Its sign-off is not yet run, so no figure of the routed ECO exists.
 
-Because the frozen database has had no ECO, its views carry the misses of its sign-off run, among them hold at FF
-(-5.2 ps on 18 endpoints) and one M4 spacing marker between TA0 and TA1.
+The frozen design's views carry no timing miss. The rtl check compares the final netlist with the RTL and reports 16
+of 14,819 registers as different, nine because synthesis named them after the engine's output ports and seven
+because it merged equal bits, so that the check finds no partner for them. In the same run the final netlist is
+proved equal to the synthesized netlist on every register, output and macro input. Every open item stands in
+``signoff/pending`` with its figure.
 
 Outline
 =======
 
 The outline was set at RTL freeze (commit d2800cb), from 52% utilization of the core by the standard cells with scan
-and the macros, and stays fixed for both databases. The figures below were read in run ``full-06d211e-noeco``.
+and the macros, and stays fixed for both databases. The figures below were read in run ``full-06d211e-swap``.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +76,7 @@ Pins
 Every signal pin is a rectangle on the die edge, 0.24 um deep and 0.024 um wide (one wire), centred on a routing track
 of its layer and on a track of its own. West and east pins are on M4, north pins on M5. Within each group a bus runs
 from bit 0, and the AHB-Lite signals follow each other in the order of their names. The coordinates below are those
-of the pin order that ``make handoff`` wrote on the database of run ``current-06d211e-route``.
+of the pin order that ``make handoff`` wrote on the frozen design's final database (run ``full-06d211e-swap``).
 
 .. list-table:: West edge (M4), north to south
    :header-rows: 1
@@ -145,8 +153,8 @@ The abstract blocks M1 to M9 over the whole outline, so no chip net crosses the 
   spacing from them, or continues the same straps across.
 * The west and east pins cover y = 3.084 to 99.516 um on M4. The chip's video nets reach them from the west and east.
 
-The ECO must leave every pin where it is. That is one of its targets, and it has not been checked, because the ECO
-has not been run.
+The ECO must leave every pin where it is, as well as the macros and the outline. ``make eco-targets`` compares the
+ECO's DEF with the frozen DEF for them. On the routed ECO that check is not yet run.
 
 Clocks and budgets
 ==================
@@ -198,9 +206,54 @@ mean as each budget's reference pin. Every port is driven by a ``BUFx2_ASAP7_75t
      - ``clk``, as a reference only
      - 0, with at most 943 ps from the pin to the first flop of the core reset synchronizer and no hold check
 
-The chip's clock tree must allow for the block's insertion delay. ``make clock-report`` on the database of run
-``current-06d211e-route`` gave the ranges below. The Liberty views carry the block's insertion delay on their
-clock-tree-path arcs.
+Timing results
+--------------
+
+The frozen design's figures are from run ``full-06d211e-swap``. Slack is the worst over both modes unless a mode is
+named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 32 28
+
+   * - Figure (limit)
+     - Frozen design
+     - Kit-update ECO
+   * - Setup at SS, mode func (0 or more)
+     - +52.0 ps
+     - not yet run
+   * - Setup at SS, mode shift (0 or more)
+     - +555.1 ps
+     - not yet run
+   * - Hold at FF (0 or more)
+     - +3.0 ps
+     - not yet run
+   * - Hold at SS (0 or more)
+     - +19.8 ps
+     - not yet run
+   * - Port skew at SS on ``clk`` (47.2 ps)
+     - 37.9 ps, no port register of 207 over
+     - not yet run
+   * - Port skew at SS on ``hclk`` (125 ps)
+     - 2.5 ps, no port register of 85 over
+     - not yet run
+   * - Clock-pin slew at TT (60 ps)
+     - 29.1 ps
+     - not yet run
+   * - Slew at SS (320 ps)
+     - 282.3 ps
+     - not yet run
+
+The worst setup path runs from ``statistics.s2_select[5]`` to ``statistics.s3_dy0[15]``, and the worst hold path is
+a scan hop from ``engine.ts_wdata[73]`` into the scan input of ``statistics.mean_l_q[0]``. Neither touches an SRAM.
+Any path that does is timed on the typical-only fakeram views, so its slack is an estimate.
+
+Insertion delay
+---------------
+
+The chip's clock tree must allow for the block's insertion delay. ``make clock-report`` on the frozen design's final
+database (run ``full-06d211e-swap``) gave the ranges below. The Liberty views carry the block's insertion delay on
+their clock-tree-path arcs.
 
 .. list-table::
    :header-rows: 1
@@ -210,22 +263,34 @@ clock-tree-path arcs.
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - ``clk``, ungated registers
-     - 342.6 to 355.4
-     - 256.2 to 265.4
-     - 207.4 to 214.7
-   * - ``clk``, ``engine.engine_gate``
-     - 277.2 to 294.0
-     - 203.3 to 215.3
-     - 162.5 to 172.0
-   * - ``hclk``
-     - 62.5 to 64.9
-     - 45.4 to 47.2
-     - 35.9 to 37.3
+   * - ``clk``, ungated registers (2,680)
+     - 361.9 to 400.7
+     - 270.7 to 299.0
+     - 219.0 to 241.6
+   * - ``clk``, ``engine.engine_gate`` (5,313)
+     - 335.7 to 373.2
+     - 245.0 to 272.8
+     - 194.5 to 216.3
+   * - ``clk``, SRAM clock pins (10)
+     - 369.7 to 382.9
+     - 275.7 to 285.0
+     - 222.3 to 229.7
+   * - ``clk``, every clock pin
+     - 312.9 to 430.6
+     - 229.2 to 317.0
+     - 182.6 to 253.3
+   * - ``hclk`` (105)
+     - 62.5 to 64.7
+     - 45.4 to 47.0
+     - 35.9 to 37.2
 
-In run ``full-06d211e-noeco``, two port registers of 207 were outside the allowed skew from the mean arrival (worst
-93.8 ps against 47.2 ps at SS, on the first register of scan chain 2). The ECO's insertion delays have not been
-measured.
+The same report reads a worst clock-pin slew of 16.6 ps at TT (at an SRAM clock pin), while sign-off's clock check
+reads 29.1 ps at a register of the delay line. Sign-off's mean arrival on ``clk``, from which the port-skew check
+counts, is 471.2 ps at SS, 356.4 ps at TT and 293.5 ps at FF, and on ``hclk`` 75.9 ps at SS. These are higher than the
+clock report's ranges, and the difference has not been traced.
+
+The kit-update ECO routes every net again, clock nets included, so its insertion delays will differ from these.
+``make clock-report`` on the ECO's database is not yet run.
 
 Resets and scan
 ---------------
@@ -237,8 +302,9 @@ Resets and scan
   inputs. It must stay low for two ``hclk`` edges. ``ahb_hreadyout`` is high while it is low, and a transfer at the
   first edge after release is served.
 * ``scan_en`` is 0 in functional operation and 1 in scan shift, where both clocks run at 100 MHz. Scan has eight
-  chains of 1,788 flops (``make scan-shift`` on run ``current-06d211e-route``). Chain 0 starts on ``hclk`` registers
-  and the others on ``clk`` registers, and every chain ends on a ``clk`` register.
+  chains of 1,788 flops, and ``make scan-shift`` shifts through all of them on the frozen design's final database
+  (run ``full-06d211e-swap``). Chain 0 starts on ``hclk`` registers and the others on ``clk`` registers, and every
+  chain ends on a ``clk`` register. On the ECO's database the scan shift is not yet run.
 
 Supplies and power
 ==================
@@ -246,7 +312,8 @@ Supplies and power
 The supply pins are the block's M9 straps, VDD and VSS, which run north to south over the full height of the die and
 reach both the north and the south edge. Each strap is 1.2 um wide, and each net has one every 10.8 um. The first VSS
 strap spans x = 2.48 to 3.68 um and the first VDD strap x = 4.88 to 6.08 um, 38 VSS and 37 VDD straps in all. These
-figures are from the LEF that ``make handoff`` wrote on the database of run ``current-06d211e-route``.
+figures are from the LEF that ``make handoff`` wrote on the frozen design's final database (run
+``full-06d211e-swap``).
 
 * Inside the frozen database, the M1 rails with M2 followpins are fed by M5 straps and an M6 mesh, with a VDD and VSS
   pair every 5.4 um. The M9 straps reach down to the M6 mesh through stacks four cuts wide.
@@ -262,24 +329,42 @@ figures are from the LEF that ``make handoff`` wrote on the database of run ``cu
      - Frozen design
      - Kit-update ECO
    * - Power, TT, mode func, workload
-     - 80.1 mW, of which 55.9 mW in the macros (estimate)
-     - not run
+     - 81.7 mW (estimate)
+     - not yet run
+   * - Macros
+     - 55.9 mW (estimate)
+     - not yet run
+   * - Clock network
+     - 10.7 mW
+     - not yet run
+   * - Sequential cells
+     - 9.0 mW
+     - not yet run
+   * - Combinational cells
+     - 6.2 mW
+     - not yet run
    * - Static drop on VDD, limit 3%
-     - 3.20% (22.4 mV) at the TA macros
-     - not run
+     - 2.10% (14.7 mV) at GG0
+     - not yet run
    * - Static drop on VSS, limit 3%
-     - 3.33% (23.3 mV) at the TA macros
-     - not run
-   * - Worst standard-cell drop
-     - 7.2 mV (1.0%)
-     - not run
+     - 1.89% (13.3 mV) at GG1
+     - not yet run
+   * - Worst standard-cell drop, VDD and VSS
+     - 6.5 mV (0.93%) and 8.5 mV (1.22%)
+     - not yet run
 
-The frozen design's figures are from run ``full-06d211e-noeco``. The workload is the testbench's sustained run
-(test=workload), which streams two 3840x64 frames and one line of a third, back to back at the minimum vertical
-blanking, with ``clk`` at 0.943 ns and ``hclk`` at 2.5 ns. Its activity annotated every pin of the netlist. The
-macros' power is what their typical-only fakeram views and the specification's 3 mW for each 256-word and 1 mW for
-each 64-word macro give, so the power and the drop are estimates. The drop is static, with the block fed over its M9
-pin shapes. As a single level, the block takes the whole 3% itself, and the drop at the TA macros is an open item.
+The frozen design's figures are from run ``full-06d211e-swap``, the worst standard-cell drops from the voltage at
+every supply pin that the run wrote (the VSS worst is at the clock buffer of GG1). The workload is the testbench's
+sustained run (test=workload), which streams two 3840x64 frames and one line of a third, back to back at the minimum
+vertical blanking, with ``clk`` at 0.943 ns and ``hclk`` at 2.5 ns. It lasts 250,954 core cycles (236.7 us), and its
+activity annotated every pin of the netlist. The activity comes from a simulation without cell delays, so glitch
+power is left out.
+
+Of the total, 55.7 mW comes from the Liberty views of the standard cells and of the fakeram macros (46.0 mW internal,
+8.1 mW switching and 1.5 mW leakage). The other 26.0 mW is the specification's power for the ten macros, 3 mW for each
+256-word and 1 mW for each 64-word macro. The macros' power therefore rests on typical-only fakeram views and a stated
+figure, so the power and the drop are estimates. The drop is static, with the block fed over its M9 pin shapes. As a
+single level, the block takes the whole 3% itself.
 
 Kit revision
 ============
@@ -290,17 +375,38 @@ The kit revision, which came after the freeze, changes two things:
   cell with three input groups (211, 221, 222, 311, 321, 322, 331, 332 and 333).
 * It raises M2 to M7 capacitance by 12%, in both the implementation RC and the extraction rules.
 
-The revised kit is built by script (``scripts/kit_update.py``) from the installed one, outside the repository. The
-script derives the banned cells by rule from the kit's LEF, Liberty and netlists, and writes the scaled layer RC and
-extraction rules. The ECO then swaps each SLVT sequential cell for its LVT twin in place, replaces each banned AOI or
-OAI with legal cells beside it, repairs timing under the revised RC and routes the touched nets again. It has the same
-limits as the frozen design, and in addition no banned instance, every macro and pin unmoved and at least 90% of the
-standard-cell instances unmoved from the freeze.
+The revised kit is built by script (``make kit-update``, ``scripts/kit_update.py``) from the installed one, outside
+the repository. The script derives the banned cells by rule from the kit's LEF, Liberty and netlists, and writes the
+scaled layer RC and extraction rules. Its run found the cells below and raised 2,865 capacitances in the extraction
+rules (M4, for example, from 0.189 to 0.212 fF/um in the layer RC).
 
-The frozen database was built with the installed kit, so it may hold banned cells. No run has counted them yet.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
 
-The added capacitance falls mainly on the long west-to-east nets. ``make kit-margin`` on the database of run
-``current-06d211e-route`` measured it as below, on extraction of the routed database, before any ECO.
+   * - Banned library cells (``make kit-update``)
+     - Count
+   * - AOI with three input groups
+     - 44
+   * - OAI with three input groups
+     - 36
+   * - SLVT flip-flops
+     - 26
+   * - SLVT clock gates
+     - 10
+   * - SLVT latches
+     - 6
+   * - SLVT sequential cells with a LEF only
+     - 4
+   * - total, of 887
+     - 126
+
+Each of the 46 sequential cells has a twin in another flavor, and each of the 80 AOI and OAI cells a replacement of
+legal cells, checked on its truth table.
+
+The added capacitance falls mainly on the long west-to-east nets. ``make kit-margin`` on the frozen design's final
+database (run ``full-06d211e-swap``) measured it on extraction of the routed database, before the kit-update ECO.
+The project's kit-update margin asks for at least +15 ps of setup at SS under the raised capacitance.
 
 .. list-table::
    :header-rows: 1
@@ -310,79 +416,185 @@ The added capacitance falls mainly on the long west-to-east nets. ``make kit-mar
      - Installed kit
      - M2 to M7 capacitance raised 12%
    * - Setup at SS
-     - +48.4 ps
-     - +15.9 ps
+     - +52.0 ps
+     - +21.0 ps
    * - Hold at FF
-     - -5.2 ps
-     - -4.9 ps
+     - +3.0 ps
+     - +1.7 ps
+
+Kit-update ECO
+--------------
+
+The ECO swaps each SLVT sequential cell for its LVT twin in place and replaces each banned AOI or OAI with legal
+cells beside it. It then repairs timing under the revised RC on the frozen wires, extracted with the revised rules,
+and routes every net again along its own global route (``KIT_ECO_REWIRE``), because incremental routes of earlier
+ECOs on this design stopped with DRT-1231 on pins that they had not touched. The routed and filled ECO is extracted
+with the revised rules again and repaired by flavor swaps in place (``flow/kit_eco_swap.tcl``, in
+``build/flow_kiteco/swap``), then streamed and signed off with its own configuration (``signoff/horehound_eco.toml``),
+which holds the same limits and a ``[frozen]`` table. ``make eco-targets`` checks what sign-off does not measure.
+
+``make kit-eco`` on the frozen design's final database found 132 banned instances (47 ``AOI211x1_ASAP7_75t_R``,
+16 ``AOI211x1_ASAP7_75t_SL``, 51 ``AOI221x1_ASAP7_75t_R`` and 18 ``AOI221x1_ASAP7_75t_SL``) and replaced all of them.
+No SLVT sequential instance was found, since the frozen flow keeps registers at LVT and RVT. Before routing, with the
+frozen wires and estimates for the 993 nets of the new gates, it read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Step
+     - Setup at SS
+     - Hold at FF
+     - Added
+   * - Frozen database, revised RC
+     - +21.0 ps
+     - +1.7 ps
+     -
+   * - After the replacements
+     - -7.5 ps (1 endpoint)
+     - +1.7 ps
+     - 132 replacements
+   * - After the repair
+     - +30.4 ps
+     - +3.0 ps
+     - 3 slew buffers, 1 flavor swap, 10 hold buffers
+
+These figures are of the ECO before its route, which changes the wires, so none of them stands for the routed ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ECO target
+     - Before routing (``make kit-eco``)
+     - Routed ECO
+   * - No banned instance
+     - 0 left of 132
+     - not yet run
+   * - Macros, pins and outline unmoved
+     - not measured
+     - not yet run
+   * - At least 90% of standard cells unmoved
+     - 107,415 of 107,547 frozen logic cells (99.88%)
+     - not yet run
+   * - SLVT at most 28% of cells
+     - not measured
+     - not yet run
+   * - Sign-off at the frozen design's limits
+     - does not apply
+     - not yet run
 
 For the chip, the revision leaves the outline, the pins and the pin order as they are, which the ECO's targets
-require. It changes the block's timing arcs and its parasitics, so the chip must take the Liberty and SPEF views of
-the ECO database once it has been run.
+require. It changes the block's timing arcs, its clock wires and its parasitics, so the frozen design's views do not
+hold for a chip built with the revised kit.
 
 Hand-off views
 ==============
 
-``make handoff`` writes the frozen design's views into ``build/flow/handoff`` (``HANDOFF_DIR``) from the final
-database and GDS (``HANDOFF_DATABASE``, ``HANDOFF_GDS``) and from the output folder of that database's sign-off run
-(``HANDOFF_SIGNOFF``, by default ``build/signoff/full``). ``make handoff-eco`` writes the same views of the kit-update
-ECO into ``build/flow_kiteco/handoff`` from the ECO's final database and GDS and from the ECO's sign-off folder
-(``KIT_ECO_SIGNOFF``, by default ``build/signoff/eco``). ``make signoff`` runs both after the two sign-off runs.
-
-Both targets stop, writing no manifest, when the sign-off folder lacks a file that they take, or when the
-``report.json`` of that folder holds other hashes for the database or the GDS than the files have now: the SPEF and
-the reports would then belong to another layout. Each target writes ``MANIFEST.txt`` last, with every file, its size,
-its view and its source, and the sign-off verdict of the folder that it took them from.
-
-Both targets have run on the closure rebuild's filled route without the post-route ECO and its sign-off folder (run
-``full-06d211e-r3``). ``make handoff`` took 7 minutes, and ``make handoff-eco``, given that database, GDS and folder
-in place of the ECO's, 8.4 minutes. Each wrote about 700 MB. Both stops were seen, on an empty sign-off folder and on
-a database hash that did not match. No view has been written from an ECO database, since the kit-update ECO has not
-run on the closure rebuild.
+``make handoff`` writes the frozen design's views, and ``make handoff-eco`` the same views of the kit-update ECO.
+Each takes a final database and GDS (``HANDOFF_DATABASE``, ``HANDOFF_GDS``) and the output folder of that database's
+sign-off run (``HANDOFF_SIGNOFF``). ``make signoff`` runs both after the two sign-off runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 36 34
+   :widths: 28 36 36
+
+   * - Item
+     - Frozen design
+     - Kit-update ECO
+   * - Target
+     - ``make handoff``
+     - ``make handoff-eco``
+   * - Folder of the views
+     - ``build/flow/handoff``
+     - ``build/flow_kiteco/swap/handoff``
+   * - Database and GDS
+     - ``build/flow/final.odb`` and ``final.gds``
+     - ``build/flow_kiteco/swap/final.odb`` and ``final.gds``
+   * - Sign-off folder
+     - ``build/signoff/full``, from run ``full-06d211e-swap``
+     - ``build/signoff/eco`` (``KIT_ECO_SIGNOFF``), not yet run
+   * - Extraction rules of the SPEF
+     - installed kit
+     - revised kit
+   * - Verdict in the manifest
+     - FAIL, on the open rtl check and the two stale pending rows
+     - not yet run
+   * - Views written
+     - 25 files, about 730 MB
+     - not yet run
+
+A chip built with the installed kit takes the frozen design's views. A chip built with the revised kit must take the
+ECO's Liberty and SPEF views together with the revised kit, once the ECO has signed off.
+
+Both targets stop, writing no manifest, when the sign-off folder lacks a file that they take, or when the
+``report.json`` of that folder holds other hashes for the database or the GDS than the files have now. The SPEF and
+the reports would then belong to another layout. Each target writes ``MANIFEST.txt`` last, with every file, its size,
+its view and its source, and the sign-off verdict of the folder that it took them from.
+
+``make handoff`` wrote the frozen design's views from the database and sign-off folder of run ``full-06d211e-swap``.
+It took 10 min 9 s at 2 threads with a peak of 1.98 GB, beside the kit-update ECO's detailed route.
+``make handoff-eco`` has written no view of an ECO database, because the ECO's route, flavor swaps and sign-off are
+not yet run. It was tried once on the closure rebuild's filled route without the post-route ECO, with the sign-off
+folder of run ``full-06d211e-r3`` in place of the ECO's, and took 8.4 minutes. Both stops were seen on that route, on an empty
+sign-off folder and on a database hash that did not match.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 24 20
 
    * - File
      - Content
-     - Source and use
+     - Source
+     - Use
    * - ``horehound.gds``
      - Layout of the final database
-     - Copied from the final GDS; chip merge, DRC and LVS
+     - Copied from the final GDS
+     - Chip merge, DRC and LVS
    * - ``horehound.lef``
      - Abstract with the outline and pins, M1 to M9 blocked
-     - ``flow/handoff.tcl``; chip floorplan and routing
+     - ``flow/handoff.tcl``
+     - Chip floorplan and routing
    * - ``horehound_slow.lib``, ``horehound_typical.lib``, ``horehound_fast.lib``
      - Timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
-     - ``flow/handoff_liberty.tcl``, one session a corner, on the SPEF below; chip timing
+     - ``flow/handoff_liberty.tcl``, one session a corner, on the SPEF below
+     - Chip timing
    * - ``horehound.v``
      - Gate netlist without supply pins or physical-only cells
-     - ``flow/handoff.tcl``; simulation, flat timing
+     - ``flow/handoff.tcl``
+     - Simulation and flat timing
    * - ``horehound_pg.v``
      - Gate netlist with VDD and VSS on every instance, taps and fill included
-     - ``flow/handoff.tcl``; LVS
+     - ``flow/handoff.tcl``
+     - LVS
    * - ``horehound_slow.spef``, ``horehound_typical.spef``, ``horehound_fast.spef``
      - Parasitics of each extraction corner
-     - The sign-off run's ``parasitics/SS.spef``, ``TT.spef`` and ``FF.spef``; flat timing (``read_spef -path``)
+     - The sign-off run's ``parasitics/SS.spef``, ``TT.spef`` and ``FF.spef``
+     - Flat timing (``read_spef -path``)
    * - ``horehound_func.sdc``, ``horehound_shift.sdc``
      - The block's constraints in each mode (ps and fF)
-     - ``flow/handoff_sdc.tcl``, one session a mode; reference for the chip's budgets
+     - ``flow/handoff_sdc.tcl``, one session a mode
+     - Reference for the chip's budgets
    * - ``horehound_func_setup_slow.rpt``, ``horehound_shift_setup_slow.rpt``
      - Setup paths at SS in each mode
-     - The sign-off run's ``timing/MODE/SS/setup.rpt``; sign-off evidence
+     - The sign-off run's ``timing/MODE/SS/setup.rpt``
+     - Sign-off evidence
    * - ``horehound_func_hold_fast.rpt``, ``horehound_shift_hold_fast.rpt``
      - Hold paths at FF in each mode
-     - The sign-off run's ``timing/MODE/FF/hold.rpt``; sign-off evidence
+     - The sign-off run's ``timing/MODE/FF/hold.rpt``
+     - Sign-off evidence
    * - ``horehound_VDD_ir.rpt``, ``horehound_VSS_ir.rpt``, ``horehound_VDD_voltage.csv``, ``horehound_VSS_voltage.csv``
      - Static IR drop of each rail and the voltage at every supply pin
-     - The sign-off run's ``ir/`` folder; sign-off evidence
+     - The sign-off run's ``ir/`` folder
+     - Sign-off evidence
    * - ``horehound_signoff.json``
      - Figures and verdict of the sign-off run
      - The sign-off run's ``report.json``
+     - Sign-off evidence
    * - ``pin_order_north.txt``, ``_south``, ``_west``, ``_east``
      - Pin order of each edge, one pin a line with its direction, layer and centre
-     - ``scripts/pin_order.tcl``; the north and south neighbours
+     - ``scripts/pin_order.tcl``
+     - The north and south neighbours
 
 Notes on the views:
 
@@ -396,14 +608,13 @@ Notes on the views:
 * From the final database the clocks are propagated, and each clock pin's clock-tree-path arcs give the block's
   insertion delay.
 * The frozen design's SPEF comes from the installed kit's extraction rules and the ECO's from the revised rules, as
-  each sign-off configuration names them, and each Liberty view is timed on its own database's SPEF. The chip must
-  take the ECO's Liberty and SPEF views together with the revised kit.
+  each sign-off configuration names them, and each Liberty view is timed on its own database's SPEF.
 * ASAP7's extraction rules hold a single RC model, so the three SPEF files of one database are the same. They are
   named by corner for ``read_spef -corner``.
 * The fakeram views exist at the typical corner only, and serve at every corner. Every figure that rests on an SRAM
   path is therefore an estimate.
 * The order of the cell groups in the typical Liberty view was seen to change between two sessions on the same
-  database, with the same values; compare the views by content, not byte for byte.
+  database, with the same values. The views must be compared by content, not byte for byte.
 
 A placed database can be written for trials with ``HANDOFF_PLACED=1``. The sign-off files and the GDS are then left
 out, the wires are placement estimates and the clocks are ideal, so the Liberty views have no insertion delay and no
