@@ -1,0 +1,89 @@
+Kit-update ECO on the swap ECO's database
+=========================================
+
+Run ``kit-eco-06d211e-swap``: the kit-update ECO on the frozen design's final database of ``closure-06d211e-r4-swap``
+(flow commits c70562c and 4fb6bfe), in ``build/flow_kiteco``. Every step ran by make::
+
+    make kit-update
+    make build/flow_kiteco/kit_eco_guided.odb NUM_CORES=4    # repair up to the guided database
+    make kit-eco NUM_CORES=12                                # route
+    make kit-eco-gds NUM_CORES=12     # extraction, flavor swaps, GDS
+    make eco-targets
+
+Repair
+------
+
+The frozen database under the revised RC read +21.0 ps of setup at SS and +1.7 ps of hold at FF, as ``make
+kit-margin`` did. It held no SLVT register, latch or clock gate, since the frozen flow keeps registers at LVT and RVT,
+and 132 banned three-group cells::
+
+    kit_eco:    47 AOI211x1_ASAP7_75t_R
+    kit_eco:    16 AOI211x1_ASAP7_75t_SL
+    kit_eco:    51 AOI221x1_ASAP7_75t_R
+    kit_eco:    18 AOI221x1_ASAP7_75t_SL
+    kit_eco: 0 sequential instances swapped to their twins
+    kit_eco: 132 three-group instances replaced
+
+The global route now stands in place during the edits, as in the frozen design's ECO. The repair added 3 slew
+buffers, swapped one cell's flavor and added 10 hold buffers, and kept 107,415 of 107,547 frozen logic cells in
+place (99.88%). It took about 10 minutes at 4 threads.
+
+=================================  ==============  =============
+state (revised RC)                 setup WNS (ps)  hold WNS (ps)
+=================================  ==============  =============
+frozen                             +21.0           +1.7
+after the replacements             -7.5            +1.7
+after repair and legalization      +30.4           +3.0
+routed, before the swaps           +19.8           +1.8
+after one hold swap                +19.8           +3.6
+=================================  ==============  =============
+
+Route
+-----
+
+The route took every wire and routed the whole design again along the ECO's global route (``KIT_ECO_REWIRE=1``),
+since incremental routes of the frozen design's ECO had stopped with DRT-1231 on untouched pins. It ran at
+12 threads, beside CI, the frozen design's own checks and its hand-off in its first hour, and converged::
+
+    eco_route: every signal net loses its wires (107857 nets), guides kept
+    [INFO DRT-0199]   Number of violations = 20965.
+    [INFO DRT-0199]   Number of violations = 2730.
+    [INFO DRT-0199]   Number of violations = 1666.
+    [INFO DRT-0199]   Number of violations = 63.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    eco_route.sh: routed in 9120 s, attempt 1, 37537244 kB peak
+
+The frozen design's first route took five passes from 20,386 markers. This one needed seven from 20,965, and
+2 h 32 min with a peak of 37.5 GB.
+
+Timing after the route
+----------------------
+
+The route moved clock wires too, so the routed ECO is extracted with the revised rules and timed again
+(``flow/kit_eco_swap.tcl``). Hold had fallen from +3.0 to +1.8 ps at FF, and one register took its slower flavor::
+
+    kit_eco_swap: routed ECO reads setup 19.8 ps, hold 1.8 ps
+    hold swap: statistics.serve_b_q$_SDFFE_PN0P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R, statistics.slot_b_q[0]$_DFF_P_/SI hold 1.8 -> 11.3 ps, setup 223.0 ps
+    kit_eco_swap: setup 19.8 ps, hold 3.6 ps
+
+The stage reads the extraction again before its final figures (design review R51). It ran the swaps with the guards
+of flow commit 4fb6bfe, which read only the swapped cell's output pins (R52). A trial of the same stage on the
+frozen database under the revised RC took hold from 1.7 to 3.0 ps with 11 swaps and then failed, as it must, on the
+132 banned instances that the frozen database still holds.
+
+ECO targets
+-----------
+
+``make eco-targets`` on the ECO's DEF::
+
+    banned instances: 0
+    pins unmoved: 291 of 291, added: 0
+    macros unmoved: 10 of 10
+    logic cells unmoved: 107415 of 107547 (99.88%)
+    SLVT share: 15616 of 107692 cells (14.50%)
+    ECO TARGETS PASS
+
+The same script failed on the frozen DEF (132 banned instances) and on a copy with LB0 moved one site, as it must.

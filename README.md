@@ -10,37 +10,41 @@ with ten SRAM macros and AHB-Lite registers on a clock of their own.
 
 The frozen design's figures come from the whole sign-off run `full-06d211e-swap` on RTL 06d211e: the closure
 rebuild's route (`closure-06d211e-r4`, flow commit 78b4563) with the post-route ECO by flavor swaps of flow commit
-c70562c, unless a row names another run. A run is a row of `runs/runs.csv` or a make target, and the closure record
+c70562c, unless a row names another run. The kit-update ECO's figures come from the sign-off run `eco-06d211e-swap`
+of that database's ECO (`kit-eco-06d211e-swap`, flow commit 4fb6bfe), with the revised extraction rules. A run is a row of `runs/runs.csv` or a make target, and the closure record
 under `runs/` holds each run's lines. Figures that involve an SRAM path, the power and the drop rest on typical-only
 fakeram views, so they are estimates.
 
 | Target | Specification | Frozen design | Run, commit | Kit-update ECO |
 |---|---|---|---|---|
-| Throughput | 2 pixels a cycle, frames up to 3840x2160 | 2.0 pixels a cycle | full-06d211e-swap, flow c70562c | not yet run |
-| Pixel latency | at most 14 cycles | 12 cycles | full-06d211e-swap, flow c70562c | not yet run |
-| Core clock, setup | 1.06 GHz at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | +52.0 ps at SS in mode func, +555.1 ps in mode shift | full-06d211e-swap, flow c70562c | not yet run |
-| Core clock, hold | 0 or better at SS and FF, 8 ps uncertainty | +3.0 ps at FF in both modes, +19.8 ps at SS | full-06d211e-swap, flow c70562c | not yet run |
-| AHB-Lite clock | 400 MHz, asynchronous to the core, 75 ps uncertainty | constrained as specified; its paths are in the setup and hold rows | full-06d211e-swap, flow c70562c | not yet run |
-| Scan shift mode | 100 MHz | timed at SS, TT and FF (rows above); all eight chains shift at gate level | full-06d211e-swap and `make scan-shift` on its database, flow c70562c | not yet run |
-| Port budgets | video 380 ps in and out, AHB-Lite 1.1 ns | applied as specified; port skew passes on every port register (37.9 ps) | full-06d211e-swap, flow c70562c | not yet run |
-| Clock slew | at most 60 ps at TT on register clock pins | passes; worst 16.6 ps at TT | `make clock-report` on full-06d211e-swap's database, flow c70562c | not yet run |
-| Outline | set at RTL freeze from 52% utilization | die 403.92 x 102.60 um (41,442.2 um2) | full-06d211e-swap (outline from freeze-d2800cb, d2800cb) | not yet run |
-| Standard cells | about 50,000 estimated, at most 100,000 | 87,544 synthesized | full-06d211e-swap, flow c70562c | not yet run |
-| SLVT share | at most 28% of cells | 14.49% of the final netlist (21.45% synthesized) | `make check-vt` and `scripts/check_vt.py` on final.v, flow c70562c | not yet run |
-| Static IR drop | 3% per rail | VDD 2.10%, VSS 1.89% (at the GG macros) | full-06d211e-swap, flow c70562c | not yet run |
-| Power | reported on the workload | 81.7 mW at TT | full-06d211e-swap, flow c70562c | not yet run |
+| Throughput | 2 pixels a cycle, frames up to 3840x2160 | 2.0 pixels a cycle | full-06d211e-swap, flow c70562c | 2.0 pixels a cycle (eco-06d211e-swap, flow 4fb6bfe) |
+| Pixel latency | at most 14 cycles | 12 cycles | full-06d211e-swap, flow c70562c | 12 cycles (eco-06d211e-swap, flow 4fb6bfe) |
+| Core clock, setup | 1.06 GHz at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | +52.0 ps at SS in mode func, +555.1 ps in mode shift | full-06d211e-swap, flow c70562c | +19.8 ps at SS in mode func, +532.5 ps in mode shift (eco-06d211e-swap, flow 4fb6bfe) |
+| Core clock, hold | 0 or better at SS and FF, 8 ps uncertainty | +3.0 ps at FF in both modes, +19.8 ps at SS | full-06d211e-swap, flow c70562c | +3.6 ps at FF in both modes, +22.2 ps at SS (eco-06d211e-swap, flow 4fb6bfe) |
+| AHB-Lite clock | 400 MHz, asynchronous to the core, 75 ps uncertainty | constrained as specified; its paths are in the setup and hold rows | full-06d211e-swap, flow c70562c | constrained as specified (eco-06d211e-swap, flow 4fb6bfe) |
+| Scan shift mode | 100 MHz | timed at SS, TT and FF (rows above); all eight chains shift at gate level | full-06d211e-swap and `make scan-shift` on its database, flow c70562c | timed at SS, TT and FF; the gate-level shift was not run on the ECO, which changes no scan connection (eco-06d211e-swap, flow 4fb6bfe) |
+| Port budgets | video 380 ps in and out, AHB-Lite 1.1 ns | applied as specified; port skew passes on every port register (37.9 ps) | full-06d211e-swap, flow c70562c | applied as specified; port skew passes (35.5 ps) (eco-06d211e-swap, flow 4fb6bfe) |
+| Clock slew | at most 60 ps at TT on register clock pins | passes; worst 16.6 ps at TT in the clock report, 29.1 ps in sign-off's figure | `make clock-report` on full-06d211e-swap's database, flow c70562c | passes; worst 29.9 ps in sign-off's figure (eco-06d211e-swap, flow 4fb6bfe) |
+| Outline | set at RTL freeze from 52% utilization | die 403.92 x 102.60 um (41,442.2 um2) | full-06d211e-swap (outline from freeze-d2800cb, d2800cb) | unchanged, kept by the [frozen] table (eco-06d211e-swap, flow 4fb6bfe) |
+| Standard cells | about 50,000 estimated, at most 100,000 | 87,544 synthesized | full-06d211e-swap, flow c70562c | 87,544 synthesized (the frozen netlist); 107,692 placed (eco-06d211e-swap, flow 4fb6bfe, `make eco-targets`) |
+| SLVT share | at most 28% of cells | 14.49% of the final netlist (21.45% synthesized) | `make check-vt` and `scripts/check_vt.py` on final.v, flow c70562c | 14.50% of the final netlist (`make eco-targets`, eco-06d211e-swap, flow 4fb6bfe) |
+| Static IR drop | 3% per rail | VDD 2.10%, VSS 1.89% (at the GG macros) | full-06d211e-swap, flow c70562c | VDD 2.10%, VSS 1.89% (eco-06d211e-swap, flow 4fb6bfe) |
+| Power | reported on the workload | 81.7 mW at TT | full-06d211e-swap, flow c70562c | 82.1 mW at TT (eco-06d211e-swap, flow 4fb6bfe) |
 | Kit-update margin | at least +15 ps of setup at SS with M2 to M7 capacitance raised 12% | +21.0 ps with it, +52.0 ps without | `make kit-margin` on full-06d211e-swap's database, flow c70562c | does not apply |
-| Banned cells | none after the ECO | does not apply | | not yet run |
-| Unmoved from freeze | macros, pins and at least 90% of standard cells | does not apply | | not yet run |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass; slack failed only on its two pending rows, which stood over nothing and are removed; rtl is open | full-06d211e-swap, flow c70562c | not yet run |
+| Banned cells | none after the ECO | does not apply | | 0 of 132 left (`make eco-targets`, eco-06d211e-swap, flow 4fb6bfe) |
+| Unmoved from freeze | macros, pins and at least 90% of standard cells | does not apply | | 10 of 10 macros, 291 of 291 pins, 99.88% of logic cells (`make eco-targets`, eco-06d211e-swap, flow 4fb6bfe) |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass; slack failed only on its two pending rows, which stood over nothing and are removed; rtl is open | full-06d211e-swap, flow c70562c | SIGNOFF FAIL, 28 checks pass; rtl fails on the same 16 registers as the frozen design (now a pending row), and the record check asked for a recorded run (eco-06d211e-swap, flow 4fb6bfe) |
 
 ## Closed and open
 
 **Horehound-LTM is not signed off.** Its whole sign-off run (`full-06d211e-swap`) meets setup and hold in both
 modes, and every other check passes except the RTL check, which stays open on 16 registers. The post-route ECO now
 swaps threshold-voltage flavors in place and needs no route, after five routed ECOs stopped with DRT-1231 on pins of
-registers they had not touched. The kit-update ECO is being routed on that database, so its column reads not yet
-run, and release 1.0 has not been made. The closure record in `runs/` holds every figure with its run and commit.
+registers they had not touched. The kit-update ECO on that database replaced all 132 banned cells, was routed again
+in full along its global route, and meets every target of the frozen design under the revised RC, with the same
+open RTL check (`eco-06d211e-swap`). Release 1.0 has not been made: `make signoff` has not run from a clean checkout
+as one target, and no `--release` run has been made. The closure and kit-update records in `runs/` hold every figure
+with its run and commit.
 
 These pass in `full-06d211e-swap`, or in the project's own checks on the same database:
 
@@ -54,11 +58,15 @@ These pass in `full-06d211e-swap`, or in the project's own checks on the same da
 - the kit-update margin, the scan shift through all eight chains, the floorplan and pin-order checks and the SLVT
   share
 
+The kit-update ECO passes the same checks under the revised extraction rules, together with its own targets (no
+banned instance, every macro and pin in place, 99.88% of logic cells unmoved, SLVT 14.50%), and the frozen placement
+check.
+
 These are open, each with its figure and cause in `signoff/pending`, the closure record or the design review:
 
 - the rtl check, on 16 registers that synthesis names after output ports or merges
-- the ECO stage reads a wrong worst slack after its swaps and checks no margin of its own, and its swap guards read
-  only output pins (design review R51, R52); sign-off, not the stage, shows that the result holds
+- the figures above came from flavor swaps whose guards read only output pins and whose stage checked no margin
+  of its own (design review R51, R52); both are fixed since, and the fixed stages made the same swaps
 - gated clock branches: the engine's arrives 31 ps before the ungated registers at SS, against 30 ps asked
 - mutant 21 is argued, not proved, to change no output, and control mutant 95 changes an output that no allowed
   check can see (testbench documentation, surviving mutants); mutant 23 is proved equivalent by three proofs
@@ -94,10 +102,10 @@ Outside CI:
 | Target | What it does |
 |---|---|
 | `make signoff` | every stage from a clean checkout to GDS for the frozen design and its kit-update ECO, both sign-off runs with the release bars, the own checks and both hand-offs (not yet run as one target; its parts have run separately) |
-| `make final gds` | clock tree, global route, detailed route, ECO, fill and GDS (`build/flow/final.odb`, `final.gds`) |
+| `make final gds` | clock tree, global route, detailed route, the post-route ECO by flavor swaps, fill and GDS (`build/flow/final.odb`, `final.gds`) |
 | `make handoff` | LEF, Liberty at three corners, netlists, SDC by mode and pin order, with the GDS, SPEF, timing and IR-drop reports of the database's sign-off run |
 | `make kit-update`, `make kit-update-bad` | the revised kit under `build/kit_update`, and the same script on four broken copies of the platform, which must fail |
-| `make kit-eco kit-eco-gds` | the kit-update ECO on the frozen final database, to GDS (`build/flow_kiteco`) |
+| `make kit-eco kit-eco-gds` | the kit-update ECO on the frozen final database (`build/flow_kiteco`), then its route timed again under the revised RC and repaired by flavor swaps, to GDS (`build/flow_kiteco/swap`) |
 | `make kit-eco-signoff`, `make eco-targets`, `make handoff-eco` | the ECO's sign-off run, its own targets (with two bad copies that must fail) and its hand-off views |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants, and two edits that must come out different |
 | `make scan-shift` | gate-level shift through every chain of the final database, and two broken copies that must fail |
