@@ -68,7 +68,8 @@ foreach inst [$block getInsts] {
 # The routed database holds no guides, so the design is routed globally once before the edits, and the router
 # then follows every net that the edits touch. Opened without that route, the incremental route stopped the first
 # repair with GRT-0703 (no segment at a pin position). A flavor swap with no global route in place crashed the
-# session (segmentation fault in the global router's callback on the swapped cell's nets).
+# session (segmentation fault in the global router's callback on the swapped cell's nets), from repair_timing's
+# swap; a replace_cell swap without one was not tried.
 source flow/route_layers.tcl
 global_route
 global_route -start_incremental
@@ -246,11 +247,25 @@ if {$swap_only} {
 
 # REPORTS
 # On the extracted wires of untouched nets and estimates of the rerouted ones, before the route; the sign-off run
-# extracts afresh.
+# extracts afresh. After many swaps the session's cached worst slack read -1605 ps where every path group read
+# +50 ps, so a swaps-only repair reads the extraction again first, which times the design afresh, and the stage
+# fails when setup or hold still misses.
+if {$swap_only} {
+    read_spef -corner slow $flow_dir/9_drt.spef
+    read_spef -corner fast $flow_dir/9_drt.spef
+}
 tee -file $reports/eco.rpt [list report_worst_slack -max -digits 1]
 tee -append -file $reports/eco.rpt [list report_worst_slack -min -digits 1]
 tee -append -file $reports/eco.rpt [list report_tns -digits 1]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
+if {$swap_only} {
+    set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "eco: setup %.1f ps, hold %.1f ps after the swaps" $setup_after $hold_after]
+    if {$setup_after < 0 || $hold_after < 0} {
+        error "eco: the swaps leave setup at $setup_after ps and hold at $hold_after ps"
+    }
+}
 
 # ROUTING
 # The guided database is routed by scripts/eco_route.sh in sessions of flow/eco_route.tcl. The router can stop

@@ -4,9 +4,11 @@
 # with such swaps alone (ECO_SWAP_ONLY), since its incremental detailed routes stopped with DRT-1231.
 #
 # hold_flavor_swaps: each cell that drives a pin of a path under the hold margin at the fast corner takes its next
-# slower flavor (SLVT to LVT, LVT to RVT), when its output pins keep the setup margin at the slow corner. A swap that
-# leaves the endpoint no better, or an output pin under the setup margin, is undone. Returns the swaps kept, each as
-# {instance old_master new_master}.
+# slower flavor (SLVT to LVT, LVT to RVT). A swap is undone when it leaves the endpoint no better, or when it takes
+# a guarded pin under the other side's margin, or further under it where the pin was already below. A register's
+# own setup and hold times change with its flavor, and a cell's input capacitance changes the other loads of the
+# nets that drive it, so the guard reads every signal pin of the cell and every load of its input nets. Returns the
+# swaps kept, each as {instance old_master new_master}.
 proc slower_flavor {master_name} {
     if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master_name -> base flavor]} {
         return ""
@@ -18,15 +20,32 @@ proc slower_flavor {master_name} {
     return ${base}_ASAP7_75t_$next
 }
 
-proc output_setup_slack {inst} {
+# Every signal pin of the instance, and every other load of the nets that drive its inputs.
+proc guarded_pins {inst} {
+    set pins [get_pins -of_objects $inst]
+    foreach input [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $input]
+        if {$net ne ""} {
+            lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction == input"]
+        }
+    }
+    return $pins
+}
+
+proc worst_pin_slack {pins property} {
     set worst 1e30
-    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
-        set slack [get_property $pin slack_max]
+    foreach pin $pins {
+        set slack [get_property $pin $property]
         if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
             set worst $slack
         }
     }
     return $worst
+}
+
+# A guarded pin may end at the margin, or no worse than it was where it already stood below.
+proc guard_holds {before after margin} {
+    return [expr {$after >= min($margin, $before)}]
 }
 
 proc endpoint_hold_slack {pin} {
@@ -68,10 +87,12 @@ proc hold_flavor_swaps {hold_margin setup_margin {rounds 4}} {
                 if {$before >= $hold_margin} {
                     break
                 }
+                set guarded [guarded_pins $inst]
+                set setup_before [worst_pin_slack $guarded slack_max]
                 replace_cell $inst [lindex [get_lib_cells */$slower] 0]
                 set after [endpoint_hold_slack $endpoint]
-                set setup [output_setup_slack $inst]
-                if {$after <= $before || $setup < $setup_margin} {
+                set setup [worst_pin_slack $guarded slack_max]
+                if {$after <= $before || ![guard_holds $setup_before $setup $setup_margin]} {
                     replace_cell $inst [lindex [get_lib_cells */$master_name] 0]
                     puts [format "hold swap undone: %s %s -> %s, %s hold %.1f -> %.1f ps, setup %.1f ps" \
                         $inst_name $master_name $slower $endpoint_name $before $after $setup]
@@ -92,8 +113,7 @@ proc hold_flavor_swaps {hold_margin setup_margin {rounds 4}} {
 
 # setup_flavor_swaps: each cell that drives a pin of a path under the setup margin at the slow corner takes its next
 # faster flavor (RVT to LVT, LVT to SLVT; registers, latches and clock gates stop at LVT, since the kit revision bans
-# their SLVT flavor), when its output pins keep the hold margin at the fast corner. A swap that leaves the endpoint
-# no better, or an output pin under the hold margin, is undone. Returns the swaps kept.
+# their SLVT flavor). The guard is that of the hold swaps with the sides exchanged. Returns the swaps kept.
 proc sequential_master {master_name} {
     return [regexp {^(ASYNC_|DFF|SDF|ICG|DHL|DLL)} $master_name]
 }
@@ -107,17 +127,6 @@ proc faster_flavor {master_name} {
         return ""
     }
     return ${base}_ASAP7_75t_$next
-}
-
-proc output_hold_slack {inst} {
-    set worst 1e30
-    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
-        set slack [get_property $pin slack_min]
-        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
-            set worst $slack
-        }
-    }
-    return $worst
 }
 
 proc setup_flavor_swaps {setup_margin hold_margin {rounds 6}} {
@@ -154,10 +163,12 @@ proc setup_flavor_swaps {setup_margin hold_margin {rounds 6}} {
                 if {$before >= $setup_margin} {
                     break
                 }
+                set guarded [guarded_pins $inst]
+                set hold_before [worst_pin_slack $guarded slack_min]
                 replace_cell $inst [lindex [get_lib_cells */$faster] 0]
                 set after [get_property $endpoint slack_max]
-                set hold [output_hold_slack $inst]
-                if {$after <= $before || $hold < $hold_margin} {
+                set hold [worst_pin_slack $guarded slack_min]
+                if {$after <= $before || ![guard_holds $hold_before $hold $hold_margin]} {
                     replace_cell $inst [lindex [get_lib_cells */$master_name] 0]
                     puts [format "setup swap undone: %s %s -> %s, %s setup %.1f -> %.1f ps, hold %.1f ps" \
                         $inst_name $master_name $faster $endpoint_name $before $after $hold]
