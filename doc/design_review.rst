@@ -525,29 +525,38 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
        ends without error, since the swaps-only path checks no margin. ``report_checks`` in the same state found
        +50.6 ps, so the cached worst slack is wrong. Every swap decision was read in that state.
      - serious
-     - Not yet made: time the design again in full after the swaps (read the SPEF again), write the report from that,
-       and fail the stage under either margin.
-     - A fresh session on the saved database (+52.0 ps, +3.0 ps) and ``full-06d211e-swap``.
-     - open (the result holds in sign-off; the stage's check is missing)
+     - A swaps-only repair reads the extraction again before its report, which times the design afresh, and the
+       stage fails when setup or hold misses outright. The kit-update ECO's swap stage reads the extraction again in
+       the same way.
+     - A run of the changed stage on ``closure-06d211e-r4-route`` in a scratch folder: the same 47 swaps, and its
+       report read +52.0 ps and +3.0 ps, as a fresh session and ``full-06d211e-swap`` did.
+     - fixed (f2f44de)
    * - R52
      - The swap guards read only the swapped cell's output pins. A register's own input constraints change with
        its flavor: SDFHx1 from LVT to RVT adds about 10.7 ps of setup time at D at SS, and SDFHx2 from RVT to LVT
        about 3 ps of hold requirement at SI at FF, the whole hold margin. A faster flavor also loads its driver's
        net more.
      - serious
-     - Not yet made: guard on every signal pin of the swapped cell and on the nets that drive its inputs.
-     - Sign-off slack on ``full-06d211e-swap``: the closest cases kept 178.6 ps (setup at a swapped register's D)
-       and 21.7 ps (hold at ``engine.abort_q``'s SI).
-     - open (latent; no path failed)
+     - The guard reads every signal pin of the swapped cell and every load of the nets that drive its inputs, and
+       accepts a pin at the margin, or no worse than before where it already stood below.
+     - Runs of the changed frozen ECO and of the kit-update ECO's swap stage in scratch folders made the same swaps as
+       the runs that were signed off (the kit stage's one hold swap now read 133.7 ps of setup on its guarded pins,
+       223.0 ps on the output alone). Sign-off slack on ``full-06d211e-swap`` kept 178.6 ps at a hold-swapped
+       register's D and 21.7 ps at ``engine.abort_q``'s SI.
+     - fixed (f2f44de); no path failed before the fix
    * - R53
      - The kit-update ECO routes every net again, clock nets included, so clock latency and skew differ from the
        frozen extraction on which its repair kept 3 ps of hold. Nothing times the new route before sign-off, the
        incremental global route wrote no congestion report, and after a DRT-1231 stop a second full session would
        follow in vain.
      - serious
-     - The kit-update ECO's sign-off run and ``make clock-report`` on its route judge it. The rest is not yet made.
-     - ``kit-eco-06d211e-swap`` and its sign-off run.
-     - open
+     - The routed ECO is extracted with the revised rules, timed and repaired by flavor swaps in place before its GDS
+       (``flow/kit_eco_swap.tcl``, 4fb6bfe). The missing congestion report and the useless retry after a full
+       route's DRT-1231 are not yet made.
+     - ``kit-eco-06d211e-swap``: the route converged (0 markers), hold had fallen from +3.0 to +1.8 ps at FF and
+       one swap took it to +3.6 ps; sign-off run ``eco-06d211e-swap`` passes setup (+19.8 ps), hold (+3.6 ps), clock
+       slew and port skew.
+     - closed for timing; the report and retry items stay open
    * - R54
      - The kit-update ECO now buffers with a global route in place, where the earlier ECO's rebuffering stopped on
        RSZ-0074, and the comment that recorded the hazard was removed.

@@ -14,8 +14,7 @@ Databases
 Two databases are handed off. The frozen design is the database that make builds from the repository's RTL and
 scripts. The kit-update ECO is a script that works on the frozen final database with the revised kit. The ECO must
 keep the outline, the macros and the pins, and it is timed with the same constraints, so the outline, pin order,
-clocks and port budgets below apply to both. Its own figures will come from its own sign-off run, which is not yet
-run.
+clocks and port budgets below apply to both. Its figures come from its own sign-off run, ``eco-06d211e-swap``.
 
 .. list-table::
    :header-rows: 1
@@ -35,14 +34,17 @@ run.
    * - Kit-update ECO
      - The frozen database with its 132 banned instances replaced and timing repaired under the revised RC, every
        net routed again along the ECO's global route, then extracted with the revised rules and repaired by flavor
-       swaps in place
-     - Being routed. Its sign-off is not yet run, so no figure of the routed ECO exists.
+       swaps in place (run ``kit-eco-06d211e-swap``, flow commit 4fb6bfe)
+     - SIGNOFF FAIL in run ``eco-06d211e-swap``, with 28 checks passing, so not signed off. Setup and hold are met
+       in both modes. The rtl check fails on the same 16 registers as the frozen design, and the record check asked
+       for a recorded run, which is being made.
 
 The frozen design's views carry no timing miss. The rtl check compares the final netlist with the RTL and reports 16
 of 14,819 registers as different, nine because synthesis named them after the engine's output ports and seven
 because it merged equal bits, so that the check finds no partner for them. In the same run the final netlist is
-proved equal to the synthesized netlist on every register, output and macro input. Every open item stands in
-``signoff/pending`` with its figure.
+proved equal to the synthesized netlist on every register, output and macro input. The ECO keeps the frozen
+synthesis, so its rtl check in run ``eco-06d211e-swap`` reports the same 16 registers, while its final netlist is
+again proved equal to the synthesized one. Every open item stands in ``signoff/pending`` with its figure.
 
 Outline
 =======
@@ -154,7 +156,9 @@ The abstract blocks M1 to M9 over the whole outline, so no chip net crosses the 
 * The west and east pins cover y = 3.084 to 99.516 um on M4. The chip's video nets reach them from the west and east.
 
 The ECO must leave every pin where it is, as well as the macros and the outline. ``make eco-targets`` compares the
-ECO's DEF with the frozen DEF for them. On the routed ECO that check is not yet run.
+ECO's DEF with the frozen DEF for them, and on the routed ECO of run ``kit-eco-06d211e-swap`` it found every pin and
+macro in place (section Kit-update ECO below). The ``[frozen]`` check of sign-off run ``eco-06d211e-swap`` found no
+change to the ports, pins, pin order or outline, so the pin order above holds for the ECO too.
 
 Clocks and budgets
 ==================
@@ -209,8 +213,9 @@ mean as each budget's reference pin. Every port is driven by a ``BUFx2_ASAP7_75t
 Timing results
 --------------
 
-The frozen design's figures are from run ``full-06d211e-swap``. Slack is the worst over both modes unless a mode is
-named.
+The frozen design's figures are from run ``full-06d211e-swap``, extracted with the installed kit's rules. The ECO's
+are from run ``eco-06d211e-swap``, whose three extraction corners take the revised rules. Slack is the worst over both
+modes unless a mode is named.
 
 .. list-table::
    :header-rows: 1
@@ -221,32 +226,34 @@ named.
      - Kit-update ECO
    * - Setup at SS, mode func (0 or more)
      - +52.0 ps
-     - not yet run
+     - +19.8 ps
    * - Setup at SS, mode shift (0 or more)
      - +555.1 ps
-     - not yet run
+     - +532.5 ps
    * - Hold at FF (0 or more)
      - +3.0 ps
-     - not yet run
+     - +3.6 ps
    * - Hold at SS (0 or more)
      - +19.8 ps
-     - not yet run
+     - +22.2 ps
    * - Port skew at SS on ``clk`` (47.2 ps)
      - 37.9 ps, no port register of 207 over
-     - not yet run
+     - 35.5 ps, no port register of 207 over
    * - Port skew at SS on ``hclk`` (125 ps)
      - 2.5 ps, no port register of 85 over
-     - not yet run
+     - 2.5 ps, no port register of 85 over
    * - Clock-pin slew at TT (60 ps)
      - 29.1 ps
-     - not yet run
+     - 29.9 ps
    * - Slew at SS (320 ps)
      - 282.3 ps
-     - not yet run
+     - 301.9 ps
 
-The worst setup path runs from ``statistics.s2_select[5]`` to ``statistics.s3_dy0[15]``, and the worst hold path is
-a scan hop from ``engine.ts_wdata[73]`` into the scan input of ``statistics.mean_l_q[0]``. Neither touches an SRAM.
-Any path that does is timed on the typical-only fakeram views, so its slack is an estimate.
+On the frozen design the worst setup path runs from ``statistics.s2_select[5]`` to ``statistics.s3_dy0[15]``, and the
+worst hold path is a scan hop from ``engine.ts_wdata[73]`` into the scan input of ``statistics.mean_l_q[0]``. On the
+ECO the worst setup path runs from ``engine.in_levels`` to ``engine.cl_wdata1[0]``, and the worst hold path at FF from
+``input_stage.beat_x_q[6]`` to the data input of ``luma.side[0].stage_q[8]``. None of them touches an SRAM. Any path
+that does is timed on the typical-only fakeram views, so its slack is an estimate.
 
 Insertion delay
 ---------------
@@ -289,8 +296,12 @@ reads 29.1 ps at a register of the delay line. Sign-off's mean arrival on ``clk`
 counts, is 471.2 ps at SS, 356.4 ps at TT and 293.5 ps at FF, and on ``hclk`` 75.9 ps at SS. These are higher than the
 clock report's ranges, and the difference has not been traced.
 
-The kit-update ECO routes every net again, clock nets included, so its insertion delays will differ from these.
-``make clock-report`` on the ECO's database is not yet run.
+The kit-update ECO routes every net again, clock nets included, so its insertion delays differ from these.
+``make clock-report`` was not run on the ECO's database, because the clock report extracts with the platform's rules
+and not with the revised ones, so its ranges would not stand for the ECO. In sign-off run ``eco-06d211e-swap``, with
+the revised rules, the mean arrival on ``clk`` is 484.2 ps at SS, 366.1 ps at TT and 301.4 ps at FF, and on ``hclk``
+78.0 ps at SS. The ECO's Liberty views carry its insertion delay on their clock-tree-path arcs, timed on its own
+SPEF.
 
 Resets and scan
 ---------------
@@ -304,7 +315,8 @@ Resets and scan
 * ``scan_en`` is 0 in functional operation and 1 in scan shift, where both clocks run at 100 MHz. Scan has eight
   chains of 1,788 flops, and ``make scan-shift`` shifts through all of them on the frozen design's final database
   (run ``full-06d211e-swap``). Chain 0 starts on ``hclk`` registers and the others on ``clk`` registers, and every
-  chain ends on a ``clk`` register. On the ECO's database the scan shift is not yet run.
+  chain ends on a ``clk`` register. The gate-level scan shift was not run on the ECO's database, because the ECO
+  changes no scan connection. Its shift mode is timed in sign-off run ``eco-06d211e-swap``.
 
 Supplies and power
 ==================
@@ -330,41 +342,43 @@ figures are from the LEF that ``make handoff`` wrote on the frozen design's fina
      - Kit-update ECO
    * - Power, TT, mode func, workload
      - 81.7 mW (estimate)
-     - not yet run
+     - 82.1 mW (estimate)
    * - Macros
      - 55.9 mW (estimate)
-     - not yet run
+     - 55.9 mW (estimate)
    * - Clock network
      - 10.7 mW
-     - not yet run
+     - 10.9 mW
    * - Sequential cells
      - 9.0 mW
-     - not yet run
+     - 9.0 mW
    * - Combinational cells
      - 6.2 mW
-     - not yet run
+     - 6.3 mW
    * - Static drop on VDD, limit 3%
      - 2.10% (14.7 mV) at GG0
-     - not yet run
+     - 2.10% (14.7 mV) at GG0
    * - Static drop on VSS, limit 3%
      - 1.89% (13.3 mV) at GG1
-     - not yet run
+     - 1.89% (13.3 mV) at GG1
    * - Worst standard-cell drop, VDD and VSS
      - 6.5 mV (0.93%) and 8.5 mV (1.22%)
-     - not yet run
+     - 6.6 mV (0.95%) and 8.6 mV (1.22%)
 
-The frozen design's figures are from run ``full-06d211e-swap``, the worst standard-cell drops from the voltage at
-every supply pin that the run wrote (the VSS worst is at the clock buffer of GG1). The workload is the testbench's
-sustained run (test=workload), which streams two 3840x64 frames and one line of a third, back to back at the minimum
-vertical blanking, with ``clk`` at 0.943 ns and ``hclk`` at 2.5 ns. It lasts 250,954 core cycles (236.7 us), and its
-activity annotated every pin of the netlist. The activity comes from a simulation without cell delays, so glitch
-power is left out.
+The frozen design's figures are from run ``full-06d211e-swap`` and the ECO's from run ``eco-06d211e-swap``, on the
+same workload. The worst standard-cell drops are read from the voltage at every supply pin that each run wrote (the
+VSS worst is at the clock buffer of GG1 in both). The workload is the testbench's sustained run (test=workload), which
+streams two 3840x64 frames and one line of a third, back to back at the minimum vertical blanking, with ``clk`` at
+0.943 ns and ``hclk`` at 2.5 ns. It lasts 250,954 core cycles (236.7 us), and its activity annotated every pin of the
+netlist. The activity comes from a simulation without cell delays, so glitch power is left out.
 
-Of the total, 55.7 mW comes from the Liberty views of the standard cells and of the fakeram macros (46.0 mW internal,
-8.1 mW switching and 1.5 mW leakage). The other 26.0 mW is the specification's power for the ten macros, 3 mW for each
-256-word and 1 mW for each 64-word macro. The macros' power therefore rests on typical-only fakeram views and a stated
-figure, so the power and the drop are estimates. The drop is static, with the block fed over its M9 pin shapes. As a
-single level, the block takes the whole 3% itself.
+Of the frozen design's total, 55.7 mW comes from the Liberty views of the standard cells and of the fakeram macros
+(46.0 mW internal, 8.1 mW switching and 1.5 mW leakage). In the ECO's total the same views give 56.1 mW (46.0 mW
+internal, 8.5 mW switching and 1.5 mW leakage), with 95.5 pF of wire capacitance under the revised rules against the
+frozen design's 85.2 pF. The other 26.0 mW is the specification's power for the ten macros, 3 mW for each 256-word and
+1 mW for each 64-word macro. The macros' power therefore rests on typical-only fakeram views and a stated figure, so
+the power and the drop are estimates. The drop is static, with the block fed over its M9 pin shapes. As a single level,
+the block takes the whole 3% itself.
 
 Kit revision
 ============
@@ -433,10 +447,12 @@ with the revised rules again and repaired by flavor swaps in place (``flow/kit_e
 ``build/flow_kiteco/swap``), then streamed and signed off with its own configuration (``signoff/horehound_eco.toml``),
 which holds the same limits and a ``[frozen]`` table. ``make eco-targets`` checks what sign-off does not measure.
 
-``make kit-eco`` on the frozen design's final database found 132 banned instances (47 ``AOI211x1_ASAP7_75t_R``,
-16 ``AOI211x1_ASAP7_75t_SL``, 51 ``AOI221x1_ASAP7_75t_R`` and 18 ``AOI221x1_ASAP7_75t_SL``) and replaced all of them.
-No SLVT sequential instance was found, since the frozen flow keeps registers at LVT and RVT. Before routing, with the
-frozen wires and estimates for the 993 nets of the new gates, it read:
+The ECO was run as ``kit-eco-06d211e-swap`` (flow commit 4fb6bfe). ``make kit-eco`` on the frozen design's final
+database found 132 banned instances (47 ``AOI211x1_ASAP7_75t_R``, 16 ``AOI211x1_ASAP7_75t_SL``, 51
+``AOI221x1_ASAP7_75t_R`` and 18 ``AOI221x1_ASAP7_75t_SL``) and replaced all of them. No SLVT sequential instance was
+found, since the frozen flow keeps registers at LVT and RVT. The first three rows below were read before routing, with
+the frozen wires and estimates for the 993 nets of the new gates. The last two were read on the routed ECO, extracted
+with the revised rules.
 
 .. list-table::
    :header-rows: 1
@@ -458,8 +474,20 @@ frozen wires and estimates for the 993 nets of the new gates, it read:
      - +30.4 ps
      - +3.0 ps
      - 3 slew buffers, 1 flavor swap, 10 hold buffers
+   * - Routed, before the swaps
+     - +19.8 ps
+     - +1.8 ps
+     -
+   * - After the swap stage
+     - +19.8 ps
+     - +3.6 ps
+     - 1 flavor swap
 
-These figures are of the ECO before its route, which changes the wires, so none of them stands for the routed ECO.
+The route removed the wires of every signal net (107,857 nets) and routed them again along the ECO's global route, at
+12 threads. It converged in seven passes from 20,965 markers to none, with no antenna violation, and took 2 h 32 min
+with a peak of 37.5 GB. Hold at FF fell on the new wires, clock wires included, and the swap stage then took one
+register (``statistics.serve_b_q``) from LVT to RVT in place. Sign-off run ``eco-06d211e-swap`` read the same setup
+and hold as the last row.
 
 .. list-table::
    :header-rows: 1
@@ -467,22 +495,23 @@ These figures are of the ECO before its route, which changes the wires, so none 
 
    * - ECO target
      - Before routing (``make kit-eco``)
-     - Routed ECO
+     - Routed ECO (``make eco-targets``)
    * - No banned instance
      - 0 left of 132
-     - not yet run
+     - 0
    * - Macros, pins and outline unmoved
      - not measured
-     - not yet run
+     - 10 of 10 macros and 291 of 291 pins, and the outline kept (``[frozen]`` check of ``eco-06d211e-swap``)
    * - At least 90% of standard cells unmoved
      - 107,415 of 107,547 frozen logic cells (99.88%)
-     - not yet run
+     - the same 107,415 of 107,547
    * - SLVT at most 28% of cells
      - not measured
-     - not yet run
+     - 15,616 of 107,692 cells (14.50%)
    * - Sign-off at the frozen design's limits
      - does not apply
-     - not yet run
+     - every limit met in ``eco-06d211e-swap``, with the rtl check open on 16 registers and the record check waiting
+       for a recorded run
 
 For the chip, the revision leaves the outline, the pins and the pin order as they are, which the ECO's targets
 require. It changes the block's timing arcs, its clock wires and its parasitics, so the frozen design's views do not
@@ -513,16 +542,16 @@ sign-off run (``HANDOFF_SIGNOFF``). ``make signoff`` runs both after the two sig
      - ``build/flow_kiteco/swap/final.odb`` and ``final.gds``
    * - Sign-off folder
      - ``build/signoff/full``, from run ``full-06d211e-swap``
-     - ``build/signoff/eco`` (``KIT_ECO_SIGNOFF``), not yet run
+     - ``build/signoff/eco`` (``KIT_ECO_SIGNOFF``), from run ``eco-06d211e-swap``
    * - Extraction rules of the SPEF
      - installed kit
      - revised kit
    * - Verdict in the manifest
      - FAIL, on the open rtl check and the two stale pending rows
-     - not yet run
+     - FAIL, on the rtl check (the same 16 registers) and the record check
    * - Views written
      - 25 files, about 730 MB
-     - not yet run
+     - 26 files, 697 MB
 
 A chip built with the installed kit takes the frozen design's views. A chip built with the revised kit must take the
 ECO's Liberty and SPEF views together with the revised kit, once the ECO has signed off.
@@ -534,10 +563,11 @@ its view and its source, and the sign-off verdict of the folder that it took the
 
 ``make handoff`` wrote the frozen design's views from the database and sign-off folder of run ``full-06d211e-swap``.
 It took 10 min 9 s at 2 threads with a peak of 1.98 GB, beside the kit-update ECO's detailed route.
-``make handoff-eco`` has written no view of an ECO database, because the ECO's route, flavor swaps and sign-off are
-not yet run. It was tried once on the closure rebuild's filled route without the post-route ECO, with the sign-off
-folder of run ``full-06d211e-r3`` in place of the ECO's, and took 8.4 minutes. Both stops were seen on that route, on an empty
-sign-off folder and on a database hash that did not match.
+``make handoff-eco`` wrote the ECO's views from ``build/flow_kiteco/swap`` and the sign-off folder of run
+``eco-06d211e-swap`` in 8 min 25 s at 2 threads, with the same peak. Its LEF and its four pin-order files are byte for
+byte those of the frozen design. An earlier trial on the closure rebuild's filled route
+without the post-route ECO, with the sign-off folder of run ``full-06d211e-r3`` in place of the ECO's, took 8.4
+minutes. Both stops were seen on that route, on an empty sign-off folder and on a database hash that did not match.
 
 .. list-table::
    :header-rows: 1

@@ -33,3 +33,21 @@ The manifest, as written (the verdict is that of the sign-off folder, whose only
 
 The three SPEF files are one extraction, since ASAP7 has one set of rules. The voltage maps of both rails and the pin
 order of the west and east edges are written as well.
+
+``make handoff-eco`` wrote the same views of the kit-update ECO (run ``kit-eco-06d211e-swap``) from its database, GDS
+and sign-off folder (run ``eco-06d211e-swap``, revised extraction rules) into ``build/flow_kiteco/swap/handoff``: 26
+files, 697 MB, in 8 min 25 s at 2 threads with a peak of 1.98 GB. Its manifest, shortened::
+
+    # horehound hand-off views of build/flow_kiteco/swap/final.odb
+    # sign-off folder build/signoff/eco, verdict FAIL
+    horehound.gds                     152977090  layout                            build/flow_kiteco/swap/final.gds
+    horehound.lef                         55011  abstract                          flow/handoff.tcl
+    horehound.v                        12496422  netlist                           flow/handoff.tcl
+    horehound_slow.lib                   226416  timing model, SS                  flow/handoff_liberty.tcl
+    horehound_fast.lib                   225847  timing model, FF                  flow/handoff_liberty.tcl
+    horehound_slow.spef               148518670  parasitics, SS extraction corner  build/signoff/eco/parasitics/SS.spef
+    horehound_func_setup_slow.rpt         56121  setup paths, mode func, SS        build/signoff/eco/timing/func/SS/setup.rpt
+    horehound_func_hold_fast.rpt          39046  hold paths, mode func, FF         build/signoff/eco/timing/func/FF/hold.rpt
+    horehound_signoff.json                60457  sign-off figures and verdict      build/signoff/eco/report.json
+    pin_order_north.txt                    7217  pin order, north neighbour        scripts/pin_order.tcl
+    pin_order_south.txt                     161  pin order, south neighbour        scripts/pin_order.tcl
