@@ -87,3 +87,15 @@ ECO targets
     ECO TARGETS PASS
 
 The same script failed on the frozen DEF (132 banned instances) and on a copy with LB0 moved one site, as it must.
+
+Sign-off
+--------
+
+``signoff run signoff/horehound_eco.toml`` on the ECO's database with the revised extraction rules (run
+``eco-06d211e-swap``, ``-j 12``, 32 minutes) passed 28 checks, among them slack (setup +19.8 ps at SS in mode func,
+hold +3.6 ps at FF in both modes), clocks, electrical, routing, DRC on its drawn windows, LVS, drop (VDD 2.10%, VSS
+1.89%) and the frozen check of ports, pins, pin order and outline. rtl failed on the same 16 registers as the frozen
+design, and the record check asked for a run with ``--record``. With the pending row ``horehound_eco:rtl`` added, the
+recorded run (``eco-06d211e-swap-record``, 36 minutes beside CI) ended::
+
+    SIGNOFF OPEN horehound_eco (not signed off): 28 passed; open: rtl; not applicable: antenna, rebuilt, levels, faults, record

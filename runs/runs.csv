@@ -41,3 +41,4 @@ closure-06d211e-r4-swap,horehound 06d211e 87554 cells,upright walls (frozen outl
 full-06d211e-swap,horehound 06d211e 87554 cells,upright walls (frozen outline) with TA0 R180,whole sign-off run on closure-06d211e-r4-swap (SIGNOFF FAIL: rtl open; slack failed only on its two stale pending rows; setup and hold met),52.0,0,3.0,0,0,,,closure_rebuild.rst
 kit-eco-06d211e-swap,horehound 06d211e 87544 synthesized cells,upright walls (frozen outline) with TA0 R180,kit-update ECO on closure-06d211e-r4-swap: 132 banned cells replaced; 3 slew and 10 hold buffers; every net routed again along the ECO's global route (7 passes to 0 markers; 2 h 32 min; 37.5 GB); one hold swap after extraction with the revised rules; fill and GDS,19.8,0,3.6,0,0,14206,,kit_eco.rst
 eco-06d211e-swap,horehound 06d211e 87544 synthesized cells,upright walls (frozen outline) with TA0 R180,sign-off run of kit-eco-06d211e-swap with the revised extraction rules (SIGNOFF FAIL: rtl on the same 16 registers and the record check; 28 checks pass; ECO targets pass),19.8,0,3.6,0,0,14206,,kit_eco.rst
+eco-06d211e-swap-record,horehound 06d211e 87544 synthesized cells,upright walls (frozen outline) with TA0 R180,sign-off run of kit-eco-06d211e-swap repeated with --record after the ECO's rtl pending row was added (SIGNOFF OPEN: rtl open; 28 checks pass),19.8,0,3.6,0,0,14206,,kit_eco.rst

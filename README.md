@@ -33,7 +33,7 @@ fakeram views, so they are estimates.
 | Kit-update margin | at least +15 ps of setup at SS with M2 to M7 capacitance raised 12% | +21.0 ps with it, +52.0 ps without | `make kit-margin` on full-06d211e-swap's database, flow c70562c | does not apply |
 | Banned cells | none after the ECO | does not apply | | 0 of 132 left (`make eco-targets`, eco-06d211e-swap, flow 4fb6bfe) |
 | Unmoved from freeze | macros, pins and at least 90% of standard cells | does not apply | | 10 of 10 macros, 291 of 291 pins, 99.88% of logic cells (`make eco-targets`, eco-06d211e-swap, flow 4fb6bfe) |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass; slack failed only on its two pending rows, which stood over nothing and are removed; rtl is open | full-06d211e-swap, flow c70562c | SIGNOFF FAIL, 28 checks pass; rtl fails on the same 16 registers as the frozen design (now a pending row), and the record check asked for a recorded run (eco-06d211e-swap, flow 4fb6bfe) |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks pass; slack failed only on its two pending rows, which stood over nothing and are removed; rtl is open | full-06d211e-swap, flow c70562c | SIGNOFF OPEN, 28 checks pass; rtl is open on the same 16 registers as the frozen design (eco-06d211e-swap-record, flow 4fb6bfe; the first run, eco-06d211e-swap, also failed the record check) |
 
 ## Closed and open
 
