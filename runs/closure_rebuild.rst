@@ -634,9 +634,9 @@ The TS0 write-data path of ``full-06d211e-r3`` (-46.0 ps) is no longer the worst
 Next
 ====
 
-* An ECO without a route: setup by flavor swaps only, and hold by swapping cells of the ten hold paths to a slower
-  flavor in place, then fill, stream and the whole sign-off run. The repair with a 50 ps margin met setup
-  (+52.0 ps) with 20 flavor swaps and three resizes.
+* The rtl check: keep the ``nx_stride`` bits apart in synthesis and name the ``cl_addr_q`` flops after the array,
+  which needs a rebuild from synthesis and two detailed routes (the frozen design and the kit-update ECO).
+* ``make signoff`` from a clean checkout as one target, with ``--release`` on both configurations, for release 1.0.
 * Setup margin before routing for the kit update: repair setup at global route to +40 ps or more, since extraction
   read this route 38 ps worse than the estimate and the kit update costs another 30 ps.
 * Balance the gated branches on the global route's estimate, and give the leaves that are not cut the same extra
