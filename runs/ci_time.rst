@@ -72,6 +72,20 @@ whole                                     1,888 s              982 s
 The verification now ends at 613 s, and the critical path is the flow: synthesis, placement and then
 ``check-floorplan``, whose three sessions run one after another. Any further saving must come from that branch.
 
+Later runs
+----------
+
+Clean clones of later commits, with an empty HOME, each passing. Neither machine was quiet.
+
+==========  ===========  ==============================================
+commit      wall time    beside
+==========  ===========  ==============================================
+da59db2     15.5 min     nothing heavy
+3d69671     12.5 min     nothing heavy
+858fc28     26.9 min     a detailed route at 12 threads
+a8ce15b     21.4 min     a whole sign-off run at 10 cores
+==========  ===========  ==============================================
+
 Not measured
 ------------
 
