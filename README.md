@@ -58,9 +58,9 @@ These pass in `full-06d211e-swap`, or in the project's own checks on the same da
 - the kit-update margin, the scan shift through all eight chains, the floorplan and pin-order checks and the SLVT
   share
 
-The kit-update ECO passes the same checks under the revised extraction rules, together with its own targets (no
-banned instance, every macro and pin in place, 99.88% of logic cells unmoved, SLVT 14.50%), and the frozen placement
-check.
+The kit-update ECO passes the same sign-off checks under the revised extraction rules, the frozen placement check
+and its own targets (no banned instance, every macro and pin in place, 99.88% of logic cells unmoved, SLVT 14.50%).
+The gate-level scan shift and the clock report were not run on its database.
 
 These are open, each with its figure and cause in `signoff/pending`, the closure record or the design review:
 
