@@ -315,8 +315,9 @@ Resets and scan
 * ``scan_en`` is 0 in functional operation and 1 in scan shift, where both clocks run at 100 MHz. Scan has eight
   chains of 1,788 flops, and ``make scan-shift`` shifts through all of them on the frozen design's final database
   (run ``full-06d211e-swap``). Chain 0 starts on ``hclk`` registers and the others on ``clk`` registers, and every
-  chain ends on a ``clk`` register. The gate-level scan shift was not run on the ECO's database, because the ECO
-  changes no scan connection. Its shift mode is timed in sign-off run ``eco-06d211e-swap``.
+  chain ends on a ``clk`` register. The same shift script passed on the ECO's database of run ``kit-eco-06d211e-swap``
+  (``scripts/scan_shift.sh`` on ``build/flow_kiteco/swap/final.odb``, 153 s), and its shift mode is timed in sign-off
+  run ``eco-06d211e-swap``.
 
 Supplies and power
 ==================

@@ -99,3 +99,8 @@ design, and the record check asked for a run with ``--record``. With the pending
 recorded run (``eco-06d211e-swap-record``, 36 minutes beside CI) ended::
 
     SIGNOFF OPEN horehound_eco (not signed off): 28 passed; open: rtl; not applicable: antenna, rebuilt, levels, faults, record
+
+The gate-level scan shift (``scripts/scan_shift.sh`` on ``build/flow_kiteco/swap/final.odb`` with the frozen design's
+chain listing) shifted all eight chains::
+
+    SCAN SHIFT PASS: 8 chains of build/flow_kiteco/swap/final.odb (153 s)

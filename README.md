@@ -22,7 +22,7 @@ fakeram views, so they are estimates.
 | Core clock, setup | 1.06 GHz at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | +52.0 ps at SS in mode func, +555.1 ps in mode shift | full-06d211e-swap, flow c70562c | +19.8 ps at SS in mode func, +532.5 ps in mode shift (eco-06d211e-swap, flow 4fb6bfe) |
 | Core clock, hold | 0 or better at SS and FF, 8 ps uncertainty | +3.0 ps at FF in both modes, +19.8 ps at SS | full-06d211e-swap, flow c70562c | +3.6 ps at FF in both modes, +22.2 ps at SS (eco-06d211e-swap, flow 4fb6bfe) |
 | AHB-Lite clock | 400 MHz, asynchronous to the core, 75 ps uncertainty | constrained as specified; its paths are in the setup and hold rows | full-06d211e-swap, flow c70562c | constrained as specified (eco-06d211e-swap, flow 4fb6bfe) |
-| Scan shift mode | 100 MHz | timed at SS, TT and FF (rows above); all eight chains shift at gate level | full-06d211e-swap and `make scan-shift` on its database, flow c70562c | timed at SS, TT and FF; the gate-level shift was not run on the ECO, which changes no scan connection (eco-06d211e-swap, flow 4fb6bfe) |
+| Scan shift mode | 100 MHz | timed at SS, TT and FF (rows above); all eight chains shift at gate level | full-06d211e-swap and `make scan-shift` on its database, flow c70562c | timed at SS, TT and FF; all eight chains shift at gate level (eco-06d211e-swap and `scripts/scan_shift.sh` on its database, flow 4fb6bfe) |
 | Port budgets | video 380 ps in and out, AHB-Lite 1.1 ns | applied as specified; port skew passes on every port register (37.9 ps) | full-06d211e-swap, flow c70562c | applied as specified; port skew passes (35.5 ps) (eco-06d211e-swap, flow 4fb6bfe) |
 | Clock slew | at most 60 ps at TT on register clock pins | passes; worst 16.6 ps at TT in the clock report, 29.1 ps in sign-off's figure | `make clock-report` on full-06d211e-swap's database, flow c70562c | passes; worst 29.9 ps in sign-off's figure (eco-06d211e-swap, flow 4fb6bfe) |
 | Outline | set at RTL freeze from 52% utilization | die 403.92 x 102.60 um (41,442.2 um2) | full-06d211e-swap (outline from freeze-d2800cb, d2800cb) | unchanged, kept by the [frozen] table (eco-06d211e-swap, flow 4fb6bfe) |
@@ -60,7 +60,8 @@ These pass in `full-06d211e-swap`, or in the project's own checks on the same da
 
 The kit-update ECO passes the same sign-off checks under the revised extraction rules, the frozen placement check
 and its own targets (no banned instance, every macro and pin in place, 99.88% of logic cells unmoved, SLVT 14.50%).
-The gate-level scan shift and the clock report were not run on its database.
+All eight chains shift at gate level on its database. The clock report, which extracts with the platform's rules,
+was not run on it.
 
 These are open, each with its figure and cause in `signoff/pending`, the closure record or the design review:
 
