@@ -613,7 +613,7 @@ module gain_engine #(
   logic [7:0] lv_stride;
   logic [7:0] lv_base0;
   logic [7:0] lv_base1;
-  logic [7:0] nx_stride;
+  logic       nx_stride_8;                   // the next level's stride is 8 words
   logic [7:0] nx_base0;
   logic [7:0] nx_base1;
   logic       lv_build;
@@ -638,7 +638,7 @@ module gain_engine #(
       lv_stride <= stride_of(entry_index);
       lv_base0 <= base_of(entry_index, 1'b0);
       lv_base1 <= base_of(entry_index, 1'b1);
-      nx_stride <= stride_of(entry_index + 2'd1);
+      nx_stride_8 <= stride_of(entry_index + 2'd1) == 8'd8;
       nx_base0 <= base_of(entry_index + 2'd1, 1'b0);
       nx_base1 <= base_of(entry_index + 2'd1, 1'b1);
       lv_build <= entry_index != 2'd2;
@@ -732,7 +732,7 @@ module gain_engine #(
       flag_offset <= far_offset + 8'(far_word);
       flag_odd_word <= far_word[0];
       flag_means_macro <= far_pair[0];
-      flag_means_addr <= (far_pair[0] ? nx_base1 : nx_base0) + (nx_stride == 8'd8 ? {2'b0, far_pair[3:1], 3'd0} : {3'b0, far_pair[3:1], 2'd0})
+      flag_means_addr <= (far_pair[0] ? nx_base1 : nx_base0) + (nx_stride_8 ? {2'b0, far_pair[3:1], 3'd0} : {3'b0, far_pair[3:1], 2'd0})
                          + 8'(far_word[3:1]);
     end
   end

@@ -84,7 +84,7 @@ PROOFS = [
                  "(in_levels && levels_end && {1'b0, level[0]} != 2'd3)"],
         "loose": [["step|shared_pair|shared_word|shared_offset|far_pair|far_word|far_offset", "in_levels"],
                   ["lv_cols|lv_rows|lv_last_word|lv_last_pair|lv_stride|lv_base0|lv_base1", "in_levels"],
-                  ["nx_stride|nx_base0|nx_base1|lv_build", "in_levels"]],
+                  ["nx_stride_8|nx_base0|nx_base1|lv_build", "in_levels"]],
         "invariants": PASS_FLAGS + ["level_pipe == 3'd0 || in_levels", "!launch || in_levels"],
         "expected": "equivalent",
         "depth": 2,
