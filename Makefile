@@ -47,19 +47,21 @@ SYNTH_SETTINGS = $(foreach name,MACRO_MASTERS SYNTH_HDL_FRONTEND CORNER ASAP7_US
 synth: $(FLOW_DIR)/1_synth.v
 
 $(FLOW_DIR)/1_synth.inputs: rtl-snapshot
-	$(STAMP) $@ $(VERILOG_FILES) flow/synth_names.tcl scripts/array_names.py $(SYNTH_SETTINGS)
+	$(STAMP) $@ $(VERILOG_FILES) flow/synth_names.tcl scripts/array_names.py flow/flop_names.tsv scripts/flop_names.py \
+	    $(SYNTH_SETTINGS)
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.inputs
 	rm -rf $(ORFS_RESULTS) $(ORFS_WORK)/logs $(ORFS_WORK)/reports $(ORFS_WORK)/objects
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
 	    NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(SYNTH_DONT_USE)" RTL_FILES="$(VERILOG_FILES)" \
 	    $(ORFS_RESULTS)/1_2_yosys.v
-	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	python3 scripts/flop_names.py flow/flop_names.tsv $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(RTL_ROOT)/commit $(FLOW_DIR)/1_synth.commit
 	cp $(ORFS_WORK)/reports/asap7/horehound/base/synth_stat.txt $(FLOW_DIR)/1_synth_stat.txt
 
 # Every flop of the synthesized netlist must have a namesake register bit in the RTL as the sign-off reads it, with
-# its fan-in, then the same check on a copy with engine.col_odd[0] and engine.col_odd[2] swapped, which must fail.
+# its fan-in, then the same check on a copy with engine.col_odd[0] and engine.col_odd[2] swapped, which must fail,
+# and the flop rename of synthesis with its counts off by one, which must fail too.
 NAMES_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,$(wildcard \
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) $(ADDITIONAL_LIBS)
 NAMES_CHECK = python3 scripts/check_register_names.py $(addprefix --liberty ,$(NAMES_LIBERTY))
@@ -75,6 +77,13 @@ check-names: $(FLOW_DIR)/1_synth.v
 	else \
 	    grep -E "outside|FAIL" $(FLOW_DIR)/logs/check_names_bad.log; \
 	    echo "check_register_names failed on two swapped names, as it must"; \
+	fi
+	sed -e 's/^8\t/9\t/' flow/flop_names.tsv > $(FLOW_DIR)/reports/flop_names_bad.tsv
+	if python3 scripts/flop_names.py $(FLOW_DIR)/reports/flop_names_bad.tsv $(ORFS_RESULTS)/1_2_yosys.v \
+	    $(FLOW_DIR)/reports/1_synth_bad_names.v; then \
+	    echo "flop_names passed a rule whose count is wrong"; exit 1; \
+	else \
+	    echo "flop_names failed on a rule whose count is wrong, as it must"; \
 	fi
 
 # Per-unit cell count of a hierarchical synthesis, for sizing TABLE_DEPTH.
