@@ -75,6 +75,22 @@ module gain_engine #(
     endcase
   endfunction
 
+  // Bits of a level's row address that are the same for every row: {mask, value}. Under a stride of 8 or 4 the low
+  // bits are those of base_of, and levels 1 and 2 have a fixed top bit. Their register bits hold a constant, for which
+  // synthesis keeps no flop, so the row address is read with these bits as constants (row_addr_read); from any
+  // register state the RTL and the netlist then give the same address.
+  function automatic logic [15:0] row_fixed(input logic [1:0] index, input logic macro);
+    logic [7:0] all_ones;
+    logic [7:0] any_one;
+    all_ones = 8'hff;
+    any_one = 8'h00;
+    for (int r = 0; r < 16; r++) begin
+      all_ones = all_ones & (base_of(index, macro) + 8'(r) * stride_of(index));
+      any_one = any_one | (base_of(index, macro) + 8'(r) * stride_of(index));
+    end
+    row_fixed = {~(all_ones ^ any_one), all_ones};
+  endfunction
+
   typedef enum logic [2:0] {
     PHASE_IDLE,
     PHASE_SETUP,
@@ -1047,6 +1063,7 @@ module gain_engine #(
   logic [4:0] next_weight [3];
   logic [7:0] row_addr_calc [3][2];
   logic [7:0] row_addr [3][2];
+  logic [7:0] row_addr_read [3][2];          // row_addr with the bits that row_fixed gives as constants
   logic       row_top [3];                   // macro of the upper row of the pair
   logic       row_single [3];
   logic [4:0] row_weight [3];
@@ -1166,28 +1183,38 @@ module gain_engine #(
   assign param_load = in_final && (sweep == SWEEP_INIT || (tile_go && sweep_col == tile_last));
 
   always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      for (int j = 0; j < 2; j++) begin
+        logic [15:0] fixed;
+        fixed = row_fixed(2'(k), 1'(j));
+        row_addr_read[k][j] = (row_addr[k][j] & ~fixed[15:8]) | fixed[7:0];
+      end
+    end
+  end
+
+  always_comb begin
     tile_preload = 3'd0;
     tile_load_second = 3'd0;
     tile_cl_read = 1'b0;
-    tile_cl_addr[0] = row_addr[0][0];
-    tile_cl_addr[1] = row_addr[0][1];
+    tile_cl_addr[0] = row_addr_read[0][0];
+    tile_cl_addr[1] = row_addr_read[0][1];
     if (in_final && sweep == SWEEP_PRELOAD) begin
       tile_preload[sweep_level] = 1'b1;
       tile_cl_read = 1'b1;
-      tile_cl_addr[0] = row_addr[sweep_level][0];
-      tile_cl_addr[1] = row_addr[sweep_level][1];
+      tile_cl_addr[0] = row_addr_read[sweep_level][0];
+      tile_cl_addr[1] = row_addr_read[sweep_level][1];
     end else if (tile_go) begin
       for (int k = 0; k < 3; k++) begin
         if (sweep_col == 6'(k) && col_three[k]) begin
           tile_load_second[k] = 1'b1;
           tile_cl_read = 1'b1;
-          tile_cl_addr[0] = row_addr[k][0] + 8'd1;
-          tile_cl_addr[1] = row_addr[k][1] + 8'd1;
+          tile_cl_addr[0] = row_addr_read[k][0] + 8'd1;
+          tile_cl_addr[1] = row_addr_read[k][1] + 8'd1;
         end else if (col_shift[k]) begin
           tile_load_second[k] = 1'b1;
           tile_cl_read = 1'b1;
-          tile_cl_addr[0] = row_addr[k][0] + 8'(col_read_word[k]);
-          tile_cl_addr[1] = row_addr[k][1] + 8'(col_read_word[k]);
+          tile_cl_addr[0] = row_addr_read[k][0] + 8'(col_read_word[k]);
+          tile_cl_addr[1] = row_addr_read[k][1] + 8'(col_read_word[k]);
         end
       end
     end
