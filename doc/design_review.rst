@@ -19,7 +19,8 @@ sign-off run of a routed database (run ``full-06d211e-noeco``). Rows R40 to R50 
 rebuild's flow changes (commits 06d8f61 to 5d97671), made on the changed scripts and on the rebuild's tree and grid
 databases before routing. Rows R51 to R57 come from a review of the ECO by flavor swaps and of the kit-update ECO's
 full route (commits c70562c and 858fc28), made on the scripts, the kit's LEF and Liberty files, the stage and trial
-logs and the sign-off reports of ``full-06d211e-swap``, with no tool run.
+logs and the sign-off reports of ``full-06d211e-swap``, with no tool run. Row R58 comes from the rtl check of that
+run and the trials that followed it (``runs/rtl_check_fix.rst``).
 
 Bench runs are named by their plusarg and are runs of the signoff bench unless stated otherwise. The last column
 gives the state at RTL freeze (commit d2800cb): "passes" means the run was made on that RTL and passed.
@@ -561,9 +562,10 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
      - The kit-update ECO now buffers with a global route in place, where the earlier ECO's rebuffering stopped on
        RSZ-0074, and the comment that recorded the hazard was removed.
      - minor
-     - Not yet made: keep the hazard in the comment. The run's repair added 3 slew and 10 hold buffers without it.
+     - The comment above the global route in ``flow/kit_eco.tcl`` keeps the hazard and says why the setup repair
+       does not buffer. The run's repair added 3 slew and 10 hold buffers without the error.
      - The kit-update ECO's log.
-     - open
+     - made (comment)
    * - R55
      - Relative paths in the stamps rebuild any older build from synthesis once. In this build the rewritten
        synthesis stamp was set back by hand.
@@ -588,3 +590,16 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
        ps.
      - Reading; sign-off's ``electrical`` check.
      - open
+   * - R58
+     - The rtl check left 16 registers unproved on every routed netlist. ``nx_stride`` and 13 bits of ``row_addr``
+       only ever hold constants, synthesis keeps no flop for them, and from a random state the RTL's free bits
+       reached ``flag_means_addr`` and the SRAM addresses ``cl_addr_q[0]`` and ``cl_addr_q[1][7]``. The
+       ``cl_addr_q`` flops also took the names of the ports they drive.
+     - serious
+     - Two RTL changes after freeze, for the failing check: the next level's stride is registered as the one-bit
+       comparison that was read (45f0690), and the row address is read with its fixed bits as constants, which
+       ``row_fixed`` derives from ``base_of`` and ``stride_of`` (532f9f5). Synthesis renames the 16 ``cl_addr_q``
+       flops after the array (da3bfb9, ``flow/flop_names.tsv``), with a count check seen to fail once.
+     - ``signoff run --only rtl`` on the placed netlist of 532f9f5: every register, output and macro input proved,
+       nine points on random runs; bench, coverage and ``make check-names`` pass on it, and mutants on 45f0690.
+     - fixed (532f9f5); the routed rebuild is in ``runs/closure_rebuild.rst``

@@ -108,7 +108,10 @@ foreach inst [$block getInsts] {
 # INCREMENTAL GLOBAL ROUTE
 # The design is routed globally before the edits, and the router follows every net that they touch. In the frozen
 # design's ECO, a flavor swap by repair_timing with no global route in place crashed the session (segmentation
-# fault in the global router's callback on the swapped cell's nets).
+# fault in the global router's callback on the swapped cell's nets). The other hazard stands: in the frozen design's
+# post-route ECO of 03828fa, rebuffering with a global route in place stopped its setup repair with RSZ-0074. This
+# script's setup repair therefore swaps, sizes and swaps pins only (-skip_buffering below); only repair_design and
+# the hold repair add buffers here, and the run of kit-eco-06d211e-swap added 3 and 10 without that error.
 source flow/route_layers.tcl
 global_route
 global_route -start_incremental
