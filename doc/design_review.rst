@@ -552,12 +552,14 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
        follow in vain.
      - serious
      - The routed ECO is extracted with the revised rules, timed and repaired by flavor swaps in place before its GDS
-       (``flow/kit_eco_swap.tcl``, 4fb6bfe). The missing congestion report and the useless retry after a full
-       route's DRT-1231 are not yet made.
+       (``flow/kit_eco_swap.tcl``, 4fb6bfe). ``scripts/eco_route.sh`` now stops at the first DRT-1231 of a session
+       that routed every net again, with no second session, and was seen to do so with a stand-in router that
+       fails with DRT-1231. The congestion report is not yet made: the incremental global route's report file and
+       its log excerpt in ``kit_eco_global_route.rpt`` came out empty in ``kit-eco-06d211e-swap``.
      - ``kit-eco-06d211e-swap``: the route converged (0 markers), hold had fallen from +3.0 to +1.8 ps at FF and
        one swap took it to +3.6 ps; sign-off run ``eco-06d211e-swap`` passes setup (+19.8 ps), hold (+3.6 ps), clock
        slew and port skew.
-     - closed for timing; the report and retry items stay open
+     - closed for timing and the retry; the report item stays open
    * - R54
      - The kit-update ECO now buffers with a global route in place, where the earlier ECO's rebuffering stopped on
        RSZ-0074, and the comment that recorded the hazard was removed.

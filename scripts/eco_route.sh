@@ -53,6 +53,13 @@ while true; do
         echo "eco_route.sh: the route failed on something other than DRT-1231" >&2
         exit 1
     fi
+    # A session that routed every net again (ECO_ROUTE_REWIRE=1) had no old wire left to clear, so clearing the
+    # pin's nets cannot help and a second full route would fail the same way.
+    if [ "${ECO_ROUTE_REWIRE:-0}" = 1 ]; then
+        grep -F 'DRT-1231' "$log" >&2
+        echo "eco_route.sh: DRT-1231 in a session that routed every net again; not repeated" >&2
+        exit 1
+    fi
     pins=$(grep -F '[ERROR DRT-1231]' "$log" | sed -n 's/^.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*$/\1/p')
     if [ -z "$pins" ]; then
         grep -F 'DRT-1231' "$log" >&2

@@ -77,7 +77,7 @@ DIVIDER_LOOSE = [["statistics\\.(divide_busy_q|divide_part_q|divide_step_q)", "d
 PROOFS = [
     {
         "name": "level_end",
-        "mutant": "rtl/gain_engine.sv:143, level[1] stuck at 0 in 'level != 2'd3'",
+        "mutant": "rtl/gain_engine.sv:159, level[1] stuck at 0 in 'level != 2'd3'",
         "top": "gain_engine",
         "files": ["rtl/clock_gate.sv", "rtl/power_law.sv", "rtl/gain_engine.sv"],
         "edit": ["rtl/gain_engine.sv", "(in_levels && levels_end && level != 2'd3)",
