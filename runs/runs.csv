@@ -42,3 +42,6 @@ full-06d211e-swap,horehound 06d211e 87554 cells,upright walls (frozen outline) w
 kit-eco-06d211e-swap,horehound 06d211e 87544 synthesized cells,upright walls (frozen outline) with TA0 R180,kit-update ECO on closure-06d211e-r4-swap: 132 banned cells replaced; 3 slew and 10 hold buffers; every net routed again along the ECO's global route (7 passes to 0 markers; 2 h 32 min; 37.5 GB); one hold swap after extraction with the revised rules; fill and GDS,19.8,0,3.6,0,0,14206,,kit_eco.rst
 eco-06d211e-swap,horehound 06d211e 87544 synthesized cells,upright walls (frozen outline) with TA0 R180,sign-off run of kit-eco-06d211e-swap with the revised extraction rules (SIGNOFF FAIL: rtl on the same 16 registers and the record check; 28 checks pass; ECO targets pass),19.8,0,3.6,0,0,14206,,kit_eco.rst
 eco-06d211e-swap-record,horehound 06d211e 87544 synthesized cells,upright walls (frozen outline) with TA0 R180,sign-off run of kit-eco-06d211e-swap repeated with --record after the ECO's rtl pending row was added (SIGNOFF OPEN: rtl open; 28 checks pass),19.8,0,3.6,0,0,14206,,kit_eco.rst
+rtl-45f0690,horehound 45f0690 87510 cells,upright walls (frozen outline) with TA0 R180,synthesis with the cl_addr_q flops renamed (flow da3bfb9) to the scan stage; sign-off rtl on the scan database (9 of 14812 registers unmatched; equiv passes),,,,,,,,rtl_check_fix.rst
+rtl-keep-level,horehound 45f0690 87722 cells,upright walls (frozen outline) with TA0 R180,trial (not committed): keep attribute on the engine's lv_* and nx_* flops; sign-off rtl on the floorplan database (the same 9 registers),,,,,,,,rtl_check_fix.rst
+rtl-532f9f5,horehound 532f9f5 87706 cells,upright walls (frozen outline) with TA0 R180,synthesis and floorplan of the closure rebuild; sign-off rtl (every register proved; 9 points on random runs; only the stale pending row failed),,,,,,,,rtl_check_fix.rst
