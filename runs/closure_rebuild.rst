@@ -631,17 +631,133 @@ The TS0 write-data path of ``full-06d211e-r3`` (-46.0 ps) is no longer the worst
                                            0.3425   data required time
                                            0.0030   slack (MET)
 
+Rebuild of RTL 532f9f5 (``closure-532f9f5``)
+=============================================
+
+The two engine changes for the rtl check (45f0690 and 532f9f5, ``runs/rtl_check_fix.rst``) and the rename of the
+``cl_addr_q`` flops (da3bfb9) change the netlist, so the frozen design was built again from synthesis with the flow
+of commit e451c83, whose stage scripts and settings are those of ``closure-06d211e-r4-swap``. Synthesis, floorplan
+and the stages to global route ran at 8 threads, the detailed route and the post-route ECO at 12, in
+``build/flow_r8``. Nothing else heavy ran beside the detailed route.
+
+Synthesis gave 87,706 cells (87,696 in sign-off's count) and 14,320 flops, against 87,554 and 14,320 on RTL 06d211e.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Stage (flow reports)
+     - ``closure-06d211e-r4``
+     - ``closure-532f9f5``
+     - note
+   * - after the tree (``cts.rpt``), setup / hold
+     - +4.7 / -46.0 ps
+     - +19.6 / -46.1 ps
+     - hold before its repair
+   * - global route before repair (``grt_before_repair.rpt``)
+     - -88.3 / -95.9 ps
+     - -56.6 / -45.2 ps
+     -
+   * - global route after repair (``grt.rpt``)
+     - -8.4 / +14.8 ps
+     - +1.8 / +2.2 ps
+     - overflow 0 in both
+   * - detailed route
+     - 2 h 18 min, 37.4 GB
+     - 1 h 39 min, 37.6 GB
+     - 0 markers after the last pass
+   * - extraction after the route
+     -
+     - +25.5 / -6.3 ps
+     - ``flow/eco.tcl``
+   * - post-route ECO (flavor swaps)
+     - 9 faster, 38 slower
+     - 4 faster, 11 slower
+     - no new cell, no net routed again
+   * - after the ECO
+     - +52.0 / +3.0 ps
+     - +53.5 / +0.9 ps
+     - 4 min 56 s, 5.2 GB
+
+The ECO's hold swaps moved launching registers from LVT to RVT; the worst was
+``input_stage.beat_data[91]``, which took ``luma.pixel[1].component_q[2][11]`` from -6.3 to +0.9 ps at FF.
+
+Whole sign-off run (``full-532f9f5``)
+--------------------------------------
+
+``signoff run signoff/horehound.toml -D flow=build/flow_r8 --record -j 10`` took 33 min 19 s with an 11.3 GB peak::
+
+    PASS  slack        36 of 36 items passed, 1334 s
+    PASS  rtl          7 of 7 items passed, 1520 s
+    ...
+    SIGNOFF PASS horehound: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +53.5 ps at SS in mode func (+518.6 ps in mode shift), hold +0.9 ps at FF in both modes (+3.5 ps at SS),
+clock slew 38.6 ps at TT, port skew 28.5 ps (limit 47.2 ps), static drop 2.10% on VDD and 1.89% on VSS, power
+81.6 mW at TT on the workload, 107,482 placed cells with 14,189.5 um2 of cell area. The rtl check proves every
+register, output, clock, reset and macro input of the final netlist; nine of 44,914 compare points rest on its
+random runs. Mutants: 86.7% of the draw and 95% of the control draw caught, the same survivors (3, 17, 21, 23 and
+control 95).
+
+Own checks on the same database (``FLOW_DIR=build/flow_r8``): ``make scan-shift`` passes on all eight chains
+(119 s) and fails on its two broken copies; ``make kit-margin`` leaves +29.9 ps of setup at SS with M2 to M7
+capacitance raised 12% (+53.5 ps without) and +1.4 ps of hold at FF; ``make check-floorplan``,
+``check-pin-order`` and ``check-vt`` pass (SLVT 21.94% of the synthesized cells, 14.93% of the final netlist).
+
+``make clock-report`` at SS on the final extraction::
+
+    group                                  pins      min     mean      max   spread max slew
+    clk SRAM macros                          10    374.6    380.9    384.0      9.3     24.0
+    clk gated engine.engine_gate           5313    321.8    332.0    360.4     38.6     16.1
+    clk gated registers.active_gate         145    386.5    387.4    388.4      2.0     13.8
+    clk registers                          2680    368.4    383.7    406.4     38.0     16.7
+    hclk registers                          105     62.7     63.6     64.5      1.7     14.1
+
+The worst clock pin slew is 16.5 ps at TT in this report. The engine's gated branch arrives 51.7 ps before the
+ungated registers on average at SS, against 31 ps on ``closure-06d211e-r4`` and the 30 ps that the closure asked for
+(design review R42): the tree's balancing left five branches early at its last round. It breaks no sign-off limit
+(port skew and hold pass), and it is left as it is for this design.
+
+Worst paths of ``full-532f9f5``
+-------------------------------
+
+Setup at SS, mode func (sign-off's ``timing/func/SS/setup.rpt``, times in ns), a luma stage register into the LB0
+address through the hold buffers of its scan input::
+
+    Startpoint: luma.side[7].stage_q[26]$_DFF_P_
+    Endpoint: LB0.ram (rising edge-triggered flip-flop clocked by clk)
+                        0.0111    0.0004    0.5174 ^ luma.side[7].stage_q[26]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+         2    1.8666    0.0368    0.0666    0.5840 ^ luma.side[7].stage_q[26]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+         1    0.5936    0.0103    0.0261    0.6101 ^ hold25869/Y (BUFx2_ASAP7_75t_L)
+         ...
+        18   16.1336    0.1755    0.0854    0.9861 ^ _097340_/Y (OR3x1_ASAP7_75t_SL)
+         ...
+         1    5.2242    0.0359    0.0717    1.2553 v hold8498/Y (BUFx2_ASAP7_75t_R)
+                        0.0269    0.0006    1.2559 v LB0.ram/addr_in[2] (fakeram_256x128)
+                        0.0266    0.0025    1.3791 ^ LB0.ram/clk (fakeram_256x128)
+                                 -0.0500    1.3093   library setup time
+                                            0.0535   slack (MET)
+
+Hold at FF, mode func (``timing/func/FF/hold.rpt``), the path that the ECO's first hold swap repaired::
+
+    Startpoint: input_stage.beat_data[91]$_DFF_P_
+    Endpoint: luma.pixel[1].component_q[2][11]$_DFF_P_
+                        0.0089    0.0012    0.2691 ^ input_stage.beat_data[91]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+         2    1.4073    0.0171    0.0371    0.3062 ^ input_stage.beat_data[91]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+         2    9.9356    0.0579    0.0238    0.3299 v _098495_/Y (INVx1_ASAP7_75t_R)
+                        0.0615    0.0074    0.3373 v luma.pixel[1].component_q[2][11]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                        0.0157    0.0029    0.3454 ^ luma.pixel[1].component_q[2][11]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                  0.0080    0.3534   clock uncertainty
+                                 -0.0188    0.3346   clock reconvergence pessimism
+                                            0.0009   slack (MET)
+
 Next
 ====
 
-* The rtl check: keep the ``nx_stride`` bits apart in synthesis and name the ``cl_addr_q`` flops after the array,
-  which needs a rebuild from synthesis and two detailed routes (the frozen design and the kit-update ECO).
+* The kit-update ECO again on the rebuilt frozen design (``runs/kit_eco.rst``).
 * ``make signoff`` from a clean checkout as one target, with ``--release`` on both configurations, for release 1.0.
-* Setup margin before routing for the kit update: repair setup at global route to +40 ps or more, since extraction
-  read this route 38 ps worse than the estimate and the kit update costs another 30 ps.
-* Balance the gated branches on the global route's estimate, and give the leaves that are not cut the same extra
-  stage, or cut fewer leaves, so that the ungated spread returns to the last route's.
-* A hold margin of its own for scan inputs, which now hold most of the 18,878 hold buffers.
+* Balance the engine's gated branch within 30 ps of the ungated registers at SS (R42).
+* A hold margin of its own for scan inputs, which hold most of the 18,658 hold buffers.
 
 Worst paths of ``full-06d211e-r3``
 ----------------------------------

@@ -35,7 +35,7 @@ closure-06d211e-r3-route,horehound 06d211e 87554 cells,upright walls (frozen out
 closure-06d211e-r3-eco,horehound 06d211e 87554 cells,upright walls (frozen outline) with TA0 R180,ECO on closure-06d211e-r3-route: setup +0.4 ps and hold +3.1 ps after repair; detailed route stopped twice by DRT-1231,0.4,,3.1,,,,,closure_rebuild.rst
 full-06d211e-r3,horehound 06d211e 87544 cells,upright walls (frozen outline) with TA0 R180,whole sign-off run in both modes on the filled closure-06d211e-r3-route without the ECO (SIGNOFF FAIL: setup and hold open),-46.0,-185.6,-1.5,0,0,14200,,closure_rebuild.rst
 rtl-06d211e-dpl,horehound 06d211e 87554 cells,upright walls (frozen outline) with TA0 R180,sign-off rtl on the placed database of the rebuild (16 registers differ); a [[retimed]] trial of the 16 that the check refused (no random cycle moves them),,,,,,,,rtl_naming.rst
-closure-06d211e-r4-route,horehound 06d211e 87554 cells,upright walls (frozen outline) with TA0 R180,rebuild of closure-06d211e-r3 on a new machine from flow 78b4563: global route (-8.4 ps, hold 14.8 ps) and detailed route (5 passes) repeated exactly; extracted timing before the ECO,-46.0,,-1.5,0,0,,,closure_rebuild.rst
+closure-06d211e-r4-route,horehound 06d211e 87554 cells,upright walls (frozen outline) with TA0 R180,"rebuild of closure-06d211e-r3 on a new machine from flow 78b4563: global route (-8.4 ps, hold 14.8 ps) and detailed route (5 passes) repeated exactly; extracted timing before the ECO",-46.0,,-1.5,0,0,,,closure_rebuild.rst
 closure-06d211e-r4-eco,horehound 06d211e 87554 cells,upright walls (frozen outline) with TA0 R180,ECO on closure-06d211e-r4-route with a 50 ps setup margin: 20 flavor swaps and 3 resizes (setup +52.0 ps on extraction and estimates) and 25 hold buffers (+3.1 ps); route stopped by DRT-1231 in its first session and on another untouched pin in the third pass of its second (749 then 1876 markers); not completed,52.0,0,3.1,,,,,closure_rebuild.rst
 closure-06d211e-r4-swap,horehound 06d211e 87554 cells,upright walls (frozen outline) with TA0 R180,ECO by flavor swaps in place on closure-06d211e-r4-route (9 faster for setup and 38 slower for hold; no new cell and no net rerouted); fill and GDS,52.0,0,3.0,0,0,,,closure_rebuild.rst
 full-06d211e-swap,horehound 06d211e 87554 cells,upright walls (frozen outline) with TA0 R180,whole sign-off run on closure-06d211e-r4-swap (SIGNOFF FAIL: rtl open; slack failed only on its two stale pending rows; setup and hold met),52.0,0,3.0,0,0,,,closure_rebuild.rst
@@ -45,3 +45,5 @@ eco-06d211e-swap-record,horehound 06d211e 87544 synthesized cells,upright walls 
 rtl-45f0690,horehound 45f0690 87510 cells,upright walls (frozen outline) with TA0 R180,synthesis with the cl_addr_q flops renamed (flow da3bfb9) to the scan stage; sign-off rtl on the scan database (9 of 14812 registers unmatched; equiv passes),,,,,,,,rtl_check_fix.rst
 rtl-keep-level,horehound 45f0690 87722 cells,upright walls (frozen outline) with TA0 R180,trial (not committed): keep attribute on the engine's lv_* and nx_* flops; sign-off rtl on the floorplan database (the same 9 registers),,,,,,,,rtl_check_fix.rst
 rtl-532f9f5,horehound 532f9f5 87706 cells,upright walls (frozen outline) with TA0 R180,synthesis and floorplan of the closure rebuild; sign-off rtl (every register proved; 9 points on random runs; only the stale pending row failed),,,,,,,,rtl_check_fix.rst
+closure-532f9f5,horehound 532f9f5 87706 synthesized cells,upright walls (frozen outline) with TA0 R180,rebuild from synthesis (flow e451c83): global route overflow 0 at +1.8/+2.2 ps; detailed route 1 h 39 min at 12 threads (37.6 GB) to 0 markers; post-route ECO by 4 faster and 11 slower flavor swaps in place; fill and GDS,53.5,0,0.9,0,0,14189.5,56.8,closure_rebuild.rst
+full-532f9f5,horehound 532f9f5 87706 synthesized cells,upright walls (frozen outline) with TA0 R180,whole sign-off run of closure-532f9f5 with --record (SIGNOFF PASS; 28 checks pass; 33 min 19 s at -j 10),53.5,0,0.9,0,0,14189.5,56.8,closure_rebuild.rst
