@@ -461,7 +461,8 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
        works on the placement estimate. Whether the routed offsets stay within 30 ps is read from the routed clock
        report.
      - ``make clock-report`` at SS on the routed database.
-     - open (``full-06d211e-r3``: the engine's branch 31 ps early at SS, against 65 ps before)
+     - open (``full-06d211e-r3``: the engine's branch 31 ps early at SS, against 65 ps before; ``full-532f9f5``:
+       51.7 ps early at SS on the mean, 332.0 against 383.7 ps, with no sign-off limit broken)
    * - R43
      - The SRAM clock buffers copied the master of the leaf buffer beside them, which after the cut could be a
        BUFx4 driving a 25 fF pin. The TT slew margin from the estimate to extraction was about 1.4 on the old tree.

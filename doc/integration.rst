@@ -14,7 +14,10 @@ Databases
 Two databases are handed off. The frozen design is the database that make builds from the repository's RTL and
 scripts. The kit-update ECO is a script that works on the frozen final database with the revised kit. The ECO must
 keep the outline, the macros and the pins, and it is timed with the same constraints, so the outline, pin order,
-clocks and port budgets below apply to both. Its figures come from its own sign-off run, ``eco-06d211e-swap``.
+clocks and port budgets below apply to both. The frozen design was rebuilt from synthesis on RTL 532f9f5, after two
+engine changes for the rtl check; the ECO figures in these notes are still those of the ECO of the earlier frozen
+database (RTL 06d211e, sign-off run ``eco-06d211e-swap``), and the ECO of the rebuilt design is recorded in the
+kit-update record under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -24,33 +27,31 @@ clocks and port budgets below apply to both. Its figures come from its own sign-
      - Content
      - State
    * - Frozen design
-     - RTL of commit 06d211e, placed and routed by the closure rebuild with the flow of commit 78b4563 (run
-       ``closure-06d211e-r4-route``). The post-route ECO of flow commit c70562c then swapped threshold-voltage
-       flavors in place, which kept every wire, and the database was filled and streamed (run
-       ``closure-06d211e-r4-swap``).
-     - SIGNOFF FAIL in run ``full-06d211e-swap``, with 26 checks passing, so not signed off. Setup and hold are met
-       in both modes. The slack check failed only on two pending rows under which nothing failed any more, and
-       they have since been removed. The rtl check is open on 16 registers.
+     - RTL of commit 532f9f5, synthesized, placed and routed with the flow of commit e451c83, then repaired by
+       the post-route ECO, which swaps threshold-voltage flavors in place and keeps every wire, filled and streamed
+       (run ``closure-532f9f5``).
+     - SIGNOFF PASS in run ``full-532f9f5``: every check passes, the rtl check included.
    * - Kit-update ECO
-     - The frozen database with its 132 banned instances replaced and timing repaired under the revised RC, every
-       net routed again along the ECO's global route, then extracted with the revised rules and repaired by flavor
-       swaps in place (run ``kit-eco-06d211e-swap``, flow commit 4fb6bfe)
+     - The earlier frozen database (RTL 06d211e, run ``closure-06d211e-r4-swap``) with its 132 banned instances
+       replaced and timing repaired under the revised RC, every net routed again along the ECO's global route, then
+       extracted with the revised rules and repaired by flavor swaps in place (run ``kit-eco-06d211e-swap``, flow
+       commit 4fb6bfe)
      - SIGNOFF FAIL in run ``eco-06d211e-swap``, with 28 checks passing, so not signed off. Setup and hold are met
-       in both modes. The rtl check fails on the same 16 registers as the frozen design, and the record check asked
-       for a recorded run, which is being made.
+       in both modes. The rtl check fails on 16 registers of that netlist, and the recorded rerun
+       (``eco-06d211e-swap-record``) ended SIGNOFF OPEN with only the rtl check open. The RTL now differs from that
+       netlist's, so the ECO has to be made again on the rebuilt frozen design.
 
-The frozen design's views carry no timing miss. The rtl check compares the final netlist with the RTL and reports 16
-of 14,819 registers as different, nine because synthesis named them after the engine's output ports and seven
-because it merged equal bits, so that the check finds no partner for them. In the same run the final netlist is
-proved equal to the synthesized netlist on every register, output and macro input. The ECO keeps the frozen
-synthesis, so its rtl check in run ``eco-06d211e-swap`` reports the same 16 registers, while its final netlist is
-again proved equal to the synthesized one. Every open item stands in ``signoff/pending`` with its figure.
+The frozen design's views carry no timing miss, and its final netlist is proved equal to the RTL and to the
+synthesized netlist on every register, output and macro input (nine of the rtl check's 44,914 compare points rest on
+its random runs). The ECO's 16 unproved registers came from constant register bits that synthesis removed and from
+flop names; the rebuilt design no longer has them (record ``runs/rtl_check_fix.rst``). Every open item stands in
+``signoff/pending`` with its figure.
 
 Outline
 =======
 
 The outline was set at RTL freeze (commit d2800cb), from 52% utilization of the core by the standard cells with scan
-and the macros, and stays fixed for both databases. The figures below were read in run ``full-06d211e-swap``.
+and the macros, and stays fixed for both databases. The figures below were read in run ``full-532f9f5``.
 
 .. list-table::
    :header-rows: 1
@@ -213,8 +214,9 @@ mean as each budget's reference pin. Every port is driven by a ``BUFx2_ASAP7_75t
 Timing results
 --------------
 
-The frozen design's figures are from run ``full-06d211e-swap``, extracted with the installed kit's rules. The ECO's
-are from run ``eco-06d211e-swap``, whose three extraction corners take the revised rules. Slack is the worst over both
+The frozen design's figures are from run ``full-532f9f5``, extracted with the installed kit's rules. The ECO's
+are from run ``eco-06d211e-swap`` on the earlier frozen database, whose three extraction corners take the revised
+rules. Slack is the worst over both
 modes unless a mode is named.
 
 .. list-table::
@@ -225,41 +227,42 @@ modes unless a mode is named.
      - Frozen design
      - Kit-update ECO
    * - Setup at SS, mode func (0 or more)
-     - +52.0 ps
+     - +53.5 ps
      - +19.8 ps
    * - Setup at SS, mode shift (0 or more)
-     - +555.1 ps
+     - +518.6 ps
      - +532.5 ps
    * - Hold at FF (0 or more)
-     - +3.0 ps
+     - +0.9 ps
      - +3.6 ps
    * - Hold at SS (0 or more)
-     - +19.8 ps
+     - +3.5 ps
      - +22.2 ps
    * - Port skew at SS on ``clk`` (47.2 ps)
-     - 37.9 ps, no port register of 207 over
+     - 28.5 ps, no port register of 207 over
      - 35.5 ps, no port register of 207 over
    * - Port skew at SS on ``hclk`` (125 ps)
      - 2.5 ps, no port register of 85 over
      - 2.5 ps, no port register of 85 over
    * - Clock-pin slew at TT (60 ps)
-     - 29.1 ps
+     - 38.6 ps
      - 29.9 ps
    * - Slew at SS (320 ps)
-     - 282.3 ps
+     - 302.2 ps
      - 301.9 ps
 
-On the frozen design the worst setup path runs from ``statistics.s2_select[5]`` to ``statistics.s3_dy0[15]``, and the
-worst hold path is a scan hop from ``engine.ts_wdata[73]`` into the scan input of ``statistics.mean_l_q[0]``. On the
-ECO the worst setup path runs from ``engine.in_levels`` to ``engine.cl_wdata1[0]``, and the worst hold path at FF from
-``input_stage.beat_x_q[6]`` to the data input of ``luma.side[0].stage_q[8]``. None of them touches an SRAM. Any path
-that does is timed on the typical-only fakeram views, so its slack is an estimate.
+On the frozen design the worst setup path runs from ``luma.side[7].stage_q[26]`` to the address input
+``addr_in[2]`` of the LB0 macro, and the worst hold path at FF from ``input_stage.beat_data[91]`` to the data input
+of ``luma.pixel[1].component_q[2][11]``. The setup path ends at an SRAM and is timed on the typical-only fakeram
+view, so its slack is an estimate. On the ECO the worst setup path runs from ``engine.in_levels`` to
+``engine.cl_wdata1[0]``, and the worst hold path at FF from ``input_stage.beat_x_q[6]`` to the data input of
+``luma.side[0].stage_q[8]``.
 
 Insertion delay
 ---------------
 
 The chip's clock tree must allow for the block's insertion delay. ``make clock-report`` on the frozen design's final
-database (run ``full-06d211e-swap``) gave the ranges below. The Liberty views carry the block's insertion delay on
+database (run ``full-532f9f5``) gave the ranges below. The Liberty views carry the block's insertion delay on
 their clock-tree-path arcs.
 
 .. list-table::
@@ -271,29 +274,29 @@ their clock-tree-path arcs.
      - TT (ps)
      - FF (ps)
    * - ``clk``, ungated registers (2,680)
-     - 361.9 to 400.7
-     - 270.7 to 299.0
-     - 219.0 to 241.6
+     - 368.4 to 406.4
+     - 275.4 to 303.1
+     - 222.8 to 244.8
    * - ``clk``, ``engine.engine_gate`` (5,313)
-     - 335.7 to 373.2
-     - 245.0 to 272.8
-     - 194.5 to 216.3
+     - 321.8 to 360.4
+     - 234.5 to 262.8
+     - 186.0 to 208.4
    * - ``clk``, SRAM clock pins (10)
-     - 369.7 to 382.9
-     - 275.7 to 285.0
-     - 222.3 to 229.7
+     - 374.6 to 384.0
+     - 279.2 to 285.9
+     - 225.2 to 230.6
    * - ``clk``, every clock pin
-     - 312.9 to 430.6
-     - 229.2 to 317.0
-     - 182.6 to 253.3
+     - 321.8 to 418.1
+     - 234.5 to 307.8
+     - 186.0 to 246.0
    * - ``hclk`` (105)
-     - 62.5 to 64.7
-     - 45.4 to 47.0
-     - 35.9 to 37.2
+     - 62.7 to 64.5
+     - 45.6 to 46.9
+     - 36.0 to 37.1
 
-The same report reads a worst clock-pin slew of 16.6 ps at TT (at an SRAM clock pin), while sign-off's clock check
-reads 29.1 ps at a register of the delay line. Sign-off's mean arrival on ``clk``, from which the port-skew check
-counts, is 471.2 ps at SS, 356.4 ps at TT and 293.5 ps at FF, and on ``hclk`` 75.9 ps at SS. These are higher than the
+The same report reads a worst clock-pin slew of 16.5 ps at TT (at an SRAM clock pin), while sign-off's clock check
+reads 38.6 ps at a register of the delay line. Sign-off's mean arrival on ``clk``, from which the port-skew check
+counts, is 467.5 ps at SS, 354.7 ps at TT and 292.4 ps at FF, and on ``hclk`` 74.9 ps at SS. These are higher than the
 clock report's ranges, and the difference has not been traced.
 
 The kit-update ECO routes every net again, clock nets included, so its insertion delays differ from these.
@@ -314,7 +317,7 @@ Resets and scan
   first edge after release is served.
 * ``scan_en`` is 0 in functional operation and 1 in scan shift, where both clocks run at 100 MHz. Scan has eight
   chains of 1,788 flops, and ``make scan-shift`` shifts through all of them on the frozen design's final database
-  (run ``full-06d211e-swap``). Chain 0 starts on ``hclk`` registers and the others on ``clk`` registers, and every
+  (run ``full-532f9f5``). Chain 0 starts on ``hclk`` registers and the others on ``clk`` registers, and every
   chain ends on a ``clk`` register. The same shift script passed on the ECO's database of run ``kit-eco-06d211e-swap``
   (``scripts/scan_shift.sh`` on ``build/flow_kiteco/swap/final.odb``, 153 s), and its shift mode is timed in sign-off
   run ``eco-06d211e-swap``.
@@ -326,7 +329,7 @@ The supply pins are the block's M9 straps, VDD and VSS, which run north to south
 reach both the north and the south edge. Each strap is 1.2 um wide, and each net has one every 10.8 um. The first VSS
 strap spans x = 2.48 to 3.68 um and the first VDD strap x = 4.88 to 6.08 um, 38 VSS and 37 VDD straps in all. These
 figures are from the LEF that ``make handoff`` wrote on the frozen design's final database (run
-``full-06d211e-swap``).
+``full-532f9f5``), which is byte for byte the LEF of the earlier frozen database.
 
 * Inside the frozen database, the M1 rails with M2 followpins are fed by M5 straps and an M6 mesh, with a VDD and VSS
   pair every 5.4 um. The M9 straps reach down to the M6 mesh through stacks four cuts wide.
@@ -342,13 +345,13 @@ figures are from the LEF that ``make handoff`` wrote on the frozen design's fina
      - Frozen design
      - Kit-update ECO
    * - Power, TT, mode func, workload
-     - 81.7 mW (estimate)
+     - 81.6 mW (estimate)
      - 82.1 mW (estimate)
    * - Macros
      - 55.9 mW (estimate)
      - 55.9 mW (estimate)
    * - Clock network
-     - 10.7 mW
+     - 10.6 mW
      - 10.9 mW
    * - Sequential cells
      - 9.0 mW
@@ -363,20 +366,21 @@ figures are from the LEF that ``make handoff`` wrote on the frozen design's fina
      - 1.89% (13.3 mV) at GG1
      - 1.89% (13.3 mV) at GG1
    * - Worst standard-cell drop, VDD and VSS
-     - 6.5 mV (0.93%) and 8.5 mV (1.22%)
+     - 5.8 mV (0.82%) and 6.0 mV (0.86%)
      - 6.6 mV (0.95%) and 8.6 mV (1.22%)
 
-The frozen design's figures are from run ``full-06d211e-swap`` and the ECO's from run ``eco-06d211e-swap``, on the
-same workload. The worst standard-cell drops are read from the voltage at every supply pin that each run wrote (the
-VSS worst is at the clock buffer of GG1 in both). The workload is the testbench's sustained run (test=workload), which
+The frozen design's figures are from run ``full-532f9f5`` and the ECO's from run ``eco-06d211e-swap``, on the
+same workload. The worst standard-cell drops are read from the voltage at every supply pin that each run wrote,
+macros aside (the VSS worst is at a clock buffer in each: a statistics gate's branch in the frozen design, the clock
+buffer of GG1 in the ECO). The workload is the testbench's sustained run (test=workload), which
 streams two 3840x64 frames and one line of a third, back to back at the minimum vertical blanking, with ``clk`` at
 0.943 ns and ``hclk`` at 2.5 ns. It lasts 250,954 core cycles (236.7 us), and its activity annotated every pin of the
 netlist. The activity comes from a simulation without cell delays, so glitch power is left out.
 
-Of the frozen design's total, 55.7 mW comes from the Liberty views of the standard cells and of the fakeram macros
-(46.0 mW internal, 8.1 mW switching and 1.5 mW leakage). In the ECO's total the same views give 56.1 mW (46.0 mW
+Of the frozen design's total, 55.6 mW comes from the Liberty views of the standard cells and of the fakeram macros
+(45.9 mW internal, 8.2 mW switching and 1.5 mW leakage). In the ECO's total the same views give 56.1 mW (46.0 mW
 internal, 8.5 mW switching and 1.5 mW leakage), with 95.5 pF of wire capacitance under the revised rules against the
-frozen design's 85.2 pF. The other 26.0 mW is the specification's power for the ten macros, 3 mW for each 256-word and
+earlier frozen design's 85.2 pF (85.9 pF in the rebuilt one). The other 26.0 mW is the specification's power for the ten macros, 3 mW for each 256-word and
 1 mW for each 64-word macro. The macros' power therefore rests on typical-only fakeram views and a stated figure, so
 the power and the drop are estimates. The drop is static, with the block fed over its M9 pin shapes. As a single level,
 the block takes the whole 3% itself.
@@ -420,7 +424,7 @@ Each of the 46 sequential cells has a twin in another flavor, and each of the 80
 legal cells, checked on its truth table.
 
 The added capacitance falls mainly on the long west-to-east nets. ``make kit-margin`` on the frozen design's final
-database (run ``full-06d211e-swap``) measured it on extraction of the routed database, before the kit-update ECO.
+database (run ``full-532f9f5``) measured it on extraction of the routed database, before the kit-update ECO.
 The project's kit-update margin asks for at least +15 ps of setup at SS under the raised capacitance.
 
 .. list-table::
@@ -431,11 +435,11 @@ The project's kit-update margin asks for at least +15 ps of setup at SS under th
      - Installed kit
      - M2 to M7 capacitance raised 12%
    * - Setup at SS
-     - +52.0 ps
-     - +21.0 ps
+     - +53.5 ps
+     - +29.9 ps
    * - Hold at FF
-     - +3.0 ps
-     - +1.7 ps
+     - +0.9 ps
+     - +1.4 ps
 
 Kit-update ECO
 --------------
@@ -448,8 +452,8 @@ with the revised rules again and repaired by flavor swaps in place (``flow/kit_e
 ``build/flow_kiteco/swap``), then streamed and signed off with its own configuration (``signoff/horehound_eco.toml``),
 which holds the same limits and a ``[frozen]`` table. ``make eco-targets`` checks what sign-off does not measure.
 
-The ECO was run as ``kit-eco-06d211e-swap`` (flow commit 4fb6bfe). ``make kit-eco`` on the frozen design's final
-database found 132 banned instances (47 ``AOI211x1_ASAP7_75t_R``, 16 ``AOI211x1_ASAP7_75t_SL``, 51
+The ECO was run as ``kit-eco-06d211e-swap`` (flow commit 4fb6bfe) on the earlier frozen database. ``make kit-eco``
+on that database found 132 banned instances (47 ``AOI211x1_ASAP7_75t_R``, 16 ``AOI211x1_ASAP7_75t_SL``, 51
 ``AOI221x1_ASAP7_75t_R`` and 18 ``AOI221x1_ASAP7_75t_SL``) and replaced all of them. No SLVT sequential instance was
 found, since the frozen flow keeps registers at LVT and RVT. The first three rows below were read before routing, with
 the frozen wires and estimates for the 993 nets of the new gates. The last two were read on the routed ECO, extracted
