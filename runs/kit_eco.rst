@@ -104,3 +104,42 @@ The gate-level scan shift (``scripts/scan_shift.sh`` on ``build/flow_kiteco/swap
 chain listing) shifted all eight chains::
 
     SCAN SHIFT PASS: 8 chains of build/flow_kiteco/swap/final.odb (153 s)
+
+Kit-update ECO on the rebuilt frozen design (``kit-eco-532f9f5``)
+=================================================================
+
+The frozen design was rebuilt from synthesis on RTL 532f9f5 and signed off (``full-532f9f5``, record
+``runs/closure_rebuild.rst``), so the ECO above belongs to a database that make no longer builds. The ECO was started
+again on the rebuilt final database, in ``build/flow_kiteco_r8``, with the flow of commit e451c83 (the same ECO
+scripts, with R54's comment and R53's stop after a DRT-1231 in a full route).
+
+Repair (``make kit-eco`` up to ``kit_eco_guided.odb``, 4 threads, beside the frozen design's sign-off run)::
+
+    kit_eco: 135 banned instances in build/flow_r8/final.odb
+    kit_eco: 1 sequential instances swapped to their twins
+    kit_eco: 134 three-group instances replaced
+    kit_eco: 0 banned instances left, 107348 of 107482 frozen logic cells unmoved (99.88%)
+    kit_eco: 829 nets to route again
+
+The banned set is 44 ``AOI211x1_ASAP7_75t_R``, 18 ``AOI211x1_ASAP7_75t_SL``, 1 ``AOI211x1_ASAP7_75t_L``, 58
+``AOI221x1_ASAP7_75t_R``, 12 ``AOI221x1_ASAP7_75t_SL``, 1 ``AOI221x1_ASAP7_75t_L``, and, for the first time, one SLVT
+scan flop (``registers.request_word[5]``, ``SDFHx2_ASAP7_75t_SL``, chosen by the frozen flow's timing repair), which
+took its LVT twin in place. Timing with the revised RC on the frozen wires and estimates for the new gates' nets:
+
+=====================================  ===========  ==========
+step                                   setup at SS  hold at FF
+=====================================  ===========  ==========
+frozen database, revised RC            +29.5 ps     +1.4 ps
+after the replacements                 +16.3 ps     +1.4 ps
+after the repair                       +16.3 ps     +3.2 ps
+=====================================  ===========  ==========
+
+The repair added 8 slew buffers on 6 nets and 4 hold buffers.
+
+Route
+-----
+
+The route was tried incrementally (``KIT_ECO_REWIRE=0``): only the 829 touched nets lose their wires, and
+``scripts/eco_route.sh`` clears the nets of any pin that stops a session with DRT-1231 and starts again, as the
+closing notes of the flow describe for ECOs on routed blocks. The full route along the guides took 2 h 32 min on the
+earlier database, which would not have ended within this session.
