@@ -540,22 +540,22 @@ sign-off run (``HANDOFF_SIGNOFF``). ``make signoff`` runs both after the two sig
      - ``make handoff``
      - ``make handoff-eco``
    * - Folder of the views
-     - ``build/flow/handoff``
+     - ``build/flow/handoff`` (this build: ``build/flow_r8/handoff``)
      - ``build/flow_kiteco/swap/handoff``
    * - Database and GDS
      - ``build/flow/final.odb`` and ``final.gds``
      - ``build/flow_kiteco/swap/final.odb`` and ``final.gds``
    * - Sign-off folder
-     - ``build/signoff/full``, from run ``full-06d211e-swap``
+     - ``build/signoff/full``, from run ``full-532f9f5`` (this build: ``build/signoff/full_r8``)
      - ``build/signoff/eco`` (``KIT_ECO_SIGNOFF``), from run ``eco-06d211e-swap``
    * - Extraction rules of the SPEF
      - installed kit
      - revised kit
    * - Verdict in the manifest
-     - FAIL, on the open rtl check and the two stale pending rows
+     - PASS
      - FAIL, on the rtl check (the same 16 registers) and the record check
    * - Views written
-     - 25 files, about 730 MB
+     - 26 files, 701 MB
      - 26 files, 697 MB
 
 A chip built with the installed kit takes the frozen design's views. A chip built with the revised kit must take the
@@ -566,10 +566,12 @@ Both targets stop, writing no manifest, when the sign-off folder lacks a file th
 the reports would then belong to another layout. Each target writes ``MANIFEST.txt`` last, with every file, its size,
 its view and its source, and the sign-off verdict of the folder that it took them from.
 
-``make handoff`` wrote the frozen design's views from the database and sign-off folder of run ``full-06d211e-swap``.
-It took 10 min 9 s at 2 threads with a peak of 1.98 GB, beside the kit-update ECO's detailed route.
-``make handoff-eco`` wrote the ECO's views from ``build/flow_kiteco/swap`` and the sign-off folder of run
-``eco-06d211e-swap`` in 8 min 25 s at 2 threads, with the same peak. Its LEF and its four pin-order files are byte for
+``make handoff`` wrote the frozen design's views from the database and sign-off folder of run ``full-532f9f5``
+(``FLOW_DIR=build/flow_r8 SIGNOFF_OUT=build/signoff/full_r8``). It took 11 min 26 s at 2 threads with a peak of
+1.99 GB, beside the kit-update ECO's route and a CI run, and its LEF and pin-order files are byte for byte those of
+the earlier frozen database.
+``make handoff-eco`` wrote the ECO's views (of the earlier frozen database's ECO) from ``build/flow_kiteco/swap`` and
+the sign-off folder of run ``eco-06d211e-swap`` in 8 min 25 s at 2 threads, with the same peak. Its LEF and its four pin-order files are byte for
 byte those of the frozen design. An earlier trial on the closure rebuild's filled route
 without the post-route ECO, with the sign-off folder of run ``full-06d211e-r3`` in place of the ECO's, took 8.4
 minutes. Both stops were seen on that route, on an empty sign-off folder and on a database hash that did not match.

@@ -51,3 +51,36 @@ files, 697 MB, in 8 min 25 s at 2 threads with a peak of 1.98 GB. Its manifest, 
     horehound_signoff.json                60457  sign-off figures and verdict      build/signoff/eco/report.json
     pin_order_north.txt                    7217  pin order, north neighbour        scripts/pin_order.tcl
     pin_order_south.txt                     161  pin order, south neighbour        scripts/pin_order.tcl
+
+Rebuilt frozen design (``full-532f9f5``)
+----------------------------------------
+
+``make handoff FLOW_DIR=build/flow_r8 SIGNOFF_OUT=build/signoff/full_r8`` wrote the views of the rebuilt, signed-off
+frozen design (run ``closure-532f9f5``, flow commit e451c83) into ``build/flow_r8/handoff``: 26 files, 701 MB, in
+11 min 26 s at 2 threads with a peak of 1.99 GB, beside the kit-update ECO's route and a CI run. Its LEF and its four
+pin-order files are byte for byte those of the earlier frozen database. The first lines of its manifest::
+
+    # horehound hand-off views of build/flow_r8/final.odb
+    # sign-off folder build/signoff/full_r8, verdict PASS
+    # file                                bytes  view                              source
+    horehound.gds                     153559794  layout                            build/flow_r8/final.gds
+    horehound.lef                         55011  abstract                          flow/handoff.tcl
+    horehound.v                        12482008  netlist                           flow/handoff.tcl
+    horehound_pg.v                     52490602  netlist with supply pins, LVS     flow/handoff.tcl
+    horehound_func.sdc                   128436  constraints, mode func            flow/handoff_sdc.tcl
+    horehound_shift.sdc                  128075  constraints, mode shift           flow/handoff_sdc.tcl
+    horehound_slow.lib                   226410  timing model, SS                  flow/handoff_liberty.tcl
+    horehound_typical.lib                226070  timing model, TT                  flow/handoff_liberty.tcl
+    horehound_fast.lib                   225836  timing model, FF                  flow/handoff_liberty.tcl
+    horehound_slow.spef               149714591  parasitics, SS extraction corner  build/signoff/full_r8/parasitics/SS.spef
+    horehound_typical.spef            149714591  parasitics, TT extraction corner  build/signoff/full_r8/parasitics/TT.spef
+    horehound_fast.spef               149714591  parasitics, FF extraction corner  build/signoff/full_r8/parasitics/FF.spef
+    horehound_func_setup_slow.rpt         57798  setup paths, mode func, SS        build/signoff/full_r8/timing/func/SS/setup.rpt
+    horehound_shift_setup_slow.rpt        50532  setup paths, mode shift, SS       build/signoff/full_r8/timing/shift/SS/setup.rpt
+    horehound_func_hold_fast.rpt          38849  hold paths, mode func, FF         build/signoff/full_r8/timing/func/FF/hold.rpt
+    horehound_shift_hold_fast.rpt         38774  hold paths, mode shift, FF        build/signoff/full_r8/timing/shift/FF/hold.rpt
+    horehound_VDD_ir.rpt                    628  static IR drop, VDD               build/signoff/full_r8/ir/VDD.log
+    horehound_VSS_ir.rpt                    628  static IR drop, VSS               build/signoff/full_r8/ir/VSS.log
+    horehound_VDD_voltage.csv          32741121  VDD voltage at every supply pin   build/signoff/full_r8/ir/VDD.voltage.csv
+    horehound_VSS_voltage.csv          32741580  VSS voltage at every supply pin   build/signoff/full_r8/ir/VSS.voltage.csv
+    horehound_signoff.json                58467  sign-off figures and verdict      build/signoff/full_r8/report.json
