@@ -84,6 +84,7 @@ da59db2     15.5 min     nothing heavy
 3d69671     12.5 min     nothing heavy
 858fc28     26.9 min     a detailed route at 12 threads
 a8ce15b     21.4 min     a whole sign-off run at 10 cores
+e1a8bcd     18.5 min     an ECO route at 12 threads and a hand-off
 ==========  ===========  ==============================================
 
 Not measured
