@@ -140,6 +140,6 @@ Route
 -----
 
 The route was tried incrementally (``KIT_ECO_REWIRE=0``): only the 829 touched nets lose their wires, and
-``scripts/eco_route.sh`` clears the nets of any pin that stops a session with DRT-1231 and starts again, as the
-closing notes of the flow describe for ECOs on routed blocks. The full route along the guides took 2 h 32 min on the
-earlier database, which would not have ended within this session.
+``scripts/eco_route.sh`` clears the nets of any pin that stops a session with DRT-1231 and starts again. The full
+route along the guides took 2 h 32 min on the earlier database. The route session started at 02:59 at 12 threads,
+after the frozen design's sign-off run, with nothing heavy beside it but a CI run and the hand-off.
