@@ -754,7 +754,8 @@ Hold at FF, mode func (``timing/func/FF/hold.rpt``), the path that the ECO's fir
 Next
 ====
 
-* The kit-update ECO again on the rebuilt frozen design (``runs/kit_eco.rst``).
+* The kit-update ECO again on the rebuilt frozen design, routing every net along the guides (``runs/kit_eco.rst``:
+  the incremental route stopped with DRT-1231).
 * ``make signoff`` from a clean checkout as one target, with ``--release`` on both configurations, for release 1.0.
 * Balance the engine's gated branch within 30 ps of the ungated registers at SS (R42).
 * A hold margin of its own for scan inputs, which hold most of the 18,658 hold buffers.

@@ -143,3 +143,17 @@ The route was tried incrementally (``KIT_ECO_REWIRE=0``): only the 829 touched n
 ``scripts/eco_route.sh`` clears the nets of any pin that stops a session with DRT-1231 and starts again. The full
 route along the guides took 2 h 32 min on the earlier database. The route session started at 02:59 at 12 threads,
 after the frozen design's sign-off run, with nothing heavy beside it but a CI run and the hand-off.
+
+The first session ran 1 h 19 min (4,732 s, 36.9 GB peak): pin access, then the first pass left 2,570 markers and
+the second 826, and the third stopped at its start::
+
+    [ERROR DRT-1231] Pin slave.ahb_hrdata\[25\]$_SDFFCE_PP0P_/SI does not have access point
+    [ERROR DRT-1231] Pin delay_line.stage\[2\].beat_q\[10\]$_DFF_P_/D does not have access point
+
+Neither register was touched by the ECO. ``scripts/eco_route.sh`` cleared both instances' nets and started a second
+session at 04:17, which was stopped after 13 minutes so that the work could land; it had not finished its first pass.
+So the incremental route is not faster than the full route along the guides on this design: it spends its passes
+over the whole die, and it meets DRT-1231 on untouched pins as the frozen design's routed ECOs did. The ECO of the
+rebuilt design therefore has no routed database, no sign-off run and no hand-off views yet. The next attempt should
+route every net again along the guides (``KIT_ECO_REWIRE=1``, about 2 h 30 min with nothing heavy beside it), which
+converged on the earlier database.

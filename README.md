@@ -59,7 +59,9 @@ These pass in `full-532f9f5`, or in the project's own checks on the same databas
 
 These are open, each with its figure and cause in `signoff/pending`, the closure record or the design review:
 
-- the kit-update ECO on the rebuilt frozen design, with its sign-off run (the ECO's pending rtl row)
+- the kit-update ECO on the rebuilt frozen design, with its sign-off run (the ECO's pending rtl row): its repair
+  replaced all 135 banned instances, and an incremental route stopped after 1 h 19 min with DRT-1231 on two pins
+  that the ECO had not touched (`runs/kit_eco.rst`)
 - release 1.0: one `make signoff` from a clean checkout, with `--release` on both configurations
 - gated clock branches: the engine's arrives 51.7 ps before the ungated registers at SS, against 30 ps asked
   (design review R42); no sign-off limit is broken
