@@ -7,8 +7,13 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 # FLOW SETUP
 # FLOW_DIR and NUM_CORES may be overridden to run an experiment beside the main build (build/flow_NAME, 4 threads).
+# Placement and the detailed router give results that depend on the thread count, so each stage runs at the count of
+# the signed-off build: NUM_CORES (8) from synthesis to global route, ROUTE_CORES (12) for the detailed route, the
+# post-route ECO, the fill and the kit-update ECO's route and swaps, KIT_REPAIR_CORES (4) for the kit-update repair.
 FLOW_DIR  ?= build/flow
 NUM_CORES ?= 8
+ROUTE_CORES ?= 12
+KIT_REPAIR_CORES ?= 4
 RTL_ROOT   = $(abspath $(FLOW_DIR))/rtl_snapshot
 
 include flow/config.mk
@@ -18,6 +23,8 @@ ORFS_RESULTS = $(ORFS_WORK)/results/asap7/horehound/base
 STAMP      = scripts/stamp.sh
 OPENROAD   = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 FLOW_ENV   = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES)
+ROUTE_OPENROAD = openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit
+ROUTE_ENV  = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(ROUTE_CORES)
 TCL_COMMON = flow/common.tcl
 SDC        = constraints/horehound.sdc
 
@@ -192,7 +199,7 @@ $(FLOW_DIR)/9_drt.inputs: $(FLOW_DIR)/8_grt.odb FORCE
 	$(STAMP) $@ $< flow/detail_route.tcl $(TCL_COMMON) $(ROUTE_SETTINGS)
 
 $(FLOW_DIR)/9_drt.odb: $(FLOW_DIR)/9_drt.inputs
-	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/9_drt.log flow/detail_route.tcl
+	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_DIR)/logs/9_drt.log flow/detail_route.tcl
 
 # ECO ON THE ROUTED DATABASE
 # Setup and hold repaired on the extracted wires, new and resized cells legalized, their nets routed again.
@@ -210,13 +217,13 @@ $(FLOW_DIR)/10_eco_guided.inputs: $(FLOW_DIR)/9_drt.odb $(FLOW_DIR)/9_drt.spef F
 	    '=ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)' '=ECO_SWAP_ONLY=$(ECO_SWAP_ONLY)'
 
 $(FLOW_DIR)/10_eco_guided.odb: $(FLOW_DIR)/10_eco_guided.inputs
-	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/10_eco.log flow/eco.tcl
+	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_DIR)/logs/10_eco.log flow/eco.tcl
 
 $(FLOW_DIR)/10_eco.inputs: $(FLOW_DIR)/10_eco_guided.odb FORCE
 	$(STAMP) $@ $< flow/eco_route.tcl scripts/eco_route.sh $(TCL_COMMON) $(ROUTE_SETTINGS)
 
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.inputs
-	$(FLOW_ENV) scripts/eco_route.sh $(FLOW_DIR)/10_eco_guided.odb $@ eco $(FLOW_DIR)/logs/10_eco
+	$(ROUTE_ENV) scripts/eco_route.sh $(FLOW_DIR)/10_eco_guided.odb $@ eco $(FLOW_DIR)/logs/10_eco
 
 # FILL AND FINAL DATABASE
 .PHONY: final
@@ -229,7 +236,7 @@ $(FLOW_DIR)/final.inputs: $(FLOW_DIR)/$(FINAL_SOURCE).odb FORCE
 	$(STAMP) $@ $< flow/finish.tcl $(TCL_COMMON)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
-	$(FLOW_ENV) FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) -log $(FLOW_DIR)/logs/11_final.log flow/finish.tcl
+	$(ROUTE_ENV) FINAL_SOURCE=$(FINAL_SOURCE) $(ROUTE_OPENROAD) -log $(FLOW_DIR)/logs/11_final.log flow/finish.tcl
 
 # GDS
 # The layer technology lists its LEFs relative to the DEF's folder, so it is written beside the DEF. The fakeram

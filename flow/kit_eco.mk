@@ -71,7 +71,7 @@ $(KIT_ECO_DIR)/$(KIT_ECO_REPAIR).inputs: $(KIT_ECO_DIR)/frozen_revised.spef FORC
 	    '=ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)' '=ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)' '=KIT_ECO_STOP=$(KIT_ECO_STOP)'
 
 $(KIT_ECO_DIR)/$(KIT_ECO_REPAIR).odb: $(KIT_ECO_DIR)/$(KIT_ECO_REPAIR).inputs
-	$(KIT_ECO_ENV) $(OPENROAD) -log $(KIT_ECO_DIR)/logs/kit_eco$(if $(KIT_ECO_STOP),_$(KIT_ECO_STOP)).log \
+	$(KIT_ECO_ENV) NUM_CORES=$(KIT_REPAIR_CORES) openroad -no_init -no_splash -threads $(KIT_REPAIR_CORES) -exit -log $(KIT_ECO_DIR)/logs/kit_eco$(if $(KIT_ECO_STOP),_$(KIT_ECO_STOP)).log \
 	    flow/kit_eco.tcl
 
 # Detailed route and fill of the guided database, in sessions of their own (scripts/eco_route.sh), so that the
@@ -85,7 +85,7 @@ $(KIT_ECO_DIR)/final.inputs: $(KIT_ECO_DIR)/kit_eco_guided.odb FORCE
 	    '=KIT_ECO_REWIRE=$(KIT_ECO_REWIRE)'
 
 $(KIT_ECO_DIR)/final.odb: $(KIT_ECO_DIR)/final.inputs
-	$(KIT_ECO_ENV) ECO_ROUTE_FILL=1 ECO_ROUTE_VIEWS=1 ECO_ROUTE_REWIRE=$(KIT_ECO_REWIRE) scripts/eco_route.sh $(KIT_ECO_DIR)/kit_eco_guided.odb $@ \
+	$(KIT_ECO_ENV) NUM_CORES=$(ROUTE_CORES) ECO_ROUTE_FILL=1 ECO_ROUTE_VIEWS=1 ECO_ROUTE_REWIRE=$(KIT_ECO_REWIRE) scripts/eco_route.sh $(KIT_ECO_DIR)/kit_eco_guided.odb $@ \
 	    kit_eco $(KIT_ECO_DIR)/logs/kit_eco
 
 # TIMING OF THE ROUTED ECO
@@ -94,7 +94,7 @@ $(KIT_ECO_DIR)/final.odb: $(KIT_ECO_DIR)/final.inputs
 # database that it was first written for.
 KIT_ECO_FINAL ?= $(KIT_ECO_DIR)/swap
 $(shell mkdir -p $(KIT_ECO_FINAL)/logs $(KIT_ECO_FINAL)/reports)
-KIT_ECO_FINAL_ENV = FLOW_DIR=$(KIT_ECO_FINAL) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+KIT_ECO_FINAL_ENV = FLOW_DIR=$(KIT_ECO_FINAL) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(ROUTE_CORES) \
     KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) KIT_ECO_ROUTED=$(KIT_ECO_DIR)/final.odb KIT_ECO_DATABASE=$(KIT_ECO_DIR)/final.odb
 
 $(KIT_ECO_FINAL)/frozen_revised.inputs: $(KIT_ECO_DIR)/final.odb $(KIT_UPDATE_DIR)/kit_revision.tcl FORCE
@@ -109,7 +109,7 @@ $(KIT_ECO_FINAL)/final.inputs: $(KIT_ECO_FINAL)/frozen_revised.spef FORCE
 	    '=KIT_ECO_SETUP_MARGIN=$(KIT_ECO_SETUP_MARGIN)' '=ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)'
 
 $(KIT_ECO_FINAL)/final.odb: $(KIT_ECO_FINAL)/final.inputs
-	$(KIT_ECO_FINAL_ENV) $(OPENROAD) -log $(KIT_ECO_FINAL)/logs/kit_eco_swap.log flow/kit_eco_swap.tcl
+	$(KIT_ECO_FINAL_ENV) $(ROUTE_OPENROAD) -log $(KIT_ECO_FINAL)/logs/kit_eco_swap.log flow/kit_eco_swap.tcl
 
 # GDS OF THE ECO
 # As the frozen design's GDS, from the ECO's DEF; the layer technology is written beside it.
