@@ -462,7 +462,7 @@ SIGNOFF_OUT     ?= build/signoff/full
 SIGNOFF_RELEASE ?= --release
 SIGNOFF_CHECKS = "signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_RELEASE)" \
     "$(MAKE) kit-eco-signoff" \
-    "$(MAKE) scan-shift" "$(MAKE) fourstate" "$(MAKE) core-reset-seeds" "$(MAKE) reset-overlap-seeds" \
+    "$(MAKE) scan-shift" "$(MAKE) scan-shift-eco" "$(MAKE) fourstate" "$(MAKE) core-reset-seeds" "$(MAKE) reset-overlap-seeds" \
     "$(MAKE) check-floorplan" "$(MAKE) check-pin-order" "$(MAKE) check-vt" "$(MAKE) clock-report" \
     "$(MAKE) kit-margin" "$(MAKE) kit-update-bad" "$(MAKE) eco-targets" "$(MAKE) handoff" "$(MAKE) handoff-eco"
 

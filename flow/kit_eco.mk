@@ -148,6 +148,13 @@ eco-targets: $(KIT_UPDATE_DIR)/kit_revision.tcl
 	grep FAIL $(KIT_ECO_DIR)/logs/eco_targets_moved.log
 	echo "eco_targets failed on the frozen DEF and on LB0 moved, as it must"
 
+# SCAN SHIFT OF THE ECO
+# The frozen design's gate-level shift through every chain, on the ECO's database with the frozen chain listing,
+# since the ECO keeps the chains. The broken copies of make scan-shift show the script failing.
+.PHONY: scan-shift-eco
+scan-shift-eco: $(KIT_ECO_FINAL)/final.odb
+	scripts/scan_shift.sh $< --listing $(dir $(KIT_ECO_DATABASE))scan_chains.txt --out $(KIT_ECO_FINAL)/scan_shift
+
 # SIGN-OFF OF THE ECO
 # With the release bars, as make signoff runs it, unless SIGNOFF_RELEASE is set empty.
 KIT_ECO_SIGNOFF ?= build/signoff/eco

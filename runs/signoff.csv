@@ -18,16 +18,16 @@ horehound,wire_length_um,536928
 horehound_eco,bench_cycles,250954
 horehound_eco,bench_latency_cycles,12
 horehound_eco,bench_pixels_per_cycle,2
-horehound_eco,cell_area_um2,14206.5
+horehound_eco,cell_area_um2,14196.3
 horehound_eco,core_area_um2,40352.8
 horehound_eco,die_area_um2,41442.2
 horehound_eco,excepted_endpoints,336
 horehound_eco,exceptions,8
-horehound_eco,hold_slack_ns,0.003614
+horehound_eco,hold_slack_ns,0.003613
 horehound_eco,max_delays_ns,0.943
 horehound_eco,period_ns,0.943
-horehound_eco,power_mw,82.082
-horehound_eco,setup_slack_ns,0.019774
-horehound_eco,synth_cells,87544
+horehound_eco,power_mw,82.055
+horehound_eco,setup_slack_ns,0.019156
+horehound_eco,synth_cells,87696
 horehound_eco,timed_endpoints,59558
-horehound_eco,wire_length_um,531852
+horehound_eco,wire_length_um,536982
