@@ -466,8 +466,10 @@ SIGNOFF_CHECKS = "signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGN
     "$(MAKE) check-floorplan" "$(MAKE) check-pin-order" "$(MAKE) check-vt" "$(MAKE) clock-report" \
     "$(MAKE) kit-margin" "$(MAKE) kit-update-bad" "$(MAKE) eco-targets" "$(MAKE) handoff" "$(MAKE) handoff-eco"
 
+# Second expansion, since KIT_ECO_FINAL is set in flow/kit_eco.mk, included below this rule.
 .PHONY: signoff
-signoff: $(FLOW_DIR)/final.gds $(KIT_ECO_FINAL)/final.gds
+.SECONDEXPANSION:
+signoff: $(FLOW_DIR)/final.gds $$(KIT_ECO_FINAL)/final.gds
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_OUT)/../full_verdicts.txt
 	for check in $(SIGNOFF_CHECKS); do \

@@ -62,7 +62,9 @@ These are open, each with its figure and cause in `signoff/pending`, the closure
 - the kit-update ECO on the rebuilt frozen design, with its sign-off run (the ECO's pending rtl row): its repair
   replaced all 135 banned instances, and an incremental route stopped after 1 h 19 min with DRT-1231 on two pins
   that the ECO had not touched (`runs/kit_eco.rst`)
-- release 1.0: one `make signoff` from a clean checkout, with `--release` on both configurations
+- release 1.0: one `make signoff` from a clean checkout, with `--release` on both configurations. The first attempt
+  (commit 4c608ed) rebuilt the frozen design to GDS in 1 h 12 min and stopped on a Makefile prerequisite, since
+  fixed; its sign-off runs have not been made (`runs/release.rst`)
 - gated clock branches: the engine's arrives 51.7 ps before the ungated registers at SS, against 30 ps asked
   (design review R42); no sign-off limit is broken
 - mutant 21 is argued, not proved, to change no output, and control mutant 95 changes an output that no allowed
