@@ -145,7 +145,7 @@ route along the guides took 2 h 32 min on the earlier database. The route sessio
 after the frozen design's sign-off run, with nothing heavy beside it but a CI run and the hand-off.
 
 The first session ran 1 h 19 min (4,732 s, 36.9 GB peak): pin access, then the first pass left 2,570 markers and
-the second 826, and the third stopped at its start::
+the second 826, and the third stopped between 70% and 80% of its way::
 
     [ERROR DRT-1231] Pin slave.ahb_hrdata\[25\]$_SDFFCE_PP0P_/SI does not have access point
     [ERROR DRT-1231] Pin delay_line.stage\[2\].beat_q\[10\]$_DFF_P_/D does not have access point
@@ -154,6 +154,40 @@ Neither register was touched by the ECO. ``scripts/eco_route.sh`` cleared both i
 session at 04:17, which was stopped after 13 minutes so that the work could land; it had not finished its first pass.
 So the incremental route is not faster than the full route along the guides on this design: it spends its passes
 over the whole die, and it meets DRT-1231 on untouched pins as the frozen design's routed ECOs did. The ECO of the
-rebuilt design therefore has no routed database, no sign-off run and no hand-off views yet. The next attempt should
-route every net again along the guides (``KIT_ECO_REWIRE=1``, about 2 h 30 min with nothing heavy beside it), which
-converged on the earlier database.
+rebuilt design had no routed database, no sign-off run and no hand-off views at that point, and the next attempt
+routed every net again along the guides.
+
+Full route along the guides
+---------------------------
+
+``make kit-eco`` with ``KIT_ECO_REWIRE=1`` (the default since) at 12 threads took every signal wire of 107,783
+nets and routed them again along the ECO's global route. It ran 6,684 s (1 h 51 min) at a peak of 36.7 GB; pin
+access took 6 min 53 s. Markers after each pass::
+
+    21417 -> 2773 -> 1599 -> 71 -> 0
+
+It ended with no antenna violation, 571,701 fill cells, 536,982 um of wire and 935,584 vias.
+
+Extraction with the revised rules and the swap stage (``flow/kit_eco_swap.tcl``)::
+
+    kit_eco_swap: routed ECO reads setup 19.2 ps, hold 2.3 ps
+    hold swap: delay_line.stage[3].beat_q[74] SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R, delay_line.stage[4].beat_q[74]/D hold 2.3 -> 10.4 ps
+    kit_eco_swap: setup 19.2 ps, hold 3.6 ps
+
+``make eco-targets`` on its DEF::
+
+    banned instances: 0
+    pins unmoved: 291 of 291
+    macros unmoved: 10 of 10
+    logic cells unmoved: 107348 of 107482 (99.88%)
+    SLVT share: 16080 of 107628 cells (14.94%)
+    ECO TARGETS PASS
+
+The two bad copies failed, as they must. ``make scan-shift-eco`` shifted all eight chains of the ECO's database
+(``SCAN SHIFT PASS``, 163 s).
+
+``signoff run signoff/horehound_eco.toml --record`` on this database passed grid, lvs, constrained, clocks, sdc and
+drc (drc took 2,128 s) while it was watched, and wrote its figures into ``runs/signoff.csv``: setup +19.156 ps at SS,
+hold +3.613 ps at FF, 82.055 mW at TT, 536,982 um of wire. Its report and its verdict line were lost with the machine
+that ran it, so this run is not counted as a sign-off; the release run (``runs/release.rst``) routes the ECO again
+from a clean checkout and gives the verdict.

@@ -48,3 +48,4 @@ rtl-532f9f5,horehound 532f9f5 87706 cells,upright walls (frozen outline) with TA
 closure-532f9f5,horehound 532f9f5 87706 synthesized cells,upright walls (frozen outline) with TA0 R180,rebuild from synthesis (flow e451c83): global route overflow 0 at +1.8/+2.2 ps; detailed route 1 h 39 min at 12 threads (37.6 GB) to 0 markers; post-route ECO by 4 faster and 11 slower flavor swaps in place; fill and GDS,53.5,0,0.9,0,0,14189.5,56.8,closure_rebuild.rst
 full-532f9f5,horehound 532f9f5 87706 synthesized cells,upright walls (frozen outline) with TA0 R180,whole sign-off run of closure-532f9f5 with --record (SIGNOFF PASS; 28 checks pass; 33 min 19 s at -j 10),53.5,0,0.9,0,0,14189.5,56.8,closure_rebuild.rst
 kit-eco-532f9f5,horehound 532f9f5 87706 synthesized cells,upright walls (frozen outline) with TA0 R180,"kit-update ECO on closure-532f9f5: 135 banned instances replaced (one SLVT scan flop to its twin), 8 slew and 4 hold buffers (setup +16.3 ps, hold +3.2 ps before routing); incremental route (KIT_ECO_REWIRE=0) stopped after 1 h 19 min with DRT-1231 on two untouched pins; second session stopped unfinished",16.3,0,3.2,,,,,kit_eco.rst
+kit-eco-532f9f5-rewire,horehound 532f9f5 87706 synthesized cells,upright walls (frozen outline) with TA0 R180,"kit-update ECO on closure-532f9f5, full route along the guides (KIT_ECO_REWIRE=1, 12 threads): 107,783 nets rewired in 1 h 51 min (36.7 GB) to 0 markers; one hold swap; ECO TARGETS PASS; scan shift of 8 chains passes; sign-off --record wrote runs/signoff.csv but its verdict was lost with the machine",19.2,0,3.6,,0,,,kit_eco.rst
