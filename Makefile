@@ -290,18 +290,27 @@ flow-check: $(FLOW_DIR)/5_gpl.odb
 early: $(FLOW_DIR)/5_gpl.odb
 	$(SIGNOFF_RUN) --early $(FLOW_DIR)/5_gpl.odb
 
-# The floorplan targets on the placed database, then the same check on a copy with LB0 turned to R90 and on one
-# with TA0 in TA1's orientation, which must both fail.
+# The floorplan targets on the placed database, then the same check on a copy with LB0 turned to R90, on one with
+# TA0 in TA1's orientation, and on one with TA0 also moved 0.024 um down onto TA1, which must each fail on the rule
+# that they break (the last on the pin clearance in a column, which the second alone does not reach).
 .PHONY: check-floorplan
 check-floorplan: $(FLOW_DIR)/5_gpl.odb
 	$(FLOW_ENV) CHECK_DATABASE=$< $(OPENROAD) -log $(FLOW_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl
-	for fault in LB0 TA0=MY; do \
+	for fault in LB0 TA0=MY TA0=MY@-0.024; do \
 	    if $(FLOW_ENV) CHECK_DATABASE=$< CHECK_FLOORPLAN_BREAK=$$fault $(OPENROAD) \
 	            -log $(FLOW_DIR)/logs/check_floorplan_bad.log scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan_bad.out; then \
 	        echo "check_floorplan passed a database with the fault $$fault"; exit 1; \
 	    fi; \
 	    grep FAIL $(FLOW_DIR)/logs/check_floorplan_bad.out; \
-	    echo "check_floorplan failed on the fault $$fault, as it must"; \
+	    case $$fault in \
+	        LB0) rule="LB0 stands R90";; \
+	        TA0=MY) rule="TA0 stands MY";; \
+	        TA0=MY@*) rule="less than the M4 spacing to wide metal";; \
+	    esac; \
+	    if ! grep -q "$$rule" $(FLOW_DIR)/logs/check_floorplan_bad.out; then \
+	        echo "check_floorplan failed on the fault $$fault, but not on the rule it breaks: $$rule"; exit 1; \
+	    fi; \
+	    echo "check_floorplan failed on the fault $$fault, as it must, with: $$rule"; \
 	done
 
 .PHONY: ci-flow

@@ -482,9 +482,12 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
        because the rebuild's floorplan leaves 0.024 um between the two macros.
      - minor
      - The clearance rule was seen to fail on the last route's placement, where TA0 stood directly on TA1
-       (``runs/closure_rebuild.rst``). No bad copy in ``make check-floorplan`` exercises it alone.
-     - ``make check-floorplan`` on ``flow_fix``'s placement.
-     - open (listed)
+       (``runs/closure_rebuild.rst``). ``make check-floorplan`` now adds a third bad copy, TA0 in TA1's orientation
+       and moved 0.024 um down onto TA1, and each bad copy must fail with the message of the rule that it breaks.
+     - ``make check-floorplan`` on the placed database of a clean clone (CI's build of commit a0f117d with the
+       changed check): the third copy failed with ``TA0.ram/rd_out[0] stands 0.048 um from TA1.ram, less than the
+       M4 spacing to wide metal``, and the second still only on the orientation.
+     - fixed (the check; the floorplan is unchanged)
    * - R46
      - The TA grid's comment gives 4 mW a macro where the specification's limit is 1 mW, and the plan kept M8
        sparse over every macro.

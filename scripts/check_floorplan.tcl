@@ -17,19 +17,28 @@ set macros [find_sram_macros]
 
 # BAD INPUT
 # CHECK_FLOORPLAN_BREAK names a macro to turn a quarter, to R90, for the run that must fail, or NAME=ORIENT to give
-# it another orientation on the same spot.
+# it another orientation on the same spot, or NAME=ORIENT@DY to give it that orientation and move it DY um up (down
+# where negative).
 if {[info exists ::env(CHECK_FLOORPLAN_BREAK)] && $::env(CHECK_FLOORPLAN_BREAK) ne ""} {
-    lassign [split $::env(CHECK_FLOORPLAN_BREAK) =] broken_name broken_orient
+    lassign [split $::env(CHECK_FLOORPLAN_BREAK) @] broken_spec broken_dy
+    lassign [split $broken_spec =] broken_name broken_orient
     if {$broken_orient eq ""} {
         set broken_orient R90
     }
+    if {$broken_dy eq ""} {
+        set broken_dy 0
+    }
+    if {![string is double -strict $broken_dy]} {
+        error "check_floorplan: the break $::env(CHECK_FLOORPLAN_BREAK) has no number after @"
+    }
     set broken [dict get $macros $broken_name]
     lassign [$broken getLocation] broken_x broken_y
+    set broken_y [expr {$broken_y + round($broken_dy * [[ord::get_db_block] getDbUnitsPerMicron])}]
     $broken setPlacementStatus PLACED
     $broken setOrient $broken_orient
     $broken setLocation $broken_x $broken_y
     $broken setPlacementStatus FIRM
-    puts "check_floorplan: $broken_name turned to $broken_orient for the failing run"
+    puts "check_floorplan: $broken_name turned to $broken_orient and moved $broken_dy um in y for the failing run"
 }
 
 set core [$block getCoreArea]

@@ -95,7 +95,7 @@ to 15.5 minutes with nothing heavy beside it, and 21 to 27 minutes beside a rout
 | `make fourstate` | the four-state Icarus simulation in three power-up orders |
 | `make ci-flow` | synthesis, floorplan, power grid, scan, global placement and the flow checks in every mode |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-floorplan` | the floorplan and scan targets on the placed database, and the same script on a bad copy, which must fail |
+| `make check-floorplan` | the floorplan and scan targets on the placed database, and the same script on three bad copies, each of which must fail on the rule that it breaks |
 | `make check-pin-order` | the pin order of every edge, and the same script with two pins swapped, which must fail |
 | `make check-vt` | the SLVT share of the synthesized netlist |
 
