@@ -504,7 +504,11 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
      - The ECO stage on the rebuild and the sign-off run after it.
      - closed by a different method: the routed ECO stopped five times with DRT-1231 over two rebuilds, so the ECO
        now swaps flavors in place and needs no route (c70562c); ``full-06d211e-swap`` reads hold +3.0 ps at FF in
-       both modes (``runs/closure_rebuild.rst``)
+       both modes (``runs/closure_rebuild.rst``). The kit-update ECO, which must route, no longer routes
+       incrementally: its incremental route on the rebuilt design stopped with DRT-1231 on two untouched pins
+       (``kit-eco-532f9f5``), and it now routes every net again along its guides (``KIT_ECO_REWIRE=1``), which
+       converged to 0 markers in ``kit-eco-532f9f5-rewire`` and in the release run (58 min 38 s, 36.0 GB), where
+       sign-off run ``release-a0f117d-eco`` read hold +3.6 ps at FF in both modes
    * - R48
      - SRAM inputs read up to 24 ps worse after extraction and are left to the ECO.
      - minor
@@ -562,8 +566,12 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
        its log excerpt in ``kit_eco_global_route.rpt`` came out empty in ``kit-eco-06d211e-swap``.
      - ``kit-eco-06d211e-swap``: the route converged (0 markers), hold had fallen from +3.0 to +1.8 ps at FF and
        one swap took it to +3.6 ps; sign-off run ``eco-06d211e-swap`` passes setup (+19.8 ps), hold (+3.6 ps), clock
-       slew and port skew.
-     - closed for timing and the retry; the report item stays open
+       slew and port skew. On the rebuilt design, in the release run: the full route converged (0 markers), the
+       routed ECO read hold +2.3 ps at FF and one swap took it to +3.6 ps; sign-off run ``release-a0f117d-eco``
+       (SIGNOFF PASS with ``--release``) passes setup (+19.2 ps), hold (+3.6 ps), clock slew (37.9 ps) and port
+       skew (31.8 ps).
+     - closed for timing and the retry; the report item stays open (the global route's congestion report of the
+       ECO was not made in the release run either)
    * - R54
      - The kit-update ECO now buffers with a global route in place, where the earlier ECO's rebuffering stopped on
        RSZ-0074, and the comment that recorded the hazard was removed.

@@ -15,9 +15,11 @@ Two databases are handed off. The frozen design is the database that make builds
 scripts. The kit-update ECO is a script that works on the frozen final database with the revised kit. The ECO must
 keep the outline, the macros and the pins, and it is timed with the same constraints, so the outline, pin order,
 clocks and port budgets below apply to both. The frozen design was rebuilt from synthesis on RTL 532f9f5, after two
-engine changes for the rtl check; the ECO figures in these notes are still those of the ECO of the earlier frozen
-database (RTL 06d211e, sign-off run ``eco-06d211e-swap``), and the ECO of the rebuilt design is recorded in the
-kit-update record under ``runs/``.
+engine changes for the rtl check. Both databases, and every figure of theirs in these notes unless a figure names
+another run, come from release 1.0, commit a0f117d (record ``runs/release.rst``). One ``make signoff`` in a clean
+clone (``release-a0f117d``) built the frozen design and its ECO to GDS and signed off each with ``--release``; the
+ECO's sign-off run is ``release-a0f117d-eco``. A second ``make signoff`` on the same build (``release-a0f117d-2``)
+rebuilt nothing and passed every check, both sign-off runs included.
 
 .. list-table::
    :header-rows: 1
@@ -30,22 +32,20 @@ kit-update record under ``runs/``.
      - RTL of commit 532f9f5, synthesized, placed and routed with the flow of commit e451c83, then repaired by
        the post-route ECO, which swaps threshold-voltage flavors in place and keeps every wire, filled and streamed
        (run ``closure-532f9f5``).
-     - SIGNOFF PASS in run ``full-532f9f5``: every check passes, the rtl check included.
+     - SIGNOFF PASS in run ``full-532f9f5``: every check passes, the rtl check included. The release run rebuilt the
+       same database and gave SIGNOFF PASS with ``--release`` (``release-a0f117d-2``).
    * - Kit-update ECO
-     - The earlier frozen database (RTL 06d211e, run ``closure-06d211e-r4-swap``) with its 132 banned instances
-       replaced and timing repaired under the revised RC, every net routed again along the ECO's global route, then
-       extracted with the revised rules and repaired by flavor swaps in place (run ``kit-eco-06d211e-swap``, flow
-       commit 4fb6bfe)
-     - SIGNOFF FAIL in run ``eco-06d211e-swap``, with 28 checks passing, so not signed off. Setup and hold are met
-       in both modes. The rtl check fails on 16 registers of that netlist, and the recorded rerun
-       (``eco-06d211e-swap-record``) ended SIGNOFF OPEN with only the rtl check open. The RTL now differs from that
-       netlist's, so the ECO has to be made again on the rebuilt frozen design.
+     - The frozen database with its 135 banned instances replaced and timing repaired under the revised RC, every
+       net routed again along the ECO's global route, then extracted with the revised rules and repaired by flavor
+       swaps in place (``make kit-eco kit-eco-gds``, first as run ``kit-eco-532f9f5``, then in the release run)
+     - SIGNOFF PASS with ``--release`` in run ``release-a0f117d-eco``: every check passes, the rtl check and the
+       ``[frozen]`` check included.
 
 The frozen design's views carry no timing miss, and its final netlist is proved equal to the RTL and to the
 synthesized netlist on every register, output and macro input (nine of the rtl check's 44,914 compare points rest on
-its random runs). The ECO's 16 unproved registers came from constant register bits that synthesis removed and from
-flop names; the rebuilt design no longer has them (record ``runs/rtl_check_fix.rst``). Every open item stands in
-``signoff/pending`` with its figure.
+its random runs). The ECO keeps that netlist but for its replacements and buffers. The 16 registers that the rtl
+check left unproved in the ECO of the earlier frozen database (RTL 06d211e) came from constant register bits that
+synthesis removed and from flop names; the rebuilt design no longer has them (record ``runs/rtl_check_fix.rst``).
 
 Outline
 =======
@@ -157,9 +157,9 @@ The abstract blocks M1 to M9 over the whole outline, so no chip net crosses the 
 * The west and east pins cover y = 3.084 to 99.516 um on M4. The chip's video nets reach them from the west and east.
 
 The ECO must leave every pin where it is, as well as the macros and the outline. ``make eco-targets`` compares the
-ECO's DEF with the frozen DEF for them, and on the routed ECO of run ``kit-eco-06d211e-swap`` it found every pin and
-macro in place (section Kit-update ECO below). The ``[frozen]`` check of sign-off run ``eco-06d211e-swap`` found no
-change to the ports, pins, pin order or outline, so the pin order above holds for the ECO too.
+ECO's DEF with the frozen DEF for them, and on the routed ECO of the release run it found every pin and macro in
+place (section Kit-update ECO below). The ``[frozen]`` check of sign-off run ``release-a0f117d-eco`` found no change to the ports, pins, pin order or outline,
+so the pin order above holds for the ECO too.
 
 Clocks and budgets
 ==================
@@ -214,10 +214,9 @@ mean as each budget's reference pin. Every port is driven by a ``BUFx2_ASAP7_75t
 Timing results
 --------------
 
-The frozen design's figures are from run ``full-532f9f5``, extracted with the installed kit's rules. The ECO's
-are from run ``eco-06d211e-swap`` on the earlier frozen database, whose three extraction corners take the revised
-rules. Slack is the worst over both
-modes unless a mode is named.
+The frozen design's figures are from run ``full-532f9f5``, extracted with the installed kit's rules; the release
+run's sign-off of the same database read the same figures. The ECO's are from sign-off run ``release-a0f117d-eco``,
+whose three extraction corners take the revised rules. Slack is the worst over both modes unless a mode is named.
 
 .. list-table::
    :header-rows: 1
@@ -228,35 +227,36 @@ modes unless a mode is named.
      - Kit-update ECO
    * - Setup at SS, mode func (0 or more)
      - +53.5 ps
-     - +19.8 ps
+     - +19.2 ps
    * - Setup at SS, mode shift (0 or more)
      - +518.6 ps
-     - +532.5 ps
+     - +499.1 ps
    * - Hold at FF (0 or more)
      - +0.9 ps
      - +3.6 ps
    * - Hold at SS (0 or more)
      - +3.5 ps
-     - +22.2 ps
+     - +10.2 ps
    * - Port skew at SS on ``clk`` (47.2 ps)
      - 28.5 ps, no port register of 207 over
-     - 35.5 ps, no port register of 207 over
+     - 31.8 ps, no port register of 207 over
    * - Port skew at SS on ``hclk`` (125 ps)
      - 2.5 ps, no port register of 85 over
-     - 2.5 ps, no port register of 85 over
+     - 2.2 ps, no port register of 85 over
    * - Clock-pin slew at TT (60 ps)
      - 38.6 ps
-     - 29.9 ps
+     - 37.9 ps
    * - Slew at SS (320 ps)
      - 302.2 ps
-     - 301.9 ps
+     - 299.3 ps
 
 On the frozen design the worst setup path runs from ``luma.side[7].stage_q[26]`` to the address input
 ``addr_in[2]`` of the LB0 macro, and the worst hold path at FF from ``input_stage.beat_data[91]`` to the data input
 of ``luma.pixel[1].component_q[2][11]``. The setup path ends at an SRAM and is timed on the typical-only fakeram
-view, so its slack is an estimate. On the ECO the worst setup path runs from ``engine.in_levels`` to
-``engine.cl_wdata1[0]``, and the worst hold path at FF from ``input_stage.beat_x_q[6]`` to the data input of
-``luma.side[0].stage_q[8]``.
+view, so its slack is an estimate. On the ECO the worst setup path runs from ``registers.request_word[5]``, the
+scan flop that the ECO took from SLVT to LVT, to the enable of the clock gate
+``tables.g_staged_mantissa[3].entry_gate``, and the worst hold path at FF from ``input_stage.beat_data[0]`` to the
+data input of ``luma.pixel[0].component_q[0][0]``.
 
 Insertion delay
 ---------------
@@ -301,9 +301,9 @@ clock report's ranges, and the difference has not been traced.
 
 The kit-update ECO routes every net again, clock nets included, so its insertion delays differ from these.
 ``make clock-report`` was not run on the ECO's database, because the clock report extracts with the platform's rules
-and not with the revised ones, so its ranges would not stand for the ECO. In sign-off run ``eco-06d211e-swap``, with
-the revised rules, the mean arrival on ``clk`` is 484.2 ps at SS, 366.1 ps at TT and 301.4 ps at FF, and on ``hclk``
-78.0 ps at SS. The ECO's Liberty views carry its insertion delay on their clock-tree-path arcs, timed on its own
+and not with the revised ones, so its ranges would not stand for the ECO. In sign-off run ``release-a0f117d-eco``,
+with the revised rules, the mean arrival on ``clk`` is 480.0 ps at SS, 364.1 ps at TT and 300.1 ps at FF, and on
+``hclk`` 76.5 ps at SS. The ECO's Liberty views carry its insertion delay on their clock-tree-path arcs, timed on its own
 SPEF.
 
 Resets and scan
@@ -318,9 +318,9 @@ Resets and scan
 * ``scan_en`` is 0 in functional operation and 1 in scan shift, where both clocks run at 100 MHz. Scan has eight
   chains of 1,788 flops, and ``make scan-shift`` shifts through all of them on the frozen design's final database
   (run ``full-532f9f5``). Chain 0 starts on ``hclk`` registers and the others on ``clk`` registers, and every
-  chain ends on a ``clk`` register. The same shift script passed on the ECO's database of run ``kit-eco-06d211e-swap``
-  (``scripts/scan_shift.sh`` on ``build/flow_kiteco/swap/final.odb``, 153 s), and its shift mode is timed in sign-off
-  run ``eco-06d211e-swap``.
+  chain ends on a ``clk`` register. ``make scan-shift-eco`` shifted all eight chains of the ECO's database
+  (``build/flow_kiteco/swap/final.odb``) in the release run, and its shift mode is timed in sign-off run
+  ``release-a0f117d-eco``.
 
 Supplies and power
 ==================
@@ -367,20 +367,20 @@ figures are from the LEF that ``make handoff`` wrote on the frozen design's fina
      - 1.89% (13.3 mV) at GG1
    * - Worst standard-cell drop, VDD and VSS
      - 5.8 mV (0.82%) and 6.0 mV (0.86%)
-     - 6.6 mV (0.95%) and 8.6 mV (1.22%)
+     - 5.9 mV (0.85%) and 6.2 mV (0.88%)
 
-The frozen design's figures are from run ``full-532f9f5`` and the ECO's from run ``eco-06d211e-swap``, on the
-same workload. The worst standard-cell drops are read from the voltage at every supply pin that each run wrote,
-macros aside (the VSS worst is at a clock buffer in each: a statistics gate's branch in the frozen design, the clock
-buffer of GG1 in the ECO). The workload is the testbench's sustained run (test=workload), which
+The frozen design's figures are from run ``full-532f9f5`` (the release run's sign-off of the same database read the
+same) and the ECO's from run ``release-a0f117d-eco``, on the same workload. The worst standard-cell drops are read
+from the voltage at every supply pin that each run wrote, macros aside; in both databases the VDD worst is at the root
+clock buffer of the delay line's stage 1 gate and the VSS worst at a clock buffer of a statistics gate's branch. The workload is the testbench's sustained run (test=workload), which
 streams two 3840x64 frames and one line of a third, back to back at the minimum vertical blanking, with ``clk`` at
 0.943 ns and ``hclk`` at 2.5 ns. It lasts 250,954 core cycles (236.7 us), and its activity annotated every pin of the
 netlist. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Of the frozen design's total, 55.6 mW comes from the Liberty views of the standard cells and of the fakeram macros
 (45.9 mW internal, 8.2 mW switching and 1.5 mW leakage). In the ECO's total the same views give 56.1 mW (46.0 mW
-internal, 8.5 mW switching and 1.5 mW leakage), with 95.5 pF of wire capacitance under the revised rules against the
-earlier frozen design's 85.2 pF (85.9 pF in the rebuilt one). The other 26.0 mW is the specification's power for the ten macros, 3 mW for each 256-word and
+internal, 8.6 mW switching and 1.5 mW leakage), with 96.2 pF of wire capacitance under the revised rules against the
+frozen design's 85.9 pF. The other 26.0 mW is the specification's power for the ten macros, 3 mW for each 256-word and
 1 mW for each 64-word macro. The macros' power therefore rests on typical-only fakeram views and a stated figure, so
 the power and the drop are estimates. The drop is static, with the block fed over its M9 pin shapes. As a single level,
 the block takes the whole 3% itself.
@@ -452,12 +452,15 @@ with the revised rules again and repaired by flavor swaps in place (``flow/kit_e
 ``build/flow_kiteco/swap``), then streamed and signed off with its own configuration (``signoff/horehound_eco.toml``),
 which holds the same limits and a ``[frozen]`` table. ``make eco-targets`` checks what sign-off does not measure.
 
-The ECO was run as ``kit-eco-06d211e-swap`` (flow commit 4fb6bfe) on the earlier frozen database. ``make kit-eco``
-on that database found 132 banned instances (47 ``AOI211x1_ASAP7_75t_R``, 16 ``AOI211x1_ASAP7_75t_SL``, 51
-``AOI221x1_ASAP7_75t_R`` and 18 ``AOI221x1_ASAP7_75t_SL``) and replaced all of them. No SLVT sequential instance was
-found, since the frozen flow keeps registers at LVT and RVT. The first three rows below were read before routing, with
-the frozen wires and estimates for the 993 nets of the new gates. The last two were read on the routed ECO, extracted
-with the revised rules.
+The ECO below is that of the release run (``make signoff`` in a clean clone of commit a0f117d); its repair, route
+and swap stage made the same edits and read the same figures as the first run on the rebuilt design
+(``kit-eco-532f9f5``, record ``runs/kit_eco.rst``). ``make kit-eco`` found 135 banned instances in the frozen
+database: 44 ``AOI211x1_ASAP7_75t_R``, 18 ``AOI211x1_ASAP7_75t_SL``, 1 ``AOI211x1_ASAP7_75t_L``, 58
+``AOI221x1_ASAP7_75t_R``, 12 ``AOI221x1_ASAP7_75t_SL``, 1 ``AOI221x1_ASAP7_75t_L``, and one SLVT scan flop
+(``registers.request_word[5]``, ``SDFHx2_ASAP7_75t_SL``, chosen by the frozen flow's timing repair), which took its
+LVT twin in place. The first three rows below were read before routing, with the frozen wires and estimates for the
+nets of the new gates (the release run's repair log, which gives the first run's figures). The last two were read
+on the routed ECO, extracted with the revised rules.
 
 .. list-table::
    :header-rows: 1
@@ -468,31 +471,32 @@ with the revised rules.
      - Hold at FF
      - Added
    * - Frozen database, revised RC
-     - +21.0 ps
-     - +1.7 ps
+     - +29.5 ps
+     - +1.4 ps
      -
    * - After the replacements
-     - -7.5 ps (1 endpoint)
-     - +1.7 ps
-     - 132 replacements
+     - +16.3 ps
+     - +1.4 ps
+     - 134 replacements, 1 twin
    * - After the repair
-     - +30.4 ps
-     - +3.0 ps
-     - 3 slew buffers, 1 flavor swap, 10 hold buffers
+     - +16.3 ps
+     - +3.2 ps
+     - 8 slew buffers on 6 nets, 4 hold buffers
    * - Routed, before the swaps
-     - +19.8 ps
-     - +1.8 ps
+     - +19.2 ps
+     - +2.3 ps
      -
    * - After the swap stage
-     - +19.8 ps
+     - +19.2 ps
      - +3.6 ps
      - 1 flavor swap
 
-The route removed the wires of every signal net (107,857 nets) and routed them again along the ECO's global route, at
-12 threads. It converged in seven passes from 20,965 markers to none, with no antenna violation, and took 2 h 32 min
-with a peak of 37.5 GB. Hold at FF fell on the new wires, clock wires included, and the swap stage then took one
-register (``statistics.serve_b_q``) from LVT to RVT in place. Sign-off run ``eco-06d211e-swap`` read the same setup
-and hold as the last row.
+The route removed the wires of every signal net and routed them again along the ECO's global route, at 12 threads.
+It converged in five passes from 21,417 markers to none (2,773, 1,599, 71, 0), with no antenna violation, and took
+58 min 38 s with a peak of 36.0 GB in the release run (1 h 51 min on the machine of ``kit-eco-532f9f5``). Hold at FF
+fell on the new wires, clock wires included, and the swap stage then took one register
+(``delay_line.stage[3].beat_q[74]``) from LVT to RVT in place. Sign-off run ``release-a0f117d-eco`` read the same
+setup and hold as the last row.
 
 .. list-table::
    :header-rows: 1
@@ -502,21 +506,20 @@ and hold as the last row.
      - Before routing (``make kit-eco``)
      - Routed ECO (``make eco-targets``)
    * - No banned instance
-     - 0 left of 132
+     - 0 left of 135
      - 0
    * - Macros, pins and outline unmoved
      - not measured
-     - 10 of 10 macros and 291 of 291 pins, and the outline kept (``[frozen]`` check of ``eco-06d211e-swap``)
+     - 10 of 10 macros and 291 of 291 pins, and the outline kept (``[frozen]`` check of ``release-a0f117d-eco``)
    * - At least 90% of standard cells unmoved
-     - 107,415 of 107,547 frozen logic cells (99.88%)
-     - the same 107,415 of 107,547
+     - 107,348 of 107,482 frozen logic cells (99.88%)
+     - the same 107,348 of 107,482
    * - SLVT at most 28% of cells
      - not measured
-     - 15,616 of 107,692 cells (14.50%)
+     - 16,080 of 107,628 cells (14.94%)
    * - Sign-off at the frozen design's limits
      - does not apply
-     - every limit met in ``eco-06d211e-swap``, with the rtl check open on 16 registers and the record check waiting
-       for a recorded run
+     - SIGNOFF PASS with ``--release`` in ``release-a0f117d-eco``: 29 checks pass
 
 For the chip, the revision leaves the outline, the pins and the pin order as they are, which the ECO's targets
 require. It changes the block's timing arcs, its clock wires and its parasitics, so the frozen design's views do not
@@ -540,41 +543,39 @@ sign-off run (``HANDOFF_SIGNOFF``). ``make signoff`` runs both after the two sig
      - ``make handoff``
      - ``make handoff-eco``
    * - Folder of the views
-     - ``build/flow/handoff`` (this build: ``build/flow_r8/handoff``)
+     - ``build/flow/handoff``
      - ``build/flow_kiteco/swap/handoff``
    * - Database and GDS
      - ``build/flow/final.odb`` and ``final.gds``
      - ``build/flow_kiteco/swap/final.odb`` and ``final.gds``
    * - Sign-off folder
-     - ``build/signoff/full``, from run ``full-532f9f5`` (this build: ``build/signoff/full_r8``)
-     - ``build/signoff/eco`` (``KIT_ECO_SIGNOFF``), from run ``eco-06d211e-swap``
+     - ``build/signoff/full`` (``SIGNOFF_OUT``)
+     - ``build/signoff/eco`` (``KIT_ECO_SIGNOFF``)
    * - Extraction rules of the SPEF
      - installed kit
      - revised kit
-   * - Verdict in the manifest
+   * - Verdict in the manifest (release run)
      - PASS
-     - FAIL, on the rtl check (the same 16 registers) and the record check
-   * - Views written
+     - PASS
+   * - Views written (release run)
      - 26 files, 701 MB
-     - 26 files, 697 MB
+     - 26 files, 701 MB
 
-A chip built with the installed kit takes the frozen design's views. A chip built with the revised kit must take the
-ECO's Liberty and SPEF views together with the revised kit, once the ECO has signed off.
+A chip built with the installed kit takes the frozen design's views. A chip built with the revised kit takes the
+ECO's Liberty and SPEF views together with the revised kit.
 
 Both targets stop, writing no manifest, when the sign-off folder lacks a file that they take, or when the
 ``report.json`` of that folder holds other hashes for the database or the GDS than the files have now. The SPEF and
 the reports would then belong to another layout. Each target writes ``MANIFEST.txt`` last, with every file, its size,
 its view and its source, and the sign-off verdict of the folder that it took them from.
 
-``make handoff`` wrote the frozen design's views from the database and sign-off folder of run ``full-532f9f5``
-(``FLOW_DIR=build/flow_r8 SIGNOFF_OUT=build/signoff/full_r8``). It took 11 min 26 s at 2 threads with a peak of
-1.99 GB, beside the kit-update ECO's route and a CI run, and its LEF and pin-order files are byte for byte those of
-the earlier frozen database.
-``make handoff-eco`` wrote the ECO's views (of the earlier frozen database's ECO) from ``build/flow_kiteco/swap`` and
-the sign-off folder of run ``eco-06d211e-swap`` in 8 min 25 s at 2 threads, with the same peak. Its LEF and its four pin-order files are byte for
-byte those of the frozen design. An earlier trial on the closure rebuild's filled route
-without the post-route ECO, with the sign-off folder of run ``full-06d211e-r3`` in place of the ECO's, took 8.4
-minutes. Both stops were seen on that route, on an empty sign-off folder and on a database hash that did not match.
+In the release, ``make handoff`` and ``make handoff-eco`` took about 3 min each, one after the other at the end of
+``make signoff``. In the first make the frozen design's manifest gave the verdict FAIL of the sign-off folder that it
+took (a tool error in the mutants check, ``runs/release.rst``); the second make wrote both hand-offs again from
+passing folders. The ECO's LEF and its four pin-order files are byte for byte those of
+the frozen design. The frozen design's LEF and pin-order files have the sizes of those of the hand-off of
+``full-532f9f5`` (``runs/handoff.rst``); they were not compared byte for byte, since that build is gone. Both stops were seen on an earlier filled route, on an empty sign-off folder and on a
+database hash that did not match.
 
 .. list-table::
    :header-rows: 1

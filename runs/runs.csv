@@ -49,3 +49,7 @@ closure-532f9f5,horehound 532f9f5 87706 synthesized cells,upright walls (frozen 
 full-532f9f5,horehound 532f9f5 87706 synthesized cells,upright walls (frozen outline) with TA0 R180,whole sign-off run of closure-532f9f5 with --record (SIGNOFF PASS; 28 checks pass; 33 min 19 s at -j 10),53.5,0,0.9,0,0,14189.5,56.8,closure_rebuild.rst
 kit-eco-532f9f5,horehound 532f9f5 87706 synthesized cells,upright walls (frozen outline) with TA0 R180,"kit-update ECO on closure-532f9f5: 135 banned instances replaced (one SLVT scan flop to its twin), 8 slew and 4 hold buffers (setup +16.3 ps, hold +3.2 ps before routing); incremental route (KIT_ECO_REWIRE=0) stopped after 1 h 19 min with DRT-1231 on two untouched pins; second session stopped unfinished",16.3,0,3.2,,,,,kit_eco.rst
 kit-eco-532f9f5-rewire,horehound 532f9f5 87706 synthesized cells,upright walls (frozen outline) with TA0 R180,"kit-update ECO on closure-532f9f5, full route along the guides (KIT_ECO_REWIRE=1, 12 threads): 107,783 nets rewired in 1 h 51 min (36.7 GB) to 0 markers; one hold swap; ECO TARGETS PASS; scan shift of 8 chains passes; sign-off --record wrote runs/signoff.csv but its verdict was lost with the machine",19.2,0,3.6,,0,,,kit_eco.rst
+release-a0f117d,horehound 532f9f5 87696 synthesized cells,upright walls (frozen outline) with TA0 R180,"release 1.0: make signoff in a clean clone of a0f117d (3 h 29 min 33 s, exit 2); frozen design rebuilt to GDS in 1 h 25 min, the same route, swaps and GDS size as closure-532f9f5; its sign-off failed on a tool error of the mutants check (Text file busy); run again on the same build (release-a0f117d-rerun, 29 min at -j 6) it gave SIGNOFF PASS with --release (28 checks); the other 15 checks of the make passed",53.5,0,0.9,0,0,14189.5,56.8,release.rst
+release-a0f117d-eco,horehound 532f9f5 87696 synthesized cells,upright walls (frozen outline) with TA0 R180,"release 1.0, kit-update ECO in the same make signoff: 135 banned instances replaced, full route along the guides in 58 min 38 s to 0 markers, one hold swap, GDS; sign-off with --release SIGNOFF PASS (29 checks)",19.2,0,3.6,,0,14196.3,56.8,release.rst
+release-a0f117d-2,horehound 532f9f5 87696 synthesized cells,upright walls (frozen outline) with TA0 R180,"release 1.0: second make signoff on the build of release-a0f117d (no stage rebuilt, 50 min 17 s, exit 0): all 16 checks pass; SIGNOFF PASS with --release for horehound (28 checks) and horehound_eco (29 checks); both hand-offs from passing folders",53.5,0,0.9,0,0,14189.5,56.8,release.rst
+release-a0f117d-rerun,horehound 532f9f5 87696 synthesized cells,upright walls (frozen outline) with TA0 R180,"signoff run signoff/horehound.toml --release -j 6 on the frozen database of release-a0f117d, into its own folder, after that make's sign-off failed on a tool error: SIGNOFF PASS (28 checks; 29 min 3 s, 11.3 GB)",53.5,0,0.9,0,0,14189.5,56.8,release.rst
