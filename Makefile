@@ -168,7 +168,7 @@ CTS_SETTINGS = $(foreach name,CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_D
 cts: $(FLOW_DIR)/7_cts.odb
 
 $(FLOW_DIR)/7_tree.inputs: $(FLOW_DIR)/6_dpl.odb FORCE
-	$(STAMP) $@ $< flow/cts.tcl $(TCL_COMMON) $(SDC) $(CTS_SETTINGS)
+	$(STAMP) $@ $< flow/cts.tcl flow/gated_balance.tcl $(TCL_COMMON) $(SDC) $(CTS_SETTINGS)
 
 $(FLOW_DIR)/7_tree.odb: $(FLOW_DIR)/7_tree.inputs
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/7_tree.log flow/cts.tcl
@@ -184,7 +184,8 @@ $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/7_cts.inputs
 grt: $(FLOW_DIR)/8_grt.odb
 
 $(FLOW_DIR)/8_grt.inputs: $(FLOW_DIR)/7_cts.odb FORCE
-	$(STAMP) $@ $< flow/global_route.tcl flow/route_layers.tcl $(TCL_COMMON) $(SDC) $(CTS_SETTINGS)
+	$(STAMP) $@ $< flow/global_route.tcl flow/gated_balance.tcl flow/route_layers.tcl $(TCL_COMMON) $(SDC) \
+	    $(CTS_SETTINGS)
 
 $(FLOW_DIR)/8_grt.odb: $(FLOW_DIR)/8_grt.inputs
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/8_grt.log flow/global_route.tcl
@@ -214,16 +215,19 @@ eco: $(FLOW_DIR)/10_eco.odb
 $(FLOW_DIR)/10_eco_guided.inputs: $(FLOW_DIR)/9_drt.odb $(FLOW_DIR)/9_drt.spef FORCE
 	$(STAMP) $@ $(FLOW_DIR)/9_drt.odb $(FLOW_DIR)/9_drt.spef flow/eco.tcl flow/flavor_swaps.tcl flow/route_layers.tcl \
 	    $(TCL_COMMON) $(SDC) $(CTS_SETTINGS) '=ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)' '=ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)' \
-	    '=ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)' '=ECO_SWAP_ONLY=$(ECO_SWAP_ONLY)'
+	    '=ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)' '=ECO_SWAP_ONLY=$(ECO_SWAP_ONLY)' \
+	    '=ECO_POWER_SWAPS=$(ECO_POWER_SWAPS)'
 
 $(FLOW_DIR)/10_eco_guided.odb: $(FLOW_DIR)/10_eco_guided.inputs
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) -log $(FLOW_DIR)/logs/10_eco.log flow/eco.tcl
 
 $(FLOW_DIR)/10_eco.inputs: $(FLOW_DIR)/10_eco_guided.odb FORCE
-	$(STAMP) $@ $< flow/eco_route.tcl scripts/eco_route.sh $(TCL_COMMON) $(ROUTE_SETTINGS)
+	$(STAMP) $@ $< flow/eco_route.tcl scripts/eco_route.sh $(TCL_COMMON) $(ROUTE_SETTINGS) \
+	    '=ECO_ROUTE_REWIRE=$(ECO_ROUTE_REWIRE)'
 
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.inputs
-	$(ROUTE_ENV) scripts/eco_route.sh $(FLOW_DIR)/10_eco_guided.odb $@ eco $(FLOW_DIR)/logs/10_eco
+	$(ROUTE_ENV) ECO_ROUTE_REWIRE=$(ECO_ROUTE_REWIRE) scripts/eco_route.sh $(FLOW_DIR)/10_eco_guided.odb $@ eco \
+	    $(FLOW_DIR)/logs/10_eco
 
 # FILL AND FINAL DATABASE
 .PHONY: final
@@ -479,39 +483,89 @@ SIGNOFF_CHECKS = "signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGN
 .PHONY: signoff
 .SECONDEXPANSION:
 signoff: $(FLOW_DIR)/final.gds $$(KIT_ECO_FINAL)/final.gds
-	mkdir -p $(SIGNOFF_OUT)
-	rm -f $(SIGNOFF_OUT)/../full_verdicts.txt
-	for check in $(SIGNOFF_CHECKS); do \
-	    if $$check > $(SIGNOFF_OUT)/../full_$$(echo $$check | tr -c 'a-z0-9\n' '_' | cut -c1-40).log 2>&1; then \
-	        echo "pass: $$check" >> $(SIGNOFF_OUT)/../full_verdicts.txt; \
-	    else \
-	        echo "FAIL: $$check" >> $(SIGNOFF_OUT)/../full_verdicts.txt; \
-	    fi; \
-	done
-	cat $(SIGNOFF_OUT)/../full_verdicts.txt
-	! grep -q "^FAIL" $(SIGNOFF_OUT)/../full_verdicts.txt
+	$(call run_checks,$(SIGNOFF_CHECKS),full)
+
+# The checks in turn, each into its own log beside the sign-off folder, and their verdicts under the given prefix.
+define run_checks
+mkdir -p $(SIGNOFF_OUT)
+rm -f $(SIGNOFF_OUT)/../$(2)_verdicts.txt
+for check in $(1); do \
+    if $$check > $(SIGNOFF_OUT)/../$(2)_$$(echo $$check | tr -c 'a-z0-9\n' '_' | cut -c1-40).log 2>&1; then \
+        echo "pass: $$check" >> $(SIGNOFF_OUT)/../$(2)_verdicts.txt; \
+    else \
+        echo "FAIL: $$check" >> $(SIGNOFF_OUT)/../$(2)_verdicts.txt; \
+    fi; \
+done
+cat $(SIGNOFF_OUT)/../$(2)_verdicts.txt
+! grep -q "^FAIL" $(SIGNOFF_OUT)/../$(2)_verdicts.txt
+endef
 
 # CLOCK TREE REPORT
-# Arrival at every clock pin by group (ungated registers, each gated branch, the SRAMs, hclk) at SS, TT and FF,
-# one corner a session, on the final database with its extracted parasitics where present.
-CLOCK_REPORT_STAGE ?= final
+# Arrival and slew at every clock pin by group at SS, TT and FF, one corner a session. A routed database is extracted
+# in the session, unless CLOCK_REPORT_SPEF_DIR names its sign-off parasitics folder (SS.spef, TT.spef, FF.spef). The
+# runs with a missing SPEF and with one clock pin left out of its group must fail first, since each deletes the
+# typical report.
+CLOCK_REPORT_STAGE    ?= final
+CLOCK_REPORT_SPEF_DIR ?=
+CLOCK_REPORT_ENV = $(FLOW_ENV) CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE) CLOCK_REPORT_SPEF_DIR=$(CLOCK_REPORT_SPEF_DIR)
 
 .PHONY: clock-report
 clock-report: $(FLOW_DIR)/$(CLOCK_REPORT_STAGE).odb
+	for fault in spef pin; do \
+	    case $$fault in \
+	        spef) bad="CLOCK_REPORT_SPEF_DIR=$(FLOW_DIR)/no_spef"; rule="no SPEF for the typical corner";; \
+	        pin) bad="CLOCK_REPORT_BREAK=pin"; rule="clock pins and the design";; \
+	    esac; \
+	    if $(CLOCK_REPORT_ENV) CLOCK_REPORT_CORNER=typical env $$bad $(OPENROAD) \
+	            -log $(FLOW_DIR)/logs/clock_report_bad.log flow/clock_report.tcl > /dev/null; then \
+	        echo "clock_report passed a run with the fault $$fault"; exit 1; \
+	    fi; \
+	    if ! grep -q "$$rule" $(FLOW_DIR)/logs/clock_report_bad.log; then \
+	        echo "clock_report failed on the fault $$fault, but not on: $$rule"; exit 1; \
+	    fi; \
+	    echo "clock_report failed on the fault $$fault, as it must: $$(grep FAIL $(FLOW_DIR)/logs/clock_report_bad.log)"; \
+	done
 	for corner in slow typical fast; do \
-	    $(FLOW_ENV) CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE) CLOCK_REPORT_CORNER=$$corner $(OPENROAD) \
-	        -log $(FLOW_DIR)/logs/clock_report_$$corner.log flow/clock_report.tcl > /dev/null; \
-	    head -2 $(FLOW_DIR)/reports/clock_$(CLOCK_REPORT_STAGE).$$corner.rpt; \
-	    grep -E "registers|SRAM|engine|clock pin slew" $(FLOW_DIR)/reports/clock_$(CLOCK_REPORT_STAGE).$$corner.rpt; \
+	    if ! $(CLOCK_REPORT_ENV) CLOCK_REPORT_CORNER=$$corner $(OPENROAD) \
+	            -log $(FLOW_DIR)/logs/clock_report_$$corner.log flow/clock_report.tcl > /dev/null; then \
+	        grep FAIL $(FLOW_DIR)/logs/clock_report_$$corner.log || true; \
+	        echo "clock_report failed at $$corner, see $(FLOW_DIR)/logs/clock_report_$$corner.log"; exit 1; \
+	    fi; \
+	    cat $(FLOW_DIR)/reports/clock_$(CLOCK_REPORT_STAGE).$$corner.rpt; \
 	done
 
 # HOLD BUFFERS BY ENDPOINT CLASS
 HOLD_DATABASE ?= $(FLOW_DIR)/final.odb
 
+# Hold-fix cells by the class of pin that they reach, with release 1.0's breakdown beside them, then the same count on
+# the placed database, which has none and must fail.
 .PHONY: hold-buffers
 hold-buffers: $(HOLD_DATABASE)
 	HOLD_DATABASE=$< $(OPENROAD) -log $(FLOW_DIR)/logs/hold_buffers.log scripts/hold_buffers.tcl \
 	    | tee $(FLOW_DIR)/reports/hold_buffers.rpt
+	if HOLD_DATABASE=$(FLOW_DIR)/6_dpl.odb $(OPENROAD) -log $(FLOW_DIR)/logs/hold_buffers_bad.log \
+	        scripts/hold_buffers.tcl > $(FLOW_DIR)/logs/hold_buffers_bad.out 2>&1; then \
+	    echo "hold_buffers passed a database without hold cells"; exit 1; \
+	fi
+	grep -m 1 "no hold cell" $(FLOW_DIR)/logs/hold_buffers_bad.out
+	echo "hold_buffers failed on a database without hold cells, as it must"
+
+# HOLD LOSS BY ENDPOINT CLASS
+# Hold slack at FF of every endpoint on a global-routed database (HOLD_LOSS_ROUTED) against the same endpoints with
+# extracted parasitics (HOLD_LOSS_DATABASE and its HOLD_LOSS_SPEF), by class.
+HOLD_LOSS_ROUTED   ?= $(FLOW_DIR)/8_grt.odb
+HOLD_LOSS_DATABASE ?= $(FLOW_DIR)/final.odb
+HOLD_LOSS_SPEF     ?= $(SIGNOFF_OUT)/parasitics/FF.spef
+
+.PHONY: hold-loss
+hold-loss: $(HOLD_LOSS_ROUTED) $(HOLD_LOSS_DATABASE)
+	SLACK_DATABASE=$(HOLD_LOSS_ROUTED) SLACK_PARASITICS=global_route SLACK_OUTPUT=$(FLOW_DIR)/reports/hold_slacks_grt.tsv \
+	    $(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/hold_slacks_grt.log scripts/hold_slacks.tcl > /dev/null
+	SLACK_DATABASE=$(HOLD_LOSS_DATABASE) SLACK_PARASITICS=$(HOLD_LOSS_SPEF) \
+	    SLACK_OUTPUT=$(FLOW_DIR)/reports/hold_slacks_extracted.tsv \
+	    $(FLOW_ENV) $(OPENROAD) -log $(FLOW_DIR)/logs/hold_slacks_extracted.log scripts/hold_slacks.tcl > /dev/null
+	python3 scripts/hold_slacks.py loss $(FLOW_DIR)/reports/hold_slacks_grt.tsv \
+	    $(FLOW_DIR)/reports/hold_slacks_extracted.tsv | tee $(FLOW_DIR)/reports/hold_loss.rpt
 
 # CLEAN
 .PHONY: clean-flow
@@ -601,6 +655,23 @@ check-vt: $(FLOW_DIR)/1_synth.v
 	python3 scripts/check_vt.py $<
 
 include flow/kit_eco.mk
+
+# RELEASE 1.1 (horehound_rec)
+# The recovery's flow runs in a make of its own with BUILD_VARIANT=rec (flow/rec.mk) in build/flow_rec, once the revised
+# kit is built. make rec builds it to GDS; make signoff-rec also signs it off and runs its own checks.
+REC_DIR  ?= build/flow_rec
+REC_MAKE  = $(MAKE) --no-print-directory BUILD_VARIANT=rec FLOW_DIR=$(REC_DIR)
+
+.PHONY: rec signoff-rec
+rec: $(KIT_UPDATE_DIR)/kit_revision.tcl
+	$(REC_MAKE) gds
+
+signoff-rec: $(KIT_UPDATE_DIR)/kit_revision.tcl
+	$(REC_MAKE) rec-checks
+
+ifeq ($(BUILD_VARIANT),rec)
+include flow/rec.mk
+endif
 
 # CONTINUOUS INTEGRATION
 # The verification and the flow share only the RTL, so they run side by side, and coverage and mutants join the

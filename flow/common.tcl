@@ -63,18 +63,60 @@ proc guard_sram_hold {} {
 }
 
 # Parasitic estimates and routing layers. M8 and M9 carry only the grid.
+# The recovery on the revised kit (KIT_FLOW_DIR, built by make kit-update) estimates with its layer RC, whose M2 to
+# M7 capacitance is 12% higher than the platform's.
 proc set_routing_model {} {
     global platform_dir
-    source $platform_dir/setRC.tcl
+    if {[info exists ::env(KIT_FLOW_DIR)]} {
+        source $::env(KIT_FLOW_DIR)/layer_rc.tcl
+    } else {
+        source $platform_dir/setRC.tcl
+    }
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
     set_routing_layers -signal M2-M7 -clock M4-M7
     set_global_routing_layer_adjustment M2-M7 0.25
 }
 
-# Flops stay off DFFHQx4, which has no scan twin.
+# Flops stay off DFFHQx4, which has no scan twin. On the revised kit the banned cells are never used either.
 proc set_cell_restrictions {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+    if {[info exists ::env(KIT_FLOW_DIR)]} {
+        namespace eval :: [list source $::env(KIT_FLOW_DIR)/kit_revision.tcl]
+        if {[llength $::kit_banned_cells] < 100} {
+            error "the revised kit in $::env(KIT_FLOW_DIR) bans [llength $::kit_banned_cells] cells"
+        }
+        set_dont_use $::kit_banned_cells
+    }
+}
+
+# Hold repair at HOLD_SLACK_MARGIN. With HOLD_SCAN_MARGIN set, a first repair leaves the scan inputs out, and a second
+# over every endpoint then pads the scan inputs to their own, smaller margin only. set_disable_timing on the SI pins
+# alone leaves their hold checks in place; the CLK to SI arcs of the scan flops take them out.
+proc repair_hold {} {
+    set margin $::env(HOLD_SLACK_MARGIN)
+    set buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    if {![info exists ::env(HOLD_SCAN_MARGIN)] || $::env(HOLD_SCAN_MARGIN) eq ""} {
+        repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+        return
+    }
+    if {$::env(HOLD_SCAN_MARGIN) > $margin} {
+        error "HOLD_SCAN_MARGIN $::env(HOLD_SCAN_MARGIN) is above HOLD_SLACK_MARGIN $margin"
+    }
+    set scan_flops [get_lib_cells */SDF*]
+    set_disable_timing -from CLK -to SI $scan_flops
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+    unset_disable_timing -from CLK -to SI $scan_flops
+    repair_timing -hold -hold_margin $::env(HOLD_SCAN_MARGIN) -max_buffer_percent $buffer_percent
+}
+
+# Delay cells for hold repair. The frozen design freed the LVT HB cells, which the platform's *xp* rule bars, after
+# its stages' first repairs, and its hold repair used BUFx2 alone. HOLD_DELAY_CELLS are freed as soon as a stage is
+# loaded; on the frozen tree, freed so, HB4xp67 took the place of most of the BUFx2 (37 ps at FF against 16 ps).
+proc free_hold_cells {} {
+    if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
+        unset_dont_use $::env(HOLD_DELAY_CELLS)
+    }
 }
 
 proc load_stage {name {corners slow}} {

@@ -19,8 +19,16 @@ foreach {name inst} [find_sram_macros] {
 set_wire_rc -clock -layer M5
 # Dummy loads are left out: with two corners loaded, the builder finds no physical master for any inverter that
 # it picks as one (CTS-0118), LVT, RVT or SLVT.
+# CTS_BUFFERS, CTS_ROOT_BUFFER, CTS_TREE_BUFFER and CTS_SINK_BUFFER, where set, replace the frozen design's choice.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers -sink_clustering_enable \
+set root_buffer BUFx16f_ASAP7_75t_L
+set buffer_options {}
+if {[info exists ::env(CTS_BUFFERS)] && $::env(CTS_BUFFERS) ne ""} {
+    set clock_buffers $::env(CTS_BUFFERS)
+    set root_buffer $::env(CTS_ROOT_BUFFER)
+    lappend buffer_options -tree_buf $::env(CTS_TREE_BUFFER) -sink_clustering_buffer $::env(CTS_SINK_BUFFER)
+}
+clock_tree_synthesis -root_buf $root_buffer -buf_list $clock_buffers {*}$buffer_options -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -repair_clock_nets \
     -library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120 -dont_use_dummy_load
@@ -229,6 +237,28 @@ foreach net [$block getNets] {
 }
 puts "wide or distant leaves: $split_leaves given $part_count part buffers"
 
+# STRONG LEAVES
+# With CTS_LEAF_UPSIZE set, a leaf buffer that drives more registers than that becomes a BUFx12f. A BUFx8 leaf of 30
+# registers over 26 by 12 um read 54 ps of slew at TT on the global route, against the 60 ps limit.
+if {[info exists ::env(CTS_LEAF_UPSIZE)] && $::env(CTS_LEAF_UPSIZE) ne ""} {
+    set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    set upsized 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || ![drives_flops $net]} {
+            continue
+        }
+        set driver [driver_iterm $net]
+        if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        if {[llength [$net getITerms]] - 1 > $::env(CTS_LEAF_UPSIZE) && [[$driver getInst] getMaster] ne $strong} {
+            [$driver getInst] swapMaster $strong
+            incr upsized
+        }
+    }
+    puts "strong leaves: $upsized leaf buffers made BUFx12f"
+}
+
 # LEGALIZATION
 set ::clock_tree_built 1
 read_constraints
@@ -243,167 +273,14 @@ estimate_parasitics -placement
 # from it. Buffers go in front of the gate of each branch that arrives more than CTS_BALANCE_TOLERANCE early, one
 # round at a time, until none does. A branch that arrives late has its gate moved once to an earlier net of the
 # tree: the net nearest the gate whose driver switches at least as much earlier as the branch is late.
-proc registers_below {net} {
-    set pins {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV|CKINV)} $master]} {
-                lappend pending [[$inst findITerm Y] getNet]
-            } elseif {[regexp {^(SDF|DFF)} $master]} {
-                lappend pins $iterm
-            }
-        }
-    }
-    return $pins
-}
-
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    }
-    return [expr {$sum / [llength $pins]}]
-}
-
-set gate_of [dict create]
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        foreach iterm [registers_below [[$inst findITerm GCLK] getNet]] {
-            dict set gate_of $iterm $inst
-        }
-    }
-}
-set branches [dict create]
-set ungated {}
-foreach pin [all_registers -clock clk -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[dict exists $gate_of $iterm]} {
-        dict lappend branches [dict get $gate_of $iterm] $pin
-    } elseif {![[[$iterm getInst] getMaster] isBlock]} {
-        lappend ungated $pin
-    }
-}
-set gates {}
-dict for {inst pins} $branches {
-    lappend gates [list $inst $pins]
-}
-# Buffers of clk's tree above every clock gate, with the arrival at their output, for earlier taps. A net below a
-# gate carries that gate's enable and is never a tap.
-proc tree_taps {} {
-    set taps {}
-    set pending [list [[[ord::get_db_block] findBTerm clk] getNet]]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
-                continue
-            }
-            set output [[$inst findITerm Y] getNet]
-            set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
-            set arrival [get_property $pin arrival_max_rise]
-            if {[string is double -strict $arrival]} {
-                lassign [$inst getLocation] x y
-                lappend taps [list $output $arrival $x $y]
-            }
-            lappend pending $output
-        }
-    }
-    return $taps
-}
-
-proc remove_unloaded_buffers {net} {
-    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
-        set driver [lindex [$net getITerms] 0]
-        set inst [$driver getInst]
-        if {![$driver isOutputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
-            return
-        }
-        set input_net [[$inst findITerm A] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        set net $input_net
-    }
-}
+source flow/gated_balance.tcl
+lassign [gated_branches] gates ungated
 
 set tolerance $::env(CTS_BALANCE_TOLERANCE)
-set reference [mean_arrival $ungated]
-set taps [tree_taps]
-set retapped 0
-foreach gate $gates {
-    lassign $gate inst pins
-    set late [expr {[mean_arrival $pins] - $reference}]
-    if {$late <= $tolerance} {
-        continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    set gate_arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
-    lassign [$inst getLocation] gate_x gate_y
-    # The latest tap that is early enough, within 50 um of the gate, else the nearest early enough tap.
-    set reach [expr {50 * $units}]
-    set best ""
-    foreach tap $taps {
-        lassign $tap net arrival x y
-        if {$net eq [$clock_pin getNet] || $arrival > $gate_arrival - $late} {
-            continue
-        }
-        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-        set key [list [expr {$distance > $reach}] [expr {$distance > $reach ? $distance : -$arrival}]]
-        if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
-                ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
-            set best $net
-            set best_key $key
-        }
-    }
-    if {$best ne ""} {
-        set old_net [$clock_pin getNet]
-        $clock_pin disconnect
-        $clock_pin connect $best
-        remove_unloaded_buffers $old_net
-        incr retapped
-    }
-}
-puts "gated branch balance: $retapped late gates moved to earlier taps"
+retap_late_branches $gates $ungated $tolerance
 estimate_parasitics -placement
 
-set delay_count 0
-for {set round 0} {$round < 12} {incr round} {
-    set reference [mean_arrival $ungated]
-    set early 0
-    foreach gate $gates {
-        lassign $gate inst pins
-        set offset [expr {[mean_arrival $pins] - $reference}]
-        if {$offset < -$tolerance} {
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins "[$inst getName]/CLK"] \
-                -buffer_name clock_delay
-            incr delay_count
-            incr early
-        }
-    }
-    puts [format "balance round %d: ungated mean %.1f ps, %d branches early" $round $reference $early]
-    if {!$early} {
-        break
-    }
-    estimate_parasitics -placement
-}
-set reference [mean_arrival $ungated]
-foreach gate $gates {
-    lassign $gate inst pins
-    set offset [expr {[mean_arrival $pins] - $reference}]
-    if {abs($offset) > $tolerance} {
-        puts [format "gated branch %s: %d registers, %+.1f ps from the ungated mean" [$inst getName] [llength $pins] $offset]
-    }
-}
-puts "gated branch balance: $delay_count delay buffers"
+delay_early_branches $gates $ungated $tolerance placement
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 1

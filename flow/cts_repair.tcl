@@ -3,6 +3,7 @@ source flow/common.tcl
 # The port budgets count from the mean arrival at the registers, so the SDC is read with propagated clocks.
 set ::clock_tree_built 1
 load_stage 7_tree {slow fast}
+free_hold_cells
 guard_sram_hold
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
@@ -17,7 +18,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN)
 # are freed for hold: each fakeram input needs 50 ps of hold.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_hold
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -40,7 +40,8 @@ set capacitance_headroom [sta::max_capacitance_check_slack_limit]
 set shared_ports [shared_output_ports]
 puts [format "eco: setup %.1f ps, hold %.1f ps, slew headroom %.1f%%, capacitance headroom %.1f%%, %d shared ports" \
     $setup_slack $hold_slack [expr {100 * $slew_headroom}] [expr {100 * $capacitance_headroom}] $shared_ports]
-if {$setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_MARGIN)
+set power_swaps [expr {[info exists ::env(ECO_POWER_SWAPS)] && $::env(ECO_POWER_SWAPS) eq "1"}]
+if {$setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_MARGIN) && !$power_swaps
         && $slew_headroom >= $::env(ECO_SLEW_MARGIN) / 100.0 && $capacitance_headroom >= 0 && $shared_ports == 0} {
     puts "eco: nothing to repair, the routed database is kept"
     global_connect
@@ -93,8 +94,13 @@ if {$swap_only} {
     puts "eco: [llength $setup_swaps] setup swaps to faster flavors"
     set hold_swaps [hold_flavor_swaps $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]
     puts "eco: [llength $hold_swaps] hold swaps to slower flavors"
+    # ECO_POWER_SWAPS=1 then takes SLVT cells to LVT where setup keeps 20 ps over the ECO's margin before the swap.
+    set power_swaps_kept {}
+    if {$power_swaps} {
+        set power_swaps_kept [power_flavor_swaps $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 20]
+    }
     set stream [open $reports/eco_swaps.txt w]
-    foreach {kind swaps} [list setup $setup_swaps hold $hold_swaps] {
+    foreach {kind swaps} [list setup $setup_swaps hold $hold_swaps power $power_swaps_kept] {
         foreach swap $swaps {
             puts $stream "$kind [join $swap { }]"
         }

@@ -4,6 +4,10 @@ source flow/common.tcl
 # database that the stage saves must keep them.
 set stage $::env(EXTRACT_STAGE)
 read_db $flow_dir/$stage.odb
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set rules $platform_dir/rcx_patterns.rules
+if {[info exists ::env(KIT_FLOW_DIR)]} {
+    set rules $::env(KIT_FLOW_DIR)/rcx_patterns.rules
+}
+extract_parasitics -ext_model_file $rules
 write_spef $flow_dir/$stage.spef.partial
 file rename -force $flow_dir/$stage.spef.partial $flow_dir/$stage.spef

@@ -186,3 +186,38 @@ proc setup_flavor_swaps {setup_margin hold_margin {rounds 6}} {
     }
     return $swaps
 }
+
+# power_flavor_swaps: each SLVT cell whose pins and input nets keep at least the setup margin plus some headroom
+# takes LVT, and keeps it where every guarded pin still holds the setup margin and the hold guard of the hold swaps.
+# SLVT leaks about twenty times as much as LVT at TT. Returns the swaps kept.
+proc power_flavor_swaps {setup_margin hold_margin headroom} {
+    set swaps {}
+    set tried 0
+    foreach inst [get_cells *] {
+        set master_name [get_property $inst ref_name]
+        if {![string match *_ASAP7_75t_SL $master_name]} {
+            continue
+        }
+        set slower [slower_flavor $master_name]
+        if {$slower eq "" || [get_lib_cells -quiet */$slower] eq ""} {
+            continue
+        }
+        set guarded [guarded_pins $inst]
+        set setup_before [worst_pin_slack $guarded slack_max]
+        if {$setup_before < $setup_margin + $headroom} {
+            continue
+        }
+        set hold_before [worst_pin_slack $guarded slack_min]
+        incr tried
+        replace_cell $inst [lindex [get_lib_cells */$slower] 0]
+        set setup [worst_pin_slack $guarded slack_max]
+        set hold [worst_pin_slack $guarded slack_min]
+        if {$setup < $setup_margin || ![guard_holds $hold_before $hold $hold_margin]} {
+            replace_cell $inst [lindex [get_lib_cells */$master_name] 0]
+            continue
+        }
+        lappend swaps [list [get_full_name $inst] $master_name $slower]
+    }
+    puts "power swaps: [llength $swaps] of $tried SLVT cells tried"
+    return $swaps
+}

@@ -2,6 +2,7 @@ source flow/common.tcl
 
 set ::clock_tree_built 1
 load_stage 7_cts {slow fast}
+free_hold_cells
 guard_sram_hold
 set block [ord::get_db_block]
 set reports $flow_dir/reports
@@ -36,7 +37,7 @@ global_route -end_incremental
 # misses is left to the ECO stage on the routed database.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_hold
 detailed_placement
 tee -file $reports/grt_final_route.rpt [list global_route -congestion_report_file $reports/grt_congestion_repaired.rpt \
     -verbose]
@@ -51,9 +52,26 @@ check_antennas -report_file $reports/grt_antennas.rpt
 # M5 and M6 straps it took 3% more wire and left -92 ps where the repairs had found no setup violation, so slew,
 # setup and hold are repaired once more on its parasitics.
 estimate_parasitics -global_routing
+
+# GATED BRANCH BALANCE ON THE ROUTE
+# With CTS_ROUTED_BALANCE=1 the gated branches that the tree stage balanced on the placement estimate are balanced
+# again on the final route's parasitics, ahead of the last hold repair on the same parasitics: late gates move to
+# earlier taps, then early gates get delay buffers.
+set routed_balance [expr {[info exists ::env(CTS_ROUTED_BALANCE)] && $::env(CTS_ROUTED_BALANCE)}]
+if {$routed_balance} {
+    source flow/gated_balance.tcl
+    lassign [gated_branches] gates ungated
+    global_route -start_incremental
+    retap_late_branches $gates $ungated $::env(CTS_BALANCE_TOLERANCE)
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    delay_early_branches $gates $ungated $::env(CTS_BALANCE_TOLERANCE) global_routing
+}
+
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -70,6 +88,9 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 5 -corner fast -fields {slew cap fanout} -digits 1 \
     > $reports/grt_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.rpt
+if {$routed_balance} {
+    report_branch_offsets $gates $ungated $::env(CTS_BALANCE_TOLERANCE)
+}
 
 global_connect
 save_stage 8_grt

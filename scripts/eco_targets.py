@@ -53,39 +53,8 @@ def read_def(path):
     return " ".join(die[1].split()), components, pins
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Hold an ECO's DEF to its own targets against the frozen DEF.")
-    parser.add_argument("--frozen", required=True)
-    parser.add_argument("--eco", required=True)
-    parser.add_argument("--banned", required=True, help="banned_cells.txt of the revised kit")
-    parser.add_argument("--macro-masters", nargs="+", required=True)
-    parser.add_argument("--min-unmoved", type=float, default=90.0, help="least share of logic cells unmoved, %%")
-    parser.add_argument("--max-slvt", type=float, default=28.0, help="largest SLVT share of cells, %%")
-    arguments = parser.parse_args()
-
-    try:
-        banned_path = pathlib.Path(arguments.banned)
-        if not banned_path.is_file():
-            raise DefError(f"missing file {banned_path}")
-        banned = {line.split()[0] for line in banned_path.read_text().splitlines() if line.strip()}
-        if not banned:
-            raise DefError(f"{banned_path} lists no cell")
-        frozen_die, frozen, frozen_pins = read_def(arguments.frozen)
-        eco_die, eco, eco_pins = read_def(arguments.eco)
-    except (OSError, UnicodeDecodeError, DefError) as error:
-        print(f"eco_targets: {error}")
-        print("ECO TARGETS FAIL: a DEF or the banned list was not read")
-        return 1
-
+def frozen_failures(frozen_die, frozen, frozen_pins, eco_die, eco, eco_pins, arguments):
     failures = []
-    print(f"frozen {arguments.frozen}, ECO {arguments.eco}")
-
-    # BANNED INSTANCES
-    left = sorted(name for name, (master, *_) in eco.items() if master in banned)
-    print(f"banned instances: {len(left)}")
-    if left:
-        failures.append(f"{len(left)} banned instances, first {left[0]} ({eco[left[0]][0]})")
-
     # OUTLINE, PINS AND MACROS
     if frozen_die != eco_die:
         failures.append(f"die area {eco_die}, frozen {frozen_die}")
@@ -114,6 +83,45 @@ def main():
     print(f"logic cells unmoved: {unmoved} of {len(logic)} ({share:.2f}%)")
     if share < arguments.min_unmoved:
         failures.append(f"{share:.2f}% of the frozen logic cells unmoved, below {arguments.min_unmoved:g}%")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold an ECO's DEF to its own targets against the frozen DEF.")
+    parser.add_argument("--frozen", help="frozen DEF; without it only banned instances and the SLVT share are held")
+    parser.add_argument("--eco", required=True)
+    parser.add_argument("--banned", required=True, help="banned_cells.txt of the revised kit")
+    parser.add_argument("--macro-masters", nargs="+", required=True)
+    parser.add_argument("--min-unmoved", type=float, default=90.0, help="least share of logic cells unmoved, %%")
+    parser.add_argument("--max-slvt", type=float, default=28.0, help="largest SLVT share of cells, %%")
+    arguments = parser.parse_args()
+
+    try:
+        banned_path = pathlib.Path(arguments.banned)
+        if not banned_path.is_file():
+            raise DefError(f"missing file {banned_path}")
+        banned = {line.split()[0] for line in banned_path.read_text().splitlines() if line.strip()}
+        if not banned:
+            raise DefError(f"{banned_path} lists no cell")
+        if arguments.frozen:
+            frozen_die, frozen, frozen_pins = read_def(arguments.frozen)
+        eco_die, eco, eco_pins = read_def(arguments.eco)
+    except (OSError, UnicodeDecodeError, DefError) as error:
+        print(f"eco_targets: {error}")
+        print("ECO TARGETS FAIL: a DEF or the banned list was not read")
+        return 1
+
+    failures = []
+    print(f"frozen {arguments.frozen or 'none: outline, pins, macros and moves not held'}, ECO {arguments.eco}")
+
+    # BANNED INSTANCES
+    left = sorted(name for name, (master, *_) in eco.items() if master in banned)
+    print(f"banned instances: {len(left)}")
+    if left:
+        failures.append(f"{len(left)} banned instances, first {left[0]} ({eco[left[0]][0]})")
+
+    if arguments.frozen:
+        failures += frozen_failures(frozen_die, frozen, frozen_pins, eco_die, eco, eco_pins, arguments)
 
     # SLVT SHARE
     flavors = {}
