@@ -237,27 +237,6 @@ foreach net [$block getNets] {
 }
 puts "wide or distant leaves: $split_leaves given $part_count part buffers"
 
-# STRONG LEAVES
-# With CTS_LEAF_UPSIZE set, a leaf buffer that drives more registers than that becomes a BUFx12f. A BUFx8 leaf of 30
-# registers over 26 by 12 um read 54 ps of slew at TT on the global route, against the 60 ps limit.
-if {[info exists ::env(CTS_LEAF_UPSIZE)] && $::env(CTS_LEAF_UPSIZE) ne ""} {
-    set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-    set upsized 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || ![drives_flops $net]} {
-            continue
-        }
-        set driver [driver_iterm $net]
-        if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-            continue
-        }
-        if {[llength [$net getITerms]] - 1 > $::env(CTS_LEAF_UPSIZE) && [[$driver getInst] getMaster] ne $strong} {
-            [$driver getInst] swapMaster $strong
-            incr upsized
-        }
-    }
-    puts "strong leaves: $upsized leaf buffers made BUFx12f"
-}
 
 # LEGALIZATION
 set ::clock_tree_built 1

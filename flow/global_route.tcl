@@ -54,19 +54,49 @@ check_antennas -report_file $reports/grt_antennas.rpt
 estimate_parasitics -global_routing
 
 # GATED BRANCH BALANCE ON THE ROUTE
-# With CTS_ROUTED_BALANCE=1 the gated branches that the tree stage balanced on the placement estimate are balanced
-# again on the final route's parasitics, ahead of the last hold repair on the same parasitics: late gates move to
-# earlier taps, then early gates get delay buffers.
+# With CTS_ROUTED_BALANCE=1 the early gated branches, which the tree stage balanced on the placement estimate, get
+# their delay buffers again on the final route's parasitics, ahead of the last hold repair on the same parasitics.
+# Late gates stay on their taps: moving a gate's clock pin in an incremental route stopped the session (signal 11 in
+# the global router's callback of the pin's connect).
 set routed_balance [expr {[info exists ::env(CTS_ROUTED_BALANCE)] && $::env(CTS_ROUTED_BALANCE)}]
 if {$routed_balance} {
     source flow/gated_balance.tcl
     lassign [gated_branches] gates ungated
+    delay_early_branches $gates $ungated $::env(CTS_BALANCE_TOLERANCE) global_routing
+}
+
+# STRONG LEAVES ON THE ROUTE
+# With CTS_LEAF_SLEW set (ps at SS), a leaf buffer with a register clock pin over that slew becomes a BUFx12f. On the
+# first recovery route the worst leaves, BUFx8 driving 30 registers, read 54 ps at TT and 68 ps at SS.
+if {[info exists ::env(CTS_LEAF_SLEW)] && $::env(CTS_LEAF_SLEW) ne ""} {
+    set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    set weak_leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+                set worst [expr {max($worst, [get_property [get_pins "[[$iterm getInst] getName]/CLK"] slew_max])}]
+            }
+        }
+        if {$driver ne "" && $worst > $::env(CTS_LEAF_SLEW) && [regexp {^BUF} [[$driver getMaster] getName]]
+                && [$driver getMaster] ne $strong} {
+            lappend weak_leaves $driver
+        }
+    }
     global_route -start_incremental
-    retap_late_branches $gates $ungated $::env(CTS_BALANCE_TOLERANCE)
+    foreach driver $weak_leaves {
+        $driver swapMaster $strong
+    }
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
-    delay_early_branches $gates $ungated $::env(CTS_BALANCE_TOLERANCE) global_routing
+    puts "strong leaves: [llength $weak_leaves] leaf buffers made BUFx12f"
 }
 
 repair_design -slew_margin $::env(SLEW_MARGIN)

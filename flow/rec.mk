@@ -31,8 +31,8 @@ SIGNOFF_OUT    = build/signoff/rec
 
 # CLOCK TREE
 # No BUFx16f: BUFx12f at the root and along the tree, BUFx8 leaves of up to 30 registers within 30 um, buffers 100 um
-# apart on the tree's wires. Leaves wider than 30 um are split as before, and leaves of more than 20 registers get a
-# BUFx12f. The early gated branches are balanced once more on the global route.
+# apart on the tree's wires. Leaves wider than 30 um are split as before. On the final global route the early gated
+# branches are balanced once more, and leaves whose register clock pins read over 60 ps at SS get a BUFx12f.
 export CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER      = BUFx12f_ASAP7_75t_L
 export CTS_TREE_BUFFER      = BUFx12f_ASAP7_75t_L
@@ -41,7 +41,7 @@ export CTS_CLUSTER_SIZE     = 30
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_BUFFER_DISTANCE  = 100
 export CTS_LEAF_SPAN        = 30
-export CTS_LEAF_UPSIZE      = 20
+export CTS_LEAF_SLEW        = 60
 export CTS_ROUTED_BALANCE   = 1
 
 # TIMING REPAIR
@@ -58,7 +58,7 @@ export HOLD_SLACK_MARGIN = 12
 export HOLD_SCAN_MARGIN  = 10
 export SRAM_HOLD_GUARD   = 15
 
-CTS_SETTINGS += $(foreach name,CTS_BUFFERS CTS_ROOT_BUFFER CTS_TREE_BUFFER CTS_SINK_BUFFER CTS_LEAF_UPSIZE CTS_ROUTED_BALANCE \
+CTS_SETTINGS += $(foreach name,CTS_BUFFERS CTS_ROOT_BUFFER CTS_TREE_BUFFER CTS_SINK_BUFFER CTS_LEAF_SLEW CTS_ROUTED_BALANCE \
     HOLD_DELAY_CELLS HOLD_SCAN_MARGIN,'=$(name)=$($(name))')
 
 # ECO ON THE ROUTED DATABASE
