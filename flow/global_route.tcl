@@ -35,8 +35,44 @@ global_route -end_incremental
 # hold is repaired on the placement estimate with the clock wires on M5, and the design is routed again from the
 # start. The incremental route crashed (signal 11) after a repair on the placement estimate. What the estimate
 # misses is left to the ECO stage on the routed database.
+# STRONG LEAVES
+# With CTS_LEAF_SLEW set (ps at SS), a leaf buffer with a register clock pin over that slew on the global route
+# becomes a BUFx12f, ahead of the hold repair and the full route. On the first recovery route the worst leaves, BUFx8
+# driving 30 registers, read 54 ps at TT and 68 ps at SS. The parasitics are estimated again after the swaps, since
+# a repair right after replace_cell stopped with EST-0104 (inconsistent parasitics state).
+set weak_leaves {}
+if {[info exists ::env(CTS_LEAF_SLEW)] && $::env(CTS_LEAF_SLEW) ne ""} {
+    set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+                set worst [expr {max($worst, [get_property [get_pins "[[$iterm getInst] getName]/CLK"] slew_max])}]
+            }
+        }
+        if {$driver ne "" && $worst > $::env(CTS_LEAF_SLEW) && [regexp {^BUF} [[$driver getMaster] getName]]
+                && [$driver getMaster] ne $strong} {
+            lappend weak_leaves $driver
+        }
+    }
+}
+
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+if {[llength $weak_leaves]} {
+    set strong_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0]
+    foreach driver $weak_leaves {
+        replace_cell [get_cells [$driver getName]] $strong_cell
+    }
+    estimate_parasitics -placement
+    puts "strong leaves: [llength $weak_leaves] leaf buffers made BUFx12f"
+}
 repair_hold
 detailed_placement
 tee -file $reports/grt_final_route.rpt [list global_route -congestion_report_file $reports/grt_congestion_repaired.rpt \
@@ -63,40 +99,6 @@ if {$routed_balance} {
     source flow/gated_balance.tcl
     lassign [gated_branches] gates ungated
     delay_early_branches $gates $ungated $::env(CTS_BALANCE_TOLERANCE) global_routing
-}
-
-# STRONG LEAVES ON THE ROUTE
-# With CTS_LEAF_SLEW set (ps at SS), a leaf buffer with a register clock pin over that slew becomes a BUFx12f. On the
-# first recovery route the worst leaves, BUFx8 driving 30 registers, read 54 ps at TT and 68 ps at SS.
-if {[info exists ::env(CTS_LEAF_SLEW)] && $::env(CTS_LEAF_SLEW) ne ""} {
-    set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-    set weak_leaves {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        set driver ""
-        set worst 0.0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-                set worst [expr {max($worst, [get_property [get_pins "[[$iterm getInst] getName]/CLK"] slew_max])}]
-            }
-        }
-        if {$driver ne "" && $worst > $::env(CTS_LEAF_SLEW) && [regexp {^BUF} [[$driver getMaster] getName]]
-                && [$driver getMaster] ne $strong} {
-            lappend weak_leaves $driver
-        }
-    }
-    global_route -start_incremental
-    foreach driver $weak_leaves {
-        $driver swapMaster $strong
-    }
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    puts "strong leaves: [llength $weak_leaves] leaf buffers made BUFx12f"
 }
 
 repair_design -slew_margin $::env(SLEW_MARGIN)

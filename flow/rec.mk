@@ -31,8 +31,9 @@ SIGNOFF_OUT    = build/signoff/rec
 
 # CLOCK TREE
 # No BUFx16f: BUFx12f at the root and along the tree, BUFx8 leaves of up to 30 registers within 30 um, buffers 100 um
-# apart on the tree's wires. Leaves wider than 30 um are split as before. On the final global route the early gated
-# branches are balanced once more, and leaves whose register clock pins read over 60 ps at SS get a BUFx12f.
+# apart on the tree's wires. Leaves wider than 30 um are split as before. Leaves whose register clock pins read over
+# 60 ps at SS on the global route get a BUFx12f, and on the final global route the early gated branches are balanced
+# once more.
 export CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER      = BUFx12f_ASAP7_75t_L
 export CTS_TREE_BUFFER      = BUFx12f_ASAP7_75t_L
