@@ -63,16 +63,15 @@ CTS_SETTINGS += $(foreach name,CTS_BUFFERS CTS_ROOT_BUFFER CTS_TREE_BUFFER CTS_S
     HOLD_DELAY_CELLS HOLD_SCAN_MARGIN,'=$(name)=$($(name))')
 
 # ECO ON THE ROUTED DATABASE
-# The route is extracted with the revised rules, so the swaps keep setup 5 ps over the 15 ps goal, and SLVT cells
-# with room to spare are taken to LVT for leakage. REC_HOLD_FALLBACK=1
-# is the fallback for hold misses that flavor swaps cannot take: the ECO adds hold buffers, and every net is routed
-# again along the guides.
+# The route is extracted with the revised rules, and the ECO keeps setup 5 ps over the 15 ps goal. Flavor swaps alone
+# (ECO_SWAP_ONLY=1, with SLVT cells taken to LVT for leakage by ECO_POWER_SWAPS) left hold at -8.1 ps on a scan input
+# and three pins over the slew limit on the first recovery route, so the ECO repairs slew, setup and hold with new
+# and resized cells, and every net is routed again along the guides, as the kit-update ECO routes. The power swaps
+# run with swaps alone only.
 export ECO_SETUP_MARGIN = 20
 export ECO_POWER_SWAPS  = 1
-ifeq ($(REC_HOLD_FALLBACK),1)
-  export ECO_SWAP_ONLY = 0
-  ECO_ROUTE_REWIRE = 1
-endif
+export ECO_SWAP_ONLY    = 0
+ECO_ROUTE_REWIRE        = 1
 
 # OWN CHECKS
 # The final netlist's flavors, banned instances (none may stand), hold cells by class against the 8,500 limit, the
