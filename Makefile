@@ -660,7 +660,7 @@ include flow/kit_eco.mk
 # The recovery's flow runs in a make of its own with BUILD_VARIANT=rec (flow/rec.mk) in build/flow_rec, once the revised
 # kit is built. make rec builds it to GDS; make signoff-rec also signs it off and runs its own checks.
 REC_DIR  ?= build/flow_rec
-REC_MAKE  = $(MAKE) --no-print-directory BUILD_VARIANT=rec FLOW_DIR=$(REC_DIR)
+REC_MAKE  = $(MAKE) --no-print-directory BUILD_VARIANT=rec FLOW_DIR=$(REC_DIR) FINAL_SOURCE=10_swap
 
 .PHONY: rec signoff-rec
 rec: $(KIT_UPDATE_DIR)/kit_revision.tcl

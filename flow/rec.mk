@@ -73,6 +73,25 @@ export ECO_POWER_SWAPS  = 1
 export ECO_SWAP_ONLY    = 0
 ECO_ROUTE_REWIRE        = 1
 
+# FLAVOR SWAPS ON THE ROUTE
+# The ECO's route moves wires after its repair, and sign-off read hold +0.1 ps at FF on that route (rec-b0961d8), so
+# the routed ECO is extracted with the revised rules and repaired by flavor swaps in place, as the kit-update ECO's
+# route is, before the fill (make with FINAL_SOURCE=10_swap, which REC_MAKE passes). The swaps keep 20 ps of setup and
+# take hold to 4 ps on the session's extraction.
+REC_SWAP_DIR = $(FLOW_DIR)/swap
+$(shell mkdir -p $(REC_SWAP_DIR)/logs $(REC_SWAP_DIR)/reports)
+
+$(FLOW_DIR)/10_swap.inputs: $(FLOW_DIR)/10_eco.odb FORCE
+	$(STAMP) $@ $< $(KIT_UPDATE_DIR)/rcx_patterns.rules flow/kit_extract.tcl flow/kit_eco_swap.tcl flow/flavor_swaps.tcl \
+	    flow/route_layers.tcl $(TCL_COMMON) $(SDC) '=REC_SWAP_SETUP_MARGIN=20' '=REC_SWAP_HOLD_MARGIN=4'
+
+$(FLOW_DIR)/10_swap.odb: $(FLOW_DIR)/10_swap.inputs
+	$(ROUTE_ENV) FLOW_DIR=$(REC_SWAP_DIR) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) KIT_ECO_DATABASE=$(FLOW_DIR)/10_eco.odb \
+	    $(ROUTE_OPENROAD) -log $(FLOW_DIR)/logs/10_swap_extract.log flow/kit_extract.tcl
+	$(ROUTE_ENV) FLOW_DIR=$(REC_SWAP_DIR) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) KIT_ECO_ROUTED=$(FLOW_DIR)/10_eco.odb \
+	    KIT_ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=4 $(ROUTE_OPENROAD) -log $(FLOW_DIR)/logs/10_swap.log flow/kit_eco_swap.tcl
+	mv $(REC_SWAP_DIR)/final.odb $@
+
 # OWN CHECKS
 # The final netlist's flavors, banned instances (none may stand), hold cells by class against the 8,500 limit, the
 # clock report on sign-off's parasitics with every gated branch within 30 ps at SS, and the boundary.
