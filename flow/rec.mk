@@ -77,19 +77,20 @@ ECO_ROUTE_REWIRE        = 1
 # The ECO's route moves wires after its repair, and sign-off read hold +0.1 ps at FF on that route (rec-b0961d8), so
 # the routed ECO is extracted with the revised rules and repaired by flavor swaps in place, as the kit-update ECO's
 # route is, before the fill (make with FINAL_SOURCE=10_swap, which REC_MAKE passes). The swaps keep 20 ps of setup and
-# take hold to 4 ps on the session's extraction.
+# take hold to 8 ps on the session's extraction: with 4 ps, sign-off still read +0.1 ps on the input port path of
+# input_stage.beat_data[49], because it counts the port budgets from its own mean clock arrival.
 REC_SWAP_DIR = $(FLOW_DIR)/swap
 $(shell mkdir -p $(REC_SWAP_DIR)/logs $(REC_SWAP_DIR)/reports)
 
 $(FLOW_DIR)/10_swap.inputs: $(FLOW_DIR)/10_eco.odb FORCE
 	$(STAMP) $@ $< $(KIT_UPDATE_DIR)/rcx_patterns.rules flow/kit_extract.tcl flow/kit_eco_swap.tcl flow/flavor_swaps.tcl \
-	    flow/route_layers.tcl $(TCL_COMMON) $(SDC) '=REC_SWAP_SETUP_MARGIN=20' '=REC_SWAP_HOLD_MARGIN=4'
+	    flow/route_layers.tcl $(TCL_COMMON) $(SDC) '=REC_SWAP_SETUP_MARGIN=20' '=REC_SWAP_HOLD_MARGIN=8'
 
 $(FLOW_DIR)/10_swap.odb: $(FLOW_DIR)/10_swap.inputs
 	$(ROUTE_ENV) FLOW_DIR=$(REC_SWAP_DIR) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) KIT_ECO_DATABASE=$(FLOW_DIR)/10_eco.odb \
 	    $(ROUTE_OPENROAD) -log $(FLOW_DIR)/logs/10_swap_extract.log flow/kit_extract.tcl
 	$(ROUTE_ENV) FLOW_DIR=$(REC_SWAP_DIR) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) KIT_ECO_ROUTED=$(FLOW_DIR)/10_eco.odb \
-	    KIT_ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=4 $(ROUTE_OPENROAD) -log $(FLOW_DIR)/logs/10_swap.log flow/kit_eco_swap.tcl
+	    KIT_ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=8 $(ROUTE_OPENROAD) -log $(FLOW_DIR)/logs/10_swap.log flow/kit_eco_swap.tcl
 	mv $(REC_SWAP_DIR)/final.odb $@
 
 # OWN CHECKS
