@@ -234,7 +234,9 @@ $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.inputs
 final: $(FLOW_DIR)/final.odb
 
 # FINAL_SOURCE=9_drt fills the routed database as it left the router, without the ECO, for a trial run.
-FINAL_SOURCE ?= 10_eco
+# The recovery (BUILD_VARIANT=rec) fills its swapped database, 10_swap (flow/rec.mk). It is set here, where the rule
+# below reads it: a make of the recovery without it filled 10_eco over the swapped database.
+FINAL_SOURCE ?= $(if $(filter rec,$(BUILD_VARIANT)),10_swap,10_eco)
 
 $(FLOW_DIR)/final.inputs: $(FLOW_DIR)/$(FINAL_SOURCE).odb FORCE
 	$(STAMP) $@ $< flow/finish.tcl $(TCL_COMMON)
@@ -660,7 +662,7 @@ include flow/kit_eco.mk
 # The recovery's flow runs in a make of its own with BUILD_VARIANT=rec (flow/rec.mk) in build/flow_rec, once the revised
 # kit is built. make rec builds it to GDS; make signoff-rec also signs it off and runs its own checks.
 REC_DIR  ?= build/flow_rec
-REC_MAKE  = $(MAKE) --no-print-directory BUILD_VARIANT=rec FLOW_DIR=$(REC_DIR) FINAL_SOURCE=10_swap
+REC_MAKE  = $(MAKE) --no-print-directory BUILD_VARIANT=rec FLOW_DIR=$(REC_DIR)
 
 .PHONY: rec signoff-rec
 rec: $(KIT_UPDATE_DIR)/kit_revision.tcl

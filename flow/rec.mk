@@ -76,7 +76,7 @@ ECO_ROUTE_REWIRE        = 1
 # FLAVOR SWAPS ON THE ROUTE
 # The ECO's route moves wires after its repair, and sign-off read hold +0.1 ps at FF on that route (rec-b0961d8), so
 # the routed ECO is extracted with the revised rules and repaired by flavor swaps in place, as the kit-update ECO's
-# route is, before the fill (make with FINAL_SOURCE=10_swap, which REC_MAKE passes). The swaps keep 20 ps of setup and
+# route is, before the fill (FINAL_SOURCE, set in the Makefile for BUILD_VARIANT=rec). The swaps keep 20 ps of setup and
 # take hold to 8 ps on the session's extraction: with 4 ps, sign-off still read +0.1 ps on the input port path of
 # input_stage.beat_data[49], because it counts the port budgets from its own mean clock arrival.
 REC_SWAP_DIR = $(FLOW_DIR)/swap
