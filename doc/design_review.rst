@@ -20,7 +20,11 @@ rebuild's flow changes (commits 06d8f61 to 5d97671), made on the changed scripts
 databases before routing. Rows R51 to R57 come from a review of the ECO by flavor swaps and of the kit-update ECO's
 full route (commits c70562c and 858fc28), made on the scripts, the kit's LEF and Liberty files, the stage and trial
 logs and the sign-off reports of ``full-06d211e-swap``, with no tool run. Row R58 comes from the rtl check of that
-run and the trials that followed it (``runs/rtl_check_fix.rst``).
+run and the trials that followed it (``runs/rtl_check_fix.rst``). Rows P1 to P5 come from a review of the release 1.1
+recovery job and its locked limits against release 1.0's records and build, made before the job was set. Rows Q1 to
+Q15 come from a review of the recovery plan and of its scripts as first written (recovery notes, ``flow/rec.mk`` and
+the uncommitted flow changes), made on the scripts and release 1.0's logs and reports with no tool run, before the
+recovery was routed.
 
 Bench runs are named by their plusarg and are runs of the signoff bench unless stated otherwise. The last column
 gives the state at RTL freeze (commit d2800cb): "passes" means the run was made on that RTL and passed.
@@ -461,8 +465,13 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
        works on the placement estimate. Whether the routed offsets stay within 30 ps is read from the routed clock
        report.
      - ``make clock-report`` at SS on the routed database.
-     - open (``full-06d211e-r3``: the engine's branch 31 ps early at SS, against 65 ps before; ``full-532f9f5``:
-       51.7 ps early at SS on the mean, 332.0 against 383.7 ps, with no sign-off limit broken)
+     - open (``full-06d211e-r3``: the engine's branch 31 ps early at SS, against 65 ps before). The later figure of
+       51.7 ps early on ``full-532f9f5`` came from a clock report without extracted parasitics (P1). On sign-off's
+       parasitics the frozen design's branches stand from -7.7 to +44.7 ps (engine -2.1 ps) and the ECO's from -6.4
+       to +49.0 ps (``release-a0f117d-2``, ``release-a0f117d-eco``). Release 1.1 balances the early branches again on
+       the final global route and finds none; its branches stand -14.7 to +62.3 ps (``rec-612d1ed``). What stops the rest:
+       late gates move only at the tree stage, on the placement estimate, and moving a gate's clock pin on the route
+       stopped the session (``rec-grt3``). No sign-off limit is broken.
    * - R43
      - The SRAM clock buffers copied the master of the leaf buffer beside them, which after the cut could be a
        BUFx4 driving a 25 fF pin. The TT slew margin from the estimate to extraction was about 1.4 on the old tree.
@@ -617,3 +626,158 @@ gives the state at RTL freeze (commit d2800cb): "passes" means the run was made 
      - ``signoff run --only rtl`` on the placed netlist of 532f9f5: every register, output and macro input proved,
        nine points on random runs; bench, coverage and ``make check-names`` pass on it, and mutants on 45f0690.
      - fixed (532f9f5); the routed rebuild is in ``runs/closure_rebuild.rst``
+   * - P1
+     - The clock report was taken to drop branches. Its report files held all 119 groups and 14,331 pins, and only
+       the make target's filter cut the listing to five. Its real fault was slew: 16.5 ps at TT where sign-off read
+       38.6 ps (37.9 ps on the ECO).
+     - serious
+     - The report prints every group and the pin total, and fails when the groups do not add up to the design's
+       clock pins. It reads the sign-off's SPEF, or writes its extraction to SPEF and reads it back, since
+       ``extract_parasitics`` alone left every driver unannotated (1443b57). The tree is sized against the room
+       that sign-off's figure leaves.
+     - ``make clock-report`` on release 1.0's databases and parasitics: worst 38.6 ps (frozen) and 37.9 ps (ECO) at
+       TT, equal to sign-off's ``clock_slew_ps`` at the same pin; runs with a missing SPEF, a SPEF of the other
+       layout and a pin left out each failed.
+     - fixed
+   * - P2
+     - The worst setup paths of the kit-update ECO (+19.2 to +26.2 ps) are clock-gating checks from
+       ``registers.request_word[5]`` into the power tables' entry gates, not the LB0 address path, so only about 4 ps
+       stood above the +15 ps goal.
+     - serious
+     - Each rebuild's setup report is read for the entry gates' checks.
+     - ``rec-grt2``: setup +16.0 ps at global route, the entry gates' checks among the worst; the recovery's sign-off
+       (see the run record).
+     - made
+   * - P3
+     - The power goal mixed in the fixed macro power, and hold buffers (about 1.0 mW) were a weaker lever than the
+       tree's 1,300 BUFx16f (8.2 mW).
+     - serious
+     - The goal is ``power_mw - macro_power_mw`` at most 24.1 mW, and the own hold-cell target is 8,500 to agree with
+       98,000 placed cells. The tree is the first power lever (trials t0 to t6).
+     - The locked goals and the recovery's sign-off.
+     - made
+   * - P4
+     - Hold margins were cut on loss figures from an old route and kit, while the stage after routing only swaps
+       flavors.
+     - serious
+     - The loss was measured by class on the revised kit (``make hold-loss`` on release 1.0's kit-update global route
+       against its extraction), margins were set by class from it, and the fallback was named before the route: hold
+       cells after routing with every net routed again along the guides.
+     - The recovery's hold before and after its post-route stage (see the run record).
+     - made
+   * - P5
+     - ``--release`` fails on any pending row, so the job's "done" could not hold with a listed miss.
+     - minor
+     - With a listed miss, done is SIGNOFF OPEN without ``--release``, every other check passing, and the README
+       says so.
+     - The job's text.
+     - made
+   * - Q1
+     - The route balance added delay buffers on the first global route's parasitics, and the next hold repair ran
+       on the placement estimate, where every delayed branch then read late, so it would pad paths for a lateness
+       that was not there.
+     - serious
+     - The route balance runs after the final global route, ahead of the last hold repair on the same parasitics,
+       and the offsets are read again at the end of the stage.
+     - ``rec-grt2``: the balance found no branch early on the route and added no buffer.
+     - fixed
+   * - Q2
+     - The repairs before routing aimed at 0 ps of setup, so the +15 ps goal would rest on swaps to SLVT after
+       routing.
+     - serious
+     - The recovery's repairs before routing aim at +15 ps (``SETUP_SLACK_MARGIN``).
+     - ``rec-grt2``: +16.0 ps at global route.
+     - fixed
+   * - Q3
+     - The tree trials were judged on power and slew only, without the insertion delay, the entry gates' gating
+       checks and the branch offsets that bind setup and hold.
+     - serious
+     - The gating checks, the branch offsets and the hold cells are read at each rebuild to global route, before
+       the detailed route (``rec-grt1`` to ``rec-grt4``).
+     - The run record's rebuild table.
+     - made (at global route, not per trial)
+   * - Q4
+     - Power was judged with default activity, which read t0 at 14.9 mW where sign-off read 10.9 mW on the
+       workload; scaled, t3 left about 1 mW under the 24.1 mW goal.
+     - serious
+     - No workload power was read before routing; the ratio was used and the sign-off's power check judges the
+       result.
+     - ``rec-612d1ed``: 23.2 mW outside the macros, clock 8.4 mW.
+     - closed
+   * - Q5
+     - A swaps-only stage cannot take many scan escapes: RVT HB cells have no slower flavor, and the flop's swap is
+       refused when its other paths lose setup. The named fallback was not wired.
+     - serious
+     - The scan margin is 10 ps, where 0.3% of the endpoints near the margin lost more on release 1.0's kit-update
+       route (an 8 ps margin left 0.8%). The fallback is wired (hold repair with new cells, every net routed again
+       along the guides).
+     - ``rec-b0961d8``'s first ECO (flavor swaps alone): it left hold at -8.1 ps on a scan input and three pins over the slew limit, as
+       the finding foresaw; the fallback, now the recovery's setting, read hold +3.0 ps before its route.
+     - fixed by the fallback
+   * - Q6
+     - The two-pass hold repair may give shared nets two chains where one would serve.
+     - minor
+     - Read from the hold-cell breakdown, which shows no shared class after the recovery's repairs.
+     - ``make hold-buffers`` at ``rec-grt2``: 0 shared cells, 8,165 in all.
+     - closed
+   * - Q7
+     - Freeing the HB cells before ``repair_design`` and the setup repair lets rebuffering pick delay cells.
+     - minor
+     - Kept, because freed after the first repair the resizer never chose them in release 1.0. Counted instead.
+     - ``rec-grt1``'s tree repairs: no HB cell outside the hold cells.
+     - closed
+   * - Q8
+     - The larger SRAM guard adds padding on SRAM pins, where setup and hold repair fought in release 1.0.
+     - minor
+     - Kept at 15 ps for the 30.3 ps worst loss. The SRAM write paths were read at global route.
+     - ``rec-grt1``: SRAM write data paths (``GG1``, ``TA1``) stood 64 to 80 ps over their hold limit at global
+       route, padded at the tree's repairs and again on the route; see the run record.
+     - open (padding read, not reduced)
+   * - Q9
+     - ``make signoff-rec`` did not exist, and ``make signoff`` with the recovery's settings would overwrite release
+       1.0's ECO folders.
+     - serious
+     - ``make signoff-rec`` runs the recovery's own check list with its own verdict file under
+       ``build/signoff/rec``, and touches no release 1.0 folder.
+     - The recovery's ``make signoff-rec``.
+     - fixed
+   * - Q10
+     - ``make check-vt`` reads the synthesized netlist, and the ECO-target script needs a frozen DEF and 90% of
+       cells unmoved.
+     - serious
+     - ``make check-vt-final`` reads the final netlist, and the script holds banned instances and the SLVT share
+       alone when no frozen DEF is given (``make banned-cells``, with a bad copy that must fail).
+     - The recovery's ``make signoff-rec``.
+     - fixed
+   * - Q11
+     - The clock report still printed five groups.
+     - serious
+     - As P1.
+     - As P1.
+     - fixed
+   * - Q12
+     - ``flow/gated_balance.tcl`` was not among the tree and global-route stages' inputs.
+     - minor
+     - Added to both stamps.
+     - Reading of the two stamp lists in the Makefile.
+     - fixed
+   * - Q13
+     - The boundary evidence was half there.
+     - minor
+     - ``make rec-boundary`` checks the hand-off's LEF and pin order against release 1.0's checksums, with a bad
+       copy that must fail. A ``[frozen]`` table would need release 1.0 rebuilt in the same run.
+     - The recovery's ``make signoff-rec``.
+     - fixed
+   * - Q14
+     - Flavor recovery for power had no code.
+     - minor
+     - ``power_flavor_swaps`` in the ECO stage with flavor swaps alone (``ECO_POWER_SWAPS=1``).
+     - ``rec-b0961d8``'s first ECO (flavor swaps alone): 15,591 SLVT cells to LVT, setup +25.6 ps after the swaps. That ECO failed on
+       hold and slew, and the ECO with new cells that replaced it makes no power swap.
+     - made, not in the release
+   * - Q15
+     - The plan left out the records, the README column, the integration notes, these rows and the route for a miss.
+     - minor
+     - All are part of the release; a miss goes into the pending list with its figure.
+     - This release's records.
+     - made

@@ -261,9 +261,11 @@ data input of ``luma.pixel[0].component_q[0][0]``.
 Insertion delay
 ---------------
 
-The chip's clock tree must allow for the block's insertion delay. ``make clock-report`` on the frozen design's final
-database (run ``full-532f9f5``) gave the ranges below. The Liberty views carry the block's insertion delay on
-their clock-tree-path arcs.
+The chip's clock tree must allow for the block's insertion delay. The ranges below are the frozen design's, from
+``make clock-report`` on the databases and parasitics of ``release-a0f117d-2`` and ``release-a0f117d-eco``, with one
+corner a session. Each database is timed on the SPEF of its own sign-off, and the arrival at a clock pin is the late
+arrival of the rising edge, with the 5% derate. The Liberty views carry the block's insertion delay on their
+clock-tree-path arcs.
 
 .. list-table::
    :header-rows: 1
@@ -274,37 +276,80 @@ their clock-tree-path arcs.
      - TT (ps)
      - FF (ps)
    * - ``clk``, ungated registers (2,680)
-     - 368.4 to 406.4
-     - 275.4 to 303.1
-     - 222.8 to 244.8
+     - 467.4 to 550.2
+     - 354.4 to 427.8
+     - 291.8 to 360.6
    * - ``clk``, ``engine.engine_gate`` (5,313)
-     - 321.8 to 360.4
-     - 234.5 to 262.8
-     - 186.0 to 208.4
+     - 481.3 to 545.0
+     - 364.4 to 418.3
+     - 298.6 to 347.9
    * - ``clk``, SRAM clock pins (10)
-     - 374.6 to 384.0
-     - 279.2 to 285.9
-     - 225.2 to 230.6
-   * - ``clk``, every clock pin
-     - 321.8 to 418.1
-     - 234.5 to 307.8
-     - 186.0 to 246.0
+     - 490.5 to 517.3
+     - 375.3 to 400.0
+     - 311.2 to 335.5
+   * - ``clk``, every clock pin (14,226)
+     - 467.4 to 569.5
+     - 354.4 to 432.9
+     - 290.4 to 360.6
    * - ``hclk`` (105)
-     - 62.7 to 64.5
-     - 45.6 to 46.9
-     - 36.0 to 37.1
+     - 80.1 to 85.2
+     - 57.4 to 61.7
+     - 45.0 to 49.0
 
-The same report reads a worst clock-pin slew of 16.5 ps at TT (at an SRAM clock pin), while sign-off's clock check
-reads 38.6 ps at a register of the delay line. Sign-off's mean arrival on ``clk``, from which the port-skew check
-counts, is 467.5 ps at SS, 354.7 ps at TT and 292.4 ps at FF, and on ``hclk`` 74.9 ps at SS. These are higher than the
-clock report's ranges, and the difference has not been traced.
+At SS the ungated registers of ``clk`` arrive at 500.9 ps on average on the frozen design and at 511.5 ps on the ECO.
+The table gives the offset of a gated branch's mean from that figure for the engine's branch, the entry gates of the
+power tables and the latest branch.
 
-The kit-update ECO routes every net again, clock nets included, so its insertion delays differ from these.
-``make clock-report`` was not run on the ECO's database, because the clock report extracts with the platform's rules
-and not with the revised ones, so its ranges would not stand for the ECO. In sign-off run ``release-a0f117d-eco``,
-with the revised rules, the mean arrival on ``clk`` is 480.0 ps at SS, 364.1 ps at TT and 300.1 ps at FF, and on
-``hclk`` 76.5 ps at SS. The ECO's Liberty views carry its insertion delay on their clock-tree-path arcs, timed on its own
-SPEF.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Gated branch, offset of its mean at SS
+     - Frozen design
+     - Kit-update ECO
+   * - ``engine.engine_gate``
+     - -2.1 ps
+     - +2.6 ps
+   * - Entry gates of the power tables (``tables.g_staged_exponent``, ``tables.g_staged_mantissa``)
+     - -2.7 to +22.5 ps
+     - -5.2 to +21.3 ps
+   * - ``statistics.lane[2].lane_gate``, the latest branch
+     - +44.7 ps
+     - +49.0 ps
+
+The report and sign-off's clock check now read the same worst clock-pin slew at TT, 38.6 ps on the frozen design and
+37.9 ps on the ECO, both at ``delay_line.stage[3].beat_q[6]``. The figures that this section gave before (a worst
+slew of 16.5 ps, and the engine's branch 51.7 ps ahead of the ungated registers) came from a clock report that timed
+the routed database without its extracted parasitics, with pin loads alone.
+
+Sign-off's mean arrival on ``clk``, from which the port-skew check counts, is 467.5 ps at SS, 354.7 ps at TT and
+292.4 ps at FF, and on ``hclk`` 74.9 ps at SS. It is lower than the report's mean (504.4 ps on ``clk`` at SS),
+because sign-off takes each register's arrival midway between its early and late arrival, each with its derate, and
+leaves the SRAMs out. The report takes the late arrival.
+
+The kit-update ECO routes every net again, clock nets included, so its insertion delays differ from the frozen
+design's. On its database the same report, read with the SPEF of the revised rules, gives the ranges below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Kit-update ECO
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``, every clock pin (14,226)
+     - 476.6 to 585.6
+     - 361.0 to 445.3
+     - 295.6 to 369.4
+   * - ``hclk`` (105)
+     - 81.5 to 86.0
+     - 58.0 to 61.8
+     - 45.4 to 49.0
+
+In sign-off run ``release-a0f117d-eco`` the mean arrival on ``clk`` is 480.0 ps at SS, 364.1 ps at TT and 300.1 ps at
+FF, and on ``hclk`` 76.5 ps at SS. The ECO's Liberty views carry its insertion delay on their clock-tree-path arcs,
+timed on its own SPEF.
 
 Resets and scan
 ---------------
@@ -524,6 +569,70 @@ setup and hold as the last row.
 For the chip, the revision leaves the outline, the pins and the pin order as they are, which the ECO's targets
 require. It changes the block's timing arcs, its clock wires and its parasitics, so the frozen design's views do not
 hold for a chip built with the revised kit.
+
+Release 1.1
+===========
+
+Release 1.1 (configuration ``horehound_rec``, commit 612d1ed) is the same RTL built again from synthesis on the
+revised kit, lighter and cooler than release 1.0's kit-update ECO. For the integrator nothing changes at the
+boundary. The die, the pins and their order come from the same floorplan script and settings, and ``make
+rec-boundary`` found the hand-off's LEF and its four pin-order files equal byte for byte to release 1.0's (checksums of
+release 1.0's hand-off, run ``release-a0f117d-eco``). The clocks, port budgets and SDC are release 1.0's. It is built
+for a chip on the revised kit, and its Liberty and SPEF views are timed on the revised extraction rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (limit)
+     - Release 1.0, kit-update ECO
+     - Release 1.1
+   * - Setup at SS, mode func (+15 ps for release 1.1)
+     - +19.2 ps
+     - +30.6 ps
+   * - Hold at FF (0 or more; +3 ps own target)
+     - +3.6 ps
+     - +0.1 ps
+   * - Port skew at SS on ``clk`` (47.2 ps)
+     - 31.8 ps
+     - 38.4 ps
+   * - Clock-pin slew at TT (60 ps)
+     - 37.9 ps
+     - 42.0 ps
+   * - Placed cells (98,000 for release 1.1)
+     - 107,628
+     - 97,303
+   * - Power, TT, mode func, workload
+     - 82.1 mW
+     - 79.1 mW
+   * - Outside the macros (24.1 mW for release 1.1)
+     - 26.2 mW
+     - 23.2 mW
+   * - Clock network
+     - 10.9 mW
+     - 8.4 mW
+   * - Sequential cells
+     - 9.0 mW
+     - 9.1 mW
+   * - Combinational cells
+     - 6.3 mW
+     - 5.7 mW
+   * - Macros
+     - 55.9 mW (estimate)
+     - 55.9 mW (estimate)
+   * - Static drop, VDD and VSS (3%)
+     - 2.10% and 1.89%
+     - 2.10% and 1.89%
+
+Release 1.0's figures are from run ``release-a0f117d-eco`` and release 1.1's from run ``rec-612d1ed``, on the
+same workload. The clock tree has no BUFx16f and about a quarter fewer buffers, and hold is fixed with HB delay cells.
+Its insertion delay differs from release 1.0's: sign-off's mean arrival on ``clk`` is 445.4 ps at SS, 333.8 ps at TT and
+272.0 ps at FF, and on ``hclk`` 69.9 ps at SS. The gated branches stand -14.7 to +62.3 ps from the ungated registers at SS, wider
+than the 30 ps asked (design review R42).
+
+``make signoff-rec`` writes release 1.1's views with ``make handoff`` into ``build/flow_rec/handoff``, from the
+database ``build/flow_rec/final.odb`` and GDS and the sign-off folder ``build/signoff/rec``. The views are those of the
+table below.
 
 Hand-off views
 ==============

@@ -53,3 +53,14 @@ release-a0f117d,horehound 532f9f5 87696 synthesized cells,upright walls (frozen 
 release-a0f117d-eco,horehound 532f9f5 87696 synthesized cells,upright walls (frozen outline) with TA0 R180,"release 1.0, kit-update ECO in the same make signoff: 135 banned instances replaced, full route along the guides in 58 min 38 s to 0 markers, one hold swap, GDS; sign-off with --release SIGNOFF PASS (29 checks)",19.2,0,3.6,,0,14196.3,56.8,release.rst
 release-a0f117d-2,horehound 532f9f5 87696 synthesized cells,upright walls (frozen outline) with TA0 R180,"release 1.0: second make signoff on the build of release-a0f117d (no stage rebuilt, 50 min 17 s, exit 0): all 16 checks pass; SIGNOFF PASS with --release for horehound (28 checks) and horehound_eco (29 checks); both hand-offs from passing folders",53.5,0,0.9,0,0,14189.5,56.8,release.rst
 release-a0f117d-rerun,horehound 532f9f5 87696 synthesized cells,upright walls (frozen outline) with TA0 R180,"signoff run signoff/horehound.toml --release -j 6 on the frozen database of release-a0f117d, into its own folder, after that make's sign-off failed on a tool error: SIGNOFF PASS (28 checks; 29 min 3 s, 11.3 GB)",53.5,0,0.9,0,0,14189.5,56.8,release.rst
+rec-grt1,horehound 532f9f5 88152 synthesized cells (revised kit),upright walls (frozen outline) with TA0 R180,"release 1.1 rebuild to global route on the revised kit: tree t3, hold margins 15 ps and 12 ps for scan inputs, SRAM guard 15 ps; 9,366 hold cells and 98,372 placed cells, over both targets; not routed",13.0,0,1.2,0,,13647.1,54.6,recovery.rst
+rec-grt2,horehound 532f9f5 88152 synthesized cells (revised kit),upright walls (frozen outline) with TA0 R180,"rec-grt1 with hold margins 12 ps and 10 ps for scan inputs: 8,165 hold cells, 97,144 placed cells; worst clock pin slew 54.3 ps at TT on the global route; detailed route stopped after 2 min for the slew",16.0,0,9.7,0,,13521.8,54.1,recovery.rst
+rec-grt3,horehound 532f9f5 88152 synthesized cells (revised kit),upright walls (frozen outline) with TA0 R180,"rec-grt2 with 271 leaves made BUFx12f at the tree: setup -17.7 ps and 8,100 hold cells after the tree's repairs; global-route stage stopped with signal 11 when the route balance moved a late gate",-17.7,-64.6,-25.2,,,13519.0,54.1,recovery.rst
+rec-grt4,horehound 532f9f5 88152 synthesized cells (revised kit),upright walls (frozen outline) with TA0 R180,"rec-grt2 with leaves over 60 ps at SS made BUFx12f on the global route (2 leaves) and no gate moved; two earlier tries of the swap inside the incremental route stopped with EST-0104; 8,264 hold cells, 97,223 placed cells, worst clock pin slew 52.2 ps at TT",16.9,0,8.2,0,,13529.1,54.2,recovery.rst
+release-5edd425,horehound 532f9f5 88152 synthesized cells (revised kit),upright walls (frozen outline) with TA0 R180,"make signoff-rec in a clean clone of 5edd425 beside the working checkout, held before its detailed route for memory and stopped when that commit's swap-only ECO was found to fail; 6_dpl and 7_tree equal to the working build byte for byte, 8_grt DEF with 101,761 components against 101,834",,,,,,,,recovery.rst
+rec-b0961d8,horehound 532f9f5 88152 synthesized cells (revised kit),upright walls (frozen outline) with TA0 R180,"rec-grt4 routed (37 min 55 s, 0 markers); ECO by swaps alone failed (hold -8.1 ps, 3 slew pins); ECO with 80 new cells and every net routed again along the guides (36 min 20 s, 0 markers); sign-off with --release SIGNOFF FAIL: 27 checks pass, hold goal (+0.1 ps) and record fail; 23.2 mW outside the macros",30.6,0,0.1,0,0,13535.1,55.2,recovery.rst
+rec-13d0e43-record,horehound 532f9f5 88152 synthesized cells (revised kit),upright walls (frozen outline) with TA0 R180,"rec-b0961d8 with 20 hold swaps in place before the fill; sign-off with --record, void: a make of the own checks beside it without FINAL_SOURCE=10_swap filled 10_eco over the swapped database while sign-off read it (hold +0.1 ps on the port path of input_stage.beat_data[49])",30.6,0,0.1,0,0,13535.1,55.2,recovery.rst
+rec-f3b0189,horehound 532f9f5 88152 synthesized cells (revised kit),upright walls (frozen outline) with TA0 R180,"working build of commit f3b0189: rec-b0961d8's route with 106 hold swaps in place before the fill (session hold 7.5 ps), fill and GDS; own checks: scan shift, four-state, floorplan, pin order, SLVT 16.22%, no banned instance, 8,342 hold cells pass; gated branches -14.7 to +62.3 ps at SS fail the 30 ps limit",30.6,0,0.1,0,0,13535.1,55.2,recovery.rst
+rec-f3b0189-record,horehound 532f9f5 88152 synthesized cells (revised kit),upright walls (frozen outline) with TA0 R180,signoff run with --record after 106 hold swaps (session hold 7.5 ps); void for the same reason as rec-13d0e43-record (hold +0.12 ps on the same port path),30.6,0,0.1,0,0,13535.1,55.2,recovery.rst
+rec-f3b0189-open,horehound 532f9f5 88152 synthesized cells (revised kit),upright walls (frozen outline) with TA0 R180,"signoff run without --release with the hold goal pending: SIGNOFF FAIL on lvs and drc, since the GDS was the swapped database's and the database had been filled again from 10_eco",30.6,0,0.1,0,0,13535.1,55.2,recovery.rst
+rec-612d1ed,horehound 532f9f5 88152 synthesized cells (revised kit),upright walls (frozen outline) with TA0 R180,release 1.1: the swapped database of f3b0189 filled again with FINAL_SOURCE set for the recovery (commit 612d1ed); sign-off with --record: SIGNOFF FAIL on the +3 ps hold goal alone (+0.1 ps at FF on the port path of input_stage.beat_data[49]); 27 checks pass,30.6,0,0.1,0,0,13535.1,55.2,recovery.rst

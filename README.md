@@ -6,9 +6,12 @@ with ten SRAM macros and AHB-Lite registers on a clock of their own.
 
 ![Routed and filled frozen database, RTL 532f9f5 (run closure-532f9f5, made by make picture), supply nets hidden](runs/current_routed.png)
 
+![Routed and filled release 1.1 database, flow 612d1ed (run rec-612d1ed, made by make picture with BUILD_VARIANT=rec), supply nets hidden](runs/recovered_routed.png)
+
 ## Targets and results
 
-Both columns come from release 1.0, commit a0f117d (`runs/release.rst`). `make signoff` in a clean clone
+The frozen-design and kit-update columns come from release 1.0, commit a0f117d (`runs/release.rst`); the last
+column is release 1.1 (`runs/recovery.rst`), described under Closed and open. `make signoff` in a clean clone
 (run `release-a0f117d`) rebuilt the frozen design (RTL 532f9f5, flow e451c83) and its kit-update ECO to GDS, signed
 off each with `--release` and ran the own checks and hand-offs. Its ECO sign-off gave SIGNOFF PASS
 (`release-a0f117d-eco`), and its frozen sign-off failed on a tool error in one check, so the same `make signoff`
@@ -18,27 +21,48 @@ size. A run is a row of `runs/runs.csv` or a make target of that run, and the re
 run's lines. Figures that involve an SRAM path, the power and the drop rest on typical-only fakeram views, so they
 are estimates.
 
-| Target | Specification | Frozen design | Kit-update ECO |
-|---|---|---|---|
-| Throughput | 2 pixels a cycle, frames up to 3840x2160 | 2.0 pixels a cycle (full-532f9f5, release-a0f117d-2) | 2.0 pixels a cycle (release-a0f117d-eco) |
-| Pixel latency | at most 14 cycles | 12 cycles (full-532f9f5, release-a0f117d-2) | 12 cycles (release-a0f117d-eco) |
-| Core clock, setup | 1.06 GHz at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | +53.5 ps at SS in mode func, +518.6 ps in mode shift (full-532f9f5, release-a0f117d-2) | +19.2 ps at SS in mode func, +499.1 ps in mode shift (release-a0f117d-eco) |
-| Core clock, hold | 0 or better at SS and FF, 8 ps uncertainty | +0.9 ps at FF in both modes, +3.5 ps at SS (full-532f9f5, release-a0f117d-2) | +3.6 ps at FF in both modes, +10.2 ps at SS (release-a0f117d-eco) |
-| AHB-Lite clock | 400 MHz, asynchronous to the core, 75 ps uncertainty | constrained as specified; its paths are in the setup and hold rows (release-a0f117d-2) | the same (release-a0f117d-eco) |
-| Scan shift mode | 100 MHz | timed at SS, TT and FF (rows above); all eight chains shift at gate level (`make scan-shift` in release-a0f117d) | timed at SS, TT and FF; all eight chains shift at gate level (`make scan-shift-eco` in release-a0f117d) |
-| Port budgets | video 380 ps in and out, AHB-Lite 1.1 ns | applied as specified; port skew passes on every port register (28.5 ps against 47.2 ps) (release-a0f117d-2) | applied as specified; port skew passes (31.8 ps) (release-a0f117d-eco) |
-| Clock slew | at most 60 ps at TT on register clock pins | passes; worst 38.6 ps in sign-off's figure (release-a0f117d-2), 16.5 ps in `make clock-report` (full-532f9f5) | passes; worst 37.9 ps (release-a0f117d-eco) |
-| Outline | set at RTL freeze from 52% utilization | die 403.92 x 102.60 um (41,442.2 um2), set at freeze (d2800cb) | unchanged, kept by the [frozen] check (release-a0f117d-eco) |
-| Standard cells | about 50,000 estimated, at most 100,000 | 87,696 synthesized; 107,482 placed (release-a0f117d-2) | 87,696 synthesized (the frozen netlist); 107,628 placed (release-a0f117d-eco) |
-| SLVT share | at most 28% of cells | 14.93% of the final netlist, 21.94% synthesized (`make check-vt`, `scripts/check_vt.py`; full-532f9f5) | 14.94% of the final netlist (`make eco-targets` in release-a0f117d) |
-| Static IR drop | 3% per rail | VDD 2.10%, VSS 1.89% at the GG macros (release-a0f117d-2) | VDD 2.10%, VSS 1.89% (release-a0f117d-eco) |
-| Power | reported on the workload | 81.6 mW at TT (release-a0f117d-2) | 82.1 mW at TT (release-a0f117d-eco) |
-| Kit-update margin | at least +15 ps of setup at SS with M2 to M7 capacitance raised 12% | +29.9 ps with it, +53.5 ps without (`make kit-margin` in release-a0f117d) | does not apply |
-| Banned cells | none after the ECO | 135 in the frozen design (134 AOI211/AOI221, 1 SLVT scan flop; `make kit-eco` in release-a0f117d) | 0 of 135 left (`make eco-targets` in release-a0f117d) |
-| Unmoved from freeze | macros, pins and at least 90% of standard cells | does not apply | 10 of 10 macros, 291 of 291 pins, 99.88% of logic cells (`make eco-targets` in release-a0f117d) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks pass (release-a0f117d-2 and release-a0f117d-rerun; full-532f9f5 without `--release`) | SIGNOFF PASS with `--release`, 29 checks pass (release-a0f117d-eco, and again in release-a0f117d-2) |
+| Target | Specification | Frozen design | Kit-update ECO | Release 1.1 (recovery) |
+|---|---|---|---|---|
+| Throughput | 2 pixels a cycle, frames up to 3840x2160 | 2.0 pixels a cycle (full-532f9f5, release-a0f117d-2) | 2.0 pixels a cycle (release-a0f117d-eco) | 2.0 pixels a cycle (rec-612d1ed) |
+| Pixel latency | at most 14 cycles | 12 cycles (full-532f9f5, release-a0f117d-2) | 12 cycles (release-a0f117d-eco) | 12 cycles (rec-612d1ed) |
+| Core clock, setup | 1.06 GHz at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | +53.5 ps at SS in mode func, +518.6 ps in mode shift (full-532f9f5, release-a0f117d-2) | +19.2 ps at SS in mode func, +499.1 ps in mode shift (release-a0f117d-eco) | +30.6 ps at SS in mode func, +485.8 ps in mode shift (rec-612d1ed) |
+| Core clock, hold | 0 or better at SS and FF, 8 ps uncertainty | +0.9 ps at FF in both modes, +3.5 ps at SS (full-532f9f5, release-a0f117d-2) | +3.6 ps at FF in both modes, +10.2 ps at SS (release-a0f117d-eco) | +0.1 ps at FF in both modes, +19.8 ps at SS (rec-612d1ed); own target +3 ps |
+| AHB-Lite clock | 400 MHz, asynchronous to the core, 75 ps uncertainty | constrained as specified; its paths are in the setup and hold rows (release-a0f117d-2) | the same (release-a0f117d-eco) | the same (rec-612d1ed) |
+| Scan shift mode | 100 MHz | timed at SS, TT and FF (rows above); all eight chains shift at gate level (`make scan-shift` in release-a0f117d) | timed at SS, TT and FF; all eight chains shift at gate level (`make scan-shift-eco` in release-a0f117d) | timed at SS, TT and FF; all eight chains shift at gate level (`make scan-shift` on rec-612d1ed) |
+| Port budgets | video 380 ps in and out, AHB-Lite 1.1 ns | applied as specified; port skew passes on every port register (28.5 ps against 47.2 ps) (release-a0f117d-2) | applied as specified; port skew passes (31.8 ps) (release-a0f117d-eco) | applied as specified; port skew passes (38.4 ps against 47.2 ps) (rec-612d1ed) |
+| Clock slew | at most 60 ps at TT on register clock pins | passes; worst 38.6 ps in sign-off's figure (release-a0f117d-2) and in `make clock-report` | passes; worst 37.9 ps (release-a0f117d-eco) | passes; worst 42.0 ps in sign-off's figure (rec-612d1ed) |
+| Outline | set at RTL freeze from 52% utilization | die 403.92 x 102.60 um (41,442.2 um2), set at freeze (d2800cb) | unchanged, kept by the [frozen] check (release-a0f117d-eco) | unchanged: the hand-off's LEF and pin order equal release 1.0's byte for byte (`make rec-boundary` on rec-612d1ed) |
+| Standard cells | about 50,000 estimated, at most 100,000 | 87,696 synthesized; 107,482 placed (release-a0f117d-2) | 87,696 synthesized (the frozen netlist); 107,628 placed (release-a0f117d-eco) | 88,152 synthesized; 97,303 placed, at most 98,000 (rec-612d1ed) |
+| SLVT share | at most 28% of cells | 14.93% of the final netlist, 21.94% synthesized (`make check-vt`, `scripts/check_vt.py`; full-532f9f5) | 14.94% of the final netlist (`make eco-targets` in release-a0f117d) | 16.21% of the final netlist (`make check-vt-final` on rec-612d1ed) |
+| Static IR drop | 3% per rail | VDD 2.10%, VSS 1.89% at the GG macros (release-a0f117d-2) | VDD 2.10%, VSS 1.89% (release-a0f117d-eco) | VDD 2.10%, VSS 1.89% (rec-612d1ed) |
+| Power | reported on the workload | 81.6 mW at TT (release-a0f117d-2) | 82.1 mW at TT (release-a0f117d-eco) | 79.1 mW at TT; 23.2 mW outside the macros, at most 24.1 mW (26.2 mW in release 1.0); clock 8.4 mW, sequential 9.1 mW, combinational 5.7 mW (rec-612d1ed) |
+| Kit-update margin | at least +15 ps of setup at SS with M2 to M7 capacitance raised 12% | +29.9 ps with it, +53.5 ps without (`make kit-margin` in release-a0f117d) | does not apply | does not apply: built on the revised kit, extracted with its rules |
+| Banned cells | none after the ECO | 135 in the frozen design (134 AOI211/AOI221, 1 SLVT scan flop; `make kit-eco` in release-a0f117d) | 0 of 135 left (`make eco-targets` in release-a0f117d) | none used from synthesis on; 0 in the final DEF (`make banned-cells` on rec-612d1ed) |
+| Unmoved from freeze | macros, pins and at least 90% of standard cells | does not apply | 10 of 10 macros, 291 of 291 pins, 99.88% of logic cells (`make eco-targets` in release-a0f117d) | does not apply: rebuilt from synthesis with the same floorplan, macros and pins |
+| Hold-fix cells | own target: at most 8,500 | 18,658 (`make hold-buffers` on release 1.0's build) | 18,662 (the same) | 8,342 (`make hold-buffers` on rec-612d1ed) |
+| Gated branches | own target: within 30 ps of the ungated registers at SS (R42) | -7.7 to +44.7 ps (`make clock-report` on release-a0f117d-2) | -6.4 to +49.0 ps (the same, release-a0f117d-eco) | -14.7 to +62.3 ps (`make clock-report` on rec-612d1ed); missed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks pass (release-a0f117d-2 and release-a0f117d-rerun; full-532f9f5 without `--release`) | SIGNOFF PASS with `--release`, 29 checks pass (release-a0f117d-eco, and again in release-a0f117d-2) | SIGNOFF FAIL on the +3 ps hold goal alone, 27 checks pass; the goal is now in `signoff/pending` (rec-612d1ed) |
 
 ## Closed and open
+
+**Release 1.1 (configuration `horehound_rec`, commit 612d1ed) is not signed off: it misses one own target, hold at FF of at least +3 ps.** It is the same RTL (532f9f5) built
+again from synthesis on the revised kit in `build/flow_rec` (`make rec`, record `runs/recovery.rst`, notes
+"Release 1.1: area and power recovery" in `doc/`). Against release 1.0's kit-update database it has 97,303 placed
+cells against 107,628, 8,342 hold cells against 18,662, 23.2 mW outside the macros against 26.2 mW (clock
+8.4 mW against 10.9 mW), and setup +30.6 ps at SS against +19.2 ps. Its die, pins and pin order are release 1.0's
+(the hand-off's LEF and pin-order files are equal byte for byte). The figures come from `signoff run
+signoff/horehound_rec.toml --record` on the working build of commit 612d1ed (`rec-612d1ed`) and from the own
+checks on that build. `make signoff-rec` from a clean clone was not run to the end: a clean clone of 5edd425 was
+stopped before its detailed route, when that commit's post-route stage was found to fail, and there was no time left
+for a clean clone of 612d1ed. That clone repeated the build byte for byte up to the tree, and its global-route
+database held 73 fewer of about 101,800 components, so a clean clone will not give exactly these figures.
+Every check of the sign-off command passes on it but the goal of +3 ps of hold at FF: hold reads +0.1 ps at FF (the
+limit of 0 is met) on the input port path from `s_axis_tdata[49]` to `input_stage.beat_data[49]`, which sign-off
+times from its own mean clock arrival and the flow's repairs from the SDC's, so neither the ECO's hold repair nor the
+flavor swaps after it reached that path. The goal now stands in `signoff/pending`, so `--release` fails by design and
+a run without it would end SIGNOFF OPEN; that run was not made. The own checks pass (scan shift, four-state,
+floorplan, pin order, SLVT share, banned cells, hold cells) except the 30 ps limit on the gated branches, which stand
+-14.7 to +62.3 ps from the ungated registers at SS (design review R42).
 
 **Both databases are signed off with the release bars, and release 1.0 is commit a0f117d.** One `make signoff`
 in a clean clone (`release-a0f117d`) rebuilt the frozen design and its kit-update ECO to GDS in 2 h 31 min and
@@ -64,8 +88,9 @@ These pass in `release-a0f117d-2`, and in `release-a0f117d` but for the frozen s
 
 These are open, each with its figure and cause in the design review or the run records:
 
-- gated clock branches: the engine's arrives 51.7 ps before the ungated registers at SS, against 30 ps asked
-  (design review R42); no sign-off limit is broken
+- gated clock branches: on the frozen design they stand from -7.7 to +44.7 ps from the ungated registers at SS,
+  on the ECO from -6.4 to +49.0 ps, against 30 ps asked (design review R42); no sign-off limit is broken. The
+  figure of 51.7 ps given before came from a clock report that had no extracted parasitics
 - mutant 21 is argued, not proved, to change no output, and control mutant 95 changes an output that no allowed
   check can see (testbench documentation, surviving mutants); mutant 23 is proved equivalent by three proofs
   of the divider, whose 26 corner cases rest on a covering argument that no tool checks
@@ -117,7 +142,11 @@ Outside CI:
 | `make kit-eco-signoff`, `make eco-targets`, `make handoff-eco` | the ECO's sign-off run, its own targets (with two bad copies that must fail) and its hand-off views |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants, and two edits that must come out different |
 | `make scan-shift`, `make scan-shift-eco` | gate-level shift through every chain of the frozen final database, with two broken copies that must fail, and of the ECO's database |
-| `make clock-report` | clock arrival by branch at SS, TT and FF |
+| `make clock-report` | clock arrival and slew at every clock pin by group at SS, TT and FF, on the database's extraction or its sign-off SPEF (`CLOCK_REPORT_SPEF_DIR`), with two bad runs that must fail; `CLOCK_REPORT_OFFSET_LIMIT=30` also fails it when a gated branch stands over 30 ps from the ungated registers at SS |
+| `make hold-buffers` | hold cells by endpoint class with their area, beside release 1.0's breakdown, and the same count on a database without hold cells, which must fail |
+| `make hold-loss` | hold slack at FF on a global route against the extracted slack, endpoint by endpoint, with the loss by class |
+| `make rec` | release 1.1: the same RTL from synthesis to GDS on the revised kit in `build/flow_rec` (`BUILD_VARIANT=rec`, settings in `flow/rec.mk`) |
+| `make signoff-rec` | release 1.1 from a clean checkout to GDS, `signoff run signoff/horehound_rec.toml --release`, and its own checks (scan shift, four-state, floorplan, pin order, SLVT share of the final netlist, banned cells, hold cells against 8,500, clock report with the 30 ps branch limit, hand-off, and the boundary against release 1.0's LEF and pin order), with a verdict line for each in `build/signoff/rec_verdicts.txt` |
 | `make kit-margin` | setup at SS and hold at FF with M2 to M7 capacitance raised 12% |
 | `make core-reset-seeds`, `make reset-overlap-seeds` | test=core_reset and test=reset_overlap with seeds 1 to 16 |
 | `make place-report` | timing at SS, global route, macro pin access and a picture of the placed design |
@@ -133,6 +162,7 @@ inputs changes.
 - Horehound-LTM interface (`doc/`): ports, register map, resets, and the outcome wherever requests meet.
 - Horehound-LTM integration notes (`doc/`): outline, pins, clocks, supplies, the kit revision and the hand-off views
   of both databases.
+- Release 1.1: area and power recovery (`doc/`): the reading of release 1.0, the changes and how they were judged.
 - Design review (`doc/`): review findings and the runs that cover them.
 - Status of the frozen design and one record for each run that decided something (`runs/`), with the table of runs
   in `runs/runs.csv` and the main figures of the last whole sign-off run in `runs/signoff.csv`.
