@@ -203,6 +203,7 @@ Beats and latency
 * A beat accepted at edge n appears on ``m_axis`` in the cycle between edges n+12 and n+13, with ``m_axis_tvalid`` high
   and the beat's own TUSER and TLAST. ``m_axis_tvalid`` is low in every other cycle.
 * Between output beats ``m_axis_tdata`` holds the last beat's data, and ``m_axis_tuser`` and ``m_axis_tlast`` are 0.
+  After a core reset ``m_axis_tdata`` is undefined until the first output beat.
 * The latency is exactly 12 cycles whatever the gaps in ``s_axis_tvalid``. The specification's limit is 14.
 * The receiver must take every output beat.
 
@@ -212,10 +213,11 @@ Frames
 * A beat with TUSER starts a frame at position (0, 0). Each beat advances x by 2. TLAST ends a line, and the next beat
   starts the next line at x = 0.
 * Horizontal blanking can be zero.
-* Vertical blanking is counted in cycles from the last beat of frame N to the TUSER beat of frame N+1. For the grid
-  update of frame N to finish before frame N+1 starts, it must be at least 4 ncols nrows + 512 cycles (8,672 at
-  3840x2160). That is the update's own budget of 4 ncols nrows + 256 cycles plus 256 cycles for the last tile row's
-  means, which are formed after the last beat. With less, STATUS.LATE_UPDATE can be set and the output follows the rule for a late update below.
+* Vertical blanking is the number of ``clk`` cycles without a beat between the last beat of frame N, extra lines
+  included, and the TUSER beat of frame N+1. For the grid update of frame N to finish before frame N+1 starts, it must
+  be at least 4 ncols nrows + 512 cycles (8,672 at 3840x2160). That is the update's own budget of 4 ncols nrows + 256
+  cycles plus 256 cycles for the last tile row's means, which are formed after the last beat. With less,
+  STATUS.LATE_UPDATE can be set and the output follows the rule for a late update below.
 
 Every frame samples its state when its TUSER beat is accepted, after a pending commit has acted on that same beat. The
 state is ENABLE, grid validity, size, EXPOSURE, SMOOTH, GAIN_MIN, GAIN_MAX, LUMA_FLOOR, the luma coefficients and both
@@ -282,7 +284,12 @@ Beats that are accepted after a core reset before any TUSER beat also form a mal
 the gain of a frame whose ENABLE is clear (exactly 1.0) and set STATUS.FRAME_ERROR.
 
 Lines after the H-th line of a frame, before the next TUSER beat, are streamed with the gains of the last tile row and
-set STATUS.EXTRA_LINES. They do not touch the statistics or the update, and the frame is not malformed.
+set STATUS.EXTRA_LINES. They do not touch the statistics or the update, and the frame is not malformed. Extra lines set
+EXTRA_LINES in a malformed frame too.
+
+FRAME_ERROR is set by the beat that breaks a rule and by every later beat of that frame, and EXTRA_LINES by every beat
+of an extra line, so a clear holds once the frame's last beat is past. A sticky bit is set at the ``clk`` edge after
+the beat that sets it is accepted.
 
 Registers
 =========
@@ -331,7 +338,8 @@ Map
      - [8] GRID_VALID, [9] UPDATE_BUSY, [10] COMMIT_PENDING
      - RO
      - 0x0
-     -
+     - UPDATE_BUSY is 1 from the start of an update, once the last tile row's means are written, until it completes or
+       an invalidating commit aborts it.
    * - 0x008
      - FRAME_COUNT
      - [31:0]
@@ -459,10 +467,10 @@ right after that edge and is sampled at it from the next edge on.
      - 0
    * - Malformed transfer, or core register while the core-in-reset flag is seen on ``hclk``
      - 1, followed by the second ERROR cycle
-   * - Core register read or write, bridge idle
+   * - Core register read or write, not back to back
      - 5 or 6
    * - Core register access back to back with another core register access
-     - 7
+     - 6 or 7
    * - First core register access after ``hresetn``, at edge 1
      - 6 or 7
    * - First core register access after ``hresetn``, at edge 2 or later
@@ -470,12 +478,14 @@ right after that edge and is sampled at it from the next edge on.
    * - First core register access that is accepted after a core reset
      - 5 or 6
 
-A back-to-back access waits for the previous request and acknowledge to return low before its own request opens.
+An access is back to back when its address phase is at the edge at which the previous core register access
+completes. It waits for the previous request and acknowledge to return low before its own request opens.
 
 Resets
 ======
 
-A reset of one domain alone leaves the other domain running. No register has an asynchronous clear.
+A reset of one domain alone leaves the other domain running, and the video path does not use ``hclk``. No register
+has an asynchronous clear.
 
 * ``rst_n`` is asynchronous and passes a two-flop synchronizer on ``clk``, so the core reset asserts and releases on
   ``clk`` edges. It must be held low for at least two rising ``clk`` edges, and a shorter pulse may be missed.
@@ -551,8 +561,9 @@ Access meeting a reset
   given below the last table.
 * Neither reset leaves a request or an acknowledge behind in the bridge, so the access after the reset works.
 
-The table holds for a write that finds the bridge idle. A write that directly follows another core access opens
-its request later, so a reset in its wait state 2 can still drop it.
+The table holds for a write whose address phase comes two or more idle ``hclk`` cycles after the previous core access
+ends. In a write back to back with a core access, ``hresetn`` falling in wait state 2 drops it and in wait state 3 can
+drop it. After one idle cycle, ``hresetn`` falling in wait state 2 can drop it.
 
 .. list-table:: AHB reset during a core register write
    :header-rows: 1
