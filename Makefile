@@ -239,7 +239,7 @@ final: $(FLOW_DIR)/final.odb
 FINAL_SOURCE ?= $(if $(filter rec,$(BUILD_VARIANT)),10_swap,10_eco)
 
 $(FLOW_DIR)/final.inputs: $(FLOW_DIR)/$(FINAL_SOURCE).odb FORCE
-	$(STAMP) $@ $< flow/finish.tcl $(TCL_COMMON)
+	$(STAMP) $@ $< flow/finish.tcl flow/grid_trim.tcl $(TCL_COMMON)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
 	$(ROUTE_ENV) FINAL_SOURCE=$(FINAL_SOURCE) $(ROUTE_OPENROAD) -log $(FLOW_DIR)/logs/11_final.log flow/finish.tcl
@@ -261,6 +261,35 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(@:.gds=.partial.gds) -rd tech_file=$(FLOW_DIR)/klayout.lyt \
 	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/logs/12_gds.log
 	mv $(@:.gds=.partial.gds) $@
+
+# GRID GAPS
+# scripts/grid_gaps.py measures M8, V8 and M9, which carry only the supply grid, over the whole die: edges under
+# 40 nm, V8 cut sizes, and every gap by the rule for its edges' lengths, corner to corner too. grid-gaps-bad streams
+# the grid as pdngen builds it (3_pdn), with the stacks that the final stage removes, and passes only if the script
+# fails on it with both faults.
+GRID_BAD_DIR = $(FLOW_DIR)/grid_bad
+
+.PHONY: grid-gaps
+grid-gaps: $(FLOW_DIR)/final.gds
+	$(PYTHON_EXE) scripts/grid_gaps.py $< $(FLOW_DIR)/reports/grid_gaps.txt
+
+$(GRID_BAD_DIR)/pdn.gds: $(FLOW_DIR)/3_pdn.odb
+	mkdir -p $(GRID_BAD_DIR)
+	echo 'read_db $<; write_def $(GRID_BAD_DIR)/pdn.def' > $(GRID_BAD_DIR)/write_def.tcl
+	openroad -no_init -no_splash -exit $(GRID_BAD_DIR)/write_def.tcl > $(GRID_BAD_DIR)/write_def.log 2>&1
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(GRID_BAD_DIR)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(abspath $(GRID_BAD_DIR))
+	GDS_ALLOW_EMPTY='.*' klayout -zz -rd design_name=horehound -rd in_def=$(GRID_BAD_DIR)/pdn.def -rd in_files="" \
+	    -rd seal_file="" -rd out_file=$(@:.gds=.partial.gds) -rd tech_file=$(GRID_BAD_DIR)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(GRID_BAD_DIR)/stream.log 2>&1
+	mv $(@:.gds=.partial.gds) $@
+
+.PHONY: grid-gaps-bad
+grid-gaps-bad: $(GRID_BAD_DIR)/pdn.gds
+	if $(PYTHON_EXE) scripts/grid_gaps.py $< $(GRID_BAD_DIR)/grid_gaps.txt; then \
+	    echo "grid-gaps-bad: the check passed the grid as pdngen builds it"; exit 1; fi
+	grep -q '^M8.L.1 ' $(GRID_BAD_DIR)/grid_gaps.txt && grep -q '^V8.W.1 ' $(GRID_BAD_DIR)/grid_gaps.txt
+	echo "grid-gaps-bad: the check failed on the untrimmed grid, on M8.L.1 and V8.W.1"
 
 # LAYOUT PICTURE
 # The final database at 0.45 um a pixel, small enough to commit under runs/.
@@ -479,6 +508,7 @@ SIGNOFF_CHECKS = "signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGN
     "$(MAKE) kit-eco-signoff" \
     "$(MAKE) scan-shift" "$(MAKE) scan-shift-eco" "$(MAKE) fourstate" "$(MAKE) core-reset-seeds" "$(MAKE) reset-overlap-seeds" \
     "$(MAKE) check-floorplan" "$(MAKE) check-pin-order" "$(MAKE) check-vt" "$(MAKE) clock-report" \
+    "$(MAKE) grid-gaps" "$(MAKE) grid-gaps-eco" "$(MAKE) grid-gaps-bad" \
     "$(MAKE) kit-margin" "$(MAKE) kit-update-bad" "$(MAKE) eco-targets" "$(MAKE) handoff" "$(MAKE) handoff-eco"
 
 # Second expansion, since KIT_ECO_FINAL is set in flow/kit_eco.mk, included below this rule.

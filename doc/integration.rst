@@ -377,7 +377,10 @@ figures are from the LEF that ``make handoff`` wrote on the frozen design's fina
 ``full-532f9f5``), which is byte for byte the LEF of the earlier frozen database.
 
 * Inside the frozen database, the M1 rails with M2 followpins are fed by M5 straps and an M6 mesh, with a VDD and VSS
-  pair every 5.4 um. The M9 straps reach down to the M6 mesh through stacks four cuts wide.
+  pair every 5.4 um. The M9 straps reach down to the M6 mesh through stacks four cuts wide. Two M6 VSS straps end
+  at TS0's west face under the M9 VSS strap at x = 110.48 um, which an M8 strap of TS0's grid also reaches. The
+  stacks there (y = 19.7 and 79.1 um) are removed in the final stage, since their M8 pads and V8 cuts merged with the
+  M8 strap's V8 array (``flow/grid_trim.tcl``); each of these M6 straps keeps two other stacks to M9.
 * Over each macro, M5 straps cross its M4 supply stripes, and M8 straps (0.5 um every 20 um) join them to M9. There is
   no M8 over the standard-cell rows.
 * The chip connects its grid to the M9 straps. Drop in the chip's grid down to the straps adds to the block's own.

@@ -5,6 +5,12 @@ load_stage $::env(FINAL_SOURCE) {slow fast}
 set block [ord::get_db_block]
 set reports $flow_dir/reports
 
+# GRID STACKS
+# The M6 to M9 stacks that pdngen drops onto a macro grid's V8 array are removed (flow/grid_trim.tcl), and both
+# supply nets are checked whole afterwards.
+source flow/grid_trim.tcl
+trim_grid_stacks $block
+
 # FILL
 # Fillers of every flavor, since the placer fills each gap with its neighbours' implant. No decap after routing,
 # which could break spacing to the wires.
@@ -14,6 +20,8 @@ check_placement -verbose
 global_connect
 
 # CHECKS ON THE FINAL DATABASE
+check_power_grid -net VDD
+check_power_grid -net VSS
 if {![design_is_routed]} {
     error "the design has unrouted nets"
 }

@@ -148,6 +148,11 @@ eco-targets: $(KIT_UPDATE_DIR)/kit_revision.tcl
 	grep FAIL $(KIT_ECO_DIR)/logs/eco_targets_moved.log
 	echo "eco_targets failed on the frozen DEF and on LB0 moved, as it must"
 
+# Grid gaps on the ECO's GDS (scripts/grid_gaps.py, described at grid-gaps in the Makefile).
+.PHONY: grid-gaps-eco
+grid-gaps-eco: $(KIT_ECO_FINAL)/final.gds
+	$(PYTHON_EXE) scripts/grid_gaps.py $< $(KIT_ECO_FINAL)/reports/grid_gaps.txt
+
 # SCAN SHIFT OF THE ECO
 # The frozen design's gate-level shift through every chain, on the ECO's database with the frozen chain listing,
 # since the ECO keeps the chains. The broken copies of make scan-shift show the script failing.

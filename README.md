@@ -63,6 +63,9 @@ flavor swaps after it reached that path. The goal now stands in `signoff/pending
 a run without it would end SIGNOFF OPEN; that run was not made. The own checks pass (scan shift, four-state,
 floorplan, pin order, SLVT share, banned cells, hold cells) except the 30 ps limit on the gated branches, which stand
 -14.7 to +62.3 ps from the ungated registers at SS (design review R42).
+Release 1.1's GDS was made before the final stage removed the two grid stacks that broke M8.L.1 and V8.W.1 beside
+TS0 (`runs/grid_stacks.rst`). Its grid script and floorplan are release 1.0's, so it is expected to hold the same two
+faults; it was not rebuilt or measured since.
 
 **Both databases are signed off with the release bars, and release 1.0 is commit a0f117d.** One `make signoff`
 in a clean clone (`release-a0f117d`) rebuilt the frozen design and its kit-update ECO to GDS in 2 h 31 min and
@@ -148,6 +151,7 @@ Outside CI:
 | `make rec` | release 1.1: the same RTL from synthesis to GDS on the revised kit in `build/flow_rec` (`BUILD_VARIANT=rec`, settings in `flow/rec.mk`) |
 | `make signoff-rec` | release 1.1 from a clean checkout to GDS, `signoff run signoff/horehound_rec.toml --release`, and its own checks (scan shift, four-state, floorplan, pin order, SLVT share of the final netlist, banned cells, hold cells against 8,500, clock report with the 30 ps branch limit, hand-off, and the boundary against release 1.0's LEF and pin order), with a verdict line for each in `build/signoff/rec_verdicts.txt` |
 | `make kit-margin` | setup at SS and hold at FF with M2 to M7 capacitance raised 12% |
+| `make grid-gaps`, `make grid-gaps-eco`, `make grid-gaps-bad` | M8, V8 and M9 over the whole GDS of the frozen design and of the ECO (`scripts/grid_gaps.py`): edges under 40 nm, V8 cut sizes, and every gap judged by the rule for its edges' lengths, corner to corner too, which the deck's windows and projection measures can miss; the bad run streams the grid as pdngen builds it, which must fail (`runs/grid_stacks.rst`) |
 | `make core-reset-seeds`, `make reset-overlap-seeds` | test=core_reset and test=reset_overlap with seeds 1 to 16 |
 | `make place-report` | timing at SS, global route, macro pin access and a picture of the placed design |
 | `make picture` | the final database's picture at 0.45 um a pixel, as committed under `runs/` |
