@@ -64,7 +64,40 @@ grid as pdngen builds it (``3_pdn``)   FAIL: 2 M8 edges of 32 nm, 2 V8 cuts of 6
                                        72 nm; no gap under its rule
 frozen design, trimmed                 PASS: 0 violations; 36 M8 gaps under 1.2 um, none  ``make grid-gaps``
                                        at an edge under 80 nm; 13,376 V8 cuts
+kit-update ECO, trimmed                PASS: the same figures                            ``make grid-gaps-eco``
 =====================================  ================================================  =========
 
 No gap at a short edge under its rule was found on M8 or M9 in either GDS. M2 to M7 were not measured this way; on
 those layers the deck's own rules alone were run, in sign-off's windows.
+
+Rebuild and sign-off (run ``grid-2fa966d``)
+-------------------------------------------
+
+Commit 2fa966d on a new machine with an empty cache, built by make in the working checkout:
+
+- the frozen design from synthesis to the post-route ECO (``10_eco.odb``) in 85 min 49 s: the post-route ECO read
+  setup +53.5 ps and hold +0.9 ps after its swaps, as in release 1.0
+- the final stage and GDS in 2 min 47 s: two stacks removed, both supply nets whole
+- the kit-update ECO to GDS in 64 min 33 s: 135 banned instances replaced, every signal net routed again along the
+  guides in 55 min 57 s (36.4 GB peak; markers 13,196, 2,059, 1,264, 53, 0, against release 1.0's 21,417, 2,773,
+  1,599, 71, 0), then setup +19.2 ps and hold +2.3 ps, and the same one hold swap as in release 1.0 took hold to
+  +3.6 ps
+
+``signoff run --release`` on the rebuilt databases, each at ``-j 6`` beside the other:
+
+=====================  ==================================================  ==============================
+run                    verdict                                             figures
+=====================  ==================================================  ==============================
+``grid-2fa966d``       SIGNOFF PASS, 29 checks pass, 5 not applicable      setup +53.5 ps at SS, hold
+                                                                           +0.9 ps at FF, 81.6 mW at TT,
+                                                                           drop 2.10%
+``grid-2fa966d-eco``   SIGNOFF PASS, 30 checks pass, 4 not applicable      setup +19.2 ps at SS, hold
+                                                                           +3.6 ps at FF, 82.1 mW at TT,
+                                                                           drop 2.10%
+=====================  ==================================================  ==============================
+
+These are release 1.0's figures. Runs of ``--only drc --seed 2``, the draw that the fault report names as covering
+the first place, passed on both GDS (the frozen one before the sign-off runs, the ECO's beside them); which windows
+that draw read was not checked. No run was made with ``--record``, so ``runs/signoff.csv`` is unchanged. The own
+checks of ``make signoff`` (scan shift, kit margin, ECO targets, clock report and the rest) and both hand-offs were
+not run on these databases; the hand-off views of release 1.0 hold the GDS with the two faults.

@@ -64,3 +64,5 @@ rec-f3b0189,horehound 532f9f5 88152 synthesized cells (revised kit),upright wall
 rec-f3b0189-record,horehound 532f9f5 88152 synthesized cells (revised kit),upright walls (frozen outline) with TA0 R180,signoff run with --record after 106 hold swaps (session hold 7.5 ps); void for the same reason as rec-13d0e43-record (hold +0.12 ps on the same port path),30.6,0,0.1,0,0,13535.1,55.2,recovery.rst
 rec-f3b0189-open,horehound 532f9f5 88152 synthesized cells (revised kit),upright walls (frozen outline) with TA0 R180,"signoff run without --release with the hold goal pending: SIGNOFF FAIL on lvs and drc, since the GDS was the swapped database's and the database had been filled again from 10_eco",30.6,0,0.1,0,0,13535.1,55.2,recovery.rst
 rec-612d1ed,horehound 532f9f5 88152 synthesized cells (revised kit),upright walls (frozen outline) with TA0 R180,release 1.1: the swapped database of f3b0189 filled again with FINAL_SOURCE set for the recovery (commit 612d1ed); sign-off with --record: SIGNOFF FAIL on the +3 ps hold goal alone (+0.1 ps at FF on the port path of input_stage.beat_data[49]); 27 checks pass,30.6,0,0.1,0,0,13535.1,55.2,recovery.rst
+grid-2fa966d,horehound 532f9f5 87696 synthesized cells,upright walls (frozen outline) with TA0 R180,"grid fix: commit 2fa966d rebuilt on an empty cache to GDS, two core-grid stacks beside TS0 removed in the final stage; signoff --release SIGNOFF PASS (29 checks); drc --seed 2 and make grid-gaps pass",53.5,0,0.9,0,0,14189.5,56.8,grid_stacks.rst
+grid-2fa966d-eco,horehound 532f9f5 87696 synthesized cells,upright walls (frozen outline) with TA0 R180,"grid fix, kit-update ECO on the trimmed frozen database: full route along the guides in 55 min 57 s to 0 markers, one hold swap; signoff --release SIGNOFF PASS (30 checks); drc --seed 2 and make grid-gaps-eco pass",19.2,0,3.6,,0,14196.3,56.8,grid_stacks.rst

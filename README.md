@@ -41,7 +41,7 @@ are estimates.
 | Unmoved from freeze | macros, pins and at least 90% of standard cells | does not apply | 10 of 10 macros, 291 of 291 pins, 99.88% of logic cells (`make eco-targets` in release-a0f117d) | does not apply: rebuilt from synthesis with the same floorplan, macros and pins |
 | Hold-fix cells | own target: at most 8,500 | 18,658 (`make hold-buffers` on release 1.0's build) | 18,662 (the same) | 8,342 (`make hold-buffers` on rec-612d1ed) |
 | Gated branches | own target: within 30 ps of the ungated registers at SS (R42) | -7.7 to +44.7 ps (`make clock-report` on release-a0f117d-2) | -6.4 to +49.0 ps (the same, release-a0f117d-eco) | -14.7 to +62.3 ps (`make clock-report` on rec-612d1ed); missed |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks pass (release-a0f117d-2 and release-a0f117d-rerun; full-532f9f5 without `--release`) | SIGNOFF PASS with `--release`, 29 checks pass (release-a0f117d-eco, and again in release-a0f117d-2) | SIGNOFF FAIL on the +3 ps hold goal alone, 27 checks pass; the goal is now in `signoff/pending` (rec-612d1ed) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks pass (release-a0f117d-2 and release-a0f117d-rerun; full-532f9f5 without `--release`); after the grid fix, 29 checks pass (grid-2fa966d) | SIGNOFF PASS with `--release`, 29 checks pass (release-a0f117d-eco, and again in release-a0f117d-2); after the grid fix, 30 checks pass (grid-2fa966d-eco) | SIGNOFF FAIL on the +3 ps hold goal alone, 27 checks pass; the goal is now in `signoff/pending` (rec-612d1ed) |
 
 ## Closed and open
 
@@ -66,6 +66,15 @@ floorplan, pin order, SLVT share, banned cells, hold cells) except the 30 ps lim
 Release 1.1's GDS was made before the final stage removed the two grid stacks that broke M8.L.1 and V8.W.1 beside
 TS0 (`runs/grid_stacks.rst`). Its grid script and floorplan are release 1.0's, so it is expected to hold the same two
 faults; it was not rebuilt or measured since.
+
+**Both databases' GDS now keep the kit's rules where the core and macro grids meet beside TS0 (commit 2fa966d,
+run `grid-2fa966d`, `runs/grid_stacks.rst`).** Release 1.0's GDS broke M8.L.1 and V8.W.1 at two places at
+x = 110.5 um, which sign-off's drc windows had not drawn. The final stage now removes the two core-grid stacks there.
+The rebuild on an empty cache repeated release 1.0's frozen stages to the post-route ECO (setup +53.5 ps, hold
++0.9 ps) and its ECO's swap stage (setup +19.2 ps, hold +3.6 ps). `signoff run --release` gave SIGNOFF PASS on
+both databases (`grid-2fa966d` and `grid-2fa966d-eco`), drc with `--seed 2` passed on both, and `make grid-gaps`
+and `make grid-gaps-eco` measure M8, V8 and M9 of the whole GDS clean. The own checks and hand-offs of `make
+signoff` were not run again on these databases; the figures below are release 1.0's.
 
 **Both databases are signed off with the release bars, and release 1.0 is commit a0f117d.** One `make signoff`
 in a clean clone (`release-a0f117d`) rebuilt the frozen design and its kit-update ECO to GDS in 2 h 31 min and
