@@ -57,15 +57,11 @@ more. ``scripts/grid_gaps.py`` reads the whole GDS and measures M8, V8 and M9, w
 edges under 40 nm, V8 cuts other than 40 by 40 or 40 by 120 nm, and every gap under 1.2 um with the Euclidean
 metric, judged by the design rule manual's spacing for the lengths of its two edges (40, 43 or 46 nm).
 
-=====================================  ================================================  =========
-GDS                                    result                                            run
-=====================================  ================================================  =========
-grid as pdngen builds it (``3_pdn``)   FAIL: 2 M8 edges of 32 nm, 2 V8 cuts of 69 by     ``make grid-gaps-bad``
-                                       72 nm; no gap under its rule
-frozen design, trimmed                 PASS: 0 violations; 36 M8 gaps under 1.2 um, none  ``make grid-gaps``
-                                       at an edge under 80 nm; 13,376 V8 cuts
-kit-update ECO, trimmed                PASS: the same figures                            ``make grid-gaps-eco``
-=====================================  ================================================  =========
+- the grid as pdngen builds it (``3_pdn``, ``make grid-gaps-bad``): FAIL, 2 M8 edges of 32 nm and 2 V8 cuts of 69
+  by 72 nm; no gap under its rule
+- the trimmed frozen design (``make grid-gaps``): PASS, 0 violations; 36 M8 gaps under 1.2 um, none at an edge under
+  80 nm; 13,376 V8 cuts
+- the trimmed kit-update ECO (``make grid-gaps-eco``): PASS, the same figures
 
 No gap at a short edge under its rule was found on M8 or M9 in either GDS. M2 to M7 were not measured this way; on
 those layers the deck's own rules alone were run, in sign-off's windows.
