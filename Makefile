@@ -291,6 +291,29 @@ grid-gaps-bad: $(GRID_BAD_DIR)/pdn.gds
 	grep -q '^M8.L.1 ' $(GRID_BAD_DIR)/grid_gaps.txt && grep -q '^V8.W.1 ' $(GRID_BAD_DIR)/grid_gaps.txt
 	echo "grid-gaps-bad: the check failed on the untrimmed grid, on M8.L.1 and V8.W.1"
 
+# WIRE GAPS
+# scripts/wire_gaps.py measures M1, M2 and M3 over the whole die: every gap under 36 nm with the Euclidean metric,
+# judged by the rule for its two edges' lengths where they face each other and by the corner rule where they meet
+# corner to corner. The four M1 classes that sign-off counts as stock are counted without failing. wire-gaps-bad
+# draws six faults beside the frozen design's GDS and passes only if the script fails on each of them.
+WIRE_BAD_DIR = $(FLOW_DIR)/wire_bad
+WIRE_BAD_RULES = M1.S.1 M2.S.3 M2.S.4 M2.S.5 M3.S.2 M3.S.6
+
+.PHONY: wire-gaps
+wire-gaps: $(FLOW_DIR)/final.gds
+	$(PYTHON_EXE) scripts/wire_gaps.py $< $(FLOW_DIR)/reports/wire_gaps.txt
+
+.PHONY: wire-gaps-bad
+wire-gaps-bad: $(FLOW_DIR)/final.gds
+	mkdir -p $(WIRE_BAD_DIR)
+	$(PYTHON_EXE) scripts/wire_gaps.py --plant $< $(WIRE_BAD_DIR)/planted.gds
+	if $(PYTHON_EXE) scripts/wire_gaps.py $(WIRE_BAD_DIR)/planted.gds $(WIRE_BAD_DIR)/wire_gaps.txt; then \
+	    echo "wire-gaps-bad: the check passed the GDS with six faults drawn in"; exit 1; fi
+	for rule in $(WIRE_BAD_RULES); do \
+	    grep -q "^$$rule gap " $(WIRE_BAD_DIR)/wire_gaps.txt || { echo "wire-gaps-bad: $$rule not found"; exit 1; }; \
+	done
+	echo "wire-gaps-bad: the check failed on the six faults drawn in: $(WIRE_BAD_RULES)"
+
 # LAYOUT PICTURE
 # The final database at 0.45 um a pixel, small enough to commit under runs/.
 PICTURE_FILE ?= $(FLOW_DIR)/reports/final_small.png
@@ -509,6 +532,7 @@ SIGNOFF_CHECKS = "signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGN
     "$(MAKE) scan-shift" "$(MAKE) scan-shift-eco" "$(MAKE) fourstate" "$(MAKE) core-reset-seeds" "$(MAKE) reset-overlap-seeds" \
     "$(MAKE) check-floorplan" "$(MAKE) check-pin-order" "$(MAKE) check-vt" "$(MAKE) clock-report" \
     "$(MAKE) grid-gaps" "$(MAKE) grid-gaps-eco" "$(MAKE) grid-gaps-bad" \
+    "$(MAKE) wire-gaps" "$(MAKE) wire-gaps-eco" "$(MAKE) wire-gaps-bad" \
     "$(MAKE) kit-margin" "$(MAKE) kit-update-bad" "$(MAKE) eco-targets" "$(MAKE) handoff" "$(MAKE) handoff-eco"
 
 # Second expansion, since KIT_ECO_FINAL is set in flow/kit_eco.mk, included below this rule.

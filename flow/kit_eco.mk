@@ -153,6 +153,11 @@ eco-targets: $(KIT_UPDATE_DIR)/kit_revision.tcl
 grid-gaps-eco: $(KIT_ECO_FINAL)/final.gds
 	$(PYTHON_EXE) scripts/grid_gaps.py $< $(KIT_ECO_FINAL)/reports/grid_gaps.txt
 
+# Wire gaps on the ECO's GDS (scripts/wire_gaps.py, described at wire-gaps in the Makefile).
+.PHONY: wire-gaps-eco
+wire-gaps-eco: $(KIT_ECO_FINAL)/final.gds
+	$(PYTHON_EXE) scripts/wire_gaps.py $< $(KIT_ECO_FINAL)/reports/wire_gaps.txt
+
 # SCAN SHIFT OF THE ECO
 # The frozen design's gate-level shift through every chain, on the ECO's database with the frozen chain listing,
 # since the ECO keeps the chains. The broken copies of make scan-shift show the script failing.
