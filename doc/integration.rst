@@ -15,11 +15,14 @@ Two databases are handed off. The frozen design is the database that make builds
 scripts. The kit-update ECO is a script that works on the frozen final database with the revised kit. The ECO must
 keep the outline, the macros and the pins, and it is timed with the same constraints, so the outline, pin order,
 clocks and port budgets below apply to both. The frozen design was rebuilt from synthesis on RTL 532f9f5, after two
-engine changes for the rtl check. Both databases, and every figure of theirs in these notes unless a figure names
-another run, come from release 1.0, commit a0f117d (record ``runs/release.rst``). One ``make signoff`` in a clean
-clone (``release-a0f117d``) built the frozen design and its ECO to GDS and signed off each with ``--release``; the
-ECO's sign-off run is ``release-a0f117d-eco``. A second ``make signoff`` on the same build (``release-a0f117d-2``)
-rebuilt nothing and passed every check, both sign-off runs included.
+engine changes for the rtl check. The databases handed off are those of release 1.0.1, commit 0fe6b6d (record ``runs/release.rst``): one ``make
+signoff`` in a clean clone (``release-0fe6b6d``) built the frozen design and its ECO to GDS, signed off each with
+``--release`` (``release-0fe6b6d`` and ``release-0fe6b6d-eco``), ran the own checks and wrote both hand-offs. They
+are release 1.0's databases (commit a0f117d) with the supply grid beside TS0 trimmed in the final stage, and every
+figure of the two sign-off runs equals release 1.0's. The figures in these notes name release 1.0's runs
+(``release-a0f117d``, ``release-a0f117d-2``, ``release-a0f117d-eco``) unless they name another; release 1.0.1
+repeated those of its sign-off runs and own checks, and the rest (clock arrival tables, ECO repair details) were
+not read again.
 
 .. list-table::
    :header-rows: 1
@@ -32,14 +35,14 @@ rebuilt nothing and passed every check, both sign-off runs included.
      - RTL of commit 532f9f5, synthesized, placed and routed with the flow of commit e451c83, then repaired by
        the post-route ECO, which swaps threshold-voltage flavors in place and keeps every wire, filled and streamed
        (run ``closure-532f9f5``).
-     - SIGNOFF PASS in run ``full-532f9f5``: every check passes, the rtl check included. The release run rebuilt the
-       same database and gave SIGNOFF PASS with ``--release`` (``release-a0f117d-2``).
+     - SIGNOFF PASS with ``--release`` in run ``release-0fe6b6d``: every check passes, the rtl check included
+       (release 1.0: ``full-532f9f5``, ``release-a0f117d-2``).
    * - Kit-update ECO
      - The frozen database with its 135 banned instances replaced and timing repaired under the revised RC, every
        net routed again along the ECO's global route, then extracted with the revised rules and repaired by flavor
        swaps in place (``make kit-eco kit-eco-gds``, first as run ``kit-eco-532f9f5``, then in the release run)
-     - SIGNOFF PASS with ``--release`` in run ``release-a0f117d-eco``: every check passes, the rtl check and the
-       ``[frozen]`` check included.
+     - SIGNOFF PASS with ``--release`` in run ``release-0fe6b6d-eco``: every check passes, the rtl check and the
+       ``[frozen]`` check included (release 1.0: ``release-a0f117d-eco``).
 
 The frozen design's views carry no timing miss, and its final netlist is proved equal to the RTL and to the
 synthesized netlist on every register, output and macro input (nine of the rtl check's 44,914 compare points rest on
@@ -681,12 +684,10 @@ Both targets stop, writing no manifest, when the sign-off folder lacks a file th
 the reports would then belong to another layout. Each target writes ``MANIFEST.txt`` last, with every file, its size,
 its view and its source, and the sign-off verdict of the folder that it took them from.
 
-In the release, ``make handoff`` and ``make handoff-eco`` took about 3 min each, one after the other at the end of
-``make signoff``. In the first make the frozen design's manifest gave the verdict FAIL of the sign-off folder that it
-took (a tool error in the mutants check, ``runs/release.rst``); the second make wrote both hand-offs again from
-passing folders. The ECO's LEF and its four pin-order files are byte for byte those of
-the frozen design. The frozen design's LEF and pin-order files have the sizes of those of the hand-off of
-``full-532f9f5`` (``runs/handoff.rst``); they were not compared byte for byte, since that build is gone. Both stops were seen on an earlier filled route, on an empty sign-off folder and on a
+In release 1.0.1 (run ``release-0fe6b6d``), ``make handoff`` and ``make handoff-eco`` ran one after the other at the
+end of ``make signoff``, and both manifests give the verdict PASS. Each ``horehound.gds`` is its database's
+``final.gds``, with the supply grid beside TS0 trimmed by the final stage. The ECO's LEF is byte for byte that of
+the frozen design. Both stops were seen on an earlier filled route, on an empty sign-off folder and on a
 database hash that did not match.
 
 .. list-table::

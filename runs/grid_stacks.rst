@@ -75,8 +75,8 @@ Commit 2fa966d on a new machine with an empty cache, built by make in the workin
   setup +53.5 ps and hold +0.9 ps after its swaps, as in release 1.0
 - the final stage and GDS in 2 min 47 s: two stacks removed, both supply nets whole
 - the kit-update ECO to GDS in 64 min 33 s: 135 banned instances replaced, every signal net routed again along the
-  guides in 55 min 57 s (36.4 GB peak; markers 13,196, 2,059, 1,264, 53, 0, against release 1.0's 21,417, 2,773,
-  1,599, 71, 0), then setup +19.2 ps and hold +2.3 ps, and the same one hold swap as in release 1.0 took hold to
+  guides in 55 min 57 s (36.4 GB peak; markers after each pass 21,417, 2,773, 1,599, 71, 0, as in release 1.0),
+  then setup +19.2 ps and hold +2.3 ps, and the same one hold swap as in release 1.0 took hold to
   +3.6 ps
 
 ``signoff run --release`` on the rebuilt databases, each at ``-j 6`` beside the other:

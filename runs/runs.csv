@@ -66,3 +66,6 @@ rec-f3b0189-open,horehound 532f9f5 88152 synthesized cells (revised kit),upright
 rec-612d1ed,horehound 532f9f5 88152 synthesized cells (revised kit),upright walls (frozen outline) with TA0 R180,release 1.1: the swapped database of f3b0189 filled again with FINAL_SOURCE set for the recovery (commit 612d1ed); sign-off with --record: SIGNOFF FAIL on the +3 ps hold goal alone (+0.1 ps at FF on the port path of input_stage.beat_data[49]); 27 checks pass,30.6,0,0.1,0,0,13535.1,55.2,recovery.rst
 grid-2fa966d,horehound 532f9f5 87696 synthesized cells,upright walls (frozen outline) with TA0 R180,"grid fix: commit 2fa966d rebuilt on an empty cache to GDS, two core-grid stacks beside TS0 removed in the final stage; signoff --release SIGNOFF PASS (29 checks); drc --seed 2 and make grid-gaps pass",53.5,0,0.9,0,0,14189.5,56.8,grid_stacks.rst
 grid-2fa966d-eco,horehound 532f9f5 87696 synthesized cells,upright walls (frozen outline) with TA0 R180,"grid fix, kit-update ECO on the trimmed frozen database: full route along the guides in 55 min 57 s to 0 markers, one hold swap; signoff --release SIGNOFF PASS (30 checks); drc --seed 2 and make grid-gaps-eco pass",19.2,0,3.6,,0,14196.3,56.8,grid_stacks.rst
+wire-0fe6b6d,horehound 532f9f5 87696 synthesized cells,upright walls (frozen outline) with TA0 R180,"make wire-gaps and wire-gaps-eco (commit 0fe6b6d) on the GDS of grid-2fa966d and grid-2fa966d-eco: M2 and M3 have no gap under its rule, M1 breaks only the four stock classes, all at V1 pads; wire-gaps-bad fails on six drawn faults; drc draws with --seed 3 to 10 pass on both GDS (deck read 300 and 301 of 451 windows with the release's draw and seed 2)",,,,,0,,,wire_gaps.rst
+release-0fe6b6d,horehound 532f9f5 87696 synthesized cells,upright walls (frozen outline) with TA0 R180,"release 1.0.1: make signoff in a clean clone of 0fe6b6d, 4 h 18 min 41 s, 22 of 22 checks pass; frozen design rebuilt to GDS (final DEF equal to grid-2fa966d's), signoff --release SIGNOFF PASS (29 checks), own checks and hand-off pass",53.5,0,0.9,0,0,14189.5,56.8,release.rst
+release-0fe6b6d-eco,horehound 532f9f5 87696 synthesized cells,upright walls (frozen outline) with TA0 R180,"release 1.0.1: the kit-update ECO in the same make, full route along the guides in 56 min 36 s to 0 markers, one hold swap (final DEF equal to grid-2fa966d-eco's); signoff --release SIGNOFF PASS (30 checks)",19.2,0,3.6,,0,14196.3,56.8,release.rst
